@@ -1,0 +1,256 @@
+STERNA-CSC interface
+====================
+
+This is what you see at the ports and registers of ``sterna_csc``. The
+function of each pixel and the pipeline are given in the specification. All
+ports other than the clocks and resets are synchronous to the clock named in
+the table, sampled and driven on its rising edge.
+
+Ports
+-----
+
+=====================  ====  =====  ======  =====================================
+Port                   Dir   Width  Clock   Meaning
+=====================  ====  =====  ======  =====================================
+``clk``                in    1              core clock
+``rst_n``              in    1              core reset, active low, asynchronous
+``patch_valid``        in    1      clk     a beat is offered
+``patch_ready``        out   1      clk     the beat is taken
+``patch_last``         in    1      clk     last data beat of the patch
+``patch_data``         in    96     clk     descriptor or two cells
+``req_valid``          in    1      clk     a pixel is requested
+``req_ready``          out   1      clk     the request is taken
+``req_x``              in    12     clk     pixel column
+``req_y``              in    12     clk     pixel row
+``res_valid``          out   1      clk     a result is on the result port
+``res_velocity``       out   10     clk     velocity, signed
+``res_variance``       out   8      clk     variance
+``res_power``          out   16     clk     power
+``pclk``               in    1              APB clock
+``presetn``            in    1              APB reset, active low, asynchronous
+``apb_sel``            in    1      pclk    PSEL
+``apb_enable``         in    1      pclk    PENABLE
+``apb_write``          in    1      pclk    PWRITE
+``apb_addr``           in    12     pclk    PADDR, byte address
+``apb_wdata``          in    32     pclk    PWDATA
+``apb_rdata``          out   32     pclk    PRDATA
+``apb_ready``          out   1      pclk    PREADY
+``apb_slverr``         out   1      pclk    PSLVERR
+``scan_en``            in    1              scan shift enable
+``scan_mode``          in    1              scan test mode
+``scan_in``            in    8              scan chain inputs, chain i on bit i
+``scan_out``           out   8              scan chain outputs
+``mbist_en``           in    1      clk     SRAM test access enable
+``mbist_sel``          in    3      clk     macro selected for test
+``mbist_men``          in    1      clk     macro enable
+``mbist_wen``          in    1      clk     write enable
+``mbist_ren``          in    1      clk     read enable
+``mbist_addr``         in    8      clk     word address
+``mbist_din``          in    48     clk     write data
+``mbist_dout``         out   48     clk     read data
+=====================  ====  =====  ======  =====================================
+
+Chain 0 of the scan ports is clocked by ``pclk`` and chains 1 to 7 by
+``clk``. In functional use, scan_en, scan_mode and mbist_en must be 0.
+
+Patch stream
+------------
+
+A beat is taken at a rising edge of ``clk`` where patch_valid and
+patch_ready are both high. patch_ready does not depend on patch_valid in the
+same cycle. The first beat of a patch is its descriptor:
+
+===========  ===============================================
+Bits         Field
+===========  ===============================================
+4:0          beam count B, 2 to 16
+14:8         range cell count R, 2 to 64, even
+23:16        frame index of the first beam
+41:32        frame index of the first range cell
+others       ignored
+===========  ===============================================
+
+Each data beat carries two cells, the even range cell in bits 47:0 and the
+odd one in bits 95:48. A cell holds the real part in bits 15:0, the
+imaginary part in bits 31:16 and the power in bits 47:32. patch_last marks
+the last data beat. The order of beats and the framing rules are given in
+the specification.
+
+patch_ready is low while the writer waits for its next buffer to be
+released, while ``rst_n`` is low or its synchronizer has not released the
+core, and while mbist_en is high. It is high for every data beat of a patch
+once the descriptor is taken, so a patch of 512 data beats takes 513 cycles
+when the DMA never pauses.
+
+Pixel requests and results
+--------------------------
+
+A request is taken at a rising edge of ``clk`` where req_valid and req_ready
+are both high. req_ready does not depend on req_valid in the same cycle.
+Every 1,024 requests form one tile, which reads the next full buffer. The
+compositor must present the pixels of the tile that the patch covers; the
+block does not check them.
+
+req_ready is low while the core is in reset or not yet configured since its
+last reset, while mbist_en is high, while an apply is held at a tile
+boundary, and while the buffer that the next request will read is not full.
+
+Each accepted request gives one result, in order, exactly 28 cycles later
+(the latency is defined in the specification). The result port has no
+ready signal. res_valid is high for one cycle per result, and the result
+fields are 0 whenever res_valid is low.
+
+APB
+---
+
+The APB port follows the AMBA APB protocol with PREADY and PSLVERR. A
+transfer takes three ``pclk`` cycles: the setup cycle (apb_sel high,
+apb_enable low), a first access cycle with apb_ready low, and a second
+access cycle with apb_ready high. The register is written, or its read
+value taken, at the edge that ends the first access cycle. apb_rdata and
+apb_slverr are valid while apb_ready is high and 0 otherwise.
+apb_addr[1:0] is ignored.
+
+apb_ready stays low while ``presetn`` is low or its synchronizer has not
+released the APB side. A transfer that is open then completes after the
+release, so the master must hold it.
+
+Registers
+---------
+
+=======  ===============  =======  =============================================
+Offset   Name             Access   Fields
+=======  ===============  =======  =============================================
+0x000    CTRL             W        bit 0 APPLY: writing 1 starts an apply
+0x004    STATUS           R, W1C   bit 0 APPLY_PENDING (R), bit 1 CONFIGURED
+                                   (R), bit 2 CORE_RESET (W1C)
+0x008    APEX_X           RW       12:0 apex column, signed, shadow
+0x00C    APEX_Y           RW       12:0 apex row, signed, shadow
+0x010    ANGLE_START      RW       15:0 angle of frame beam 0, shadow
+0x014    BEAM_SCALE       RW       15:0 shadow
+0x018    RANGE_SCALE      RW       15:0 shadow
+0x01C    THRESHOLD        RW       15:0 power threshold, shadow
+0x020    PATCH_COUNT      R        15:0 patches ended
+0x024    TILE_COUNT       R        15:0 tiles ended
+0x028    ERROR_COUNT      R        15:0 framing errors
+=======  ===============  =======  =============================================
+
+Unused bits read 0. A read of CTRL returns 0. A write to a read-only
+register, or any access to another offset, completes with apb_slverr high
+and changes nothing. Such reads return 0.
+
+The six shadow registers hold the geometry and the threshold that software
+writes. They have no reset: a reset never changes them, so software writes
+them once after power-up. The core uses its own active copies, which an
+apply loads.
+
+STATUS.CONFIGURED is the core's configured bit, synchronized to ``pclk``.
+STATUS.CORE_RESET is set while the APB side sees the core in reset, and
+stays set until software writes 1 to it after the core has left reset.
+
+Apply
+~~~~~
+
+Writing CTRL.APPLY = 1 while no apply is pending sets APPLY_PENDING and
+raises a request to the core. The core copies the six shadow registers into
+its active registers at the first tile boundary at which its pipeline is
+empty and the synchronized request is still high, sets its configured bit
+and acknowledges. From the next tile boundary until the copy, the core holds
+req_ready low, so no tile mixes two geometries. If the request falls before
+the copy, the core goes back to work with its old geometry. The APB side
+drops the request when it sees the acknowledge, and clears APPLY_PENDING
+when it sees the acknowledge low again.
+
+While APPLY_PENDING is set, a write to a shadow register or to CTRL.APPLY
+completes with apb_slverr high and changes nothing.
+
+Automatic resend
+~~~~~~~~~~~~~~~~
+
+The APB side keeps an internal applied flag. An accepted CTRL.APPLY sets it.
+An accepted write to any shadow register, and ``presetn``, clear it. When the
+APB side sees the synchronized configured bit fall, it sets STATUS.CORE_RESET
+and, if the applied flag is set, starts an apply by itself once no apply is
+pending. If the flag is clear, nothing is sent, and the core keeps req_ready
+low until software applies. The core therefore never runs with a geometry
+that software has not applied.
+
+Event counts
+~~~~~~~~~~~~
+
+The core counts ended patches, ended tiles and framing errors in 8-bit Gray
+counters, which ``rst_n`` clears. Each count reaches ``pclk`` through a
+two-flop synchronizer and two more register stages, so that it always
+arrives two cycles after the synchronized indication that the core is in
+reset. The APB side adds the difference between each new count and its
+reference to the 16-bit total, modulo 256, and takes the new count as the
+reference. While the core is in reset, and for four cycles after its own
+reset ends, it loads the reference without counting. ``rst_n`` alone
+therefore never adds or loses an event, and ``presetn`` clears the totals.
+The totals wrap at 65,536.
+
+Each reset alone
+----------------
+
+======================  ==================================  ==================================
+State                   ``rst_n`` alone                     ``presetn`` alone
+======================  ==================================  ==================================
+pipeline, results       cleared, no result is returned      unchanged
+buffers, writer         emptied, next beat is a descriptor  unchanged
+active geometry         cleared, configured bit cleared     unchanged
+shadow registers        unchanged                           unchanged
+pending apply           core side restarts                  request dropped, APPLY_PENDING
+                                                            set until the acknowledge is low
+event totals            unchanged                           cleared
+STATUS.CORE_RESET       set                                 cleared
+======================  ==================================  ==================================
+
+After ``rst_n`` alone, the APB side resends the shadow registers if software
+has applied them since the last ``presetn`` and has not written a shadow
+register since. After both resets, the core waits for software's first
+apply.
+
+Requests that meet
+------------------
+
+==============================================  ===============================================
+Case                                            Outcome
+==============================================  ===============================================
+shadow write or APPLY while an apply is         apb_slverr, nothing changes
+pending
+apply while tiles run                           copy at the next tile boundary with an empty
+                                                pipeline, req_ready low until then
+patch beat or request while mbist_en is high    not taken (ready low)
+patch beat or request during ``rst_n`` or       not taken (ready low)
+before its synchronizer releases
+APB transfer during ``presetn`` or before its   held until the release, then completed
+synchronizer releases
+release of a buffer and a new descriptor        the descriptor is taken no earlier than the
+                                                cycle after the release
+last data beat and the first request of that    the request is taken no earlier than the
+tile                                            cycle after the last beat
+both resets released                            either order; each side waits for its own
+                                                release, and the core for an apply
+``rst_n`` during an apply                       the core copies after its release, if the
+                                                request is still high
+``presetn`` during an apply                     the core may or may not have copied; software
+                                                must apply again
+counter read while the core counts              old or new total, order free
+==============================================  ===============================================
+
+SRAM test access
+----------------
+
+The chip's memory test controller reaches each macro through the SRAM test
+ports. mbist_en may change only while the block is idle. While it is high,
+the block refuses patches and requests, and the test port drives the macro
+that mbist_sel selects (macro m = 4 * buffer + 2 * beam parity + range
+parity). In the cycle in which mbist_en changes, every macro is disabled,
+so that no access is half functional and half test. Both buffers are empty
+when it falls.
+
+A test access is sampled at a rising edge n: a write when mbist_men and
+mbist_wen are high, a read when mbist_men and mbist_ren are high. The word
+read is on mbist_dout from edge n + 3 until the next read, so the controller
+samples it at edge n + 4 (a read latency of four cycles). Bit masks are
+always all ones.

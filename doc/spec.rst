@@ -1,0 +1,418 @@
+STERNA-CSC specification
+========================
+
+STERNA-CSC is the color-flow scan converter of a point-of-care ultrasound
+ASIC. It takes polar patches of lag-one autocorrelation and power from the
+frame-memory DMA, and returns one display pixel per cycle to the display
+compositor. For every pixel it finds range and angle about the probe apex,
+reads the four neighbouring cells of the patch in one cycle, interpolates the
+real and imaginary parts of the lag-one term and the power, and only then
+converts the interpolated term to velocity and variance. Velocity therefore
+never smears across the aliasing wrap.
+
+The block is one flat level, ``sterna_csc``, on IHP SG13G2. It runs at
+133 MHz (7.5 ns) at the slow corner (1.08 V, 125 C), holds its line store in
+eight RM_IHPSG13_1P_256x48_c2_bm_bist macros, and returns each result a
+constant 28 cycles after its request. Ports, registers and what is seen at
+them are given in the interface description. This document gives the
+function bit by bit, the pipeline, the clocking and resets, and the
+floorplan.
+
+Sizing parameter
+----------------
+
+``CORDIC_ITERATIONS`` in the package ``csc_pkg`` sets the iteration count N
+of both CORDICs. It is 13. Every figure below that depends on it is given as
+a formula and for N = 13. Each CORDIC stage performs two iterations, so a
+CORDIC takes C = ceil(N/2) cycles (7), and the reciprocal performs
+S = 2C quotient steps (14).
+
+Data formats
+------------
+
+All values are two's complement where they are called signed. ``>>`` is an
+arithmetic (flooring) shift for signed values and a logical shift for
+unsigned ones. Angles are binary angle units of 16 bits, in which 65,536
+units are one full turn and sums wrap modulo 2^16.
+
+========================  ======  =========================================
+Quantity                  Width   Format
+========================  ======  =========================================
+Cell real part            16      signed
+Cell imaginary part       16      signed
+Cell power                16      unsigned
+Pixel x, y                12      unsigned, display pixels
+Apex x, y (APEX_X/Y)      13      signed, display pixels
+Angle start (ANGLE_START) 16      binary angle of frame beam 0
+Beam scale (BEAM_SCALE)   16      unsigned, 2^20 / angle units per beam
+Range scale (RANGE_SCALE) 16      unsigned, 2^14 / (K * pixels per cell)
+Power threshold           16      unsigned
+Result velocity           10      signed, binary angle, 1/1024 turn
+Result variance           8       unsigned
+Result power              16      unsigned
+========================  ======  =========================================
+
+Patches and the line store
+--------------------------
+
+A patch is one descriptor beat followed by its data beats on the 96-bit
+patch stream. The descriptor gives the beam count B (2 to 16), the range
+cell count R (2 to 64, even), and the frame indices of the first beam and
+the first range cell. Data beat k = b * R/2 + j carries range cells 2j and
+2j + 1 of beam b, so the beams follow each other and a patch has B * R / 2
+data beats (512 at most).
+
+The line store holds two buffers of four banks. Bank (p, q) of a buffer
+holds the cells whose beam parity is p and whose range parity is q, at
+address {b[3:1], r[5:1]}. The four neighbours (b, r), (b, r+1), (b+1, r)
+and (b+1, r+1) of any pixel therefore lie in four different banks of one
+buffer. Macro m = 4 * buffer + 2 * p + q holds bank (p, q) of its buffer.
+
+Data beat k writes cell 2j to bank (b[0], 0) and cell 2j + 1 to bank
+(b[0], 1) of the buffer being filled, both at address {b[3:1], j[4:0]}.
+
+Function of one pixel
+---------------------
+
+The steps below give every result exactly. The reference model in
+``model/csc_model.py`` implements them and is the reference for every
+test.
+
+Offset and fold
+~~~~~~~~~~~~~~~
+
+::
+
+    dx = x - APEX_X                  14 bits signed
+    dy = y - APEX_Y                  14 bits signed
+    if dy < 0:  X0 = -dy, Y0 = -dx, Z0 = 0x8000 - ANGLE_START
+    else:       X0 =  dy, Y0 =  dx, Z0 =      - ANGLE_START
+    X0 = X0 * 4,  Y0 = Y0 * 4        18 bits signed
+
+The angle is measured from the +y axis (down the display) toward +x, so a
+pixel straight below the apex has angle 0. The fold by a half turn brings
+every vector into the right half-plane, where the micro-rotations converge.
+Subtracting ANGLE_START here makes the CORDIC deliver the angle relative to
+frame beam 0 directly.
+
+CORDIC
+~~~~~~
+
+Both CORDICs use the same vectoring iteration, for i = 0 to N - 1::
+
+    if Y >= 0:  X' = X + (Y >> i),  Y' = Y - (X >> i),  Z' = Z + A[i]
+    else:       X' = X - (Y >> i),  Y' = Y + (X >> i),  Z' = Z - A[i]
+
+The angle table A holds round(atan(2^-i) * 65536 / (2 pi)):
+
+=====  =====  =====  =====  =====  =====  =====  =====
+i      0      1      2      3      4      5      6      7
+A[i]   8192   4836   2555   1297   651    326    163    81
+i      8      9      10     11     12     13     14
+A[i]   41     20     10     5      3      1      1
+=====  =====  =====  =====  =====  =====  =====  =====
+
+X never decreases, so X_N is not negative. X_N is the vector's magnitude
+times 4 K, where K = 1.6467602 is the CORDIC gain, and Z_N is its angle
+plus Z0. The coordinate CORDIC works on 18-bit values and the velocity
+CORDIC on 20-bit values. Neither overflows for any input.
+
+Scaling and patch indices
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pixel's buffer gives the descriptor (B, R, first beam FB, first cell
+FC) and whether its patch is valid::
+
+    RP = ((X_N * RANGE_SCALE) >> 8) - FC * 256     range in 1/256 cell
+    BP = ((Z_N * BEAM_SCALE)  >> 12) - FB * 256    beam in 1/256 beam
+
+Z_N is read as signed. RANGE_SCALE is 2^14 / (K * pixels per range cell),
+rounded, so the CORDIC gain and the guard bits are folded into it. The
+pixel is inside when its patch is valid and::
+
+    0 <= RP <= (R - 1) * 256   and   0 <= BP <= (B - 1) * 256
+
+The last beam and the last range cell of the patch are inside, with a
+fraction of zero. For an inside pixel, r = RP[13:8], fr = RP[7:0],
+b = BP[11:8] and fb = BP[7:0].
+
+Neighbours
+~~~~~~~~~~
+
+The four neighbours are c[j][k] = cell(b + j, r + k) for j, k in {0, 1}.
+Where b = B - 1, the neighbours c[1][k] lie one beam past the patch, and
+where r = R - 1, the neighbours c[j][1] lie one cell past it. Those
+neighbours have weight zero and their data are forced to zero, so that no
+unwritten word reaches the interpolator.
+
+Bilinear interpolation
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the three channels (real, imaginary, power) is interpolated along
+range, then along the beam. Power is taken as a positive 17-bit signed
+value::
+
+    v[j] = (c[j][0] * 256 + (c[j][1] - c[j][0]) * fr + 128) >> 8
+    w    = (v[0]    * 256 + (v[1]    - v[0])    * fb + 128) >> 8
+
+This equals c0 * (256 - f) + c1 * f rounded half up, and the result lies
+within the range of its inputs, so it keeps the 16-bit format. The
+interpolated values are WR, WI and WP.
+
+Threshold and velocity
+~~~~~~~~~~~~~~~~~~~~~~
+
+The pixel is above threshold when WP > THRESHOLD, unsigned. A pixel whose
+power is at or below the threshold skips the velocity unit, so zero power
+never reaches the reciprocal.
+
+The velocity CORDIC takes the interpolated lag-one term::
+
+    if WR < 0:  X0 = -WR, Y0 = -WI, Z0 = 0x8000
+    else:       X0 =  WR, Y0 =  WI, Z0 = 0
+    X0 = X0 * 4,  Y0 = Y0 * 4        20 bits signed
+
+    velocity = ((Z_N + 32) mod 65536) >> 6     10 bits, read as signed
+
+Velocity is the angle of the lag-one term rounded to 1/1024 turn, so it
+wraps from +511 to -512 at the aliasing limit. The zero vector (WR = WI =
+0) has velocity 0.
+
+Reciprocal and variance
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The power is normalized, and its reciprocal is formed alongside the velocity
+CORDIC by S restoring division steps, two a cycle::
+
+    lz = leading zeros of WP (16 bits)         0 to 15
+    M  = WP << lz                              2^15 <= M < 2^16
+    U  = floor(D / M)                          S bits
+
+The dividend D = round(2^(S+15) / K_N) folds the CORDIC gain into the
+reciprocal. K_N is the product of sqrt(1 + 2^-2i) over i = 0 to N - 1.
+
+====  ====  ==============
+N     S     D
+====  ====  ==============
+11    12    81,504,122
+12    12    81,504,112
+13    14    326,016,440
+14    14    326,016,438
+15    16    1,304,065,749
+====  ====  ==============
+
+The division starts from the remainder D >> S, which is below M, and takes
+one bit of D into the remainder at each step, from bit S - 1 down to bit 0.
+Then, with X_N of the velocity CORDIC::
+
+    RHO      = (X_N * U) >> (S + 9 - lz)       |R1| / P in 1/256
+    variance = 0 if RHO >= 256, else min(255, 256 - RHO)
+
+Variance saturates at 255 for a magnitude of zero and at 0 where the
+magnitude reaches the power.
+
+Result
+~~~~~~
+
+==========================  ===========  ==========  ==========
+Pixel                       Velocity     Variance    Power
+==========================  ===========  ==========  ==========
+Outside the patch           0            0           0
+At or below threshold       0            0           WP
+Above threshold             velocity     variance    WP
+==========================  ===========  ==========  ==========
+
+A pixel of a patch that was marked invalid is outside. The result of one
+pixel never depends on the pixel before it.
+
+Pipeline
+--------
+
+The block accepts one request a cycle and returns results in order, one for
+each accepted request. Each stage is one register.
+
+======  =================================  =================================
+Stage   Registers                          Work
+======  =================================  =================================
+1       request                            req_x, req_y, buffer tag
+2       offset                             offset, fold, Z0
+3-9     coordinate CORDIC (C = 7)          two iterations a cycle
+10      scaling                            both products
+11      patch index                        descriptor by tag, inside test,
+                                           index and fraction
+12      bank address                       wrapper input registers
+13      SRAM access                        macro read
+14      SRAM capture                       capture at the macro pins
+15      select                             buffer select, parity rotation,
+                                           zero forcing
+16-17   range interpolation                products, then sums
+18-19   beam interpolation                 products, then sums, threshold,
+                                           fold, normalization
+20-26   velocity CORDIC (C = 7)            two iterations and two
+                                           reciprocal steps a cycle
+27      variance                           product, shift, saturation
+28      result                             result register, zeros forced
+======  =================================  =================================
+
+The latency is L = 14 + 2 C cycles: 28 for N = 13 (26 for N = 11, 30 for
+N = 15). A request accepted at clock edge n (req_valid and req_ready high
+before it) has its result on the result port with res_valid high from edge
+n + L - 1 to edge n + L, so the compositor samples it at edge n + L. The
+latency does not change with traffic, stalls, thresholds or inside flags.
+
+The valid bit, the buffer tag, the last-of-tile flag, the inside flag and
+the above-threshold flag travel in every stage without clock gating. All
+other stage registers sit behind a clock gate enabled by the previous
+stage's valid bit and by the flags that say the stage is still needed:
+stages 12 to 19 only for inside pixels, and stages 20 to 27 only for pixels
+above threshold. Every multiplier and every CORDIC stage has AND gates on
+its operands, driven by the same enable. The result register loads on
+valid alone, and the result stage forces the zeros of the result table from
+the ungated flags.
+
+The reciprocal is exact to its S bits, and the clipping of RHO is the only
+saturation in the datapath. The accuracy of the model against floating
+point is measured by ``model/accuracy.py`` (make model-accuracy).
+
+Tiles and buffers
+-----------------
+
+A tile is exactly 1,024 accepted requests. Each buffer is empty, filling,
+full or reading, and keeps its own descriptor. The patch writer takes a
+descriptor only when the buffer it will fill next is empty. The two buffers
+are filled and read alternately, starting with buffer 0 after reset. Each
+request carries the tag of the buffer that its tile reads, so the first
+pixel of a tile can follow the last pixel of the previous tile in the next
+cycle. req_ready is high only while the buffer that the next request will
+read is full or reading.
+
+A buffer is released to the writer when the last pixel of its tile reaches
+the SRAM capture stage (stage 14), whether or not that pixel read the
+macros. The writer's first write to the released buffer reaches the macros
+no earlier than four cycles later.
+
+Full load is back-to-back tiles, each 1,024 cycles, while the next patch is
+written in at most 512 beats alongside, so the block sustains one pixel a
+cycle.
+
+Framing errors
+~~~~~~~~~~~~~~
+
+The writer checks the descriptor when it takes it. A beam count outside 2 to
+16, or a range count that is odd or outside 2 to 64, is a framing error: the
+writer writes nothing and drops beats up to patch_last. A patch whose data
+beats, up to and including the one with patch_last, are fewer or more than
+B * R / 2 is a framing error too: beats beyond B * R / 2 are dropped and not
+written. In every case the patch ends at patch_last, one framing error is
+counted, and the buffer is handed to the reader marked invalid, so its tile
+returns zeros and the tile count stays aligned. patch_last on the
+descriptor beat ends a patch with no data beats.
+
+Clocks and modes
+----------------
+
+===========  ======================  ===========================================
+Clock        Period                  Use
+===========  ======================  ===========================================
+``clk``      7.5 ns (func), 40 ns    core, SRAM macros, patch, request, result
+             (shift)                 and SRAM test ports
+``pclk``     20 ns (func), 40 ns     APB registers
+             (shift)
+===========  ======================  ===========================================
+
+The clocks are asynchronous. Setup uncertainty is 225 ps and hold
+uncertainty 50 ps on ``clk``. In mode ``func``, scan_en and scan_mode are
+0. In mode ``shift``, scan_mode is 1 and scan_en is left free, so that both
+the shift paths and the capture paths are timed at 40 ns.
+
+The only crossings are the apply handshake, the shadow registers (held
+static while the core copies them), the configured bit, the core's event
+counts (Gray coded), and the two reset releases. Each crossing uses a
+two-flop synchronizer behind the wrapper ``csc_sync``.
+
+Resets
+------
+
+``rst_n`` resets the whole color path. It is asserted asynchronously and
+released through a two-flop synchronizer on ``clk``. It clears the pipeline,
+both buffers (empty), the writer (waiting for a descriptor), the active
+geometry and the configured bit. The DMA and the compositor must restart
+their current patch and tile with it: after it, the first beat is a
+descriptor and the next request is the first of a tile.
+
+``presetn`` resets the APB side. It is asserted asynchronously and released
+through a two-flop synchronizer on ``pclk``. It clears the control and
+status registers and the event totals. It does not clear the shadow
+registers, which software writes after power-up.
+
+Each reset must be held low for at least 80 ns (four ``pclk`` periods) with
+both clocks running. This covers the synchronizers on both sides and the
+reload of the event references described in the interface description.
+Either reset may come alone, at any time, or together with the other, in
+either order of release.
+
+In scan_mode both reset synchronizers are bypassed, so that the reset ports
+control the flops directly.
+
+SRAM macros
+-----------
+
+The macro's clock to output is 5.32 ns at the slow corner, so its read data
+go into capture registers at the macro's pins with no logic between. That
+leaves about 1.3 ns of setup slack after uncertainty and 5% derate. Buffer
+select follows in the channel and parity rotation in the centre column,
+in the select stage. The macro needs up to 1.1 ns of hold on its data inputs
+and up to 1.4 ns on its address at the slow corner, which the flow meets
+with delay cells on the macro inputs. A_CLK slew must stay within 0.2 ns.
+The bit masks are tied high, because the writer always writes whole cells,
+A_DLY is tied high, and the macros' own BIST pins are tied inactive.
+
+In scan_mode the macros are disabled. Scan capture cannot observe the
+macro inputs (the wrapper input registers' outputs and the logic between
+them and the macro), and the capture registers load unknown data from the
+disabled macros. A tester must mask the capture registers after a capture
+cycle. No scan bypass is built, because the read path has no logic between
+the macro and its capture register to spare for a multiplexer.
+
+Clock gating and operand isolation
+----------------------------------
+
+Clock gates are sg13g2_slgcp_1 cells behind the wrapper ``csc_clock_gate``.
+Their test enable is scan_en, so every gate is open during shift. At least
+90% of the flops are behind clock gates. Only the valid bits and flags, the
+buffer state, the synchronizers, the reset logic and the handshake flops run
+ungated.
+
+Floorplan
+---------
+
+The outline is a rectangle, long edge north, with an aspect of 1.5 to 1, at
+53% starting utilization (synthesized standard-cell area with scan flops,
+plus the macros, over the core). The macros stand in two columns of four
+against the west and east core edges, from the south edge up. The west
+column holds beam parity 0 and the east column beam parity 1. In each
+column the two buffers' macros of one bank face each other in MX (below) and
+R0 (above) across a shared horizontal channel of at least 80 um, pins
+inward, with the range-parity-0 pair lowest. A channel is reached only
+through its end at the centre column, because the macros block Metal1 to
+Metal4. Macros are never rotated, because their Metal4 supply pins must be
+crossed by Metal5 straps.
+
+The centre column holds the select stage, the bilinear interpolator and, at
+its south end, the SRAM test access. The north band holds, from west to
+east, the APB registers, the patch writer, the request register and
+coordinate unit, and the velocity unit with the result registers. The hop
+of about 0.9 mm from beam interpolation to the velocity CORDIC is stage
+19, whose register is placed in the north band.
+
+Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 straps that
+also cross the macros' Metal4 supply pins, and TopMetal1 straps, which are
+the block's supply pins. TopMetal2 belongs to the chip and carries no shape
+of the block. Static IR drop must stay within 3% on each rail.
+
+Scan
+----
+
+Scan is full scan with eight chains, stitched by placement. Chain 0 is on
+``pclk`` and chains 1 to 7 on ``clk``, and no chain crosses clocks or ends
+on a synchronizer's first stage. scan_in[i] and scan_out[i] are chain i.
