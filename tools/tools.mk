@@ -1,0 +1,39 @@
+# Tool commands
+
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL ?= laypnr
+EQUIVALENCE_TOOL ?= eqcheck
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+RUN_SYNTH = $(SYNTH_TOOL) tools/synth.tcl
+RUN_PNR = $(PNR_TOOL) -exit
+RUN_PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit
+
+# Equivalence of the last netlist of the flow against the RTL
+# The checker refuses inputs reached through a link or lying in its working folder,
+# so it runs in the real build folder with its inputs one folder below.
+EQUIVALENCE_DIR = $(realpath $(FLOW_DIR))/equivalence
+EQUIVALENCE_NETLIST ?= build/flow/5_scan_stitch.odb
+EQUIVALENCE_CELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+EQUIVALENCE_MACRO_LIB = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+
+define run_equivalence
+	@rm -rf $(EQUIVALENCE_DIR)
+	@mkdir -p $(EQUIVALENCE_DIR)/in
+	@echo "equivalence: reference from the RTL"
+	$(SYNTH_TOOL) ref --top $(DESIGN) --lib $(EQUIVALENCE_CELL_LIB) --lib $(EQUIVALENCE_MACRO_LIB) --remove-port scan_out \
+	  --findings $(EQUIVALENCE_DIR)/in/ref.findings -o $(EQUIVALENCE_DIR)/in/ref.v $(RTL_FILES) \
+	  > $(EQUIVALENCE_DIR)/ref.log 2>&1
+	@echo "equivalence: netlist of $(notdir $(EQUIVALENCE_NETLIST)) without the scan outputs"
+	EQUIVALENCE_DB=$(EQUIVALENCE_NETLIST) EQUIVALENCE_OUT=$(EQUIVALENCE_DIR)/in/netlist.v \
+	  $(RUN_PNR) tools/equivalence_netlist.tcl > $(EQUIVALENCE_DIR)/netlist.log 2>&1
+	@cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
+	@sed -e 's|@TOP@|$(DESIGN)|g; s|@CELL_LIB@|$(EQUIVALENCE_CELL_LIB)|; s|@MACRO_LIB@|$(EQUIVALENCE_MACRO_LIB)|' \
+	  tools/equivalence.yaml > $(EQUIVALENCE_DIR)/job.yaml
+	@echo "equivalence: proving, log in $(EQUIVALENCE_DIR)/eqcheck.log"
+	cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE_TOOL) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -5 eqcheck.log; \
+	  if [ $$status -ne 0 ]; then echo "equivalence: FAIL (exit $$status)"; exit 1; fi
+	@echo "equivalence: PASS"
+endef
