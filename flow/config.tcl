@@ -1,0 +1,107 @@
+# Flow settings for sterna_csc
+
+# Design
+set design sterna_csc
+set threads 8
+
+# Folders
+set flow_dir [file dirname [file normalize [info script]]]
+set build_dir build/flow
+set netlist build/synth/$design.v
+
+# Constraints by mode, the first mode is the main one
+set sdc_files [list func flow/constraints/func.sdc shift flow/constraints/shift.sdc]
+if {[info exists ::env(FLOW_SDC_FILES)]} {
+  set sdc_files $::env(FLOW_SDC_FILES)
+}
+
+# Kit views
+set flow_home /opt/orfs/flow
+if {[info exists ::env(FLOW_HOME)]} {
+  set flow_home $::env(FLOW_HOME)
+}
+set platform_dir $flow_home/platforms/ihp-sg13g2
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set slow_cell_lib $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set fast_cell_lib $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set rc_script $platform_dir/setRC.tcl
+
+# SRAM macro
+set macro_master RM_IHPSG13_1P_256x48_c2_bm_bist
+set macro_lef $platform_dir/lef/$macro_master.lef
+set macro_slow_lib $platform_dir/lib/${macro_master}_slow_1p08V_125C.lib
+set macro_fast_lib $platform_dir/lib/${macro_master}_fast_1p32V_m55C.lib
+
+# Cells kept out of synthesis and repair
+# The clock gates are instantiated by hand, and scan flops come in only by the scan swap.
+set dont_use {
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+  sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*
+  sg13g2_antennanp sg13g2_fill* sg13g2_decap*
+}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
+# Floorplan
+set target_utilization 0.53
+set aspect_ratio 1.5
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+# Margin from core to die, 21 sites at the sides and 3 rows at the top and bottom
+set core_margin_x 10.08
+set core_margin_y 11.34
+
+# Macro columns
+set channel_min_height 80.0
+set channel_planned_nets 130
+# Share of the mouth's horizontal tracks that the placed nets may take
+set channel_mouth_limit 0.75
+set channel_layers {Metal3 Metal5}
+set macro_halo_x 4.80
+set macro_halo_y 3.78
+set row_min_width 10.0
+# Highest cell density in a channel during global placement, in percent
+set channel_max_density 60
+
+# Pins
+set pin_file $flow_dir/pins.txt
+set pin_layer_vertical Metal4
+set pin_layer_horizontal Metal3
+set pin_corner_keepout 20.0
+set clock_pin_gap 20.0
+
+# Routing layers
+set signal_layers Metal2-Metal5
+set clock_layers Metal3-Metal5
+
+# Power grid
+set rail_width 0.44
+set top_strap_width 2.20
+set top_strap_pitch 75.60
+set top_strap_offset 13.60
+set macro_strap_width 2.00
+set macro_strap_pitch 13.60
+set macro_strap_offset 4.00
+
+# Scan
+set scan_chains 8
+set scan_clock_of_chain {pclk clk clk clk clk clk clk clk}
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_stripe_height 60.0
+set scan_out_buffer sg13g2_buf_2
+set scan_pairs {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# Placement
+set place_density 0.60
+set place_seed 1
+set setup_margin 0.0
+set max_utilization 85
