@@ -135,9 +135,11 @@ Offset   Name             Access   Fields
 0x028    ERROR_COUNT      R        15:0 framing errors
 =======  ===============  =======  =============================================
 
-Unused bits read 0. A read of CTRL returns 0. A write to a read-only
-register, or any access to another offset, completes with apb_slverr high
-and changes nothing. Such reads return 0.
+Unused bits read 0. A read of CTRL returns 0, and a write of CTRL with
+APPLY = 0 does nothing. A write to STATUS clears CORE_RESET where bit 2 is
+1 and ignores the other bits. A write to a read-only register, or any
+access to another offset, completes with apb_slverr high and changes
+nothing. apb_rdata is 0 for writes and for transfers with apb_slverr.
 
 The six shadow registers hold the geometry and the threshold that software
 writes. They have no reset: a reset never changes them, so software writes
@@ -179,15 +181,19 @@ Event counts
 ~~~~~~~~~~~~
 
 The core counts ended patches, ended tiles and framing errors in 8-bit Gray
-counters, which ``rst_n`` clears. Each count reaches ``pclk`` through a
+counters, which ``rst_n`` clears. A patch, and its framing error, is
+counted when its patch_last beat is taken (also on a descriptor beat), and
+a tile when its 1,024th request is taken. Each count reaches ``pclk`` through a
 two-flop synchronizer and two more register stages, so that it always
 arrives two cycles after the synchronized indication that the core is in
 reset. The APB side adds the difference between each new count and its
 reference to the 16-bit total, modulo 256, and takes the new count as the
 reference. While the core is in reset, and for four cycles after its own
 reset ends, it loads the reference without counting. ``rst_n`` alone
-therefore never adds or loses an event, and ``presetn`` clears the totals.
-The totals wrap at 65,536.
+therefore never adds an event, and ``presetn`` clears the totals. An event
+counted in the last three ``pclk`` periods before ``rst_n`` is asserted can
+be lost, because the reset clears the count before the APB side has taken
+it. The totals wrap at 65,536.
 
 Each reset alone
 ----------------
@@ -246,8 +252,12 @@ ports. mbist_en may change only while the block is idle. While it is high,
 the block refuses patches and requests, and the test port drives the macro
 that mbist_sel selects (macro m = 4 * buffer + 2 * beam parity + range
 parity). In the cycle in which mbist_en changes, every macro is disabled,
-so that no access is half functional and half test. Both buffers are empty
-when it falls.
+so that no access is half functional and half test: a test access sampled
+at the first edge that sees mbist_en high, and a functional access at the
+first edge after it falls, are dropped. While mbist_en is high, both
+buffers are emptied, the writer waits for a descriptor and the tile count
+starts again at the first request. The geometry, the configured bit and the
+event counts are kept. mbist_dout is unknown until the first test read.
 
 A test access is sampled at a rising edge n: a write when mbist_men and
 mbist_wen are high, a read when mbist_men and mbist_ren are high. The word

@@ -87,13 +87,14 @@ Offset and fold
     dy = y - APEX_Y                  14 bits signed
     if dy < 0:  X0 = -dy, Y0 = -dx, Z0 = 0x8000 - ANGLE_START
     else:       X0 =  dy, Y0 =  dx, Z0 =      - ANGLE_START
-    X0 = X0 * 4,  Y0 = Y0 * 4        18 bits signed
+    X0 = X0 * 64,  Y0 = Y0 * 64      22 bits signed
 
 The angle is measured from the +y axis (down the display) toward +x, so a
 pixel straight below the apex has angle 0. The fold by a half turn brings
 every vector into the right half-plane, where the micro-rotations converge.
 Subtracting ANGLE_START here makes the CORDIC deliver the angle relative to
-frame beam 0 directly.
+frame beam 0 directly. The six guard bits keep the flooring shifts of the
+iterations below 0.1 pixel of range error.
 
 CORDIC
 ~~~~~~
@@ -113,9 +114,11 @@ A[i]   41     20     10     5      3      1      1
 =====  =====  =====  =====  =====  =====  =====  =====
 
 X never decreases, so X_N is not negative. X_N is the vector's magnitude
-times 4 K, where K = 1.6467602 is the CORDIC gain, and Z_N is its angle
-plus Z0. The coordinate CORDIC works on 18-bit values and the velocity
-CORDIC on 20-bit values. Neither overflows for any input.
+times K and the guard scale (64 for the coordinates, 16 for velocity),
+where K = 1.6467602 is the CORDIC gain, and Z_N is its angle plus Z0. Both
+CORDICs work on 22-bit values, and neither overflows for any input. The apex
+pixel itself (dx = dy = 0) is no special case: X_N is 0 and Z_N is the sum
+of the table less ANGLE_START, about 99.9 degrees past frame beam 0.
 
 Scaling and patch indices
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -123,12 +126,13 @@ Scaling and patch indices
 The pixel's buffer gives the descriptor (B, R, first beam FB, first cell
 FC) and whether its patch is valid::
 
-    RP = ((X_N * RANGE_SCALE) >> 8) - FC * 256     range in 1/256 cell
+    RP = ((X_N * RANGE_SCALE) >> 12) - FC * 256    range in 1/256 cell
     BP = ((Z_N * BEAM_SCALE)  >> 12) - FB * 256    beam in 1/256 beam
 
 Z_N is read as signed. RANGE_SCALE is 2^14 / (K * pixels per range cell),
-rounded, so the CORDIC gain and the guard bits are folded into it. The
-pixel is inside when its patch is valid and::
+rounded, so the CORDIC gain and the guard bits are folded into it. RP and BP
+are formed at full width (26 and 21 bits signed), so no pixel far outside
+wraps into the patch. The pixel is inside when its patch is valid and::
 
     0 <= RP <= (R - 1) * 256   and   0 <= BP <= (B - 1) * 256
 
@@ -170,7 +174,7 @@ The velocity CORDIC takes the interpolated lag-one term::
 
     if WR < 0:  X0 = -WR, Y0 = -WI, Z0 = 0x8000
     else:       X0 =  WR, Y0 =  WI, Z0 = 0
-    X0 = X0 * 4,  Y0 = Y0 * 4        20 bits signed
+    X0 = X0 * 16,  Y0 = Y0 * 16      22 bits signed
 
     velocity = ((Z_N + 32) mod 65536) >> 6     10 bits, read as signed
 
@@ -205,7 +209,7 @@ The division starts from the remainder D >> S, which is below M, and takes
 one bit of D into the remainder at each step, from bit S - 1 down to bit 0.
 Then, with X_N of the velocity CORDIC::
 
-    RHO      = (X_N * U) >> (S + 9 - lz)       |R1| / P in 1/256
+    RHO      = (X_N * U) >> (S + 11 - lz)      |R1| / P in 1/256
     variance = 0 if RHO >= 256, else min(255, 256 - RHO)
 
 Variance saturates at 255 for a magnitude of zero and at 0 where the
@@ -306,7 +310,8 @@ B * R / 2 is a framing error too: beats beyond B * R / 2 are dropped and not
 written. In every case the patch ends at patch_last, one framing error is
 counted, and the buffer is handed to the reader marked invalid, so its tile
 returns zeros and the tile count stays aligned. patch_last on the
-descriptor beat ends a patch with no data beats.
+descriptor beat ends a patch with no data beats, which is a framing error
+even for a legal descriptor.
 
 Clocks and modes
 ----------------

@@ -1,0 +1,196 @@
+Design review
+=============
+
+The plan of STERNA-CSC was reviewed against its requirements before design
+work began, and again later on a second set of cases. Each fault below was
+shown with a failing case. The fix is now part of the specification or the
+interface description, and the last column names the testbench run
+(``+test=NAME``) or the flow run that covers it.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - The last pixel of a tile lies outside the patch, skips the SRAM
+       read, and its buffer is never released, so patches and requests
+       stall for ever.
+     - serious
+     - The last-of-tile flag and the tag travel ungated, and the buffer is
+       released when that pixel reaches the SRAM capture stage, read or
+       not.
+     - edges (last pixel outside, tile wholly outside, back to back)
+   * - 2
+     - A lag-one phase beyond about 100 degrees. Without a fold the
+       CORDIC turns only 99.9 degrees, so velocity sticks near 284.
+     - serious
+     - Both CORDICs fold their input into the right half-plane first.
+     - velocity (full circle and the wrap); model accuracy check
+   * - 3
+     - One descriptor held for both buffers. The next descriptor is taken
+       during tile n, and most of tile n uses the wrong first beam and
+       counts.
+     - serious
+     - Each buffer keeps its own descriptor, selected by the pixel's tag at
+       the patch-index stage.
+     - edges (back-to-back tiles with differing descriptors)
+   * - 4
+     - Three CORDIC or divider steps a cycle need about 8.1 ns at the
+       slow corner, and two a cycle gave 32 to 34 registers against the
+       30-cycle bound.
+     - serious
+     - Two iterations a cycle, patch index merged into scaling, variance by
+       a reciprocal formed alongside the velocity CORDIC: 28 registers.
+     - trial synthesis of one CORDIC stage, placed timing at the slow
+       corner (runs)
+   * - 5
+     - An outside or below-threshold pixel after an inside one returns its
+       predecessor's result from gated registers.
+     - serious
+     - Flags travel ungated, the result register loads on valid and forces
+       zeros from the flags.
+     - edges, velocity (every order of outside, below and above)
+   * - 6
+     - Events crossed as toggles: either reset alone gains or loses an
+       event.
+     - serious
+     - Event counts kept in the core as Gray codes; the APB side reloads
+       its reference without counting around resets.
+     - core_reset, apb_reset (counters read right after each reset)
+   * - 7
+     - ``presetn`` during a pending apply corrupts the shadows while the
+       core copies them, or drops the request while req_ready is held.
+     - serious
+     - Shadows have no reset; the core copies only while the request is
+       high and resumes if it falls; the APB side stays pending until the
+       acknowledge is low.
+     - apb_reset (``presetn`` in each cycle of an apply)
+   * - 8
+     - ``rst_n`` alone resets the geometry silently, and the writer takes a
+       data beat as a descriptor.
+     - serious
+     - Configured bit, automatic resend, sticky status bit; the DMA and
+       compositor restart with ``rst_n``.
+     - core_reset, both_resets
+   * - 9
+     - A descriptor of 20 beams wraps onto beams 0 to 3; counts of 0 or 1
+       underflow the inside test; an odd range count misaligns cells.
+     - serious
+     - Counts checked when the descriptor is taken; a bad one is a framing
+       error and its buffer goes to the reader invalid.
+     - framing
+   * - 10
+     - Two minimum patches within one ``pclk`` period lose both toggled
+       events.
+     - minor
+     - Gray-coded counts (finding 6).
+     - apb_reset (back-to-back minimum patches), framing
+   * - 11
+     - The test read latency was given as two cycles, but the path has
+       three or four register edges.
+     - minor
+     - The interface description gives four cycles.
+     - mbist (all eight macros)
+   * - 12
+     - A pixel on the last beam or cell reads an unwritten word past the
+       patch, which is X in simulation.
+     - minor
+     - The select stage forces such neighbours to zero; the last line is
+       inside.
+     - edges (first patch after reset)
+   * - 13
+     - A magnitude at or above the power, a zero magnitude, zero power
+       with a zero threshold, or the zero vector overflows or is undefined.
+     - minor
+     - Variance saturates at 0 and 255, power at or below the threshold
+       counts as below, and the zero vector has velocity 0.
+     - velocity; model accuracy check
+   * - 14
+     - In scan_mode the disabled macros put X on the capture registers at
+       every capture.
+     - minor
+     - No bypass, because the read path has no room for a multiplexer;
+       the specification lists what capture cannot observe.
+     - scan shift simulation through every chain (runs)
+   * - 15
+     - The latency moved with the iteration count.
+     - minor
+     - One latency, 14 + 2 ceil(N/2) = 28 cycles at N = 13, stated once.
+     - every traffic run prints ``latency_cycles``; goals on its maximum
+       and spread
+   * - 16
+     - Useful skew on the macro clocks leaves their data and address hold
+       short by up to 0.33 ns.
+     - minor
+     - Delay cells on the macro inputs, A_CLK slew within 0.2 ns.
+     - hold at the slow and fast corners after the clock tree and routing
+       (runs)
+   * - 17
+     - About 228 nets cross each channel's 80 um end, 75% of its tracks.
+     - minor
+     - Buffer select in the channel and test data on the shared write bus,
+       about 130 nets.
+     - global-route congestion at the channel mouths (runs)
+   * - 18
+     - The 0.9 mm hop from the centre column to the north band lands on
+       the first velocity CORDIC stage.
+     - minor
+     - The beam-interpolation output register (stage 19) is placed in the
+       north band, so the hop has a stage of its own.
+     - placed timing at the slow corner (runs)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 19
+     - Software has written part of a new geometry after an apply when
+       ``rst_n`` alone pulses. The automatic resend activates the
+       half-written geometry.
+     - serious
+     - Any accepted shadow write clears the applied flag, and only an
+       apply sets it. Without it nothing is resent and the core waits for
+       software.
+     - core_reset (half-written geometry)
+   * - 20
+     - A valid descriptor with too few or too many beats goes to the reader
+       as valid, so stale or power-up data are shown, and a long patch
+       wraps onto beam 0.
+     - serious
+     - Any beat-count mismatch marks the buffer invalid, and beats beyond
+       the descriptor's count are never written.
+     - framing (short and long beat counts, 514 beats)
+   * - 21
+     - A scan bypass selected by scan_mode is used only in capture, which
+       neither timing mode would cover.
+     - minor
+     - No bypass is built (finding 14). The shift mode sets only
+       scan_mode by case analysis and leaves scan_en free, so the capture
+       paths are timed too.
+     - sign-off timing of the shift mode
+   * - 22
+     - ``rst_n`` clears all Gray bits at once. If the count reaches
+       ``pclk`` one cycle before the core-in-reset indication, the APB
+       side adds thousands of false events.
+     - serious
+     - The synchronized counts pass two more ``pclk`` stages than the
+       indication before any difference is taken, and the minimum
+       ``rst_n`` length covers that delay.
+     - the structure is fixed in the RTL; RTL simulation cannot show
+       synchronizer skew, so this case rests on that structure
