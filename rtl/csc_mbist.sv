@@ -1,0 +1,125 @@
+// SRAM test access
+
+module csc_mbist (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
+  input  logic            mbist_en,
+  input  logic [2:0]      mbist_sel,
+  input  logic            mbist_men,
+  input  logic            mbist_wen,
+  input  logic            mbist_ren,
+  input  logic [7:0]      mbist_addr,
+  input  logic [47:0]     mbist_din,
+  output logic [47:0]     mbist_dout,
+  input  logic            write_valid,
+  input  logic            write_buffer,
+  input  logic            write_parity,
+  input  logic [7:0]      write_address,
+  input  logic [95:0]     write_data,
+  output logic            test_mode,
+  output logic            hold,
+  output logic [7:0]      bus_select,
+  output logic            bus_write,
+  output logic            bus_read,
+  output logic [7:0]      bus_address,
+  output logic [1:0][47:0] bus_data,
+  input  logic [7:0][47:0] read_data
+);
+
+  logic       enable_q;
+  logic       test_read;
+  logic [2:0] read_q;
+  logic [2:0] select_0_q;
+  logic [2:0] select_1_q;
+  logic [2:0] select_2_q;
+  logic [2:0] select_clk;
+  logic       dout_clk;
+
+  // Register a copy of mbist_en
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_q <= 1'b0;
+    end else begin
+      enable_q <= mbist_en;
+    end
+  end
+
+  // Disable every macro in the cycle in which mbist_en changes
+  assign test_mode = mbist_en && enable_q;
+  assign hold = mbist_en ^ enable_q;
+
+  // Put the test access or the writer's beat on the shared bus
+  always_comb begin
+    for (int m = 0; m < 8; m++) begin
+      if (test_mode) begin
+        bus_select[m] = mbist_men && (mbist_sel == m[2:0]);
+      end else begin
+        bus_select[m] = write_valid && (write_buffer == m[2]) && (write_parity == m[1]);
+      end
+    end
+  end
+
+  assign bus_write = test_mode ? mbist_wen : 1'b1;
+  assign bus_read = test_mode && mbist_ren;
+  assign bus_address = test_mode ? mbist_addr : write_address;
+  assign bus_data[0] = test_mode ? mbist_din : write_data[47:0];
+  assign bus_data[1] = test_mode ? mbist_din : write_data[95:48];
+
+  // Follow each test read to its capture register
+  assign test_read = test_mode && mbist_men && mbist_ren;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_q <= '0;
+    end else begin
+      read_q <= {read_q[1:0], test_read};
+    end
+  end
+
+  csc_clock_gate u_gate_select_0 (
+    .clk         (clk),
+    .enable      (test_read),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk[0])
+  );
+
+  csc_clock_gate u_gate_select_1 (
+    .clk         (clk),
+    .enable      (read_q[0]),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk[1])
+  );
+
+  csc_clock_gate u_gate_select_2 (
+    .clk         (clk),
+    .enable      (read_q[1]),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk[2])
+  );
+
+  always_ff @(posedge select_clk[0]) begin
+    select_0_q <= mbist_sel;
+  end
+
+  always_ff @(posedge select_clk[1]) begin
+    select_1_q <= select_0_q;
+  end
+
+  always_ff @(posedge select_clk[2]) begin
+    select_2_q <= select_1_q;
+  end
+
+  // Register the selected capture word
+  csc_clock_gate u_gate_dout (
+    .clk         (clk),
+    .enable      (read_q[2]),
+    .test_enable (scan_en),
+    .gated_clk   (dout_clk)
+  );
+
+  always_ff @(posedge dout_clk) begin
+    mbist_dout <= read_data[select_2_q];
+  end
+
+endmodule
