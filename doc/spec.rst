@@ -269,10 +269,13 @@ the above-threshold flag travel in every stage without clock gating. All
 other stage registers sit behind a clock gate enabled by the previous
 stage's valid bit and by the flags that say the stage is still needed:
 stages 12 to 19 only for inside pixels, and stages 20 to 27 only for pixels
-above threshold. Every multiplier and every CORDIC stage has AND gates on
-its operands, driven by the same enable. The result register loads on
-valid alone, and the result stage forces the zeros of the result table from
-the ungated flags.
+above threshold. The power that a pixel at or below the threshold still
+returns travels through stages 20 to 27 on a line of its own, gated by the
+inside flag. Every multiplier and every CORDIC stage has AND gates on its
+operands, driven by the same enable. The result register is reset, and
+loads in every cycle that brings a valid pixel and in the cycle after, so
+its fields are zero whenever res_valid is low. The result stage forces the
+zeros of the result table from the ungated flags.
 
 The reciprocal is exact to its S bits, and the clipping of RHO is the only
 saturation in the datapath. The accuracy of the model against floating
