@@ -53,6 +53,31 @@ Port                   Dir   Width  Clock   Meaning
 Chain 0 of the scan ports is clocked by ``pclk`` and chains 1 to 7 by
 ``clk``. In functional use, scan_en, scan_mode and mbist_en must be 0.
 
+Port timing
+-----------
+
+Each budget is the time that the neighbour outside takes of the clock
+period, counted from the mean clock arrival at the block's registers. An
+input may change at the clock edge (minimum delay 0).
+
+==============================  ======  ========  ========  =================
+Ports                           Clock   Mode      Budget    Note
+==============================  ======  ========  ========  =================
+patch_*                         clk     both      3.0 ns    DMA adjacent
+req_*, res_*                    clk     both      3.4 ns    compositor
+apb_*                           pclk    both      10 ns
+mbist_*                         clk     both      3.0 ns    test controller
+scan_in[0], scan_out[0]         pclk    func      3.0 ns
+scan_in[7:1], scan_out[7:1]     clk     func      3.0 ns
+scan_in, scan_out, scan_en      both    shift     10 ns     tester
+==============================  ======  ========  ========  =================
+
+Every input is driven as by an sg13g2_buf_4, and every output drives 10 fF
+(a neighbour's port buffer behind about 35 um of wire). In the shift mode
+(25 MHz on both clocks) scan_mode is 1 and the tester changes the resets
+only while the clocks are stopped. Paths between ``clk`` and ``pclk``, and
+from the reset ports, are bounded to 7.5 ns.
+
 Patch stream
 ------------
 
