@@ -1,0 +1,9 @@
+# Router options of its own
+
+# Bound the clock trees
+# The tree builder spends skew on setup unless its skew is bounded, and aims
+# the slew at its leaves by the libraries' pace unless a limit is given.
+set clock_tree_options [list -max_skew $clock_max_skew -max_sink_slew $clock_max_slew]
+
+# Repair nets of ports under case analysis too
+set repair_case_port_options [list -case_ports]
