@@ -8,6 +8,9 @@ PDK_ROOT ?= /opt/pdk
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
+FINAL_DIR := $(FLOW_DIR)/final
+VIEW_DIR := $(FLOW_DIR)/views
+VIEW_FILES := $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN)_slow.lib $(VIEW_DIR)/$(DESIGN)_fast.lib
 
 ifndef RTL_FILES
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -18,10 +21,10 @@ SDC_INPUTS := $(sort $(foreach file,$(filter %.sdc,$(FLOW_SDC_FILES)),$(wildcard
 export FLOW_HOME PDK_ROOT RTL_FILES FLOW_SDC_FILES
 
 .SECONDARY:
-.PHONY: all synth floorplan place ci-flow eqcheck picture clean-flow FORCE
-all: place
+.PHONY: all synth floorplan place cts route gds views ci-flow eqcheck picture clean-flow FORCE
+all: gds
 
-# Flow, from synthesis through detailed placement
+# Flow, from synthesis to GDS
 
 # Record the inputs of a step by content
 # A stamp is rewritten only when a checksum or the file list changes, so a step
@@ -32,11 +35,15 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(basename $(@F)) changed"; fi
 endef
 
-FLOW_COMMON := flow/config.tcl flow/common.tcl
+FLOW_COMMON := flow/config.tcl flow/common.tcl tools/layout_options.tcl
 
 synth: $(SYNTH_DIR)/$(DESIGN).v
 floorplan: $(FLOW_DIR)/3_pdn.odb
 place: $(FLOW_DIR)/6_place.odb $(FLOW_DIR)/6_place.checked
+cts: $(FLOW_DIR)/7_cts.odb
+route: $(FLOW_DIR)/9_detail_route.odb
+gds: $(FINAL_DIR)/$(DESIGN).gds
+views: $(VIEW_FILES)
 
 $(SYNTH_DIR)/synth.inputs: $(RTL_FILES) tools/synth.tcl flow/config.tcl $(SDC_INPUTS) FORCE
 	$(call stamp,$(RTL_FILES) $(FLOW_SDC_FILES))
@@ -59,6 +66,14 @@ $(FLOW_DIR)/5_scan_stitch.inputs: $(FLOW_DIR)/4_global_place.odb flow/scan_stitc
 	$(call stamp,$(FLOW_SDC_FILES))
 $(FLOW_DIR)/6_place.inputs: $(FLOW_DIR)/5_scan_stitch.odb flow/place.tcl $(SDC_INPUTS) $(FLOW_COMMON) FORCE
 	$(call stamp,$(FLOW_SDC_FILES))
+$(FLOW_DIR)/7_cts.inputs: $(FLOW_DIR)/6_place.odb flow/cts.tcl $(SDC_INPUTS) $(FLOW_COMMON) FORCE
+	$(call stamp,$(FLOW_SDC_FILES))
+$(FLOW_DIR)/8_global_route.inputs: $(FLOW_DIR)/7_cts.odb flow/global_route.tcl $(SDC_INPUTS) $(FLOW_COMMON) FORCE
+	$(call stamp,$(FLOW_SDC_FILES))
+$(FLOW_DIR)/9_detail_route.inputs: $(FLOW_DIR)/8_global_route.odb flow/detail_route.tcl $(SDC_INPUTS) $(FLOW_COMMON) FORCE
+	$(call stamp,$(FLOW_SDC_FILES))
+$(FLOW_DIR)/10_finish.inputs: $(FLOW_DIR)/9_detail_route.odb flow/finish.tcl $(SDC_INPUTS) $(FLOW_COMMON) FORCE
+	$(call stamp,$(FLOW_SDC_FILES))
 
 STAGE_SCRIPT_1_floorplan := floorplan
 STAGE_SCRIPT_2_scan_swap := scan_swap
@@ -66,11 +81,35 @@ STAGE_SCRIPT_3_pdn := pdn
 STAGE_SCRIPT_4_global_place := global_place
 STAGE_SCRIPT_5_scan_stitch := scan_stitch
 STAGE_SCRIPT_6_place := place
+STAGE_SCRIPT_7_cts := cts
+STAGE_SCRIPT_8_global_route := global_route
+STAGE_SCRIPT_9_detail_route := detail_route
+STAGE_SCRIPT_10_finish := finish
 
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.inputs
 	@echo "flow: $*, log in $(FLOW_DIR)/$*.log"
 	@$(RUN_PNR) flow/$(STAGE_SCRIPT_$*).tcl > $(FLOW_DIR)/$*.log 2>&1 || { tail -20 $(FLOW_DIR)/$*.log; exit 1; }
-	@grep -h "^floorplan:\|^pins:\|^scan:\|^place:" $(FLOW_DIR)/$*.log || true
+	@grep -h "^floorplan:\|^pins:\|^scan:\|^place:\|^cts:\|^route:\|^global_route:\|^finish:\|^final:" $(FLOW_DIR)/$*.log || true
+
+# Stream the final layout with the kit's cell and macro layouts
+$(FINAL_DIR)/$(DESIGN).gds: $(FLOW_DIR)/10_finish.odb flow/stream_gds.py
+	@echo "flow: GDS, log in $(FLOW_DIR)/stream.log"
+	@$(PYTHON) flow/stream_gds.py --def $(FINAL_DIR)/$(DESIGN).def --map $(PLATFORM_DIR)/sg13g2.map --top $(DESIGN) \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
+	  --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds \
+	  --out $@ > $(FLOW_DIR)/stream.log 2>&1 || { tail -20 $(FLOW_DIR)/stream.log; rm -f $@; exit 1; }
+	@tail -1 $(FLOW_DIR)/stream.log
+
+# Write the hand-off views, each corner's timing model in a session of its own
+$(VIEW_DIR)/views.inputs: $(FLOW_DIR)/10_finish.odb flow/views.tcl $(SDC_INPUTS) $(FLOW_COMMON) FORCE
+	$(call stamp,$(FLOW_SDC_FILES))
+$(VIEW_DIR)/$(DESIGN).lef: $(VIEW_DIR)/views.inputs
+	@echo "flow: abstract, netlist and constraints, log in $(VIEW_DIR)/views.log"
+	@$(RUN_PNR) flow/views.tcl > $(VIEW_DIR)/views.log 2>&1 || { tail -20 $(VIEW_DIR)/views.log; exit 1; }
+$(VIEW_DIR)/$(DESIGN)_%.lib: $(VIEW_DIR)/views.inputs
+	@echo "flow: $* corner timing model, log in $(VIEW_DIR)/views_$*.log"
+	@VIEW_CORNER=$* $(RUN_PNR) flow/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 || { tail -20 $(VIEW_DIR)/views_$*.log; exit 1; }
+	@grep -h "^views:" $(VIEW_DIR)/views_$*.log
 
 # Check a placed stage against the floorplan and scan targets
 CHECK_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
@@ -88,9 +127,13 @@ ci-flow: $(FLOW_DIR)/5_scan_stitch.odb $(FLOW_DIR)/5_scan_stitch.checked
 eqcheck: $(FLOW_DIR)/5_scan_stitch.odb
 	$(run_equivalence)
 
-picture: $(FLOW_DIR)/6_place.png
+# Draw the final layout at 3 um a pixel, which keeps the picture small
+picture: $(FLOW_DIR)/10_finish.png
+$(FLOW_DIR)/10_finish.png: PICTURE_RESOLUTION = 3
+PICTURE_RESOLUTION ?= 1.5
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
-	@PICTURE_DEF=$(FLOW_DIR)/$*.def PICTURE_FILE=$@ $(RUN_PICTURE) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
+	@PICTURE_DEF=$(FLOW_DIR)/$*.def PICTURE_FILE=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	  $(RUN_PICTURE) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
 	@echo "flow: picture in $@"
 

@@ -38,7 +38,7 @@
   "model": "model/csc_model.py",
   "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/func.sdc"]},
+  "flow": {"config": "flow/config.tcl", "sdc": ["flow/constraints/func.sdc"]},
   "goal": {"figure": "bench_pixels_per_kcycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

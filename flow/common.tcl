@@ -1,6 +1,7 @@
 # Procedures shared by the stages
 
 source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] .. tools layout_options.tcl]
 set_thread_count $threads
 
 proc read_views {} {
@@ -36,6 +37,25 @@ proc load_stage {stage} {
   read_views
   read_db $build_dir/$stage.odb
   read_constraints
+  mark_read_data
+}
+
+# Keep repair off the nets from the macros' read data pins, or hand them back
+proc mark_read_data {} {
+  global macro_read_pins keep_read_data
+  set count 0
+  foreach inst [macro_instances] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [string match $macro_read_pins [[$iterm getMTerm] getName]]} {
+        $net setDoNotTouch $keep_read_data
+        incr count
+      }
+    }
+  }
+  if {$keep_read_data} {
+    puts "flow: $count read data nets kept unbuffered"
+  }
 }
 
 # Connect the supplies of cells made since the grid, then save
@@ -72,4 +92,115 @@ proc dbu {microns} {
 
 proc microns {dbu} {
   return [ord::dbu_to_microns $dbu]
+}
+
+# Read every mode's constraints again, once the clock tree is built
+# The files then propagate the clocks and count port delays from the mean clock arrival.
+proc reread_constraints {} {
+  global sdc_files build_dir
+  set ::clock_tree_built 1
+  log_begin $build_dir/constraints_tree.log
+  foreach {mode file} $sdc_files {
+    read_sdc -mode $mode $file
+  }
+  log_end
+}
+
+# Find the clock nets, from each clock port through buffers, inverters and clock gates
+proc clock_nets {} {
+  set block [ord::get_db_block]
+  set found {}
+  set queue {}
+  foreach clock [all_clocks] {
+    foreach port [get_ports -quiet [get_property $clock sources]] {
+      set bterm [$block findBTerm [get_name $port]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        lappend queue [$bterm getNet]
+      }
+    }
+  }
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $found $net]} {
+      continue
+    }
+    dict set found $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] ni {A CLK}} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[[$output getMTerm] getName] in {X Y GCLK} && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# Print the worst setup and hold slack of every scene
+proc report_slack {tag} {
+  foreach scene [get_scenes] {
+    puts [format "%s: %s worst setup slack %.3f ns, hold slack %.3f ns" $tag [get_name $scene] \
+      [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
+  }
+  puts [format "%s: setup TNS %.3f ns" $tag [sta::total_negative_slack -max]]
+}
+
+# Find the channel between the macros of a column, and its mouth at the centre column
+# Each is {name mouth_x bottom top} in microns.
+proc channel_mouths {} {
+  set core [[ord::get_db_block] getCoreArea]
+  set centre [expr {([$core xMin] + [$core xMax]) / 2}]
+  set columns {}
+  foreach inst [macro_instances] {
+    set box [$inst getBBox]
+    set side [expr {[$box xMax] < $centre ? "west" : "east"}]
+    dict lappend columns $side [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+  }
+  set mouths {}
+  dict for {side boxes} $columns {
+    set boxes [lsort -integer -index 0 $boxes]
+    foreach lower [lrange $boxes 0 end-1] upper [lrange $boxes 1 end] {
+      lassign $lower lower_bottom lower_top x0 x1
+      set upper_bottom [lindex $upper 0]
+      if {$upper_bottom <= $lower_top} {
+        continue
+      }
+      set mouth [expr {$side eq "west" ? $x1 : $x0}]
+      lappend mouths [list [format "%s channel at y %.0f" $side [microns $lower_top]] \
+        [microns $mouth] [microns $lower_top] [microns $upper_bottom]]
+    }
+  }
+  return $mouths
+}
+
+# Check that each clock has a tree and no clock net drives more than the limit
+# Antenna diodes are left out, as the fanout limit leaves them out.
+proc check_clock_nets {tag} {
+  global clock_fanout_limit antenna_diode
+  set block [ord::get_db_block]
+  set nets [clock_nets]
+  set widest 0
+  foreach net $nets {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $antenna_diode} {
+        incr loads
+      }
+    }
+    set widest [expr {max($widest, $loads)}]
+    if {[llength [$net getBTerms]] && $loads != 1} {
+      error "$tag: clock port net [$net getName] drives $loads pins, not the root of a tree"
+    }
+  }
+  puts "$tag: [llength $nets] clock nets, fanout up to $widest"
+  if {$widest > $clock_fanout_limit} {
+    error "$tag: a clock net drives $widest pins, over the limit of $clock_fanout_limit"
+  }
 }

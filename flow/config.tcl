@@ -26,12 +26,21 @@ set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set slow_cell_lib $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set fast_cell_lib $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set rc_script $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules
 
 # SRAM macro
 set macro_master RM_IHPSG13_1P_256x48_c2_bm_bist
 set macro_lef $platform_dir/lef/$macro_master.lef
 set macro_slow_lib $platform_dir/lib/${macro_master}_slow_1p08V_125C.lib
 set macro_fast_lib $platform_dir/lib/${macro_master}_fast_1p32V_m55C.lib
+
+# Macro read data left unbuffered
+# The macro's Liberty gives A_DOUT a capacitance limit of 6.4e-14 pF, a unit slip
+# against tables that reach 0.064 pF. The constraints set 0.064 pF on these pins,
+# but repair keeps the tighter Liberty limit and would buffer every read bit in
+# front of its capture register, so the nets are marked dont_touch.
+set macro_read_pins A_DOUT*
+set keep_read_data 1
 
 # Cells kept out of synthesis and repair
 # The clock gates are instantiated by hand, and scan flops come in only by the scan swap.
@@ -105,3 +114,21 @@ set place_density 0.60
 set place_seed 1
 set setup_margin 0.0
 set max_utilization 85
+
+# Clock tree
+# The Liberty fanout limit of 8 holds on clock nets too, so no leaf drives more.
+set clock_fanout_limit 8
+set clock_max_slew 0.20
+set clock_max_skew 0.15
+set macro_clock_max_slew 0.20
+
+# Repair after the tree
+set hold_margin 0.10
+
+# Global route
+# Capacity kept back on each layer, which makes detailed routing much faster
+set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+# Decap cells break the kit's rule M1.b, so the rows get plain fill only.
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -18,5 +18,9 @@ gui::set_display_controls "Nets/Signal" visible false
 gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
 gui::set_display_controls "Misc/Instances/*" visible true
-save_image -resolution 1.5 $image
+set resolution 1.5
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution $image
 puts "picture: $image"

@@ -21,9 +21,10 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 
 # Repair slew, load and fanout, the scan enable tree included
-# The scan enable is a constant in the functional mode, so its port net needs -case_ports.
+# The scan enable is a constant in the functional mode, so its port net is
+# repaired with the router's option for ports under case analysis.
 estimate_parasitics -placement
-repair_design -case_ports -max_utilization $max_utilization
+repair_design {*}$repair_case_port_options -max_utilization $max_utilization
 detailed_placement
 
 # Repair setup in every mode and corner

@@ -1,0 +1,75 @@
+# Clock trees and repair
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 6_place
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set reports $build_dir/reports
+file mkdir $reports
+
+# Buffer every port, so that no port meets logic directly
+# Clock ports are left to the tree, whose root buffer stands behind them.
+buffer_ports -inputs -outputs -max_utilization $max_utilization
+
+# Put each read data capture register in front of its macro pin
+# The read path has slack, so the placer pulls these registers toward the select
+# logic and leaves A_DOUT wires beyond the load range of the macro's tables.
+set block [ord::get_db_block]
+set moved 0
+foreach macro [macro_instances] {
+  set box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match $macro_read_pins [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    if {[$pin yMin] > ([$box yMin] + [$box yMax]) / 2} {
+      set y [expr {[$box yMax] + [dbu $macro_halo_y]}]
+    } else {
+      set y [expr {[$box yMin] - [dbu $macro_halo_y] - [dbu $row_height]}]
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [$load getInst] ne $macro} {
+        [$load getInst] setLocation $x $y
+        incr moved
+      }
+    }
+  }
+}
+detailed_placement
+puts "cts: $moved capture registers moved to their macro pins"
+
+# Repair the read data nets, which now run from the channels
+estimate_parasitics -placement
+repair_design -max_utilization $max_utilization
+detailed_placement
+
+# Build the trees of clk and pclk
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size $clock_fanout_limit {*}$clock_tree_options
+check_clock_nets cts
+
+# Time the ports from the mean clock arrival
+reread_constraints
+estimate_parasitics -placement
+report_slack tree
+
+# Repair setup, then hold with a margin, in every mode and corner
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+detailed_placement
+check_placement
+
+# Report
+estimate_parasitics -placement
+report_design_area
+report_slack cts
+report_clock_skew > $reports/7_cts_skew.txt
+report_cell_usage > $reports/7_cts_cells.txt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/7_cts_setup.txt
+report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/7_cts_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_cts_limits.txt
+
+save_stage 7_cts

@@ -1,0 +1,36 @@
+Runs
+====
+
+Each run that decided something about the layout has a record in this folder,
+named in the table. Slacks are from the flow's own extraction after routing,
+the worst over both modes at the named corner. Overflow counts the global
+route's tracks over the capacity that the layer adjustments keep back, because
+no run overflowed the tracks themselves. DRC is the detailed router's count of
+violations, and area is the standard-cell area without filler cells.
+
+===  =========================  ==========  ========  =====  ========  ========  ===  ========
+Run  Inputs                     Stage       WNS slow  TNS    Hold      Overflow  DRC  Area
+                                                                 fast                 (um2)
+===  =========================  ==========  ========  =====  ========  ========  ===  ========
+01   commit 129e395, new        GDS         +0.676    0      +0.066    122       0    521,005
+     stages
+02   run 01, channel regions    global      n/a       n/a    n/a       failed    n/a  n/a
+                                route
+03   run 01, capture            GDS         +0.548    0      +0.061    239       0    521,834
+     registers at the pins
+04   commit 60aaf82, netlist    GDS, views  +0.716    0      +0.075    95        0    542,716
+     024c65d5
+===  =========================  ==========  ========  =====  ========  ========  ===  ========
+
+=====  ==============================
+Run    Record
+=====  ==============================
+01     ``01_first_layout.rst``
+02     ``02_channel_regions.rst``
+03     ``03_capture_registers.rst``
+04     ``04_port_buffers.rst``
+=====  ==============================
+
+Run 04 is the layout in ``build/flow/final``. Sign-off read it with a setup
+slack of +0.645 ns and a hold slack of +0.053 ns, and passed slack,
+electrical, clocks, routing, antenna and placement.
