@@ -216,7 +216,7 @@ reference to the 16-bit total, modulo 256, and takes the new count as the
 reference. While the core is in reset, and for four cycles after its own
 reset ends, it loads the reference without counting. ``rst_n`` alone
 therefore never adds an event, and ``presetn`` clears the totals. An event
-counted in the last three ``pclk`` periods before ``rst_n`` is asserted can
+counted in the last four ``pclk`` periods (80 ns) before ``rst_n`` is asserted can
 be lost, because the reset clears the count before the APB side has taken
 it. The totals wrap at 65,536.
 

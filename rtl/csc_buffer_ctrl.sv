@@ -44,12 +44,16 @@ module csc_buffer_ctrl (
   logic                read_buffer;
   logic                fill_buffer_d;
   logic                read_buffer_d;
+  logic                ready_q;
   logic [9:0]          pixel_q;
   logic [9:0]          pixel_d;
   logic                pixel_clk;
   logic [1:0]          descriptor_clk;
 
   // Take pixel requests
+  // Refuse requests from the first cycle of SRAM test access
+  assign req_ready = ready_q && !mbist_en;
+
   assign request_accept = req_valid && req_ready;
   assign request_tag = read_buffer;
   assign request_last = (pixel_q == 10'd1023);
@@ -102,7 +106,7 @@ module csc_buffer_ctrl (
       fill_buffer <= 1'b0;
       read_buffer <= 1'b0;
       desc_valid <= 2'b00;
-      req_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
       state_q <= state_d;
       fill_buffer <= fill_buffer_d;
@@ -116,7 +120,7 @@ module csc_buffer_ctrl (
           desc_valid[b] <= 1'b0;
         end
       end
-      req_ready <= request_open_next && !mbist_en
+      ready_q <= request_open_next && !mbist_en
                    && (state_d[read_buffer_d] == FULL || state_d[read_buffer_d] == READING);
     end
   end

@@ -27,6 +27,7 @@ module csc_patch_writer (
 
   logic       accept;
   logic       in_data;
+  logic       ready_q;
   logic       in_data_next;
   logic       descriptor_good;
   logic       good_q;
@@ -40,6 +41,9 @@ module csc_patch_writer (
   logic       limit_clk;
   logic       count_clk;
   logic       beat_clk;
+
+  // Refuse beats from the first cycle of SRAM test access
+  assign patch_ready = ready_q && !mbist_en;
 
   assign accept = patch_valid && patch_ready;
 
@@ -71,12 +75,12 @@ module csc_patch_writer (
       in_data <= 1'b0;
       good_q <= 1'b0;
       overflow_q <= 1'b0;
-      patch_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else if (mbist_en) begin
       in_data <= 1'b0;
       good_q <= 1'b0;
       overflow_q <= 1'b0;
-      patch_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
       in_data <= in_data_next;
       if (descriptor_accept) begin
@@ -85,7 +89,7 @@ module csc_patch_writer (
       end else if (accept && at_end) begin
         overflow_q <= 1'b1;
       end
-      patch_ready <= in_data_next || fill_free_next;
+      ready_q <= in_data_next || fill_free_next;
     end
   end
 

@@ -147,3 +147,9 @@ reason = "the kit's Liberty gives A_DOUT a max_capacitance of 6.4e-14 pF, a unit
 what = "unread_input"
 names = ["apb_addr[0]", "apb_addr[1]", "apb_wdata[16]", "apb_wdata[17]", "apb_wdata[18]", "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
 reason = "APB addresses are word aligned, so the two low address bits are ignored, and no register is wider than 16 bits"
+
+# Activity for power: the sustained window of the full-load run
+[power]
+workload = "test=workload"
+from_ns = "window_from_ns"
+to_ns = "window_to_ns"

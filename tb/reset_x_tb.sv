@@ -1,0 +1,173 @@
+// Reset check with idle inputs
+
+`timescale 1ns/1ps
+
+module reset_x_tb;
+
+  localparam real CLK_NS = 7.5;
+  localparam real PCLK_NS = 20.0;
+  localparam real PCLK_PHASE_NS = 3.3;
+  localparam real RESET_NS = 80.0;
+  localparam real RESET_START_NS = 61.7;
+  localparam int CYCLES = 400;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic patch_valid = 1'b0;
+  logic patch_ready;
+  logic patch_last = 1'b0;
+  logic [95:0] patch_data = '0;
+  logic req_valid = 1'b0;
+  logic req_ready;
+  logic [11:0] req_x = '0;
+  logic [11:0] req_y = '0;
+  logic res_valid;
+  logic [9:0] res_velocity;
+  logic [7:0] res_variance;
+  logic [15:0] res_power;
+  logic pclk = 1'b0;
+  logic presetn = 1'b1;
+  logic apb_sel = 1'b0;
+  logic apb_enable = 1'b0;
+  logic apb_write = 1'b0;
+  logic [11:0] apb_addr = '0;
+  logic [31:0] apb_wdata = '0;
+  logic [31:0] apb_rdata;
+  logic apb_ready;
+  logic apb_slverr;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+  logic mbist_en = 1'b0;
+  logic [2:0] mbist_sel = '0;
+  logic mbist_men = 1'b0;
+  logic mbist_wen = 1'b0;
+  logic mbist_ren = 1'b0;
+  logic [7:0] mbist_addr = '0;
+  logic [47:0] mbist_din = '0;
+  logic [47:0] mbist_dout;
+
+  sterna_csc dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .patch_valid(patch_valid),
+    .patch_ready(patch_ready),
+    .patch_last(patch_last),
+    .patch_data(patch_data),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_x(req_x),
+    .req_y(req_y),
+    .res_valid(res_valid),
+    .res_velocity(res_velocity),
+    .res_variance(res_variance),
+    .res_power(res_power),
+    .pclk(pclk),
+    .presetn(presetn),
+    .apb_sel(apb_sel),
+    .apb_enable(apb_enable),
+    .apb_write(apb_write),
+    .apb_addr(apb_addr),
+    .apb_wdata(apb_wdata),
+    .apb_rdata(apb_rdata),
+    .apb_ready(apb_ready),
+    .apb_slverr(apb_slverr),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .mbist_en(mbist_en),
+    .mbist_sel(mbist_sel),
+    .mbist_men(mbist_men),
+    .mbist_wen(mbist_wen),
+    .mbist_ren(mbist_ren),
+    .mbist_addr(mbist_addr),
+    .mbist_din(mbist_din),
+    .mbist_dout(mbist_dout)
+  );
+
+  // Clocks, asynchronous to each other
+  always #(CLK_NS / 2.0) clk = ~clk;
+
+  initial begin
+    #(PCLK_PHASE_NS);
+    forever begin
+      pclk = 1'b1;
+      #(PCLK_NS / 2.0);
+      pclk = 1'b0;
+      #(PCLK_NS / 2.0);
+    end
+  end
+
+  // Outputs of each clock, as one word
+  wire [35:0] core_outputs = {patch_ready, req_ready, res_valid, res_velocity, res_variance, res_power};
+  wire [9:0] apb_outputs = {apb_ready, apb_slverr, scan_out};
+
+  bit checking = 1'b0;
+  int samples = 0;
+  int unknown = 0;
+  int reported = 0;
+  logic [31:0] signature = 32'h0;
+
+  function automatic logic [31:0] fold(logic [31:0] value, logic [63:0] word);
+    logic [31:0] mixed = value ^ word[31:0] ^ {word[63:32]};
+    return {mixed[30:0], mixed[31]} * 32'h9E37_79B1 + 32'h7F4A_7C15;
+  endfunction
+
+  function automatic void judge(string clock_name, logic [63:0] word, string names);
+    samples++;
+    if ($isunknown(word)) begin
+      unknown++;
+      if (reported < 10) begin
+        $display("reset: unknown %s output at %0.1f ns: %s = %b", clock_name, $realtime, names, word);
+        reported++;
+      end
+    end
+    signature = fold(signature, word);
+  endfunction
+
+  // Sample between rising edges
+  always @(negedge clk) begin
+    if (checking) judge("clk", 64'(core_outputs), "{patch_ready, req_ready, res_valid, res_velocity, res_variance, res_power}");
+  end
+
+  always @(negedge pclk) begin
+    if (checking) judge("pclk", 64'(apb_outputs), "{apb_ready, apb_slverr, scan_out}");
+  end
+
+  initial begin
+    $display("reset: inputs idle, clk %0.1f ns, pclk %0.1f ns", CLK_NS, PCLK_NS);
+
+    // Show the start state, then hold both resets for exactly their least length
+    #(RESET_START_NS - 1.0);
+    $display("reset: outputs before reset %b %b", core_outputs, apb_outputs);
+    #1.0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    $display("reset: both resets asserted at %0.1f ns", $realtime);
+    #(RESET_NS);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    $display("reset: both resets released at %0.1f ns, after %0.1f ns", $realtime, RESET_NS);
+
+    checking = 1'b1;
+    repeat (CYCLES) @(posedge clk);
+    #1;
+    checking = 1'b0;
+
+    $display("reset: %0d samples over %0d clk cycles, %0d unknown", samples, CYCLES, unknown);
+    $display("reset: final outputs patch_ready %b req_ready %b res_valid %b apb_ready %b apb_slverr %b scan_out %b",
+             patch_ready, req_ready, res_valid, apb_ready, apb_slverr, scan_out);
+    $display("reset: signature %08h", signature);
+    if (unknown != 0) begin
+      $display("RESET X FAIL");
+      $error("%0d samples with an unknown output after reset", unknown);
+    end
+    else begin
+      $display("RESET X PASS");
+    end
+    $finish;
+  end
+
+endmodule
