@@ -139,3 +139,12 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+
+# Reduce the final picture for the README
+CONVERT ?= convert
+doc/layout.png: $(FLOW_DIR)/10_finish.png
+	$(CONVERT) $< -resize 600x -colors 64 $@
+
+# Verification, sign-off and the project's own checks
+include verify.mk
+-include checks.mk
