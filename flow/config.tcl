@@ -58,6 +58,13 @@ set aspect_ratio 1.5
 set site CoreSite
 set site_width 0.48
 set row_height 3.78
+# Outline frozen at RTL freeze
+# The core was sized by the 53% rule from the frozen RTL's netlist, 486,295 um2
+# of cells with every flop as its scan twin and 566,799 um2 of macros. Later
+# netlists keep it, and the floorplan only reports their utilization.
+set frozen_sites 3597
+set frozen_rows 304
+
 # Margin from core to die, 21 sites at the sides and 3 rows at the top and bottom
 set core_margin_x 10.08
 set core_margin_y 11.34

@@ -33,6 +33,13 @@ foreach inst [$block getInsts] {
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 set sites [expr {int(round(sqrt($core_area * $aspect_ratio) / $site_width))}]
 set rows [expr {int(round(sqrt($core_area / $aspect_ratio) / $row_height))}]
+puts [format "floorplan: the 53 %% rule gives %d rows of %d sites" $rows $sites]
+
+# Keep the frozen outline
+if {[info exists frozen_sites]} {
+  set sites $frozen_sites
+  set rows $frozen_rows
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
