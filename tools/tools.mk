@@ -37,3 +37,7 @@ define run_equivalence
 	  if [ $$status -ne 0 ]; then echo "equivalence: FAIL (exit $$status)"; exit 1; fi
 	@echo "equivalence: PASS"
 endef
+
+# Run the testbench in the simulator: sources, simulator seed, plusargs
+SIM_TOOL ?= poppy
+run_bench = $(SIM_TOOL) sim -DFUNCTIONAL --timescale 1ns/1ps $(1) --top sterna_csc_tb --seed $(2) $(3)
