@@ -192,5 +192,6 @@ Second review
      - The synchronized counts pass two more ``pclk`` stages than the
        indication before any difference is taken, and the minimum
        ``rst_n`` length covers that delay.
-     - the structure is fixed in the RTL; RTL simulation cannot show
-       synchronizer skew, so this case rests on that structure
+     - reset runs with synchronizers that settle a cycle late at random
+       (make skew-sim); the same runs fail when the counts skip their two
+       stages (make skew-sim-fault)
