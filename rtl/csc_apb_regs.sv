@@ -131,9 +131,16 @@ module csc_apb_regs (
     .gated_clk   (delay_clk)
   );
 
-  always_ff @(posedge delay_clk) begin
-    count_delay <= count_sync;
-    count_gray <= count_delay;
+  // Clear the delay stages with this side's reset, since their clock gate
+  // compares them and would otherwise start from an unknown state
+  always_ff @(posedge delay_clk or negedge presetn) begin
+    if (!presetn) begin
+      count_delay <= '0;
+      count_gray <= '0;
+    end else begin
+      count_delay <= count_sync;
+      count_gray <= count_delay;
+    end
   end
 
   // Count four cycles after reset
