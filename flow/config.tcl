@@ -108,7 +108,10 @@ set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_stripe_height 60.0
-set scan_out_buffer sg13g2_buf_2
+# Gate each scan output with scan_mode, so that it stays 0 in function as the
+# RTL ties it, and shows no unknown after reset
+set scan_out_gate sg13g2_and2_2
+set scan_mode_port scan_mode
 set scan_pairs {
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2

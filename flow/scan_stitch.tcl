@@ -264,7 +264,8 @@ proc output_net {inst} {
   return $net
 }
 
-set buffer_master [[ord::get_db] findMaster $scan_out_buffer]
+set gate_master [[ord::get_db] findMaster $scan_out_gate]
+set scan_mode_net [port_net $scan_mode_port]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set members $chain_flops($chain)
   if {[llength $members] == 0} {
@@ -290,7 +291,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous [output_net $inst]
   }
 
-  # Replace the tie cell on the scan output by a buffer from the last flop
+  # Replace the tie cell on the scan output by a gate from the last flop
   set out_bterm [$block findBTerm "$scan_out_port\[$chain\]"]
   set out_net [port_net "$scan_out_port\[$chain\]"]
   foreach iterm [$out_net getITerms] {
@@ -298,12 +299,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       odb::dbInst_destroy [$iterm getInst]
     }
   }
-  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-  [$buffer findITerm A] connect $previous
-  [$buffer findITerm X] connect $out_net
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_mode_net
+  [$gate findITerm X] connect $out_net
   set pin_box [$out_bterm getBBox]
-  $buffer setLocation [expr {[$pin_box xMin] - [$buffer_master getWidth] / 2}] [$core yMin]
-  $buffer setPlacementStatus PLACED
+  $gate setLocation [expr {[$pin_box xMin] - [$gate_master getWidth] / 2}] [$core yMin]
+  $gate setPlacementStatus PLACED
 
   set last [lindex $members end]
   puts [format "scan: chain %d on %s, %d flops, from %s to %s" $chain $clock_of($last) \

@@ -368,13 +368,17 @@ def check_scan(check, design, settings):
                     found.extend(forward(out))
         return found
 
+    def scan_output_gate(inst):
+        master = components[inst]["master"]
+        return master.startswith("sg13g2_and2_") and port_net.get("scan_mode") in pins_of[inst].values()
+
     def reaches_port(net, port, depth=0):
         if port_net.get(port) == net:
             return True
         if depth > 32:
             return False
         for inst, pin in loads.get(net, []):
-            if repeater(inst):
+            if repeater(inst) or scan_output_gate(inst):
                 out = pins_of[inst].get("X", pins_of[inst].get("Y"))
                 if out and reaches_port(out, port, depth + 1):
                     return True
