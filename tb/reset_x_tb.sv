@@ -111,16 +111,16 @@ module reset_x_tb;
   logic [31:0] signature = 32'h0;
 
   function automatic logic [31:0] fold(logic [31:0] value, logic [63:0] word);
-    logic [31:0] mixed = value ^ word[31:0] ^ {word[63:32]};
+    logic [31:0] mixed = value ^ word[31:0] ^ word[63:32];
     return {mixed[30:0], mixed[31]} * 32'h9E37_79B1 + 32'h7F4A_7C15;
   endfunction
 
-  function automatic void judge(string clock_name, logic [63:0] word, string names);
+  function automatic void judge(string clock_name, logic [63:0] word, string names, string value);
     samples++;
     if ($isunknown(word)) begin
       unknown++;
       if (reported < 10) begin
-        $display("reset: unknown %s output at %0.1f ns: %s = %b", clock_name, $realtime, names, word);
+        $display("reset: unknown %s output at %0.1f ns: %s = %s", clock_name, $realtime, names, value);
         reported++;
       end
     end
@@ -129,11 +129,13 @@ module reset_x_tb;
 
   // Sample between rising edges
   always @(negedge clk) begin
-    if (checking) judge("clk", 64'(core_outputs), "{patch_ready, req_ready, res_valid, res_velocity, res_variance, res_power}");
+    if (checking)
+      judge("clk", 64'(core_outputs), "{patch_ready, req_ready, res_valid, res_velocity, res_variance, res_power}",
+            $sformatf("%b", core_outputs));
   end
 
   always @(negedge pclk) begin
-    if (checking) judge("pclk", 64'(apb_outputs), "{apb_ready, apb_slverr, scan_out}");
+    if (checking) judge("pclk", 64'(apb_outputs), "{apb_ready, apb_slverr, scan_out}", $sformatf("%b", apb_outputs));
   end
 
   initial begin

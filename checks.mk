@@ -1,0 +1,52 @@
+# Project's own checks, run by make signoff after the sign-off command
+
+include tools/checks.mk
+
+CHECK_DIR := build/checks
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# Keep compiled Python out of the checkout
+export PYTHONDONTWRITEBYTECODE := 1
+
+# Inputs, by default the final layout
+# Point them at an earlier stage to check it, for example
+# make check-scan CHECK_LAYOUT=build/flow/6_place.def
+CHECK_LAYOUT ?= $(FLOW_DIR)/final/$(DESIGN).def
+CHECK_SPEF ?= $(FLOW_DIR)/final/$(DESIGN).spef
+CHECK_SPEF_SLOW ?= $(FLOW_DIR)/views/$(DESIGN)_slow.spef
+CHECK_SPEF_FAST ?= $(FLOW_DIR)/views/$(DESIGN)_fast.spef
+CHECK_GDS ?= $(FLOW_DIR)/final/$(DESIGN).gds
+CHECK_SYNTH_NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
+
+OWN_CHECKS := check-scan check-reset-x check-power check-clocks check-topmetal2 check-utilization
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+# Run every check, even after one fails
+own-checks:
+	@passed=0; failed=""; \
+	for target in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); else failed="$$failed $$target"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "own-checks: PASS, $$passed checks"
+
+check-scan:
+	@$(PYTHON) scripts/checks/scan.py --layout $(CHECK_LAYOUT) --out $(CHECK_DIR)/scan
+
+check-reset-x:
+	@$(PYTHON) scripts/checks/reset_x.py --layout $(CHECK_LAYOUT) --out $(CHECK_DIR)/reset_x
+
+check-power:
+	@$(PYTHON) scripts/checks/power.py --layout $(CHECK_LAYOUT) --spef "$(CHECK_SPEF)" --out $(CHECK_DIR)/power
+
+check-clocks:
+	@$(PYTHON) scripts/checks/clocks.py --layout $(CHECK_LAYOUT) --spef-slow $(CHECK_SPEF_SLOW) \
+	  --spef-fast $(CHECK_SPEF_FAST) --out $(CHECK_DIR)/clocks
+
+check-topmetal2:
+	@$(KLAYOUT_PYTHON) scripts/checks/topmetal2.py --gds $(CHECK_GDS) --top $(DESIGN)
+
+check-utilization:
+	@$(PYTHON) scripts/checks/utilization.py --layout $(CHECK_LAYOUT) --synth $(CHECK_SYNTH_NETLIST) \
+	  --out $(CHECK_DIR)/utilization

@@ -1,0 +1,13 @@
+# Netlist of a layout for simulation
+
+set check netlist
+source [file join [file dirname [file normalize [info script]]] common.tcl]
+
+set block [read_layout [need_env CHECK_LAYOUT]]
+set netlist [need_env CHECK_NETLIST]
+
+# Leave out the fill cells, which have no model
+write_verilog -remove_cells $filler_cells $netlist
+puts "netlist: wrote $netlist"
+
+finish 0
