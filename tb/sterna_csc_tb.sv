@@ -781,7 +781,7 @@ module sterna_csc_tb;
   // The word read at edge n is on mbist_dout from edge n + 3 until the next
   // read, so the sample before edge m shows the last read at or before m - 4
   task automatic sample_test_port();
-    if (mbist_en && mbist_men && mbist_wen) test_memory[mbist_sel][mbist_addr] = mbist_din;
+    if (mbist_en && !scan_mode && mbist_men && mbist_wen) test_memory[mbist_sel][mbist_addr] = mbist_din;
     if (mbist_en && mbist_men && mbist_ren) test_reads.push_back('{edge_index, test_memory[mbist_sel][mbist_addr]});
     while (test_reads.size() > 0 && test_reads[0].edge_index <= edge_index - 4) begin
       test_read_t read = test_reads.pop_front();
@@ -1751,6 +1751,34 @@ module sterna_csc_tb;
     return (macro & 1) ? beat[95:48] : beat[47:0];
   endfunction
 
+  // Offer writes of the complement with scan_mode high, which disables the
+  // macros. Keep three quiet cycles at each change of scan_mode, because the
+  // macro enable is taken one cycle after the access.
+  task automatic scan_mode_writes();
+    note("phase: scan_mode raised, writes offered to 16 words of each macro and lost");
+    mbist_men = 1'b0;
+    mbist_wen = 1'b0;
+    mbist_ren = 1'b0;
+    repeat (3) @(negedge clk);
+    scan_mode = 1'b1;
+    repeat (3) @(negedge clk);
+    for (int macro = 0; macro < 8; macro++)
+      for (int k = 0; k < 16; k++) begin
+        int address = (k < 2) ? 255 * k : $urandom_range(255);
+        mbist_sel = 3'(macro);
+        mbist_addr = 8'(address);
+        mbist_men = 1'b1;
+        mbist_wen = 1'b1;
+        mbist_din = ~test_memory[macro][address];
+        @(negedge clk);
+      end
+    mbist_men = 1'b0;
+    mbist_wen = 1'b0;
+    repeat (3) @(negedge clk);
+    scan_mode = 1'b0;
+    repeat (3) @(negedge clk);
+  endtask
+
   task automatic run_mbist();
     int group;
     load_set("workload");
@@ -1789,6 +1817,7 @@ module sterna_csc_tb;
       @(negedge clk);
       for (int macro = 0; macro < 8; macro++)
         for (int address = 0; address < 256; address++) test_access(macro, address, 1'b1, pass);
+      if (pass == 1) scan_mode_writes();
       test_checking = 1'b1;
       for (int macro = 0; macro < 8; macro++)
         for (int address = 0; address < 256; address++) test_access(macro, address, 1'b0, pass);
