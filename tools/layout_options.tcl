@@ -7,3 +7,8 @@ set clock_tree_options [list -max_skew $clock_max_skew -max_sink_slew $clock_max
 
 # Repair nets of ports under case analysis too
 set repair_case_port_options [list -case_ports]
+
+# Pad only the ends that miss the hold margin on the routed layout
+# Hold repair otherwise also pads ends that meet the margin narrowly, and each
+# of those cells reroutes nets that meet every check.
+set eco_hold_options [list -hold_missed_only]
