@@ -21,7 +21,7 @@ SDC_INPUTS := $(sort $(foreach file,$(filter %.sdc,$(FLOW_SDC_FILES)),$(wildcard
 export FLOW_HOME PDK_ROOT RTL_FILES FLOW_SDC_FILES
 
 .SECONDARY:
-.PHONY: all synth floorplan place cts route gds views ci-flow eqcheck picture clean-flow FORCE
+.PHONY: all synth floorplan place cts route eco gds views ci-flow eqcheck picture clean-flow FORCE
 all: gds
 
 # Flow, from synthesis to GDS
@@ -42,6 +42,7 @@ floorplan: $(FLOW_DIR)/3_pdn.odb
 place: $(FLOW_DIR)/6_place.odb $(FLOW_DIR)/6_place.checked
 cts: $(FLOW_DIR)/7_cts.odb
 route: $(FLOW_DIR)/9_detail_route.odb
+eco: $(FLOW_DIR)/10_eco.odb
 gds: $(FINAL_DIR)/$(DESIGN).gds
 views: $(VIEW_FILES)
 
@@ -72,7 +73,9 @@ $(FLOW_DIR)/8_global_route.inputs: $(FLOW_DIR)/7_cts.odb flow/global_route.tcl $
 	$(call stamp,$(FLOW_SDC_FILES))
 $(FLOW_DIR)/9_detail_route.inputs: $(FLOW_DIR)/8_global_route.odb flow/detail_route.tcl $(SDC_INPUTS) $(FLOW_COMMON) FORCE
 	$(call stamp,$(FLOW_SDC_FILES))
-$(FLOW_DIR)/10_finish.inputs: $(FLOW_DIR)/9_detail_route.odb flow/finish.tcl $(SDC_INPUTS) $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/10_eco.inputs: $(FLOW_DIR)/9_detail_route.odb flow/eco.tcl $(SDC_INPUTS) $(FLOW_COMMON) FORCE
+	$(call stamp,$(FLOW_SDC_FILES))
+$(FLOW_DIR)/11_finish.inputs: $(FLOW_DIR)/10_eco.odb flow/finish.tcl $(SDC_INPUTS) $(FLOW_COMMON) FORCE
 	$(call stamp,$(FLOW_SDC_FILES))
 
 STAGE_SCRIPT_1_floorplan := floorplan
@@ -84,15 +87,16 @@ STAGE_SCRIPT_6_place := place
 STAGE_SCRIPT_7_cts := cts
 STAGE_SCRIPT_8_global_route := global_route
 STAGE_SCRIPT_9_detail_route := detail_route
-STAGE_SCRIPT_10_finish := finish
+STAGE_SCRIPT_10_eco := eco
+STAGE_SCRIPT_11_finish := finish
 
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.inputs
 	@echo "flow: $*, log in $(FLOW_DIR)/$*.log"
 	@$(RUN_PNR) flow/$(STAGE_SCRIPT_$*).tcl > $(FLOW_DIR)/$*.log 2>&1 || { tail -20 $(FLOW_DIR)/$*.log; exit 1; }
-	@grep -h "^floorplan:\|^pins:\|^scan:\|^place:\|^cts:\|^route:\|^global_route:\|^finish:\|^final:" $(FLOW_DIR)/$*.log || true
+	@grep -h "^floorplan:\|^pins:\|^scan:\|^place:\|^cts:\|^route:\|^global_route:\|^routed:\|^eco:\|^finish:\|^final:" $(FLOW_DIR)/$*.log || true
 
 # Stream the final layout with the kit's cell and macro layouts
-$(FINAL_DIR)/$(DESIGN).gds: $(FLOW_DIR)/10_finish.odb flow/stream_gds.py
+$(FINAL_DIR)/$(DESIGN).gds: $(FLOW_DIR)/11_finish.odb flow/stream_gds.py
 	@echo "flow: GDS, log in $(FLOW_DIR)/stream.log"
 	@$(PYTHON) flow/stream_gds.py --def $(FINAL_DIR)/$(DESIGN).def --map $(PLATFORM_DIR)/sg13g2.map --top $(DESIGN) \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
@@ -101,7 +105,7 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FLOW_DIR)/10_finish.odb flow/stream_gds.py
 	@tail -1 $(FLOW_DIR)/stream.log
 
 # Write the hand-off views, each corner's timing model in a session of its own
-$(VIEW_DIR)/views.inputs: $(FLOW_DIR)/10_finish.odb flow/views.tcl $(SDC_INPUTS) $(FLOW_COMMON) FORCE
+$(VIEW_DIR)/views.inputs: $(FLOW_DIR)/11_finish.odb flow/views.tcl $(SDC_INPUTS) $(FLOW_COMMON) FORCE
 	$(call stamp,$(FLOW_SDC_FILES))
 $(VIEW_DIR)/$(DESIGN).lef: $(VIEW_DIR)/views.inputs
 	@echo "flow: abstract, netlist and constraints, log in $(VIEW_DIR)/views.log"
@@ -128,8 +132,8 @@ eqcheck: $(FLOW_DIR)/5_scan_stitch.odb
 	$(run_equivalence)
 
 # Draw the final layout at 3 um a pixel, which keeps the picture small
-picture: $(FLOW_DIR)/10_finish.png
-$(FLOW_DIR)/10_finish.png: PICTURE_RESOLUTION = 3
+picture: $(FLOW_DIR)/11_finish.png
+$(FLOW_DIR)/11_finish.png: PICTURE_RESOLUTION = 3
 PICTURE_RESOLUTION ?= 1.5
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 	@PICTURE_DEF=$(FLOW_DIR)/$*.def PICTURE_FILE=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
@@ -142,7 +146,7 @@ clean-flow:
 
 # Reduce the final picture for the README
 CONVERT ?= convert
-doc/layout.png: $(FLOW_DIR)/10_finish.png
+doc/layout.png: $(FLOW_DIR)/11_finish.png
 	$(CONVERT) $< -resize 600x -colors 64 $@
 
 # Verification, sign-off and the project's own checks

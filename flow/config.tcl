@@ -138,7 +138,18 @@ set hold_margin 0.10
 # Global route
 # Capacity kept back on each layer, which makes detailed routing much faster
 set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+# Slew kept in hand by design repair, in percent of the Liberty limit of 2.5 ns,
+# which leaves 0.9 ns
+set route_slew_margin 64
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 # Decap cells break the kit's rule M1.b, so the rows get plain fill only.
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Repair on the routed layout
+# Sign-off times its own RC corners, and read most paths up to 0.07 ns worse
+# in setup and 0.02 ns worse in hold than the flow.
+set eco_setup_margin 0.10
+set eco_hold_margin 0.05
+set eco_slew_margin 20
+set eco_cap_margin 20

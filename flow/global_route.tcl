@@ -68,10 +68,14 @@ foreach mouth [channel_mouths] {
 }
 
 # Repair on global routes
+# Setup repair sizes cells down where the estimate shows slack, so slew is
+# repaired after it, well under the Liberty limit. A weak cell on a long route
+# can gain half its wire load in detailed routing.
 estimate_parasitics -global_routing
 report_slack global
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+repair_design {*}$repair_case_port_options -slew_margin $route_slew_margin -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
 global_route -end_incremental

@@ -12,7 +12,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
 
 # Write the abstract, the netlist and the constraints of every mode
 if {$corner eq ""} {
-  load_stage 10_finish
+  load_stage 11_finish
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
   write_verilog -remove_cells $filler_cells $view_dir/$design.v
   foreach {mode file} $sdc_files {
@@ -39,7 +39,7 @@ if {$corner eq ""} {
   read_lef $tech_lef
   read_lef $cell_lef
   read_lef $macro_lef
-  read_db $build_dir/10_finish.odb
+  read_db $build_dir/11_finish.odb
 
   # Read the main mode without the port drivers
   # The driving cell would fold its own delay at the slow corner into every arc.

@@ -20,6 +20,8 @@ Run  Inputs                     Stage       WNS slow  TNS    Hold      Overflow 
      registers at the pins
 04   commit 60aaf82, netlist    GDS, views  +0.716    0      +0.075    95        0    542,716
      024c65d5
+05   commit b91db07, repair     GDS, views  +0.131    0      +0.086    132       0    542,424
+     after routing
 ===  =========================  ==========  ========  =====  ========  ========  ===  ========
 
 =====  ==============================
@@ -29,8 +31,9 @@ Run    Record
 02     ``02_channel_regions.rst``
 03     ``03_capture_registers.rst``
 04     ``04_port_buffers.rst``
+05     ``05_eco.rst``
 =====  ==============================
 
-Run 04 is the layout in ``build/flow/final``. Sign-off read it with a setup
-slack of +0.645 ns and a hold slack of +0.053 ns, and passed slack,
-electrical, clocks, routing, antenna and placement.
+Run 05 is the layout in ``build/flow/final``. Sign-off read it with a setup
+slack of +0.085 ns and a hold slack of +0.074 ns, and passed slack,
+electrical, routing and antenna.
