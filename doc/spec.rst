@@ -424,3 +424,40 @@ Scan
 Scan is full scan with eight chains, stitched by placement. Chain 0 is on
 ``pclk`` and chains 1 to 7 on ``clk``, and no chain crosses clocks or ends
 on a synchronizer's first stage. scan_in[i] and scan_out[i] are chain i.
+
+Sizes and margins
+-----------------
+
+The main sizes follow from the kit's views at the slow corner, and the
+figures below were read from the frozen RTL's synthesis and layout.
+
+SRAM read path
+   The macro's clock to output is 5.26 to 5.55 ns over its slew and load
+   tables, 5.59 ns at its pin load with the 5% derate. A capture register
+   needs 0.33 ns of setup, and the clock has 0.225 ns of uncertainty, which
+   leaves about 1.35 ns of the 7.5 ns period for clock skew between the macro
+   and its capture register and for the wire. No logic can stand between the
+   macro and the capture register.
+
+CORDIC stage
+   Two iterations at 22 bits, with the operand gates and the angle step,
+   take 3.1 ns when synthesis maps them for speed. Mapped for area at
+   7.5 ns, the placed stages arrive at about 6.3 ns, including about 0.6 ns
+   for the valid bit's fan-out to the operand gates. Three iterations a
+   cycle would not fit when mapped for area.
+
+Channels
+   Each channel is 81.56 um high. Only Metal3 and Metal5 run along it, with
+   194 tracks each at 0.42 um, so its mouth at the centre column has 388
+   tracks. The plan counted 130 nets through a mouth (34%). Global route
+   counts 210 to 273, because synthesis merges the buffer select of each
+   bank into the parity rotation, so both read buses of a bank leave the
+   channel.
+
+Core
+   The frozen RTL synthesizes to 486,295 um2 of standard cells with every
+   flop counted as its scan twin, and the macros take 566,799 um2. At 53%
+   starting utilization and an aspect of 1.5 the core is 1,726.56 by
+   1,149.12 um (304 rows of 3,597 sites, 53.08%). The die adds 10.08 um at
+   the sides and 11.34 um at the top and bottom for the pins, 1,746.72 by
+   1,171.80 um.
