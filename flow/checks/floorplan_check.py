@@ -368,9 +368,22 @@ def check_scan(check, design, settings):
                     found.extend(forward(out))
         return found
 
+    def from_scan_mode(net):
+        for _ in range(32):
+            if net is None:
+                return False
+            if port_net.get("scan_mode") == net:
+                return True
+            origin = driver.get(net)
+            if origin is None or not repeater(origin[0]):
+                return False
+            net = pins_of[origin[0]].get("A")
+        return False
+
     def scan_output_gate(inst):
         master = components[inst]["master"]
-        return master.startswith("sg13g2_and2_") and port_net.get("scan_mode") in pins_of[inst].values()
+        return master.startswith("sg13g2_and2_") and any(
+            from_scan_mode(net) for pin, net in pins_of[inst].items() if pin in ("A", "B"))
 
     def reaches_port(net, port, depth=0):
         if port_net.get(port) == net:

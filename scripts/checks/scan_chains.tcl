@@ -15,18 +15,36 @@ proc fault {text} {
 }
 
 # Find the gate that passes a chain to its scan output in scan mode
+# One input of it comes from the scan_mode port, through repeaters.
+proc comes_from_scan_mode {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_mode"} {
+        return 1
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [repeater_kind [$driver getInst]] == 0} {
+      return 0
+    }
+    set net NULL
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return 0
+}
+
 proc is_scan_output_gate {inst} {
   if {![string match {sg13g2_and2_*} [master_of $inst]]} {
     return 0
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {[$iterm isInputSignal] && $net ne "NULL"} {
-      foreach bterm [$net getBTerms] {
-        if {[$bterm getName] eq "scan_mode"} {
-          return 1
-        }
-      }
+    if {[$iterm isInputSignal] && $net ne "NULL" && [comes_from_scan_mode $net]} {
+      return 1
     }
   }
   return 0
