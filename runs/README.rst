@@ -22,6 +22,8 @@ Run  Inputs                     Stage       WNS slow  TNS    Hold      Overflow 
      024c65d5
 05   commit b91db07, repair     GDS, views  +0.131    0      +0.086    132       0    542,424
      after routing
+06   commit 944b2e4, whole      sign-off    +0.085    0      +0.074    132       0    542,424
+     sign-off
 ===  =========================  ==========  ========  =====  ========  ========  ===  ========
 
 =====  ==============================
@@ -32,8 +34,10 @@ Run    Record
 03     ``03_capture_registers.rst``
 04     ``04_port_buffers.rst``
 05     ``05_eco.rst``
+06     ``06_signoff.rst``
 =====  ==============================
 
-Run 05 is the layout in ``build/flow/final``. Sign-off read it with a setup
-slack of +0.085 ns and a hold slack of +0.074 ns, and passed slack,
-electrical, routing and antenna.
+Run 05 is the layout in ``build/flow/final``. Run 06 gives sign-off's own
+figures for it (setup +0.085 ns and hold +0.074 ns at sign-off's extraction)
+and its verdict, SIGNOFF PASS. ``signoff.csv`` holds that run's main figures,
+which the record check compares with every later run.
