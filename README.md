@@ -24,9 +24,10 @@ STERNA-CSC is signed off. The whole sign-off run of the layout of commit
 Every figure below comes from that run or from `make own-checks` on the same
 layout, unless it says otherwise.
 
-The RTL was frozen at commit 098edd1 and changed once after that, in
-d540437, because the four-state run of the own checks found two register
-stages of the APB side that never left the unknown state. The outline was
+RTL freeze was declared at commit 098edd1. The RTL changed once after it,
+in d540437, because the four-state run of the own checks found two register
+stages of the APB side that never left the unknown state, so the frozen RTL
+is that of d540437. The outline was
 frozen at commit 8c6b7e6: a core of 1,726.56 by 1,149.12 um and a die of
 1,746.72 by 1,171.80 um. The design has one level, so flat timing across a
 hierarchy does not apply.
