@@ -48,44 +48,7 @@ module reset_x_tb;
   logic [47:0] mbist_din = '0;
   logic [47:0] mbist_dout;
 
-  sterna_csc dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .patch_valid(patch_valid),
-    .patch_ready(patch_ready),
-    .patch_last(patch_last),
-    .patch_data(patch_data),
-    .req_valid(req_valid),
-    .req_ready(req_ready),
-    .req_x(req_x),
-    .req_y(req_y),
-    .res_valid(res_valid),
-    .res_velocity(res_velocity),
-    .res_variance(res_variance),
-    .res_power(res_power),
-    .pclk(pclk),
-    .presetn(presetn),
-    .apb_sel(apb_sel),
-    .apb_enable(apb_enable),
-    .apb_write(apb_write),
-    .apb_addr(apb_addr),
-    .apb_wdata(apb_wdata),
-    .apb_rdata(apb_rdata),
-    .apb_ready(apb_ready),
-    .apb_slverr(apb_slverr),
-    .scan_en(scan_en),
-    .scan_mode(scan_mode),
-    .scan_in(scan_in),
-    .scan_out(scan_out),
-    .mbist_en(mbist_en),
-    .mbist_sel(mbist_sel),
-    .mbist_men(mbist_men),
-    .mbist_wen(mbist_wen),
-    .mbist_ren(mbist_ren),
-    .mbist_addr(mbist_addr),
-    .mbist_din(mbist_din),
-    .mbist_dout(mbist_dout)
-  );
+  sterna_csc dut (.*);
 
   // Clocks, asynchronous to each other
   always #(CLK_NS / 2.0) clk = ~clk;
