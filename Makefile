@@ -21,7 +21,7 @@ SDC_INPUTS := $(sort $(foreach file,$(filter %.sdc,$(FLOW_SDC_FILES)),$(wildcard
 export FLOW_HOME PDK_ROOT RTL_FILES FLOW_SDC_FILES
 
 .SECONDARY:
-.PHONY: all synth floorplan place cts route eco gds views ci-flow eqcheck picture clean-flow FORCE
+.PHONY: all synth floorplan place cts route eco gds views ci-flow equivalence picture clean-flow FORCE
 all: gds
 
 # Flow, from synthesis to GDS
@@ -128,7 +128,7 @@ $(FLOW_DIR)/%.checked: $(FLOW_DIR)/%.odb $(FLOW_DIR)/2_scan_swap.odb flow/check_
 
 ci-flow: $(FLOW_DIR)/5_scan_stitch.odb $(FLOW_DIR)/5_scan_stitch.checked
 
-eqcheck: $(FLOW_DIR)/5_scan_stitch.odb
+equivalence: $(FLOW_DIR)/5_scan_stitch.odb
 	$(run_equivalence)
 
 # Draw the final layout at 3 um a pixel, which keeps the picture small

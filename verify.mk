@@ -35,7 +35,7 @@ signoff: gds views
 
 # Continuous integration
 ci:
-	@scripts/ci_steps.sh model-accuracy cases-check function skew-sim skew-sim-fault ci-flow eqcheck early
+	@scripts/ci_steps.sh model-accuracy cases-check function skew-sim skew-sim-fault ci-flow equivalence early
 
 # Reset runs with synchronizers that settle a cycle late at random
 # The model of tests/skew stands in for the synchronizer, so separately

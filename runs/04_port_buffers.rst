@@ -36,7 +36,7 @@ A_CLK slew is 0.073 ns at most. Sign-off passed every check that was run::
     PASS  routing      6 of 6 items passed, 193 s
 
 The equivalence checker proved the netlist of ``10_finish`` equal to the RTL
-in 18 s (``make eqcheck EQUIVALENCE_NETLIST=build/flow/10_finish.odb``), with
+in 18 s (``make equivalence EQUIVALENCE_NETLIST=build/flow/10_finish.odb``), with
 the filler cells dropped and the 247 port diodes taken as loads only.
 
 Slack after routing, from the flow's own extraction and from sign-off:

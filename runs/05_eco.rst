@@ -74,7 +74,7 @@ passed every check that was run::
     figures: wire_length_um=1.9679e+06 period_ns=7.5 setup_slack_ns=0.085293 hold_slack_ns=0.07414
 
 The equivalence checker proved the netlist of ``11_finish`` equal to the RTL
-in 20 s (``make eqcheck EQUIVALENCE_NETLIST=build/flow/11_finish.odb``).
+in 20 s (``make equivalence EQUIVALENCE_NETLIST=build/flow/11_finish.odb``).
 
 Setup slack, from the flow's extraction unless marked. "Repair alone" is the
 new stage on the routed layout without the change at global route.
