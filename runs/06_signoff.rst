@@ -87,3 +87,18 @@ the buffered ``scan_mode`` net (commit after 944b2e4). The IR
 drop is fed at every TopMetal1 pin of the block, so it leaves out the chip's
 grid above it. Metal density was not checked, and the block has no metal
 fill.
+
+Clean checkout
+--------------
+
+``make signoff`` was then run in a fresh clone of commit 6163138, with an
+empty build folder. It rebuilt the layout from synthesis to the views and
+repeated the final run with the same figures, the record check included,
+and the project's own checks passed::
+
+    PASS  drc          3 of 3 items passed, 1353 s
+    PASS  record       21 of 21 items passed, 0 s
+    figures: ... setup_slack_ns=0.085293 hold_slack_ns=0.07414 ...
+    SIGNOFF PASS sterna_csc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    own-checks: PASS, 6 checks
+    2 passed, 0 failed

@@ -21,8 +21,10 @@ the centre column, and the coordinate and velocity units in the north band.
 STERNA-CSC is signed off. The whole sign-off run of the layout of commit
 944b2e4 ended in SIGNOFF PASS (29 checks passed, record in
 `runs/06_signoff.rst`), and the project's own checks passed on that layout.
-Every figure below comes from that run or from `make own-checks` on the same
-layout, unless it says otherwise.
+`make signoff` in a fresh clone of commit 6163138 rebuilt the same layout
+and repeated the verdict and every figure. Every figure below comes from
+that run or from `make own-checks` on the same layout, unless it says
+otherwise.
 
 RTL freeze was declared at commit 098edd1. The RTL changed once after it,
 in d540437, because the four-state run of the own checks found two register
