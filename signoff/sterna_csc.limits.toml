@@ -77,3 +77,8 @@ max = 30
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# outline frozen at RTL freeze: die of 1,746.72 x 1,171.80 um
+[[goal]]
+figure = "die_area_um2"
+max = 2046807
