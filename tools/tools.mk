@@ -10,6 +10,12 @@ RUN_SYNTH = $(SYNTH_TOOL) tools/synth.tcl
 RUN_PNR = $(PNR_TOOL) -exit
 RUN_PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit
 
+# Extract routed stages with OpenROAD
+# The router's own extraction reads a median 7% more capacitance on short nets
+# than OpenROAD's with the same rules, which sign-off uses, and 0.1 ns more
+# delay on the worst path.
+RUN_EXTRACT = $(OPENROAD) -no_splash -exit
+
 # Equivalence of the last netlist of the flow against the RTL
 # The checker refuses inputs reached through a link or lying in its working folder,
 # so it runs in the real build folder with its inputs one folder below.
