@@ -10,7 +10,7 @@ SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
 FINAL_DIR := $(FLOW_DIR)/final
 VIEW_DIR := $(FLOW_DIR)/views
-VIEW_FILES := $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN)_slow.lib $(VIEW_DIR)/$(DESIGN)_fast.lib
+VIEW_FILES := $(VIEW_DIR)/$(DESIGN).lef $(foreach corner,slow fast,$(VIEW_DIR)/$(DESIGN)_$(corner).lib $(VIEW_DIR)/$(DESIGN)_shift_$(corner).lib)
 
 ifndef RTL_FILES
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -36,6 +36,7 @@ define stamp
 endef
 
 FLOW_COMMON := flow/config.tcl flow/common.tcl tools/layout_options.tcl
+corner_parasitics = $(FLOW_DIR)/$(1)_slow.spef $(FLOW_DIR)/$(1)_fast.spef
 
 synth: $(SYNTH_DIR)/$(DESIGN).v
 floorplan: $(FLOW_DIR)/3_pdn.odb
@@ -73,10 +74,17 @@ $(FLOW_DIR)/8_global_route.inputs: $(FLOW_DIR)/7_cts.odb flow/global_route.tcl $
 	$(call stamp,$(FLOW_SDC_FILES))
 $(FLOW_DIR)/9_detail_route.inputs: $(FLOW_DIR)/8_global_route.odb flow/detail_route.tcl $(SDC_INPUTS) $(FLOW_COMMON) FORCE
 	$(call stamp,$(FLOW_SDC_FILES))
-$(FLOW_DIR)/10_eco.inputs: $(FLOW_DIR)/9_detail_route.odb flow/eco.tcl $(SDC_INPUTS) $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/10_eco.inputs: $(FLOW_DIR)/9_detail_route.odb $(call corner_parasitics,9_detail_route) flow/eco.tcl $(SDC_INPUTS) $(FLOW_COMMON) FORCE
 	$(call stamp,$(FLOW_SDC_FILES))
-$(FLOW_DIR)/11_finish.inputs: $(FLOW_DIR)/10_eco.odb flow/finish.tcl $(SDC_INPUTS) $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/11_finish.inputs: $(FLOW_DIR)/10_eco.odb $(call corner_parasitics,10_eco) flow/finish.tcl $(SDC_INPUTS) $(FLOW_COMMON) FORCE
 	$(call stamp,$(FLOW_SDC_FILES))
+
+# Extract a routed stage at the slow corner's maximum and the fast corner's minimum RC
+$(FLOW_DIR)/%_slow.spef $(FLOW_DIR)/%_fast.spef: $(FLOW_DIR)/%.odb flow/extract.tcl flow/config.tcl
+	@echo "flow: parasitics of $*, log in $(FLOW_DIR)/$*.extract.log"
+	@EXTRACT_NAME=$(FLOW_DIR)/$* $(RUN_EXTRACT) flow/extract.tcl > $(FLOW_DIR)/$*.extract.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/$*.extract.log; exit 1; }
+	@grep -h "^extract:" $(FLOW_DIR)/$*.extract.log
 
 STAGE_SCRIPT_1_floorplan := floorplan
 STAGE_SCRIPT_2_scan_swap := scan_swap
@@ -105,7 +113,7 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FLOW_DIR)/11_finish.odb flow/stream_gds.py
 	@tail -1 $(FLOW_DIR)/stream.log
 
 # Write the hand-off views, each corner's timing model in a session of its own
-$(VIEW_DIR)/views.inputs: $(FLOW_DIR)/11_finish.odb flow/views.tcl $(SDC_INPUTS) $(FLOW_COMMON) FORCE
+$(VIEW_DIR)/views.inputs: $(FLOW_DIR)/11_finish.odb $(call corner_parasitics,11_finish) flow/views.tcl $(SDC_INPUTS) $(FLOW_COMMON) FORCE
 	$(call stamp,$(FLOW_SDC_FILES))
 $(VIEW_DIR)/$(DESIGN).lef: $(VIEW_DIR)/views.inputs
 	@echo "flow: abstract, netlist and constraints, log in $(VIEW_DIR)/views.log"
@@ -114,6 +122,11 @@ $(VIEW_DIR)/$(DESIGN)_%.lib: $(VIEW_DIR)/views.inputs
 	@echo "flow: $* corner timing model, log in $(VIEW_DIR)/views_$*.log"
 	@VIEW_CORNER=$* $(RUN_PNR) flow/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 || { tail -20 $(VIEW_DIR)/views_$*.log; exit 1; }
 	@grep -h "^views:" $(VIEW_DIR)/views_$*.log
+$(VIEW_DIR)/$(DESIGN)_shift_%.lib: $(VIEW_DIR)/views.inputs
+	@echo "flow: $* corner timing model of the shift mode, log in $(VIEW_DIR)/views_shift_$*.log"
+	@VIEW_CORNER=$* VIEW_MODE=shift $(RUN_PNR) flow/views.tcl > $(VIEW_DIR)/views_shift_$*.log 2>&1 \
+	  || { tail -20 $(VIEW_DIR)/views_shift_$*.log; exit 1; }
+	@grep -h "^views:" $(VIEW_DIR)/views_shift_$*.log
 
 # Check a placed stage against the floorplan and scan targets
 CHECK_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
@@ -131,23 +144,27 @@ ci-flow: $(FLOW_DIR)/5_scan_stitch.odb $(FLOW_DIR)/5_scan_stitch.checked
 equivalence: $(FLOW_DIR)/5_scan_stitch.odb
 	$(run_equivalence)
 
-# Draw the final layout at 3 um a pixel, which keeps the picture small
+# Draw the macros, cell density and pins of a placed stage
+# The final layout is drawn at 3 um a pixel, which keeps the picture small.
 picture: $(FLOW_DIR)/11_finish.png
 $(FLOW_DIR)/11_finish.png: PICTURE_RESOLUTION = 3
 PICTURE_RESOLUTION ?= 1.5
-$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
-	@PICTURE_DEF=$(FLOW_DIR)/$*.def PICTURE_FILE=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
-	  $(RUN_PICTURE) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
+PICTURE_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
+$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.py
+	@$(KLAYOUT_PYTHON) flow/picture.py --def $(FLOW_DIR)/$*.def --lef $(PICTURE_LEFS) \
+	  --resolution $(PICTURE_RESOLUTION) --out $@ > $(FLOW_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
-	@echo "flow: picture in $@"
+	@grep "^picture:" $(FLOW_DIR)/picture.log
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
 
 # Reduce the final picture for the README
+# The PNG date chunks are left out, so the same layout always gives the same file.
 CONVERT ?= convert
 doc/layout.png: $(FLOW_DIR)/11_finish.png
-	$(CONVERT) $< -resize 600x -colors 64 $@
+	$(CONVERT) $< -resize 600x -colors 64 -define png:exclude-chunks=date,time $@
 
 # Verification, sign-off and the project's own checks
 include verify.mk

@@ -17,26 +17,55 @@ proc read_views {} {
 
 # Read every mode's constraints and make a scene for each mode and corner
 # The log of read_sdc is kept, so that the checks can find constraints that match nothing.
-proc read_constraints {} {
-  global sdc_files build_dir slow_cell_lib macro_slow_lib fast_cell_lib macro_fast_lib rc_script dont_use
+proc read_constraints {{parasitics ""}} {
+  global sdc_files build_dir rc_script dont_use
   log_begin $build_dir/constraints.log
   foreach {mode file} $sdc_files {
     read_sdc -mode $mode $file
   }
   log_end
-  foreach {mode file} $sdc_files {
-    define_scene ${mode}_slow -mode $mode -liberty [list $slow_cell_lib $macro_slow_lib]
-    define_scene ${mode}_fast -mode $mode -liberty [list $fast_cell_lib $macro_fast_lib]
-  }
   source $rc_script
   set_dont_use $dont_use
+
+  # Make the slow scenes and read the constraints again
+  # Port delays count from the register nearest the clock's mean arrival,
+  # which sign-off picks at each corner alone. The constraints are read again
+  # while only the slow scenes exist, where setup binds, and the fast scenes
+  # keep the same register.
+  foreach {mode file} $sdc_files {
+    define_scene ${mode}_slow -mode $mode -liberty [scene_libraries slow]
+    read_corner_parasitics ${mode}_slow $parasitics
+  }
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    foreach {mode file} $sdc_files {
+      read_sdc -mode $mode $file
+    }
+  }
+
+  # Make the fast scenes
+  foreach {mode file} $sdc_files {
+    define_scene ${mode}_fast -mode $mode -liberty [scene_libraries fast]
+    read_corner_parasitics ${mode}_fast $parasitics
+  }
 }
 
-proc load_stage {stage} {
+# Read a scene's parasitics from the extracted file of its corner, NAME_CORNER.spef
+proc read_corner_parasitics {scene name} {
+  if {$name eq ""} {
+    return
+  }
+  set file ${name}_[lindex [split $scene _] end].spef
+  if {![file exists $file]} {
+    error "flow: no parasitics $file for scene $scene"
+  }
+  read_spef -corner $scene $file
+}
+
+proc load_stage {stage {parasitics ""}} {
   global build_dir
   read_views
   read_db $build_dir/$stage.odb
-  read_constraints
+  read_constraints $parasitics
   mark_read_data
 }
 
@@ -65,6 +94,19 @@ proc save_stage {stage} {
   write_db $build_dir/$stage.odb
   write_def $build_dir/$stage.def
   puts "flow: saved $stage"
+}
+
+proc scene_libraries {corner} {
+  global slow_cell_lib macro_slow_lib fast_cell_lib macro_fast_lib
+  switch $corner {
+    slow {
+      return [list $slow_cell_lib $macro_slow_lib]
+    }
+    fast {
+      return [list $fast_cell_lib $macro_fast_lib]
+    }
+  }
+  error "flow: corner $corner is neither slow nor fast"
 }
 
 proc macro_instances {} {

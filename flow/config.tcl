@@ -26,7 +26,18 @@ set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set slow_cell_lib $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set fast_cell_lib $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set rc_script $platform_dir/setRC.tcl
-set rcx_rules $platform_dir/rcx_patterns.rules
+
+# Extraction of the routed layout
+# The kit's rules are nominal only. Sign-off takes maximum RC at the slow
+# corner and minimum RC at the fast one as the nominal capacitance times 1.12
+# and 0.88, the spread of the kit's other rule sets, with each cut at the
+# resistance that the technology LEF gives.
+set pdk_root /opt/pdk
+if {[info exists ::env(PDK_ROOT)]} {
+  set pdk_root $::env(PDK_ROOT)
+}
+set rcx_rules $pdk_root/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set rc_capacitance_scale {slow 1.12 fast 0.88}
 
 # SRAM macro
 set macro_master RM_IHPSG13_1P_256x48_c2_bm_bist
@@ -35,10 +46,11 @@ set macro_slow_lib $platform_dir/lib/${macro_master}_slow_1p08V_125C.lib
 set macro_fast_lib $platform_dir/lib/${macro_master}_fast_1p32V_m55C.lib
 
 # Macro read data left unbuffered
-# The macro's Liberty gives A_DOUT a capacitance limit of 6.4e-14 pF, a unit slip
-# against tables that reach 0.064 pF. The constraints set 0.064 pF on these pins,
-# but repair keeps the tighter Liberty limit and would buffer every read bit in
-# front of its capture register, so the nets are marked dont_touch.
+# The kit's own macro Liberty gives A_DOUT a capacitance limit of 0.064 pF, but
+# the copy in OpenROAD-flow-scripts' IHP platform, which the flow reads, gives
+# 6.4e-14 pF. The constraints set 0.064 pF on these pins, but repair keeps the
+# tighter Liberty limit and would buffer every read bit in front of its
+# capture register, so the nets are marked dont_touch.
 set macro_read_pins A_DOUT*
 set keep_read_data 1
 
@@ -147,8 +159,8 @@ set antenna_margin 30
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Repair on the routed layout
-# Sign-off times its own RC corners, and read most paths up to 0.07 ns worse
-# in setup and 0.02 ns worse in hold than the flow.
+# The routed stages are extracted and timed at sign-off's RC corners, so the
+# margins are kept for later changes rather than for a gap in the timing.
 set eco_setup_margin 0.10
 set eco_hold_margin 0.05
 set eco_slew_margin 20

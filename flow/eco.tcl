@@ -2,16 +2,12 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
+# Time the routed layout at each corner's RC
 set clock_tree_built 1
-load_stage 9_detail_route
+load_stage 9_detail_route $build_dir/9_detail_route
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $build_dir/reports
 file mkdir $reports
-
-# Time the routed layout with the kit's extraction rules
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/10_eco.spef
-read_spef $build_dir/10_eco.spef
 report_slack routed
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/10_eco_routed_setup.txt
 report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/10_eco_routed_hold.txt
@@ -170,14 +166,11 @@ filler_placement $filler_cells
 global_connect
 check_placement
 
-# Save before extraction, which drops the router's patches
+# Save the layout
 save_stage 10_eco
 
-# Time the repaired layout
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/10_eco.spef
-read_spef $build_dir/10_eco.spef
+# Report the repaired layout
+# New and rerouted nets are timed on estimates here. The finish stage reads
+# the layout extracted again.
 report_design_area
 report_slack eco
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/10_eco_setup.txt
-report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/10_eco_hold.txt

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set clock_tree_built 1
-load_stage 10_eco
+load_stage 10_eco $build_dir/10_eco
 set reports $build_dir/reports
 set final_dir $build_dir/final
 file mkdir $final_dir
@@ -14,16 +14,13 @@ check_clock_nets finish
 set antennas [check_antennas -report_file $reports/11_finish_antennas.txt]
 puts "finish: $antennas antenna violations"
 
-# Save before extraction, which drops the router's patches
+# Save the layout
 global_connect
 save_stage 11_finish
 write_db $final_dir/$design.odb
 write_def $final_dir/$design.def
 
-# Time the extracted layout
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $final_dir/$design.spef
-read_spef $final_dir/$design.spef
+# Time the layout at each corner's RC
 report_design_area
 report_slack final
 report_clock_latency > $reports/11_finish_latency.txt

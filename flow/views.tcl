@@ -22,17 +22,7 @@ if {$corner eq ""} {
 } else {
   # Read one corner alone
   # With both corners loaded, a model takes delays from the library read last.
-  switch $corner {
-    slow {
-      set libraries [list $slow_cell_lib $macro_slow_lib]
-    }
-    fast {
-      set libraries [list $fast_cell_lib $macro_fast_lib]
-    }
-    default {
-      error "views: corner $corner is neither slow nor fast"
-    }
-  }
+  set libraries [scene_libraries $corner]
   foreach library $libraries {
     read_liberty $library
   }
@@ -41,20 +31,31 @@ if {$corner eq ""} {
   read_lef $macro_lef
   read_db $build_dir/11_finish.odb
 
-  # Read the main mode without the port drivers
+  # Read the mode without the port drivers
   # The driving cell would fold its own delay at the slow corner into every arc.
   set timing_view 1
-  set main_mode [lindex $sdc_files 0]
-  read_sdc -mode $main_mode [lindex $sdc_files 1]
-  define_scene ${main_mode}_$corner -mode $main_mode -liberty $libraries
-  source $rc_script
+  set mode [lindex $sdc_files 0]
+  if {[info exists ::env(VIEW_MODE)]} {
+    set mode $::env(VIEW_MODE)
+  }
+  set sdc [dict get $sdc_files $mode]
+  read_sdc -mode $mode $sdc
+  define_scene ${mode}_$corner -mode $mode -liberty $libraries
 
-  # Extract and write the corner's parasitics and timing model
-  # The kit's rules hold one model, so both corners get the same parasitics.
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $view_dir/${design}_$corner.spef
-  read_spef $view_dir/${design}_$corner.spef
+  # Read the corner's parasitics, then the constraints again
+  # Port delays then count from this corner's mean clock arrival.
+  set parasitics $build_dir/11_finish_$corner.spef
+  read_spef -corner ${mode}_$corner $parasitics
+  read_sdc -mode $mode $sdc
   report_slack views
-  write_timing_model -scene ${main_mode}_$corner -library_name ${design}_$corner $view_dir/${design}_$corner.lib
-  puts "views: timing model and parasitics of the $corner corner in $view_dir"
+
+  # Write the corner's parasitics and timing model
+  # The main mode's model is named by the corner alone.
+  set name ${design}_$corner
+  if {$mode ne [lindex $sdc_files 0]} {
+    set name ${design}_${mode}_$corner
+  }
+  file copy -force $parasitics $view_dir/${design}_$corner.spef
+  write_timing_model -scene ${mode}_$corner -library_name $name $view_dir/$name.lib
+  puts "views: $mode mode timing model and parasitics of the $corner corner in $view_dir"
 }
