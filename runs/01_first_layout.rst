@@ -9,8 +9,9 @@ Cause
 -----
 
 Placement buffered all 384 read data bits behind the macros' A_DOUT pins,
-because the macro's Liberty gives these pins a capacitance limit of
-6.4e-14 pF, which no wire meets. The run checks that the nets stay bare when
+because the copy of the macro's Liberty in OpenROAD-flow-scripts' IHP
+platform gives these pins a capacitance limit of 6.4e-14 pF, which no wire
+meets (the kit's own copy gives 0.064 pF). The run checks that the nets stay bare when
 they are marked dont_touch, and takes the layout through the clock trees,
 routing and extraction for the first time.
 

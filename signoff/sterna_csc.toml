@@ -3,6 +3,9 @@ include = "signoff/sterna_csc.limits.toml"
 design = "design.json"
 patience = 3
 
+# The shift mode drives both clock ports from the one tester clock
+related_clocks = [["clk", "pclk"]]
+
 [files]
 synth = "build/synth/sterna_csc.v"
 def = "build/flow/final/sterna_csc.def"
@@ -87,32 +90,39 @@ driver = "sg13g2_buf_4"
 load_ff = 10
 
 # Crossings between clk and pclk
+# The shift mode times both clocks as the one tester clock, so these are functional only.
 [[crossing]]
+modes = ["func"]
 scheme = "qualified"
 from = ["u_apb_regs.shadow_*"]
 reason = "shadow registers, copied into the active registers only while the synchronized apply request is high, and refused to software until the handshake ends"
 
 [[crossing]]
+modes = ["func"]
 scheme = "synchroniser"
 from = ["u_apb_regs.apply_request"]
 reason = "apply request, a four-phase handshake"
 
 [[crossing]]
+modes = ["func"]
 scheme = "synchroniser"
 from = ["u_core_regs.apply_acknowledge"]
 reason = "apply acknowledge, a four-phase handshake"
 
 [[crossing]]
+modes = ["func"]
 scheme = "synchroniser"
 from = ["u_core_regs.configured"]
 reason = "configured bit, a level"
 
 [[crossing]]
+modes = ["func"]
 scheme = "synchroniser"
 from = ["u_core_regs.core_active"]
 reason = "core-in-reset indication, a level that the core reset clears"
 
 [[crossing]]
+modes = ["func"]
 scheme = "synchroniser"
 from = ["u_core_regs.*gray_q*"]
 reason = "patch, tile and framing error counts in Gray code, one bit changing per event"
@@ -140,7 +150,7 @@ reason = "scan flops are swapped in and the eight chains stitched by placement a
 # Macro pins with a Liberty limit that no cell meets
 [[timing.macro_pin]]
 name = ["u_sram_*.u_macro/A_DOUT*"]
-reason = "the kit's Liberty gives A_DOUT a max_capacitance of 6.4e-14 pF, a unit slip; its delay tables reach 0.064 pF, the limit that the constraints set"
+reason = "the kit's own macro Liberty gives A_DOUT a max_capacitance of 0.064 pF, the limit that the constraints set; the copy in OpenROAD-flow-scripts' IHP platform, which the flow and sign-off read, gives 6.4e-14 pF"
 
 # Inputs that the function does not read
 [[allow]]

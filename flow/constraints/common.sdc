@@ -30,8 +30,9 @@ if {![info exists ::timing_view] || !$::timing_view} {
 set_load 0.010 [all_outputs]
 
 # Limit the load on the macro read data
-# The kit's Liberty gives A_DOUT a max_capacitance of 6.4e-14 pF, a unit slip
-# that no wire meets. Its delay tables reach 0.064 pF, which is the limit held
+# The kit's own macro Liberty gives A_DOUT a max_capacitance of 0.064 pF. The
+# copy in OpenROAD-flow-scripts' IHP platform, which the flow and sign-off
+# read, gives 6.4e-14 pF, which no wire meets. The kit's 0.064 pF is held
 # here, and the capture registers sit at the pins.
 set macro_cells [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x48_c2_bm_bist"]
 set_max_capacitance 0.064 [get_pins -of_objects $macro_cells -filter "direction == output"]
@@ -80,23 +81,28 @@ set_output_delay {*}$clk_outside -min 0.0 [get_ports {mbist_dout[*]}]
 # Bound crossings and asynchronous resets to one functional clk period
 set asynchronous_bound 7.5
 
-# Bound register paths from clk to pclk. They end only on synchronizer first
-# stages (acknowledge, configured bit, core-in-reset indication, Gray event
-# counts), and the bound keeps the bits of a Gray count within one clk period
-# of each other. Ports are left out, so that a port timed against both clocks
-# keeps its ordinary checks.
-set_max_delay $asynchronous_bound -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks pclk]
+# Bound the crossings where the clocks are asynchronous
+# In the shift mode both clock ports carry the one tester clock, so paths
+# between clk and pclk keep their ordinary setup and hold checks there.
+if {!$tester_clock} {
 
-# Drop hold checks from clk to pclk, because the clocks are asynchronous.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+  # Bound paths from clk to pclk. They end only on synchronizer first stages
+  # (acknowledge, configured bit, core-in-reset indication, Gray event
+  # counts), and the bound keeps the bits of a Gray count within one clk
+  # period of each other.
+  set_max_delay $asynchronous_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 
-# Bound register paths from pclk to clk. They end on the apply request
-# synchronizer and on the active registers, which copy the shadow registers
-# only while the synchronized request shows them static.
-set_max_delay $asynchronous_bound -ignore_clock_latency -from [all_registers -clock pclk] -to [get_clocks clk]
+  # Drop hold checks from clk to pclk, because the clocks are asynchronous.
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
-# Drop hold checks from pclk to clk, because the clocks are asynchronous.
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+  # Bound paths from pclk to clk. They end on the apply request synchronizer
+  # and on the active registers, which copy the shadow registers only while
+  # the synchronized request shows them static.
+  set_max_delay $asynchronous_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+
+  # Drop hold checks from pclk to clk, because the clocks are asynchronous.
+  set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+}
 
 # Bound the reset ports instead of timing them to a clock. Each is asserted
 # asynchronously and released through a two-flop synchronizer. In scan mode it

@@ -3,6 +3,7 @@
 # Set periods
 set clk_period 7.5
 set pclk_period 20.0
+set tester_clock 0
 
 # Hold scan shift off, because the shift paths are timed in the shift mode.
 set_case_analysis 0 [get_ports scan_en]

@@ -1,8 +1,11 @@
 # Scan shift mode
 
 # Set periods
+# The tester drives clk and pclk from one scan clock, in shift and in
+# capture, so the two are timed as one clock with the same edges.
 set clk_period 40.0
 set pclk_period 40.0
+set tester_clock 1
 
 # Hold scan mode on, which bypasses the reset synchronizers and disables the
 # macros. scan_en stays free, so that shift and capture are both timed here.
