@@ -11,9 +11,9 @@ RUN_PNR = $(PNR_TOOL) -exit
 RUN_PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit
 
 # Extract routed stages with OpenROAD
-# The router's own extraction reads a median 7% more capacitance on short nets
-# than OpenROAD's with the same rules, which sign-off uses, and 0.1 ns more
-# delay on the worst path.
+# The router's own extraction reads a median 7% more capacitance per net than
+# OpenROAD's with the same rules, which sign-off uses, and 0.1 ns more delay
+# on the worst register path.
 RUN_EXTRACT = $(OPENROAD) -no_splash -exit
 
 # Equivalence of the last netlist of the flow against the RTL
