@@ -8,8 +8,6 @@ PYTHON ?= python3
 
 RUN_SYNTH = $(SYNTH_TOOL) tools/synth.tcl
 RUN_PNR = $(PNR_TOOL) -exit
-RUN_PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit
-
 # Extract routed stages with OpenROAD
 # The router's own extraction reads a median 7% more capacitance per net than
 # OpenROAD's with the same rules, which sign-off uses, and 0.1 ns more delay
