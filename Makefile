@@ -169,3 +169,4 @@ doc/layout.png: $(FLOW_DIR)/11_finish.png
 # Verification, sign-off and the project's own checks
 include verify.mk
 -include checks.mk
+include views.mk

@@ -1,0 +1,41 @@
+# Hand-off view measurements
+
+# Both targets read whatever views and GDS are in place, and never build them.
+ACCURACY_DIR ?= $(VIEW_DIR)/accuracy
+ACCURACY_CORNERS := slow fast
+ACCURACY_THREADS ?= 4
+RUN_ACCURACY ?= $(OPENROAD) -no_splash -exit
+DENSITY_GDS ?= $(FINAL_DIR)/$(DESIGN).gds
+DENSITY_REPORT ?= $(FINAL_DIR)/density.rpt
+DENSITY_THREADS ?= 4
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: view-accuracy $(ACCURACY_CORNERS:%=view-accuracy-%) density
+
+view-accuracy: $(ACCURACY_CORNERS:%=view-accuracy-%)
+
+# Time the flat layout, then the corner's model with port delays taken from it
+$(ACCURACY_CORNERS:%=view-accuracy-%): view-accuracy-%:
+	@mkdir -p $(ACCURACY_DIR)
+	@rm -f $(ACCURACY_DIR)/flat_$*.* $(ACCURACY_DIR)/model_$*.* $(ACCURACY_DIR)/func_$*.rpt
+	@echo "accuracy: flat layout at the $* corner, log in $(ACCURACY_DIR)/flat_$*.log"
+	@ACCURACY_SIDE=flat ACCURACY_CORNER=$* ACCURACY_VIEWS=$(VIEW_DIR) ACCURACY_DIR=$(ACCURACY_DIR) \
+	  ACCURACY_THREADS=$(ACCURACY_THREADS) $(RUN_ACCURACY) flow/view_accuracy.tcl > $(ACCURACY_DIR)/flat_$*.log 2>&1 \
+	  || { tail -20 $(ACCURACY_DIR)/flat_$*.log; echo "accuracy: the flat session at the $* corner failed"; exit 1; }
+	@grep "^accuracy:" $(ACCURACY_DIR)/flat_$*.log
+	@$(PYTHON) scripts/view_accuracy.py constraints --corner $* --sdc $(ACCURACY_DIR)/flat_$*.sdc \
+	  --figures $(ACCURACY_DIR)/flat_$*.figures --out $(ACCURACY_DIR)/model_$*.sdc
+	@echo "accuracy: $* timing model, log in $(ACCURACY_DIR)/model_$*.log"
+	@ACCURACY_SIDE=model ACCURACY_CORNER=$* ACCURACY_VIEWS=$(VIEW_DIR) ACCURACY_DIR=$(ACCURACY_DIR) \
+	  ACCURACY_THREADS=$(ACCURACY_THREADS) $(RUN_ACCURACY) flow/view_accuracy.tcl > $(ACCURACY_DIR)/model_$*.log 2>&1 \
+	  || { tail -20 $(ACCURACY_DIR)/model_$*.log; echo "accuracy: the model session at the $* corner failed"; exit 1; }
+	@grep "^accuracy:" $(ACCURACY_DIR)/model_$*.log
+	@$(PYTHON) scripts/view_accuracy.py compare --corner $* --flat $(ACCURACY_DIR)/flat_$*.ports \
+	  --model $(ACCURACY_DIR)/model_$*.ports --inside $(ACCURACY_DIR)/flat_$*.inside \
+	  --sdc $(ACCURACY_DIR)/model_$*.sdc --out $(ACCURACY_DIR)/func_$*.rpt
+
+# Measure the metal density of the final GDS against the kit's density rules
+# TopMetal2 belongs to the chip, so the block is expected to have no shape there.
+density:
+	@$(KLAYOUT_PYTHON) scripts/metal_density.py --gds $(DENSITY_GDS) --top $(DESIGN) --empty TopMetal2 \
+	  --map $(PLATFORM_DIR)/sg13g2.map --kit $(PDK_ROOT)/ihp-sg13g2 --threads $(DENSITY_THREADS) --out $(DENSITY_REPORT)
