@@ -75,7 +75,7 @@ are disabled, so the capture registers at their outputs load unknown data
 and must be masked after a capture cycle.
 
 The eight SRAM macros are reached through the SRAM test port while mbist_en
-is high, with a read latency of four cycles. The macros' own BIST pins are
+is high, with a read latency of five cycles. The macros' own BIST pins are
 tied inactive inside the block.
 
 Views

@@ -273,19 +273,26 @@ SRAM test access
 ----------------
 
 The chip's memory test controller reaches each macro through the SRAM test
-ports. mbist_en may change only while the block is idle. While it is high,
-the block refuses patches and requests, and the test port drives the macro
-that mbist_sel selects (macro m = 4 * buffer + 2 * beam parity + range
-parity). In the cycle in which mbist_en changes, every macro is disabled,
-so that no access is half functional and half test: a test access sampled
-at the first edge that sees mbist_en high, and a functional access at the
-first edge after it falls, are dropped. While mbist_en is high, both
+ports. mbist_en may change only while the block is idle. The test port is
+registered at the south edge, so each test access takes effect one cycle
+after it is sampled. The block refuses patches and requests while mbist_en
+is high and at the first edge that sees it low again; the test port drives
+the macro that mbist_sel selects (macro m = 4 * buffer + 2 * beam parity +
+range parity). In the cycle in which the registered copy of mbist_en
+changes, every macro is disabled, so that no access is half functional and
+half test. A test access sampled at the first edge that sees mbist_en high
+is therefore dropped, and every other access sampled while it is high is
+performed, the one at the last edge included. No macro is accessed by the
+core at the second edge after mbist_en falls. While mbist_en is high, both
 buffers are emptied, the writer waits for a descriptor and the tile count
-starts again at the first request. The geometry, the configured bit and the
-event counts are kept. mbist_dout is unknown until the first test read.
+starts again at the first request. The first patch after the test fills
+buffer 0. The geometry, the configured bit and the event counts are kept.
+mbist_dout is unknown until the first test read.
 
 A test access is sampled at a rising edge n: a write when mbist_men and
-mbist_wen are high, a read when mbist_men and mbist_ren are high. The word
-read is on mbist_dout from edge n + 3 until the next read, so the controller
-samples it at edge n + 4 (a read latency of four cycles). Bit masks are
-always all ones.
+mbist_wen are high, a read when mbist_men and mbist_ren are high. The macro
+takes it at edge n + 2. The word read is on mbist_dout from edge n + 4 until
+the next read, so the controller samples it at edge n + 5 (a read latency of
+five cycles: the port register, the wrapper's input register, the macro,
+the capture register and the selected word's output register). Bit masks
+are always all ones.

@@ -4,7 +4,7 @@ module csc_buffer_ctrl (
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 scan_en,
-  input  logic                 mbist_en,
+  input  logic                 functional_off,
   input  logic                 descriptor_accept,
   input  logic [4:0]           descriptor_beams,
   input  logic [6:0]           descriptor_ranges,
@@ -52,7 +52,7 @@ module csc_buffer_ctrl (
 
   // Take pixel requests
   // Refuse requests from the first cycle of SRAM test access
-  assign req_ready = ready_q && !mbist_en;
+  assign req_ready = ready_q && !functional_off;
 
   assign request_accept = req_valid && req_ready;
   assign request_tag = read_buffer;
@@ -63,7 +63,7 @@ module csc_buffer_ctrl (
   // Start a new tile after each 1,024 requests, and after test access
   always_comb begin
     pixel_d = pixel_q;
-    if (mbist_en) begin
+    if (functional_off) begin
       pixel_d = '0;
     end else if (request_accept) begin
       pixel_d = pixel_q + 10'd1;
@@ -71,7 +71,7 @@ module csc_buffer_ctrl (
   end
 
   // Choose between register compares, so req_valid has a short path
-  assign tile_boundary_next = mbist_en || (request_accept ? request_last : tile_boundary);
+  assign tile_boundary_next = functional_off || (request_accept ? request_last : tile_boundary);
 
   // Step both buffers
   always_comb begin
@@ -89,14 +89,14 @@ module csc_buffer_ctrl (
       if (request_accept && read_buffer == b[0]) begin
         state_d[b] = READING;
       end
-      if (mbist_en) begin
+      if (functional_off) begin
         state_d[b] = EMPTY;
       end
     end
   end
 
-  assign fill_buffer_d = mbist_en ? 1'b0 : fill_buffer ^ patch_end;
-  assign read_buffer_d = mbist_en ? 1'b0 : read_buffer ^ tile_end;
+  assign fill_buffer_d = functional_off ? 1'b0 : fill_buffer ^ patch_end;
+  assign read_buffer_d = functional_off ? 1'b0 : read_buffer ^ tile_end;
   assign fill_free_next = (state_d[fill_buffer_d] == EMPTY);
 
   // Buffer state, pointers and request ready
@@ -112,7 +112,7 @@ module csc_buffer_ctrl (
       fill_buffer <= fill_buffer_d;
       read_buffer <= read_buffer_d;
       for (int b = 0; b < 2; b++) begin
-        if (mbist_en) begin
+        if (functional_off) begin
           desc_valid[b] <= 1'b0;
         end else if (patch_end && fill_buffer == b[0]) begin
           desc_valid[b] <= !patch_error;
@@ -120,7 +120,7 @@ module csc_buffer_ctrl (
           desc_valid[b] <= 1'b0;
         end
       end
-      ready_q <= request_open_next && !mbist_en
+      ready_q <= request_open_next && !functional_off
                    && (state_d[read_buffer_d] == FULL || state_d[read_buffer_d] == READING);
     end
   end
@@ -128,7 +128,7 @@ module csc_buffer_ctrl (
   // Count the pixels of the tile
   csc_clock_gate u_gate_pixel (
     .clk         (clk),
-    .enable      (request_accept || mbist_en),
+    .enable      (request_accept || functional_off),
     .test_enable (scan_en),
     .gated_clk   (pixel_clk)
   );

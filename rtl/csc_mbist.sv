@@ -17,6 +17,7 @@ module csc_mbist (
   input  logic            write_parity,
   input  logic [7:0]      write_address,
   input  logic [95:0]     write_data,
+  output logic            functional_off,
   output logic            test_mode,
   output logic            hold,
   output logic [7:0]      bus_select,
@@ -27,6 +28,14 @@ module csc_mbist (
   input  logic [7:0][47:0] read_data
 );
 
+  logic       port_clk;
+  logic       en_p;
+  logic [2:0] sel_p;
+  logic       men_p;
+  logic       wen_p;
+  logic       ren_p;
+  logic [7:0] addr_p;
+  logic [47:0] din_p;
   logic       enable_q;
   logic       test_read;
   logic [2:0] read_q;
@@ -36,38 +45,81 @@ module csc_mbist (
   logic [2:0] select_clk;
   logic       dout_clk;
 
-  // Register a copy of mbist_en
+  // Register the test port
+  // The port registers sit at the south edge, so that the paths from the
+  // port budget end there and a whole cycle is left to reach the eight
+  // macros' input clock gates. Every test access takes effect one cycle
+  // after it is sampled.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      en_p <= 1'b0;
+    end else begin
+      en_p <= mbist_en;
+    end
+  end
+
+  csc_clock_gate u_gate_port (
+    .clk         (clk),
+    .enable      (mbist_en || en_p),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sel_p <= '0;
+      men_p <= 1'b0;
+      wen_p <= 1'b0;
+      ren_p <= 1'b0;
+    end else begin
+      sel_p <= mbist_sel;
+      men_p <= mbist_men;
+      wen_p <= mbist_wen;
+      ren_p <= mbist_ren;
+    end
+  end
+
+  always_ff @(posedge port_clk) begin
+    addr_p <= mbist_addr;
+    din_p <= mbist_din;
+  end
+
+  // Keep the functional units off from the port's rise until the registered
+  // copy has fallen
+  assign functional_off = mbist_en || en_p;
+
+  // Register a second copy of the enable
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_q <= 1'b0;
     end else begin
-      enable_q <= mbist_en;
+      enable_q <= en_p;
     end
   end
 
-  // Disable every macro in the cycle in which mbist_en changes
-  assign test_mode = mbist_en && enable_q;
-  assign hold = mbist_en ^ enable_q;
+  // Disable every macro in the cycle in which the registered enable changes
+  assign test_mode = en_p && enable_q;
+  assign hold = en_p ^ enable_q;
 
   // Put the test access or the writer's beat on the shared bus
   always_comb begin
     for (int m = 0; m < 8; m++) begin
       if (test_mode) begin
-        bus_select[m] = mbist_men && (mbist_sel == m[2:0]);
+        bus_select[m] = men_p && (sel_p == m[2:0]);
       end else begin
         bus_select[m] = write_valid && (write_buffer == m[2]) && (write_parity == m[1]);
       end
     end
   end
 
-  assign bus_write = test_mode ? mbist_wen : 1'b1;
-  assign bus_read = test_mode && mbist_ren;
-  assign bus_address = test_mode ? mbist_addr : write_address;
-  assign bus_data[0] = test_mode ? mbist_din : write_data[47:0];
-  assign bus_data[1] = test_mode ? mbist_din : write_data[95:48];
+  assign bus_write = test_mode ? wen_p : 1'b1;
+  assign bus_read = test_mode && ren_p;
+  assign bus_address = test_mode ? addr_p : write_address;
+  assign bus_data[0] = test_mode ? din_p : write_data[47:0];
+  assign bus_data[1] = test_mode ? din_p : write_data[95:48];
 
   // Follow each test read to its capture register
-  assign test_read = test_mode && mbist_men && mbist_ren;
+  assign test_read = test_mode && men_p && ren_p;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -99,7 +151,7 @@ module csc_mbist (
   );
 
   always_ff @(posedge select_clk[0]) begin
-    select_0_q <= mbist_sel;
+    select_0_q <= sel_p;
   end
 
   always_ff @(posedge select_clk[1]) begin

@@ -4,7 +4,7 @@ module csc_patch_writer (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic        mbist_en,
+  input  logic        functional_off,
   input  logic        patch_valid,
   output logic        patch_ready,
   input  logic        patch_last,
@@ -43,7 +43,7 @@ module csc_patch_writer (
   logic       beat_clk;
 
   // Refuse beats from the first cycle of SRAM test access
-  assign patch_ready = ready_q && !mbist_en;
+  assign patch_ready = ready_q && !functional_off;
 
   assign accept = patch_valid && patch_ready;
 
@@ -76,7 +76,7 @@ module csc_patch_writer (
       good_q <= 1'b0;
       overflow_q <= 1'b0;
       ready_q <= 1'b0;
-    end else if (mbist_en) begin
+    end else if (functional_off) begin
       in_data <= 1'b0;
       good_q <= 1'b0;
       overflow_q <= 1'b0;

@@ -109,6 +109,7 @@ module sterna_csc (
   logic [3:0][7:0]       read_address;
   logic [7:0][47:0]      read_data;
   logic                  sram_test_mode;
+  logic                  functional_off;
   logic                  sram_hold;
   logic [7:0]            bus_select;
   logic                  bus_write;
@@ -221,7 +222,7 @@ module sterna_csc (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
     .scan_en               (scan_en),
-    .mbist_en              (mbist_en),
+    .functional_off        (functional_off),
     .patch_valid           (patch_valid),
     .patch_ready           (patch_ready),
     .patch_last            (patch_last),
@@ -247,7 +248,7 @@ module sterna_csc (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
     .scan_en               (scan_en),
-    .mbist_en              (mbist_en),
+    .functional_off        (functional_off),
     .descriptor_accept     (descriptor_accept),
     .descriptor_beams      (descriptor_beams),
     .descriptor_ranges     (descriptor_ranges),
@@ -492,6 +493,7 @@ module sterna_csc (
     .write_parity  (write_parity),
     .write_address (write_address),
     .write_data    (write_data),
+    .functional_off (functional_off),
     .test_mode     (sram_test_mode),
     .hold          (sram_hold),
     .bus_select    (bus_select),

@@ -8,6 +8,7 @@ module sterna_csc_tb;
   localparam int LATENCY = 28;
   localparam int TILE_PIXELS = 1024;
   localparam int RELEASE_STAGE = 14;
+  localparam int TEST_READ_LATENCY = 5;
   localparam real PCLK_NS = 20.0;
   localparam real RESET_NS = 80.0;
 
@@ -608,7 +609,7 @@ module sterna_csc_tb;
   accepted_t scoreboard [$];
   byte group_choice [int];
 
-  // Stream and tile position since the last core reset
+  // Stream and tile position since the last core reset or test access
   bit parser_in_patch = 1'b0;
   bit parser_descriptor_ok = 1'b0;
   int parser_expected = 0;
@@ -630,6 +631,7 @@ module sterna_csc_tb;
   logic [47:0] test_expected = '0;
   bit test_expected_valid = 1'b0;
   bit test_checking = 1'b0;
+  bit test_enable_before = 1'b0;
   int test_reads_checked = 0;
 
   always @(negedge clk) begin : core_sampler
@@ -662,6 +664,9 @@ module sterna_csc_tb;
       return;
     end
     core_up_samples++;
+
+    // Test access empties both buffers and restarts the writer and the tile
+    if (mbist_en) restart_pairing();
 
     // Ready stays high inside a patch and inside a tile
     if (!mbist_en && parser_in_patch && !patch_ready)
@@ -778,12 +783,15 @@ module sterna_csc_tb;
     end
   endtask
 
-  // The word read at edge n is on mbist_dout from edge n + 3 until the next
-  // read, so the sample before edge m shows the last read at or before m - 4
+  // The word read at edge n is on mbist_dout from edge n + 4 until the next
+  // read, so the sample before edge m shows the last read at or before m - 5.
+  // An access at the first edge that sees mbist_en high is dropped.
   task automatic sample_test_port();
-    if (mbist_en && !scan_mode && mbist_men && mbist_wen) test_memory[mbist_sel][mbist_addr] = mbist_din;
-    if (mbist_en && mbist_men && mbist_ren) test_reads.push_back('{edge_index, test_memory[mbist_sel][mbist_addr]});
-    while (test_reads.size() > 0 && test_reads[0].edge_index <= edge_index - 4) begin
+    bit access = mbist_en && test_enable_before && mbist_men;
+    test_enable_before = mbist_en;
+    if (access && !scan_mode && mbist_wen) test_memory[mbist_sel][mbist_addr] = mbist_din;
+    if (access && mbist_ren) test_reads.push_back('{edge_index, test_memory[mbist_sel][mbist_addr]});
+    while (test_reads.size() > 0 && test_reads[0].edge_index <= edge_index - TEST_READ_LATENCY) begin
       test_read_t read = test_reads.pop_front();
       test_expected = read.data;
       test_expected_valid = 1'b1;
@@ -822,9 +830,11 @@ module sterna_csc_tb;
   assert property (@(posedge sample_clk) disable iff (!core_armed) !rst_n |-> !res_valid)
     else fail("res_valid high during rst_n");
 
-  assert property (@(posedge sample_clk) disable iff (!core_armed) mbist_en |-> !patch_ready && !req_ready)
-    else fail($sformatf("patch_ready %0d, req_ready %0d at edge %0d while mbist_en is high", patch_ready, req_ready,
-                        edge_index));
+  // Nothing is taken while mbist_en is high or at the first edge after it falls
+  assert property (@(posedge sample_clk) disable iff (!core_armed)
+                   mbist_en || $past(mbist_en) |-> !patch_ready && !req_ready)
+    else fail($sformatf("patch_ready %0d, req_ready %0d at edge %0d while mbist_en is high or just after it fell",
+                        patch_ready, req_ready, edge_index));
 
   assert property (@(posedge sample_clk) disable iff (!core_armed)
                    !res_valid |-> res_velocity == '0 && res_variance == '0 && res_power == '0)
@@ -1752,8 +1762,8 @@ module sterna_csc_tb;
   endfunction
 
   // Offer writes of the complement with scan_mode high, which disables the
-  // macros. Keep three quiet cycles at each change of scan_mode, because the
-  // macro enable is taken one cycle after the access.
+  // macros. Keep three quiet cycles at each change of scan_mode, because a
+  // test access reaches its macro two cycles after it is sampled.
   task automatic scan_mode_writes();
     note("phase: scan_mode raised, writes offered to 16 words of each macro and lost");
     mbist_men = 1'b0;
@@ -1791,12 +1801,26 @@ module sterna_csc_tb;
       queue_patch(p);
     end
     wait_traffic(2000, "patches before the test");
-    note("phase: both buffers full, mbist_en raised, traffic offered");
+
+    // Let the last beat reach its macros, because mbist_en may change only
+    // while the block is idle
+    clk_cycles(LATENCY);
+
+    // Raise mbist_en with a write at the same edge, which must be dropped
+    note("phase: both buffers full, mbist_en raised with a test write that is dropped, traffic offered");
     at_clk_drive();
     mbist_en = 1'b1;
-    clk_cycles(2);
+    mbist_sel = 3'd5;
+    mbist_addr = 8'h2A;
+    mbist_men = 1'b1;
+    mbist_wen = 1'b1;
+    mbist_din = ~stored_cell(1, 5, 'h2A);
+    at_clk_drive();
+    mbist_men = 1'b0;
+    mbist_wen = 1'b0;
+    clk_cycles(1);
     queue_patch(2);
-    void'(queue_tile(0));
+    group = queue_tile(2);
 
     // The patches are where the line store layout puts them
     note("phase: read every word of the eight macros against the two patches");
@@ -1838,22 +1862,29 @@ module sterna_csc_tb;
     mbist_wen = 1'b0;
     mbist_ren = 1'b0;
     repeat (8) @(negedge clk);
-    test_checking = 1'b0;
-    if (test_reads_checked < 3 * 8 * 256 + 128)
-      fail($sformatf("%0d test reads checked, at least %0d expected", test_reads_checked, 3 * 8 * 256 + 128));
-    note($sformatf("%0d test reads checked at a latency of four cycles", test_reads_checked));
-    if (requests_accepted != 0 || patch_end_edges.size() != 2) fail("traffic taken while mbist_en was high");
+    if (requests_accepted != 0 || patch_events.size() != 2) fail("traffic taken while mbist_en was high");
 
-    // Both buffers empty after the test: the old patch is gone
-    clear_traffic();
-    clk_cycles(3);
+    // Write and read one word in the last two cycles, then drop mbist_en
+    // with patch 2 and tile 2 still offered
+    note("phase: a test write and read just before mbist_en falls, patch 2 and tile 2 offered across the fall");
+    mbist_sel = 3'd3;
+    mbist_addr = 8'hC5;
+    mbist_men = 1'b1;
+    mbist_wen = 1'b1;
+    mbist_din = ~test_memory[3][8'hC5];
+    @(negedge clk);
+    mbist_wen = 1'b0;
+    mbist_ren = 1'b1;
+    @(negedge clk);
+    mbist_men = 1'b0;
+    mbist_ren = 1'b0;
     mbist_en = 1'b0;
-    restart_pairing();
-    note("phase: mbist_en low, tile 2 offered before its patch");
-    clk_cycles(3);
-    group = queue_tile(2);
-    expect_no_requests(40, "requests with both buffers empty");
-    queue_patch(2);
+    repeat (8) @(negedge clk);
+    test_checking = 1'b0;
+    if (test_reads_checked < 3 * 8 * 256 + 129)
+      fail($sformatf("%0d test reads checked, at least %0d expected", test_reads_checked, 3 * 8 * 256 + 129));
+    note($sformatf("%0d test reads checked at a latency of five cycles", test_reads_checked));
+
     wait_traffic(3000, "tile after the test");
     if (results_seen != TILE_PIXELS) fail($sformatf("%0d results after the test", results_seen));
     check_counters("after the test");
