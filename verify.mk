@@ -35,7 +35,7 @@ signoff: gds views
 
 # Continuous integration
 ci:
-	@scripts/ci_steps.sh model-accuracy cases-check function skew-sim skew-sim-fault ci-flow equivalence early
+	@scripts/ci_steps.sh model-accuracy cases-check function skew-sim skew-sim-fault activity-sim activity-sim-fault ci-flow equivalence early
 
 # Reset runs with synchronizers that settle a cycle late at random
 # The model of tests/skew stands in for the synchronizer, so separately
@@ -70,3 +70,55 @@ skew-sim-fault:
 	  RTL_FILES="$(subst rtl/csc_apb_regs.sv,$(SKEW_DIR)/fault/rtl/csc_apb_regs.sv,$(RTL_FILES))" > $(SKEW_DIR)/fault.log 2>&1; then \
 	  echo "skew fault: FAIL, the runs passed without the extra count stages"; exit 1; fi
 	@grep -c "FAILED" $(SKEW_DIR)/fault.log | sed 's/^/skew fault: PASS, runs that caught the missing stages: /'
+
+# Macro activity against the specification
+# The checker binds itself to the SRAM wrappers and the top level, so the
+# bench runs unchanged and never names it.
+ACTIVITY_RUNS := workload partial idle edges velocity+seed=3 framing framing_beats core_reset+seed=5 \
+  apb_reset+seed=7 both_resets+seed=11 mbist registers
+ACTIVITY_MUTANTS := fetch_read_enable_stuck sram_6_read_done_stuck
+ACTIVITY_DIR := build/activity
+ACTIVITY_TIMEOUT := 120
+
+.PHONY: activity-sim activity-sim-fault
+activity-sim:
+	@mkdir -p $(ACTIVITY_DIR)
+	@failed=0; for run in $(ACTIVITY_RUNS); do \
+	  plusargs="+test=$$(echo $$run | sed 's/+/ +/')"; \
+	  log=$(ACTIVITY_DIR)/$$run.log; \
+	  if timeout $(ACTIVITY_TIMEOUT) $(call run_bench,$(SIM_KIT_MODELS) $(RTL_FILES) tb/sterna_csc_tb.sv tb/macro_activity.sv,1,$$plusargs +period_ns=7.5) > $$log 2>&1 \
+	    && grep -q "^BENCH PASS" $$log && grep -q "^macro activity: PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "activity: $$run passed"; \
+	  else echo "activity: $$run FAILED, see $$log"; failed=$$((failed + 1)); fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "activity: FAIL, $$failed runs failed"; exit 1; fi; echo "activity: PASS"
+
+# Show that the runs catch each mutant that changes only the power of the macros
+# A mutant counts as caught only where the checker itself reports a failure
+# and every run reached its summary, so a mutant that does not build or
+# hangs fails the target.
+activity-sim-fault:
+	@failed=0; for mutant in $(ACTIVITY_MUTANTS); do \
+	  dir=$(ACTIVITY_DIR)/fault/$$mutant; \
+	  rm -rf $$dir; mkdir -p $$dir/rtl; cp $(RTL_FILES) $$dir/rtl/; \
+	  if ! sed -i -f tests/activity/$$mutant.sed $(patsubst rtl/%,$$dir/rtl/%,$(RTL_FILES)); then \
+	    echo "activity fault: $$mutant: the sed script did not run"; failed=$$((failed + 1)); continue; fi; \
+	  changed=$$(for file in $(RTL_FILES); do diff $$file $$dir/$$file; done | grep -c "^>"); \
+	  expected=$$(grep -c "^s" tests/activity/$$mutant.sed); \
+	  if [ $$changed -ne $$expected ]; then \
+	    echo "activity fault: $$mutant: $$changed lines changed, $$expected expected, the script no longer applies"; \
+	    failed=$$((failed + 1)); continue; fi; \
+	  echo "activity fault: $$mutant applied, $$changed lines changed"; \
+	  $(MAKE) --no-print-directory activity-sim ACTIVITY_DIR=$$dir/runs \
+	    RTL_FILES="$(patsubst rtl/%,$$dir/rtl/%,$(RTL_FILES))" > $$dir/activity.log 2>&1; \
+	  status=$$?; \
+	  finished=$$(grep -l "^macro activity: \(PASS\|FAIL\)" $$dir/runs/*.log | wc -l); \
+	  caught=$$(grep -l "^macro activity: FAIL" $$dir/runs/*.log | wc -l); \
+	  if [ $$finished -ne $(words $(ACTIVITY_RUNS)) ]; then \
+	    echo "activity fault: $$mutant: only $$finished of $(words $(ACTIVITY_RUNS)) runs finished, see $$dir/runs"; failed=$$((failed + 1)); \
+	  elif [ $$status -eq 0 ] || [ $$caught -eq 0 ]; then \
+	    echo "activity fault: $$mutant NOT caught, see $$dir/activity.log"; failed=$$((failed + 1)); \
+	  else echo "activity fault: $$mutant caught by $$caught of $$finished runs"; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "activity fault: FAIL, $$failed mutants not shown caught"; exit 1; fi; \
+	echo "activity fault: PASS, every mutant caught"
