@@ -36,7 +36,7 @@ define stamp
 endef
 
 FLOW_COMMON := flow/config.tcl flow/common.tcl tools/layout_options.tcl
-corner_parasitics = $(FLOW_DIR)/$(1)_slow.spef $(FLOW_DIR)/$(1)_fast.spef
+corner_parasitics = $(FLOW_DIR)/$(1)_slow.spef $(FLOW_DIR)/$(1)_fast.spef $(FLOW_DIR)/$(1)_typ.spef
 
 synth: $(SYNTH_DIR)/$(DESIGN).v
 floorplan: $(FLOW_DIR)/3_pdn.odb
@@ -79,8 +79,8 @@ $(FLOW_DIR)/10_eco.inputs: $(FLOW_DIR)/9_detail_route.odb $(call corner_parasiti
 $(FLOW_DIR)/11_finish.inputs: $(FLOW_DIR)/10_eco.odb $(call corner_parasitics,10_eco) flow/finish.tcl $(SDC_INPUTS) $(FLOW_COMMON) FORCE
 	$(call stamp,$(FLOW_SDC_FILES))
 
-# Extract a routed stage at the slow corner's maximum and the fast corner's minimum RC
-$(FLOW_DIR)/%_slow.spef $(FLOW_DIR)/%_fast.spef: $(FLOW_DIR)/%.odb flow/extract.tcl flow/config.tcl
+# Extract a routed stage at the slow corner's maximum, the fast corner's minimum and the typical corner's nominal RC
+$(FLOW_DIR)/%_slow.spef $(FLOW_DIR)/%_fast.spef $(FLOW_DIR)/%_typ.spef: $(FLOW_DIR)/%.odb flow/extract.tcl flow/config.tcl
 	@echo "flow: parasitics of $*, log in $(FLOW_DIR)/$*.extract.log"
 	@EXTRACT_NAME=$(FLOW_DIR)/$* $(RUN_EXTRACT) flow/extract.tcl > $(FLOW_DIR)/$*.extract.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/$*.extract.log; exit 1; }

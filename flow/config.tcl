@@ -31,13 +31,14 @@ set rc_script $platform_dir/setRC.tcl
 # The kit's rules are nominal only. Sign-off takes maximum RC at the slow
 # corner and minimum RC at the fast one as the nominal capacitance times 1.12
 # and 0.88, the spread of the kit's other rule sets, with each cut at the
-# resistance that the technology LEF gives.
+# resistance that the technology LEF gives. The typical corner, which power
+# is read at, keeps the nominal RC.
 set pdk_root /opt/pdk
 if {[info exists ::env(PDK_ROOT)]} {
   set pdk_root $::env(PDK_ROOT)
 }
 set rcx_rules $pdk_root/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set rc_capacitance_scale {slow 1.12 fast 0.88}
+set rc_capacitance_scale {slow 1.12 fast 0.88 typ 1.0}
 
 # SRAM macro
 set macro_master RM_IHPSG13_1P_256x48_c2_bm_bist
