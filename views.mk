@@ -10,7 +10,7 @@ DENSITY_REPORT ?= $(FINAL_DIR)/density.rpt
 DENSITY_THREADS ?= 4
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: view-accuracy $(ACCURACY_CORNERS:%=view-accuracy-%) density
+.PHONY: view-accuracy $(ACCURACY_CORNERS:%=view-accuracy-%) view-load density
 
 view-accuracy: $(ACCURACY_CORNERS:%=view-accuracy-%)
 
@@ -39,3 +39,18 @@ $(ACCURACY_CORNERS:%=view-accuracy-%): view-accuracy-%:
 density:
 	@$(KLAYOUT_PYTHON) scripts/metal_density.py --gds $(DENSITY_GDS) --top $(DESIGN) --empty TopMetal2 \
 	  --map $(PLATFORM_DIR)/sg13g2.map --kit $(PDK_ROOT)/ihp-sg13g2 --threads $(DENSITY_THREADS) --out $(DENSITY_REPORT)
+
+# Load each hand-off set as the chip would: the flat netlist with a corner's
+# parasitics and a mode's constraints, and each timing model in a wrapper
+LOAD_DIR ?= build/views_load
+view-load:
+	@mkdir -p $(LOAD_DIR)
+	@for kind in flat model; do for mode in func shift; do for corner in slow fast; do \
+	  log=$(LOAD_DIR)/$${kind}_$${mode}_$$corner.log; \
+	  LOAD_KIND=$$kind LOAD_MODE=$$mode LOAD_CORNER=$$corner LOAD_VIEWS=$(VIEW_DIR) LOAD_WRAPPER=$(LOAD_DIR)/wrapper.v \
+	    $(RUN_ACCURACY) flow/view_load.tcl > $$log 2>&1 \
+	    || { tail -5 $$log; echo "load: $$kind $$mode $$corner FAILED, see $$log"; exit 1; }; \
+	  if [ $$kind = flat ] && ! grep -q "^Found 0 unannotated drivers" $$log; then \
+	    echo "load: $$kind $$mode $$corner leaves drivers without parasitics, see $$log"; exit 1; fi; \
+	  grep "^load:" $$log; \
+	done; done; done

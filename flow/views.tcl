@@ -11,7 +11,10 @@ if {[info exists ::env(VIEW_CORNER)]} {
 }
 
 # Write the abstract, the netlist and the constraints of every mode
+# The constraints are written without the port drivers, which name the slow
+# library and stand for cells that the chip provides.
 if {$corner eq ""} {
+  set timing_view 1
   load_stage 11_finish
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
   write_verilog -remove_cells $filler_cells $view_dir/$design.v
