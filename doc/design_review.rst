@@ -195,3 +195,90 @@ Second review
      - reset runs with synchronizers that settle a cycle late at random
        (make skew-sim); the same runs fail when the counts skip their two
        stages (make skew-sim-fault)
+
+Implementation review
+---------------------
+
+The layout that was first signed off was read again against the
+specification, the sign-off command's own scripts and the flow's reports.
+The runs named are records in the runs folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 23
+     - The flow times the routed layout at nominal RC with every via at
+       2 milliohms, while sign-off reads maximum RC at the slow corner and
+       minimum RC at the fast one. The worst clock-gate enable path read
+       0.17 ns better in the flow than at sign-off, more than the ECO
+       margin, so a change could pass the flow and fail sign-off.
+     - serious
+     - Routed stages are extracted with the technology LEF's cut
+       resistances and the kit's rules in the extractor that sign-off
+       uses, and each corner reads its own copy at 1.12 or 0.88 times the
+       nominal capacitance. Port delays count from the register that
+       sign-off picks at the slow corner.
+     - runs 07 and 08 (flow against sign-off per mode and corner)
+   * - 24
+     - The slow and fast SPEF of the hand-off are the same file, and the
+       slow timing model is built on nominal RC.
+     - serious
+     - Each corner's SPEF and timing model are written from that corner's
+       parasitics, each in a session of its own. The shift mode has models
+       too.
+     - make views; make view-accuracy (models against the flat layout)
+   * - 25
+     - In the shift mode clk and pclk both carry the tester's clock, but
+       the constraints kept them asynchronous, so a capture cycle that
+       pulses both had no hold check across the domains.
+     - serious
+     - The shift mode times the two as one clock, with setup and hold
+       between them, and the crossing entries of the sign-off
+       configuration apply to the functional mode only. The flow's hold
+       repair pads the capture paths from pclk to clk.
+     - sign-off timing and crossings in both modes (run 09)
+   * - 26
+     - The worst setup path ran from the mbist_en port, which the test
+       controller may drive 3.0 ns into the cycle, through a small NOR
+       driving 0.166 pF to the enable of a macro's data clock gate.
+     - serious
+     - The test port is registered at the south edge, so the paths to the
+       macros start at a register. The read latency of the test port is
+       five cycles, stated in the interface description.
+     - mbist (latency, dropped and kept accesses at the edges of
+       mbist_en); run 08 (next worst paths)
+   * - 27
+     - Two mutants that only raise power survive: the fetch reading
+       macros in empty slots and on the other buffer, and a capture
+       register loading in every cycle.
+     - minor
+     - The sign-off bench may not reach inside the design, so a separate
+       bench checks the macro enables and capture loads against the
+       specification. It fails on both mutants.
+     - make activity-sim, make activity-sim-fault
+   * - 28
+     - A compiled Python file of the case generator is in the repository.
+     - minor
+     - Removed, and compiled files are ignored.
+     - none needed
+   * - 29
+     - The reason given for the read data capacitance exception calls the
+       kit's Liberty a unit slip. The kit's own file gives 0.064 pF, and
+       only the copy in OpenROAD-flow-scripts' platform gives 6.4e-14.
+     - minor
+     - The exception, the constraints and the settings name each file and
+       its value.
+     - reading of the files
+   * - 30
+     - The layout picture shows the power grid over the macros and the
+       channels, so the floorplan cannot be read from it.
+     - minor
+     - The picture leaves out the grid and the routing, fills and frames
+       the macros and shows the cell density.
+     - doc/layout.png (make doc/layout.png)

@@ -2,9 +2,98 @@ Integration notes
 =================
 
 STERNA-CSC is delivered to chip integration as one hard block,
-``sterna_csc``, with its supply pins on TopMetal1. This page gives what you
-need to place it in the chip: the pin order of the display-pipeline port,
-the supplies, the clocks and resets, and the views that come with the block.
+``sterna_csc``, of 1,746.72 by 1,171.80 um, with its supply pins on
+TopMetal1 and its signal pins on Metal3 and Metal4. This page tells you how
+to place it, supply it, clock it, time it and test it in the chip. Figures
+name the run that measured them. Run 09 is the sign-off of the layout of
+commit 848d917, recorded in the runs folder. Figures that name a make target
+or the flow's reports were measured on that same layout.
+
+Views
+-----
+
+``make gds views`` builds every view from a clean checkout. Synthesis,
+layout and views take about three minutes.
+
+=======================================  ==========================================
+File                                     Content
+=======================================  ==========================================
+``build/flow/final/sterna_csc.gds``      layout with the cells and macros merged
+``build/flow/views/sterna_csc.lef``      abstract with pins, obstructions and the
+                                         TopMetal1 supply pins
+``build/flow/views/sterna_csc.v``        routed netlist, without filler cells
+``build/flow/views/sterna_csc_slow.spef``  parasitics at maximum RC (slow corner)
+``build/flow/views/sterna_csc_fast.spef``  parasitics at minimum RC (fast corner)
+``build/flow/views/sterna_csc_slow.lib``   timing model of ``func``, slow corner
+``build/flow/views/sterna_csc_fast.lib``   timing model of ``func``, fast corner
+``sterna_csc_shift_slow.lib``,           timing models of ``shift``, in the same
+``sterna_csc_shift_fast.lib``            folder
+``build/flow/views/func.sdc``,           the block's constraints of each mode, as
+``build/flow/views/shift.sdc``           timed, without port drivers
+=======================================  ==========================================
+
+The slow corner is 1.08 V and 125 C with the kit's nominal extraction rules
+and 1.12 times their capacitance. The fast corner is 1.32 V and -40 C (the
+macros' fast view is at -55 C) with 0.88 times the capacitance. These are
+the corners that sign-off reads. Each model was written in a session with
+its corner alone, from that corner's SPEF.
+
+Loading the views
+~~~~~~~~~~~~~~~~~
+
+For the chip's timing with the model, read the corner's Liberty and the LEF
+with the chip's own libraries, and instantiate ``sterna_csc``::
+
+    read_lef sterna_csc.lef
+    read_liberty sterna_csc_slow.lib
+
+For flat timing, read the routed netlist and give its SPEF the block's
+instance path::
+
+    read_liberty sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+    read_verilog sterna_csc.v
+    read_spef -path u_csc sterna_csc_slow.spef
+
+``make view-load`` reads every set in OpenROAD as above, the flat netlist
+with each corner's SPEF and each mode's SDC, and each model in a wrapper. It
+fails if a file does not load or if a driver is left without parasitics.
+All eight sets loaded on the layout of commit 848d917. Read the flat
+netlist, its SPEF and ``shift.sdc`` to time scan at the chip. The shift
+models serve the same purpose where the chip times the block by model.
+
+How close the models are
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make view-accuracy`` times each ``func`` model with the block's own port
+budgets and compares the slack at each port with the flat layout's. On the
+layout of commit 848d917:
+
+==================================  ===============  ===============
+Ports                               Slow corner      Fast corner
+==================================  ===============  ===============
+Every port with a port budget       0.010 ns         0.006 ns
+``rst_n``                           1.401 ns         0.610 ns
+``presetn``                         0.812 ns         0.346 ns
+==================================  ===============  ===============
+
+The figure is the largest difference of the model's slack from the flat
+layout's, setup or hold. The models are optimistic at the two reset ports,
+because the block bounds their paths with ``set_max_delay
+-ignore_clock_latency`` and the model folds the clock insertion delay into
+the reset arcs. Time the resets as asynchronous inputs and do not rely on
+the model's reset arcs.
+
+A model also leaves out the following:
+
+- the paths between registers inside the block (the worst are +0.102 ns
+  setup at the slow corner and +0.055 ns hold at the fast corner, run 09),
+- the bounded crossings between ``clk`` and ``pclk``,
+- all but the worst requirement of each port and clock edge, for example
+  mbist_en's check at ``u_core_regs.g_count[1]``'s clock gate (+1.189 ns),
+  which lies behind its worst register path (+0.960 ns),
+- the 5% derate of the block's constraints, which the model's arcs do not
+  carry. Apply your own on-chip variation to the model.
 
 Display-pipeline port
 ---------------------
@@ -36,65 +125,139 @@ Order  Port                 Width  Neighbour
 The patch ports take the west half of the edge and the request and result
 ports the east half. The APB ports are on the west edge, from ``pclk`` and
 ``presetn`` at the south end upward. The scan and SRAM test ports are on the
-south edge between the macro columns, next to the SRAM test access, for the
-chip's memory test controller. Vertical pins are on Metal4 and horizontal
-pins on Metal3. The flow reads the order from ``flow/pins.txt``, which is
-the only place where it is written.
+south edge between the macro columns. Vertical pins are on Metal4 and
+horizontal pins on Metal3. The flow reads the order from ``flow/pins.txt``,
+which is the only place where it is written.
 
 Supplies
 --------
 
-The block has one supply, VDD (1.2 V nominal) and VSS. Its supply pins are
-the TopMetal1 straps across the core (2.2 um wide at a 75.6 um pitch). Join
-them from the chip's TopMetal2 grid. TopMetal2 belongs to the chip: the
-block has no shape on it, so the chip's TopMetal2 lines keep the kit's
-spacing rule for wide lines on their own. The block has no ring.
+The block has one supply, VDD (1.2 V nominal) and VSS, and no ring. Its
+supply pins are 23 vertical TopMetal1 straps of each net, 2.2 um wide, that
+alternate every 37.8 um, so each net repeats every 75.6 um. The first, a
+VSS strap, is centred at x = 23.68 um (13.6 um into the core), and every
+strap runs from y = 11.12 um to 1,160.68 um. TopMetal2 belongs to the chip, and the block has no shape on it
+(``make check-topmetal2``).
 
-The static IR drop of the block stays within 3% of the supply on each rail
-when fed at its TopMetal1 pins. The chip's own drop down to those pins comes
-on top and must be budgeted by the chip.
+Join the block from the chip's horizontal TopMetal2 grid with TopVia2 where
+a TopMetal2 line of a net crosses a TopMetal1 pin of the same net. TopVia2
+is 0.9 um square, at least 1.06 um apart, and both metals must enclose it by
+0.5 um. A TopMetal2 line is at least 2.0 um wide and 2.0 um from its
+neighbour. Where a TopMetal2 line is wider than 5.0 um and runs beside
+another for more than 50 um, keep them 5.0 um apart (TM2.bR of the kit's
+layout rules, a recommended rule that the kit's deck checks). The block's
+own TopMetal1 pins are 75.6 um apart, so the chip's TopMetal2 lines can take
+any pitch that keeps these spaces.
+
+The static IR drop of the block is 0.071% on VDD (0.857 mV) and 0.065% on
+VSS at full load (run 09). That figure assumes ideal supplies at all 23
+TopMetal1 pins of each net, so the drop in the chip's grid down to those
+pins comes on top and must be budgeted by the chip.
+
+Power
+-----
+
+Power was measured at the typical corner (1.2 V, 25 C) on the routed
+netlist with its parasitics, from the activity of three testbench runs
+(``make check-power``).
+
+===================================  ========  ========  =========================
+Load                                 Cells     Macros    Activity
+===================================  ========  ========  =========================
+Full load                            27.68 mW  13.16 mW  back-to-back tiles with the
+                                                         next patch written alongside
+Partial load, 42.6% of full          11.79 mW  1.82 mW   requests at 35% duty
+Idle, 9.3% of full                   2.58 mW   0.00 mW   clocks running, no traffic
+===================================  ========  ========  =========================
+
+The ratios count standard cells only, against bars of 45% and 15%. The
+whole block draws 46.1 mW at full load, macros and leakage included (run
+09). Of the flops, 95.3% are behind clock gates.
 
 Clocks, resets and modes
 ------------------------
 
-``clk`` runs at 133 MHz and ``pclk`` at 50 MHz in function, both at 25 MHz
-in scan shift. They are asynchronous. Both resets are asserted
-asynchronously, must be held low for at least 80 ns with both clocks
-running, and may be released in either order. ``rst_n`` resets the whole
-color path: the DMA and the compositor must restart their current patch and
-tile with it. The port budgets are listed in the interface description
-(Port timing).
+``clk`` runs at 133 MHz (7.5 ns) and ``pclk`` at 50 MHz in function, both
+at 25 MHz in scan shift. In function they are asynchronous. The clock trees
+start at the ports with no source latency assumed.
 
-Scan and SRAM test
-------------------
+=====  ===================  ===================  ======================
+Clock  Sinks                Insertion delay      Skew
+=====  ===================  ===================  ======================
+clk    3,554                1.50 to 1.73 ns      0.228 ns (slow corner)
+pclk   308                  0.95 to 0.97 ns      0.024 ns (slow corner)
+=====  ===================  ===================  ======================
 
-Scan is full scan with eight chains: chain 0 on ``pclk``, chains 1 to 7 on
-``clk``. Drive scan_mode to 1 and scan_en to 1 for shift, and stop the
-clocks before you change a reset in scan mode. In scan_mode the SRAM macros
-are disabled, so the capture registers at their outputs load unknown data
-and must be masked after a capture cycle.
+The figures are from ``make check-clocks``. The port budgets count from the
+mean arrival, and are listed in the interface description (Port timing).
 
-The eight SRAM macros are reached through the SRAM test port while mbist_en
-is high, with a read latency of five cycles. The macros' own BIST pins are
-tied inactive inside the block.
+Both resets are asserted asynchronously, must be held low for at least
+80 ns with both clocks running, and may be released in either order.
+``rst_n`` resets the whole color path: the DMA and the compositor must
+restart their current patch and tile with it.
 
-Views
------
+Scan
+----
 
-``make gds views`` builds every view that integration receives, from a clean
-checkout, into ``build/flow/final`` and ``build/flow/views``:
+Scan is full scan with eight chains: chain 0 on ``pclk`` (308 flops) and
+chains 1 to 7 on ``clk`` (506 or 507 flops each). Drive scan_mode to 1 and
+scan_en to 1 for shift, and scan_en to 0 for capture. The tester drives
+scan_in and scan_en and strobes scan_out within 10 ns of each 40 ns cycle.
+Stop the clocks before you change a reset in scan mode. In scan_mode the
+SRAM macros are disabled, so the capture registers at their outputs load
+unknown data and must be masked after a capture cycle.
 
-==================  ===================================================
-View                Content
-==================  ===================================================
-GDS                 the block with its cells and macros merged
-LEF                 abstract with pins, obstructions and supply pins
-Liberty             timing models at the slow and the fast corner
-Verilog             routed netlist
-SPEF                parasitics at the slow and the fast corner
-SDC                 the constraints of the func and shift modes
-==================  ===================================================
+Drive ``clk`` and ``pclk`` from the one scan clock in shift and in capture.
+The block times the two as one clock in the shift mode, with hold checked
+on every path between the domains, so a capture cycle that pulses both is
+safe if both ports see the edge together. At the fast corner, the worst
+hold across the domains is +0.153 ns from ``pclk`` to ``clk`` and +0.402 ns
+from ``clk`` to ``pclk`` (the flow's timing of the layout of run 09). So ``clk`` may reach the block at most
+0.15 ns after ``pclk``, and ``pclk`` at most 0.40 ns after ``clk``, less
+the chip's own uncertainty.
 
-Each timing model is written in a session of its own, from constraints
-without the driving cells of the slow library, so that the fast model holds
-fast delays. The measured power ratios are in the README.
+SRAM test port
+--------------
+
+The eight macros are reached through the SRAM test port on ``clk``, for
+the chip's memory test controller. The port is registered at the south edge
+of the block. The protocol is in the interface description (SRAM test
+access). In short:
+
+- Raise mbist_en only while the block is idle. Patches and requests are
+  refused while it is high and at the first edge after it falls.
+- An access is sampled at a rising edge n: a write with mbist_men and
+  mbist_wen high, a read with mbist_men and mbist_ren high, on the macro
+  that mbist_sel selects, at mbist_addr. Bit masks are all ones.
+- The access sampled at the first edge that sees mbist_en high is dropped.
+- The word read is on mbist_dout from edge n + 4 until the next read, so
+  sample it at edge n + 5 (a read latency of five cycles).
+
+The test port has the same 3.0 ns budget as the DMA's ports. The macros'
+own BIST pins are tied inactive inside the block.
+
+Metal density and fill
+----------------------
+
+The block has no metal fill. ``make density`` measures each layer of the
+final GDS over the outline and over every 800 um window inside it, macros
+included:
+
+==========  ========  ================  ============================
+Layer       Outline   800 um windows    Kit's minimum, global/window
+==========  ========  ================  ============================
+Metal1      26.6%     24.8 to 30.5%     35% / 25%
+Metal2      14.6%     9.4 to 20.5%      35% / 25%
+Metal3      17.2%     10.5 to 24.1%     35% / 25%
+Metal4      17.4%     9.9 to 26.0%      35% / 25%
+Metal5      12.8%     7.0 to 18.8%      35% / 25%
+TopMetal1   5.7%      5.7 to 6.1%       25% / none
+TopMetal2   0.0%      0.0%              25% / none
+==========  ========  ================  ============================
+
+Every layer lies below the kit's minimum, and no window comes near the
+maxima (60% global, 75% in a window). The chip's fill must therefore enter
+the outline on Metal1 to TopMetal2, keeping the kit's fill rules to the
+block's shapes. The views hold no fill, so the block's timing with the
+chip's fill is not characterized. Its setup margin at the slow corner is
++0.102 ns.

@@ -328,12 +328,14 @@ Clock        Period                  Use
              (shift)
 ===========  ======================  ===========================================
 
-The clocks are asynchronous. Setup uncertainty is 225 ps and hold
-uncertainty 50 ps on ``clk``. In mode ``func``, scan_en and scan_mode are
-0. In mode ``shift``, scan_mode is 1 and scan_en is left free, so that both
-the shift paths and the capture paths are timed at 40 ns.
+In function the clocks are asynchronous. Setup uncertainty is 225 ps and
+hold uncertainty 50 ps on ``clk``. In mode ``func``, scan_en and scan_mode
+are 0. In mode ``shift``, scan_mode is 1 and scan_en is left free, so that
+both the shift paths and the capture paths are timed at 40 ns. The tester
+drives both clock ports from one scan clock, so in ``shift`` the two clocks
+are timed as one, with setup and hold checked on every path between them.
 
-The only crossings are the apply handshake, the shadow registers (held
+In function the only crossings are the apply handshake, the shadow registers (held
 static while the core copies them), the configured bit, the core's event
 counts (Gray coded), and the two reset releases. Each crossing uses a
 two-flop synchronizer behind the wrapper ``csc_sync``.
@@ -424,6 +426,8 @@ Scan
 Scan is full scan with eight chains, stitched by placement. Chain 0 is on
 ``pclk`` and chains 1 to 7 on ``clk``, and no chain crosses clocks or ends
 on a synchronizer's first stage. scan_in[i] and scan_out[i] are chain i.
+The SRAM test port is registered at the south edge, so that the paths from
+its pins end beside it.
 
 Sizes and margins
 -----------------

@@ -24,6 +24,12 @@ Run  Inputs                     Stage       WNS slow  TNS    Hold      Overflow 
      after routing
 06   commit 944b2e4, whole      sign-off    +0.085    0      +0.074    132       0    542,424
      sign-off
+07   layout of run 05, timed    timing      +0.086    0      +0.074    n/a       n/a  542,424
+     at sign-off's RC corners
+08   commit 4a9c49f, test       GDS, views  +0.102    0      +0.056    111       0    548,847
+     port registered
+09   commit 848d917, whole      sign-off    +0.102    0      +0.055    111       0    548,847
+     sign-off
 ===  =========================  ==========  ========  =====  ========  ========  ===  ========
 
 =====  ==============================
@@ -35,9 +41,14 @@ Run    Record
 04     ``04_port_buffers.rst``
 05     ``05_eco.rst``
 06     ``06_signoff.rst``
+07     ``07_correlation.rst``
+08     ``08_test_port.rst``
+09     ``09_signoff.rst``
 =====  ==============================
 
-Run 05 is the layout in ``build/flow/final``. Run 06 gives sign-off's own
-figures for it (setup +0.085 ns and hold +0.074 ns at sign-off's extraction)
-and its verdict, SIGNOFF PASS. ``signoff.csv`` holds that run's main figures,
-which the record check compares with every later run.
+Slacks up to run 06 come from the flow's own extraction at nominal RC.
+From run 07 on, the flow extracts at sign-off's RC corners and its figures
+lie within 0.02 ns of sign-off's. Run 09 is the layout in ``build/flow/final``
+and gives sign-off's own figures for it and its verdict, SIGNOFF PASS.
+``signoff.csv`` holds that run's main figures, which the record check
+compares with every later run.

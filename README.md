@@ -11,49 +11,62 @@ RM_IHPSG13_1P_256x48_c2_bm_bist macros as a double-buffered line store.
 
 ![Layout of sterna_csc](doc/layout.png)
 
-The picture (`make doc/layout.png`, reduced from the final layout) shows the
-two macro columns at the west and east edges, with the wrappers' registers in
-the channels between each facing pair, the select stage and interpolator in
-the centre column, and the coordinate and velocity units in the north band.
+The picture (`make doc/layout.png`, drawn from the final placement) shows
+the eight macros in grey in two columns at the west and east edges, the
+density of the standard cells from pale to dark, and the pins. The
+wrappers' registers fill the channels between each facing pair of macros,
+the select stage and interpolator fill the centre column, and the
+coordinate and velocity units fill the north band.
 
 ## Status
 
 STERNA-CSC is signed off. The whole sign-off run of the layout of commit
-944b2e4 ended in SIGNOFF PASS (29 checks passed, record in
-`runs/06_signoff.rst`), and the project's own checks passed on that layout.
-`make signoff` in a fresh clone of commit 6163138 rebuilt the same layout
-and repeated the verdict and every figure. Every figure below comes from
+848d917 ended in SIGNOFF PASS (run 09, `runs/09_signoff.rst`), and the
+project's own checks passed on that layout. Every figure below comes from
 that run or from `make own-checks` on the same layout, unless it says
 otherwise.
 
-RTL freeze was declared at commit 098edd1. The RTL changed once after it,
-in d540437, because the four-state run of the own checks found two register
-stages of the APB side that never left the unknown state, so the frozen RTL
-is that of d540437. The outline was
-frozen at commit 8c6b7e6: a core of 1,726.56 by 1,149.12 um and a die of
-1,746.72 by 1,171.80 um. The design has one level, so flat timing across a
-hierarchy does not apply.
+RTL freeze was declared at commit 098edd1. The RTL has changed twice since,
+each time for a reason from a report: d540437 reset two register stages
+that the four-state run found stuck at unknown, and 4a9c49f registered the
+SRAM test port, because sign-off's worst setup path ran from the mbist_en
+port to a macro's clock gate. The outline was frozen at commit 8c6b7e6: a
+core of 1,726.56 by 1,149.12 um and a die of 1,746.72 by 1,171.80 um, which
+the sign-off configuration holds as a goal. The design has one level, so
+flat timing across a hierarchy does not apply.
+
+The flow extracts the routed layout at sign-off's RC corners and reads every
+worst slack within 0.02 ns of sign-off, but one port-to-port path that it
+reads 0.07 ns more carefully (`runs/07_correlation.rst`,
+`runs/08_test_port.rst`).
 
 What remains open or weak:
 
-- Setup slack at the slow corner is only +0.085 ns at sign-off. The worst
-  paths run from the quasi-static `mbist_en` to the SRAM wrappers' clock
-  gates, which are clocked 0.66 ns before the flops, and sign-off's maximum
-  RC corner reads them 0.17 ns worse than the flow's extraction.
-- 210 to 273 nets cross each channel mouth at global route, against 130
-  planned, because synthesis merges the buffer select into the parity
-  rotation. They take at most 111% of Metal3's and 101% of Metal5's kept
-  capacity at one mouth and fit the tracks; detailed routing is clean.
-- Three mutants survive. The testbench README explains why no port
-  stimulus shows them (two change only power, one is cleared by the minimum
-  reset).
+- Setup slack at the slow corner is +0.102 ns. The worst paths are stages of
+  the coordinate and velocity CORDICs, each two iterations deep, and the
+  variance arithmetic (run 08 lists them and what would shorten them).
+- The block has no metal fill, and every metal layer lies below the kit's
+  minimum density (Metal1 26.6%, Metal2 to Metal5 12.8 to 17.4%, against
+  35%). The chip's fill must enter the outline, and the block's timing with
+  that fill is not characterized. Sign-off's DRC does not check density.
 - The IR drop is fed at every TopMetal1 pin of the block, so the chip's own
-  grid above it is left out, and metal density was not checked (no metal
-  fill).
-- The kit's extraction rules hold one RC model, so the slow and fast SPEF
-  views are the same file and the corners differ by library only.
-- Partial-load power is 42.3% of full load against a bar of 45%, measured at
-  the typical corner.
+  grid above it is left out.
+- Mutant 8 of the sign-off draw (`u_coord.index_valid` never reset)
+  survives; the testbench README explains why no legal stimulus shows it.
+  Two mutants that only raise power survive the sign-off bench, which may
+  not look inside the design, and are caught by the macro activity check
+  (`make activity-sim-fault`).
+- Sign-off's RTL comparison rests on random simulation for 208 of 13,425
+  compare points of the interpolator's products. The project's own
+  equivalence check proves the stitched netlist equal to the RTL.
+- The timing models are optimistic at the reset ports by up to 1.4 ns,
+  because the block bounds the resets without clock latency. The
+  integration notes say how to time them.
+- 194 to 276 nets cross each channel mouth at global route, against 130
+  planned, because synthesis merges the buffer select into the parity
+  rotation. Detailed routing is clean.
+- Partial-load power is 42.6% of full load against a bar of 45%, at the
+  typical corner.
 - An event counted in the last 80 ns before `rst_n` can be lost, as the
   interface description says.
 
@@ -61,23 +74,34 @@ What remains open or weak:
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock at the slow corner (1.08 V, 125 C) | 7.5 ns, 133 MHz | setup +0.085 ns, hold +0.074 ns over both modes and all corners | sign-off `slack` |
-| APB and shift clocks | 20 ns, 40 ns | shift setup +2.37 ns | sign-off `slack` |
+| Core clock at the slow corner (1.08 V, 125 C) | 7.5 ns, 133 MHz | setup +0.102 ns, hold +0.055 ns over both modes and all corners | sign-off `slack` |
+| APB and shift clocks | 20 ns, 40 ns | shift setup +5.27 ns, hold +0.078 ns, clk and pclk timed as one tester clock | sign-off `slack` |
 | Throughput | one pixel per cycle | 1000 pixels per 1000 cycles | bench, full-load run |
 | Result latency | constant, at most 30 cycles | 28 cycles in every run, spread 0 | bench, all runs |
-| Size | about 31,000 placed cells, ceiling 62,000 | 34,715 placed, 28,949 synthesized, 3,791 flops | sign-off `placement`, `size` |
-| Starting utilization, outline | 53%, aspect 1.5 | 53.08%, core 1,726.56 x 1,149.12 um (1.50) | floorplan, frozen |
-| Flops behind clock gates | at least 90% | 95.3% (3,612 of 3,791, 92 gates) | `make check-power` |
-| Idle standard-cell power | at most 15% of full load | 8.7% (2.46 of 28.21 mW) | `make check-power`, typical corner |
-| Power at 35% request duty | at most 45% of full load | 42.3% (11.92 mW) | `make check-power`, typical corner |
-| Total power, full load | | 46.4 mW, of it 13.2 mW in the macros | sign-off `power`, typical corner |
-| Static IR drop per rail | at most 3% | 0.10% (1.16 mV), fed at the TopMetal1 pins | sign-off `ir` |
-| Clock skew at port registers | sign-off bars | 0.084 ns, insertion 1.52 ns (clk, slow) | sign-off `clocks` |
+| Size | about 31,000 placed cells, ceiling 62,000 | 34,967 placed, 29,016 synthesized, 3,854 flops | sign-off `placement`, `size` |
+| Starting utilization, outline | 53%, aspect 1.5 | 53.21%, core 1,726.56 x 1,149.12 um (1.50), die 2,046,806 um2 | `make check-utilization`, sign-off `goals` |
+| Flops behind clock gates | at least 90% | 95.3% (3,674 of 3,854, 93 gates) | `make check-power` |
+| Idle standard-cell power | at most 15% of full load | 9.3% (2.58 of 27.68 mW) | `make check-power`, typical corner |
+| Power at 35% request duty | at most 45% of full load | 42.6% (11.79 mW) | `make check-power`, typical corner |
+| Total power, full load | | 46.1 mW, of it 13.2 mW in the macros | sign-off `power`, typical corner |
+| Static IR drop per rail | at most 3% | 0.071% (0.86 mV), fed at the TopMetal1 pins | sign-off `ir` |
+| Clock skew at port registers | sign-off bars | 0.100 ns, mean insertion 1.53 ns (clk, slow) | sign-off `clocks` |
 | DRC, LVS, antennas | clean | 0 markers, LVS clean, no antenna violation | sign-off `drc`, `lvs`, `antenna` |
 | TopMetal2 | no shape of the block | none | `make check-topmetal2` |
-| Scan | 8 chains, chain 0 on pclk | 308 and 497 to 498 flops, shifted clean at 25 MHz | `make check-scan` |
+| Scan | 8 chains, chain 0 on pclk | 308 and 506 to 507 flops, shifted clean at 25 MHz | `make check-scan` |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage` |
-| Mutants | 85% overall, 70% in control | 96.7% and 90% | sign-off `mutants` |
+| Mutants | 85% overall, 70% in control | 96.7% and 90% (survivors 8, 98, 105; 98 and 105 caught by `make activity-sim-fault`) | sign-off `mutants` |
+
+## Hand-off views
+
+`make gds views` builds the GDS, the abstract LEF, the routed netlist, the
+SPEF at the slow corner's maximum RC and the fast corner's minimum RC, a
+timing model of each mode at each of those corners, and the constraints of
+each mode. `make view-load` loads every set as the chip would, and
+`make view-accuracy` compares each model with the flat layout (within
+0.010 ns at every port with a budget). The integration notes
+(`doc/integration.rst`) tell you how to place, supply, clock, time and test
+the block.
 
 ## Building and testing
 
@@ -87,11 +111,11 @@ The test command, which CI runs (`.ci/run`), is
 
 It checks the reference model and the generated test cases, runs the
 testbench with its coverage and mutants through the sign-off command, runs
-the reset tests with skewed synchronizers, runs the flow through global
-placement and scan stitching with its floorplan, scan and constraint checks,
-proves the stitched netlist equal to the RTL, and holds the placed design's
-constraints to their limits (`signoff run --early`). It ends with a line
-`N passed, N failed`.
+the reset tests with skewed synchronizers and the macro activity check with
+its mutants, runs the flow through global placement and scan stitching with
+its floorplan, scan and constraint checks, proves the stitched netlist equal
+to the RTL, and holds the placed design's constraints to their limits
+(`signoff run --early`). It ends with a line `N passed, N failed`.
 
 `make signoff` builds the layout from a clean checkout (synthesis, floorplan,
 scan, power grid, placement, clock trees, routing, ECO, GDS) and the hand-off
@@ -120,12 +144,12 @@ its inputs change by content.
 | Document | Content |
 |---|---|
 | `doc/spec.rst` | the specification: function bit by bit, pipeline, clocks, resets, floorplan |
-| `doc/interface.rst` | ports, port timing, registers, handshakes, resets, requests that meet |
-| `doc/integration.rst` | pin order, supplies, clocks and views for chip integration |
-| `doc/design_review.rst` | review findings of the plan, their fixes and the tests that cover them |
+| `doc/interface.rst` | ports, port timing, registers, handshakes, resets, requests that meet, SRAM test access |
+| `doc/integration.rst` | views and how to load them, pin order, supplies, power, clocks, scan, SRAM test, metal density |
+| `doc/design_review.rst` | review findings of the plan and of the implementation, their fixes and the tests that cover them |
 | `flow/README.rst` | the layout flow, its stages, outline, macro columns, grid and scan |
 | `flow/constraints/README.rst` | derivation of the constraints by mode |
-| `tb/README.rst` | testbench runs and what each covers |
+| `tb/README.rst` | testbench runs, the macro activity check and what each covers |
 | `scripts/checks/README.rst` | the project's own checks |
 | `runs/README.rst` | every layout run that decided something, with its record |
 | `tools/README.rst` | the tools, their versions and what each one runs |
