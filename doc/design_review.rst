@@ -97,7 +97,8 @@ Plan review
      - The test read latency was given as two cycles, but the path has
        three or four register edges.
      - minor
-     - The interface description gives four cycles.
+     - The interface description gives four cycles, and five since the
+       test port was registered (finding 26).
      - mbist (all eight macros)
    * - 12
      - A pixel on the last beam or cell reads an unwritten word past the
