@@ -30,6 +30,8 @@ Run  Inputs                     Stage       WNS slow  TNS    Hold      Overflow 
      port registered
 09   commit 848d917, whole      sign-off    +0.102    0      +0.055    111       0    548,847
      sign-off
+10   commit 4ed186a, clean      sign-off,   +0.102    0      +0.055    111       0    548,847
+     clone, release             release
 ===  =========================  ==========  ========  =====  ========  ========  ===  ========
 
 =====  ==============================
@@ -44,11 +46,13 @@ Run    Record
 07     ``07_correlation.rst``
 08     ``08_test_port.rst``
 09     ``09_signoff.rst``
+10     ``10_release.rst``
 =====  ==============================
 
 Slacks up to run 06 come from the flow's own extraction at nominal RC.
 From run 07 on, the flow extracts at sign-off's RC corners and its figures
 lie within 0.02 ns of sign-off's. Run 09 is the layout in ``build/flow/final``
-and gives sign-off's own figures for it and its verdict, SIGNOFF PASS.
-``signoff.csv`` holds that run's main figures, which the record check
+and gives sign-off's own figures for it and its verdict, SIGNOFF PASS. Run
+10 rebuilt the same layout from a clean clone and released it.
+``signoff.csv`` holds run 09's main figures, which the record check
 compares with every later run.

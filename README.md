@@ -18,13 +18,23 @@ wrappers' registers fill the channels between each facing pair of macros,
 the select stage and interpolator fill the centre column, and the
 coordinate and velocity units fill the north band.
 
-## Status
+## Release 1.0
 
-STERNA-CSC is signed off. The whole sign-off run of the layout of commit
-848d917 ended in SIGNOFF PASS (run 09, `runs/09_signoff.rst`), and the
-project's own checks passed on that layout. Every figure below comes from
-that run or from `make own-checks` on the same layout, unless it says
-otherwise.
+This is release 1.0 of STERNA-CSC. `make signoff` in a fresh clone of commit
+4ed186a rebuilt the layout from the committed files and ended in SIGNOFF
+PASS (29 checks passed), and the project's own checks passed on it
+(`runs/10_release.rst`). Its figures equal those of run 09 of the same
+layout, and every figure below comes from that run or from `make
+own-checks` on it, unless it says otherwise. `signoff run --release` on the
+same layout ended in SIGNOFF PASS as a release, with 30 checks passed and
+nothing pending. No later commit changes an input of the layout.
+
+What is signed off: the RTL against its testbench, coverage and mutants,
+the synthesized and final netlists against the RTL, both modes' constraints
+and timing at the slow, typical and fast corners, the clock trees, the
+power grid and IR drop, power at full load, routing, antennas, DRC and LVS
+of the GDS, and the frozen outline. The hand-off views (below) are built
+by `make gds views` from the same commit.
 
 RTL freeze was declared at commit 098edd1. The RTL has changed twice since,
 each time for a reason from a report: d540437 reset two register stages
