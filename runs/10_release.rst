@@ -40,6 +40,35 @@ release, with no check left out and nothing pending. For a release of this
 size the command runs the kit's DRC deck without its extra rules, which run
 09 and the clean checkout did run, and passed.
 
+Hand-off views
+--------------
+
+On the layout of run 09, in the project's checkout, ``make view-load`` read
+every hand-off set in OpenROAD::
+
+    load: flat func slow corner, worst setup 0.102 ns, hold 0.098 ns
+    load: flat func fast corner, worst setup 0.622 ns, hold 0.055 ns
+    load: flat shift slow corner, worst setup 5.337 ns, hold 0.302 ns
+    load: flat shift fast corner, worst setup 6.644 ns, hold 0.075 ns
+    load: model func slow corner, 389 pins in sterna_csc_slow
+    load: model shift fast corner, 389 pins in sterna_csc_shift_fast
+
+The flat sets are read without port drivers, so their slacks differ from
+sign-off's by a few picoseconds at the fast corner. The target failed, as it
+must, on a copy of the views whose slow SPEF lacked one net.
+
+``make view-accuracy`` compared each func model with the flat layout at
+every port, setup and hold::
+
+    accuracy: slow: largest difference +1.401 ns, setup at rst_n
+    accuracy: fast: largest difference +0.610 ns, setup at rst_n
+
+At every port with a port budget the models lie within 0.010 ns (slow) and
+0.006 ns (fast) of the flat layout. The reset ports are the exception, as
+the integration notes explain. ``make density`` measured every metal layer
+of the GDS below the kit's minimum density (Metal1 26.6%, Metal5 12.8%,
+TopMetal1 5.7%), with the block holding no fill.
+
 Continuous integration
 ----------------------
 
