@@ -113,20 +113,28 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FLOW_DIR)/11_finish.odb flow/stream_gds.py
 	@tail -1 $(FLOW_DIR)/stream.log
 
 # Write the hand-off views, each corner's timing model in a session of its own
-$(VIEW_DIR)/views.inputs: $(FLOW_DIR)/11_finish.odb $(call corner_parasitics,11_finish) flow/views.tcl $(SDC_INPUTS) $(FLOW_COMMON) FORCE
+$(VIEW_DIR)/views.inputs: $(FLOW_DIR)/11_finish.odb $(call corner_parasitics,11_finish) flow/views.tcl \
+  scripts/reset_arcs.py $(SDC_INPUTS) $(FLOW_COMMON) FORCE
 	$(call stamp,$(FLOW_SDC_FILES))
 $(VIEW_DIR)/$(DESIGN).lef: $(VIEW_DIR)/views.inputs
 	@echo "flow: abstract, netlist and constraints, log in $(VIEW_DIR)/views.log"
 	@$(RUN_PNR) flow/views.tcl > $(VIEW_DIR)/views.log 2>&1 || { tail -20 $(VIEW_DIR)/views.log; exit 1; }
+# The reset arcs are then written again from the flat slack under the reset
+# bound, and a model is removed if that fails, since its own arcs are optimistic.
 $(VIEW_DIR)/$(DESIGN)_%.lib: $(VIEW_DIR)/views.inputs
 	@echo "flow: $* corner timing model, log in $(VIEW_DIR)/views_$*.log"
-	@VIEW_CORNER=$* $(RUN_PNR) flow/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 || { tail -20 $(VIEW_DIR)/views_$*.log; exit 1; }
+	@VIEW_CORNER=$* $(RUN_PNR) flow/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 \
+	  || { tail -20 $(VIEW_DIR)/views_$*.log; rm -f $@; exit 1; }
 	@grep -h "^views:" $(VIEW_DIR)/views_$*.log
+	@$(PYTHON) scripts/reset_arcs.py --liberty $@ --figures $(VIEW_DIR)/$(DESIGN)_$*_resets.figures \
+	  || { rm -f $@; exit 1; }
 $(VIEW_DIR)/$(DESIGN)_shift_%.lib: $(VIEW_DIR)/views.inputs
 	@echo "flow: $* corner timing model of the shift mode, log in $(VIEW_DIR)/views_shift_$*.log"
 	@VIEW_CORNER=$* VIEW_MODE=shift $(RUN_PNR) flow/views.tcl > $(VIEW_DIR)/views_shift_$*.log 2>&1 \
-	  || { tail -20 $(VIEW_DIR)/views_shift_$*.log; exit 1; }
+	  || { tail -20 $(VIEW_DIR)/views_shift_$*.log; rm -f $@; exit 1; }
 	@grep -h "^views:" $(VIEW_DIR)/views_shift_$*.log
+	@$(PYTHON) scripts/reset_arcs.py --liberty $@ --figures $(VIEW_DIR)/$(DESIGN)_shift_$*_resets.figures \
+	  || { rm -f $@; exit 1; }
 
 # Check a placed stage against the floorplan and scan targets
 CHECK_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef

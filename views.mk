@@ -4,6 +4,7 @@
 ACCURACY_DIR ?= $(VIEW_DIR)/accuracy
 ACCURACY_CORNERS := slow fast
 ACCURACY_THREADS ?= 4
+ACCURACY_LIMIT := 0.02
 RUN_ACCURACY ?= $(OPENROAD) -no_splash -exit
 DENSITY_GDS ?= $(FINAL_DIR)/$(DESIGN).gds
 DENSITY_REPORT ?= $(FINAL_DIR)/density.rpt
@@ -15,6 +16,8 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 view-accuracy: $(ACCURACY_CORNERS:%=view-accuracy-%)
 
 # Time the flat layout, then the corner's model with port delays taken from it
+# The target fails where the model is more than ACCURACY_LIMIT (ns) optimistic
+# at a port, in setup or hold, or leaves untimed a port that the layout times.
 $(ACCURACY_CORNERS:%=view-accuracy-%): view-accuracy-%:
 	@mkdir -p $(ACCURACY_DIR)
 	@rm -f $(ACCURACY_DIR)/flat_$*.* $(ACCURACY_DIR)/model_$*.* $(ACCURACY_DIR)/func_$*.rpt
@@ -32,7 +35,7 @@ $(ACCURACY_CORNERS:%=view-accuracy-%): view-accuracy-%:
 	@grep "^accuracy:" $(ACCURACY_DIR)/model_$*.log
 	@$(PYTHON) scripts/view_accuracy.py compare --corner $* --flat $(ACCURACY_DIR)/flat_$*.ports \
 	  --model $(ACCURACY_DIR)/model_$*.ports --inside $(ACCURACY_DIR)/flat_$*.inside \
-	  --sdc $(ACCURACY_DIR)/model_$*.sdc --out $(ACCURACY_DIR)/func_$*.rpt
+	  --sdc $(ACCURACY_DIR)/model_$*.sdc --limit $(ACCURACY_LIMIT) --out $(ACCURACY_DIR)/func_$*.rpt
 
 # Measure the metal density of the final GDS against the kit's density rules
 # TopMetal2 belongs to the chip, so the block is expected to have no shape there.

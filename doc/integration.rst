@@ -66,23 +66,56 @@ How close the models are
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make view-accuracy`` times each ``func`` model with the block's own port
-budgets and compares the slack at each port with the flat layout's. On the
-layout of commit 848d917:
+budgets and compares the slack at each port with the flat layout's. It
+fails if a model is more than 0.02 ns optimistic at a port, in setup or
+hold, or leaves untimed a port that the flat layout times. Ports where a
+model is pessimistic by more than that pass and are listed. On the layout
+of release 1.0:
 
 ==================================  ===============  ===============
 Ports                               Slow corner      Fast corner
 ==================================  ===============  ===============
-Every port with a port budget       0.010 ns         0.006 ns
-``rst_n``                           1.401 ns         0.610 ns
-``presetn``                         0.812 ns         0.346 ns
+Every port with a port budget       within 0.010 ns  within 0.006 ns
+``rst_n``                           -0.006 ns        -0.004 ns
+``presetn``                         -12.502 ns       -12.501 ns
 ==================================  ===============  ===============
 
-The figure is the largest difference of the model's slack from the flat
-layout's, setup or hold. The models are optimistic at the two reset ports,
-because the block bounds their paths with ``set_max_delay
--ignore_clock_latency`` and the model folds the clock insertion delay into
-the reset arcs. Time the resets as asynchronous inputs and do not rely on
-the model's reset arcs.
+The figure is the model's slack less the flat layout's, the largest in size
+of setup and hold, so a negative figure is on the safe side. ``presetn`` is
+pessimistic because of the way its arc is written (see below).
+
+Reset arcs
+~~~~~~~~~~
+
+The block bounds the paths from each reset port to the reset pins that it
+reaches by 7.5 ns with ``set_max_delay -ignore_clock_latency``, and has no
+hold or removal check on them. A Liberty model can only carry this as a
+setup arc to a clock pin. The arc that OpenROAD writes counts the clock
+insertion delay inside the block, which the bound ignores, and was
+optimistic by 1.401 ns at ``rst_n`` and 0.812 ns at ``presetn`` at the slow
+corner. ``make views`` therefore writes each reset arc again
+(``scripts/reset_arcs.py``). The flat layout is timed at every
+constrained-pin transition of the arc's table, and each entry is the period
+of the related clock less the flat slack at that transition, the same for
+every related-pin transition. On the layout of release 1.0, ``make views``
+wrote these values, from a 0 ns to a 2.50 ns transition:
+
+===========  =====  =====  ======  ===================  ===================
+Port         Mode   Clock  Period  Slow corner          Fast corner
+===========  =====  =====  ======  ===================  ===================
+``rst_n``    func   clk    7.5 ns  0.410 to 0.922 ns    0.172 to 0.443 ns
+``presetn``  func   pclk   20 ns   12.792 to 13.286 ns  12.621 to 12.882 ns
+``rst_n``    shift  clk    40 ns   34.663 to 35.176 ns  33.356 to 33.627 ns
+``presetn``  shift  pclk   40 ns   33.601 to 34.108 ns  32.966 to 33.236 ns
+===========  =====  =====  ======  ===================  ===================
+
+A reset that the chip launches from a register on the related clock, one
+period before the capturing edge, then gets the block's 7.5 ns bound, less
+the chip's own clock uncertainty and skew. If you bound a reset port with a
+max delay instead, as the block does, the arc is stricter than the bound by
+the period less 7.5 ns. That is nothing for ``rst_n`` in ``func``, 12.5 ns
+for ``presetn`` in ``func`` and 32.5 ns for both in ``shift``. To avoid it,
+launch ``presetn`` from a ``pclk`` register or time it on the flat netlist.
 
 A model also leaves out the following:
 

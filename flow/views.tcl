@@ -61,4 +61,74 @@ if {$corner eq ""} {
   file copy -force $parasitics $view_dir/${design}_$corner.spef
   write_timing_model -scene ${mode}_$corner -library_name $name $view_dir/$name.lib
   puts "views: $mode mode timing model and parasitics of the $corner corner in $view_dir"
+
+  # Find the reset ports, the inputs that only a max delay bound times
+  set reset_ports {}
+  foreach port [all_inputs] {
+    set path_end [lindex [find_timing_paths -from $port -path_delay max] 0]
+    if {$path_end ne "" && [get_property $path_end startpoint_clock] eq ""} {
+      lappend reset_ports $port
+    }
+  }
+  if {![llength $reset_ports]} {
+    error "views: no input is timed by a max delay bound alone"
+  }
+
+  # Note each clock's period at its port
+  set figures_file $view_dir/${name}_resets.figures
+  set figures [open $figures_file w]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      puts $figures [format "clock %s period %.6f pin %s" [get_name $clock] [get_property $clock period] \
+        [get_full_name $source]]
+    }
+  }
+
+  # Read the transitions of each reset port's check tables from the model
+  # The model writes the bound as a setup arc that also counts the clock
+  # insertion delay inside the block, which the bound ignores, so the arc
+  # reads looser than the bound by about that delay. scripts/reset_arcs.py
+  # writes the arcs again from the flat slack at each of these transitions.
+  set file [open $view_dir/$name.lib]
+  set liberty [read $file]
+  close $file
+  foreach port $reset_ports {
+    set port_name [get_full_name $port]
+    set start [string first "pin(\"$port_name\")" $liberty]
+    if {$start < 0} {
+      error "views: the model has no pin $port_name"
+    }
+    set end [string first "pin(" $liberty [expr {$start + 4}]]
+    if {$end < 0} {
+      set end [string length $liberty]
+    }
+    set pin_text [string range $liberty $start $end]
+    set transitions {}
+    foreach {match template} [regexp -all -inline {(?:rise|fall)_constraint\((\w+)\)} $pin_text] {
+      if {![regexp "lu_table_template\\($template\\) \\{(\[^\}\]*)\\}" $liberty match body]} {
+        error "views: the model has no template $template"
+      }
+      foreach {match values} [regexp -all -inline {index_[12]\("([^"]*)"\)} "$body $pin_text"] {
+        lappend transitions {*}[split $values ,]
+      }
+    }
+    if {![llength $transitions]} {
+      error "views: the model leaves the reset port $port_name without a check"
+    }
+
+    # Time the port at each transition
+    set slacks {}
+    foreach transition [lsort -unique -real $transitions] {
+      set_input_transition $transition $port
+      set path_end [lindex [find_timing_paths -from $port -path_delay max] 0]
+      set slack [get_property $path_end slack]
+      puts $figures [format "reset %s transition %s slack %.6f endpoint %s" $port_name $transition $slack \
+        [get_full_name [get_property $path_end endpoint]]]
+      lappend slacks $slack
+    }
+    puts [format "views: reset port %s, flat slack %.3f to %.3f ns over %d transitions" $port_name \
+      [tcl::mathfunc::max {*}$slacks] [tcl::mathfunc::min {*}$slacks] [llength $slacks]]
+  }
+  close $figures
+  puts "views: reset port slacks in $figures_file"
 }

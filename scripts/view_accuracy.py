@@ -366,12 +366,41 @@ def compare(args):
     lines.append("Constraints of the flat session left out of the model's:")
     lines.extend(f"  {reason}" for reason in left_out)
 
+    # Judge each port, where only an optimistic model or an untimed port fails
+    failures = []
+    safe = []
+    for difference, name, check in sorted(every, key=lambda item: (item[1], CHECKS.index(item[2]))):
+        where = f"{name} {check.replace('_', ' ')}"
+        figures = f"(model {show(model[name][check])}, flat {show(flat[name][check])})"
+        if difference > args.limit:
+            failures.append(f"{where} optimistic by {difference:.3f} ns {figures}")
+        elif difference < -args.limit:
+            safe.append(f"{where} pessimistic by {-difference:.3f} ns {figures}")
+    for name, check, where in one_side:
+        if where == "flat layout":
+            failures.append(f"{name} {check.replace('_', ' ')} untimed in the model (flat {show(flat[name][check])})")
+        else:
+            safe.append(f"{name} {check.replace('_', ' ')} timed only in the model "
+                        f"(model {show(model[name][check])})")
+    lines.append("")
+    lines.append(f"Ports beyond {args.limit:.3f} ns of the flat layout, failing if optimistic or untimed:")
+    lines.extend(f"  FAIL {line}" for line in failures)
+    lines.extend(f"  pass {line}" for line in safe)
+    if not failures and not safe:
+        lines.append("  none")
+
     # Write the report
     out = pathlib.Path(args.out)
     out.write_text("\n".join(lines) + "\n")
     print("\n".join(lines), flush=True)
     difference, name, check = max(every, key=lambda item: abs(item[0]))
     say(f"{args.corner}: largest difference {difference:+.3f} ns, {check.replace('_', ' ')} at {name}, table in {out}")
+    for line in failures:
+        say(f"{args.corner}: {line}")
+    if failures:
+        say(f"{args.corner}: FAIL, the model is optimistic or leaves a port untimed at {len(failures)} checks")
+        sys.exit(1)
+    say(f"{args.corner}: PASS, no port optimistic by more than {args.limit:.3f} ns, {len(safe)} checks pessimistic")
 
 
 def parse_args():
@@ -389,6 +418,7 @@ def parse_args():
     table.add_argument("--model", required=True, help="port slack of the model")
     table.add_argument("--inside", required=True, help="flat paths that stay inside the block")
     table.add_argument("--sdc", required=True, help="the model's constraints")
+    table.add_argument("--limit", required=True, type=float, help="largest optimism of the model in ns")
     table.add_argument("--out", required=True)
     return parser.parse_args()
 

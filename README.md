@@ -69,9 +69,10 @@ What remains open or weak:
 - Sign-off's RTL comparison rests on random simulation for 208 of 13,425
   compare points of the interpolator's products. The project's own
   equivalence check proves the stitched netlist equal to the RTL.
-- The timing models are optimistic at the reset ports by up to 1.4 ns,
-  because the block bounds the resets without clock latency. The
-  integration notes say how to time them.
+- The timing models carry the 7.5 ns reset bound as setup arcs to `clk`
+  and `pclk`. A chip that bounds `presetn` with a max delay instead of
+  launching it from `pclk` sees 12.5 ns less than the block allows in
+  function, as the integration notes explain.
 - 194 to 276 nets cross each channel mouth at global route, against 130
   planned, because synthesis merges the buffer select into the parity
   rotation. Detailed routing is clean.
@@ -109,7 +110,8 @@ SPEF at the slow corner's maximum RC and the fast corner's minimum RC, a
 timing model of each mode at each of those corners, and the constraints of
 each mode. `make view-load` loads every set as the chip would, and
 `make view-accuracy` compares each model with the flat layout (within
-0.010 ns at every port with a budget). The integration notes
+0.010 ns at every port with a budget), and fails where a model is
+optimistic. The integration notes
 (`doc/integration.rst`) tell you how to place, supply, clock, time and test
 the block.
 
