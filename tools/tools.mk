@@ -14,6 +14,12 @@ RUN_PNR = $(PNR_TOOL) -exit
 # on the worst register path.
 RUN_EXTRACT = $(OPENROAD) -no_splash -exit
 
+# Time the filled layout and write the timing models in OpenROAD
+# The router's timer stops with an internal error (LPN-0009, an index out of
+# bounds in its RC estimate) when a scene reads separate minimum and maximum
+# parasitics, which the fill bound needs.
+RUN_TIMING = $(OPENROAD) -no_splash -threads 4 -exit
+
 # Equivalence of the last netlist of the flow against the RTL
 # The checker refuses inputs reached through a link or lying in its working folder,
 # so it runs in the real build folder with its inputs one folder below.
