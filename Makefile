@@ -21,7 +21,7 @@ SDC_INPUTS := $(sort $(foreach file,$(filter %.sdc,$(FLOW_SDC_FILES)),$(wildcard
 export FLOW_HOME PDK_ROOT RTL_FILES FLOW_SDC_FILES
 
 .SECONDARY:
-.PHONY: all synth floorplan place cts route eco gds views ci-flow equivalence picture clean-flow FORCE
+.PHONY: all synth floorplan place cts route eco fill fill-timing gds views ci-flow equivalence picture clean-flow FORCE
 all: gds
 
 # Flow, from synthesis to GDS
@@ -37,6 +37,7 @@ endef
 
 FLOW_COMMON := flow/config.tcl flow/common.tcl tools/layout_options.tcl
 corner_parasitics = $(FLOW_DIR)/$(1)_slow.spef $(FLOW_DIR)/$(1)_fast.spef $(FLOW_DIR)/$(1)_typ.spef
+fill_parasitics = $(FLOW_DIR)/$(1)_slow_fill.spef $(FLOW_DIR)/$(1)_fast_fill.spef $(FLOW_DIR)/$(1)_typ_fill.spef
 
 synth: $(SYNTH_DIR)/$(DESIGN).v
 floorplan: $(FLOW_DIR)/3_pdn.odb
@@ -44,6 +45,7 @@ place: $(FLOW_DIR)/6_place.odb $(FLOW_DIR)/6_place.checked
 cts: $(FLOW_DIR)/7_cts.odb
 route: $(FLOW_DIR)/9_detail_route.odb
 eco: $(FLOW_DIR)/10_eco.odb
+fill: $(FLOW_DIR)/11_fill.odb
 gds: $(FINAL_DIR)/$(DESIGN).gds
 views: $(VIEW_FILES)
 
@@ -76,7 +78,11 @@ $(FLOW_DIR)/9_detail_route.inputs: $(FLOW_DIR)/8_global_route.odb flow/detail_ro
 	$(call stamp,$(FLOW_SDC_FILES))
 $(FLOW_DIR)/10_eco.inputs: $(FLOW_DIR)/9_detail_route.odb $(call corner_parasitics,9_detail_route) flow/eco.tcl $(SDC_INPUTS) $(FLOW_COMMON) FORCE
 	$(call stamp,$(FLOW_SDC_FILES))
-$(FLOW_DIR)/11_finish.inputs: $(FLOW_DIR)/10_eco.odb $(call corner_parasitics,10_eco) flow/finish.tcl $(SDC_INPUTS) $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/11_fill.inputs: $(FLOW_DIR)/10_eco.odb $(call corner_parasitics,10_eco) flow/fill_plan.tcl flow/fill.py \
+  flow/fill.tcl flow/stream_gds.py $(FILL_GENERATOR_FILES) $(SDC_INPUTS) $(FLOW_COMMON) FORCE
+	$(call stamp,$(FLOW_SDC_FILES))
+$(FLOW_DIR)/12_finish.inputs: $(FLOW_DIR)/11_fill.odb $(call corner_parasitics,11_fill) flow/finish.tcl $(SDC_INPUTS) \
+  $(FLOW_COMMON) FORCE
 	$(call stamp,$(FLOW_SDC_FILES))
 
 # Extract a routed stage at the slow corner's maximum, the fast corner's minimum and the typical corner's nominal RC
@@ -85,6 +91,13 @@ $(FLOW_DIR)/%_slow.spef $(FLOW_DIR)/%_fast.spef $(FLOW_DIR)/%_typ.spef: $(FLOW_D
 	@EXTRACT_NAME=$(FLOW_DIR)/$* $(RUN_EXTRACT) flow/extract.tcl > $(FLOW_DIR)/$*.extract.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/$*.extract.log; exit 1; }
 	@grep -h "^extract:" $(FLOW_DIR)/$*.extract.log
+
+# Extract a filled stage again with its fill as grounded metal, the upper bound
+$(FLOW_DIR)/%_slow_fill.spef $(FLOW_DIR)/%_fast_fill.spef $(FLOW_DIR)/%_typ_fill.spef: $(FLOW_DIR)/%.odb flow/extract.tcl flow/config.tcl
+	@echo "flow: parasitics of $* with grounded fill, log in $(FLOW_DIR)/$*.extract_fill.log"
+	@EXTRACT_NAME=$(FLOW_DIR)/$* EXTRACT_FILL=grounded $(RUN_EXTRACT) flow/extract.tcl > $(FLOW_DIR)/$*.extract_fill.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/$*.extract_fill.log; exit 1; }
+	@grep -h "^extract:" $(FLOW_DIR)/$*.extract_fill.log
 
 STAGE_SCRIPT_1_floorplan := floorplan
 STAGE_SCRIPT_2_scan_swap := scan_swap
@@ -96,24 +109,70 @@ STAGE_SCRIPT_7_cts := cts
 STAGE_SCRIPT_8_global_route := global_route
 STAGE_SCRIPT_9_detail_route := detail_route
 STAGE_SCRIPT_10_eco := eco
-STAGE_SCRIPT_11_finish := finish
+STAGE_SCRIPT_12_finish := finish
 
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.inputs
 	@echo "flow: $*, log in $(FLOW_DIR)/$*.log"
 	@$(RUN_PNR) flow/$(STAGE_SCRIPT_$*).tcl > $(FLOW_DIR)/$*.log 2>&1 || { tail -20 $(FLOW_DIR)/$*.log; exit 1; }
 	@grep -h "^floorplan:\|^pins:\|^scan:\|^place:\|^cts:\|^route:\|^global_route:\|^routed:\|^eco:\|^finish:\|^final:" $(FLOW_DIR)/$*.log || true
 
-# Stream the final layout with the kit's cell and macro layouts
-$(FINAL_DIR)/$(DESIGN).gds: $(FLOW_DIR)/11_finish.odb flow/stream_gds.py
+# Stream a DEF with the kit's cell and macro layouts: DEF, GDS, further options
+stream_layout = $(PYTHON) flow/stream_gds.py --def $(1) --map $(PLATFORM_DIR)/sg13g2.map --top $(DESIGN) \
+  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
+  --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds \
+  --out $(2) $(3)
+
+# Fill the routed layout with the kit's generator
+# The generator runs unchanged from the kit on a copy of the layout that
+# carries the keep-outs. Its metal fill goes into the database, and its Activ
+# and GatPoly fill, which have no layer in the technology LEF, into the GDS alone.
+FILL_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+FILL_GENERATOR := $(FILL_KIT)/tech/scripts/filler.py
+FILL_GENERATOR_FILES := $(FILL_GENERATOR) $(wildcard $(FILL_KIT)/tech/macros/sg13g2_filler_*.lym)
+KLAYOUT ?= klayout
+$(FLOW_DIR)/11_fill.odb: $(FLOW_DIR)/11_fill.inputs
+	@echo "flow: 11_fill, logs in $(FLOW_DIR)/11_fill*.log"
+	@test -f $(FILL_GENERATOR) || { echo "flow: no fill generator at $(FILL_GENERATOR)"; exit 1; }
+	@$(RUN_PNR) flow/fill_plan.tcl > $(FLOW_DIR)/11_fill_plan.log 2>&1 || { tail -20 $(FLOW_DIR)/11_fill_plan.log; exit 1; }
+	@grep -h "^fill:" $(FLOW_DIR)/11_fill_plan.log
+	@$(call stream_layout,$(FLOW_DIR)/10_eco.def,$(FLOW_DIR)/11_fill_base.gds) > $(FLOW_DIR)/11_fill_stream.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/11_fill_stream.log; exit 1; }
+	@$(KLAYOUT_PYTHON) flow/fill.py prepare --gds $(FLOW_DIR)/11_fill_base.gds --plan $(FLOW_DIR)/11_fill.plan --top $(DESIGN) \
+	  --out $(FLOW_DIR)/11_fill_input.gds > $(FLOW_DIR)/11_fill_prepare.log 2>&1 || { tail -20 $(FLOW_DIR)/11_fill_prepare.log; exit 1; }
+	@grep -h "^fill:" $(FLOW_DIR)/11_fill_prepare.log
+	@rm -f $(FLOW_DIR)/11_fill_output.gds
+	@PDK=ihp-sg13g2 KLAYOUT_PATH=$(FILL_KIT) $(KLAYOUT) -n sg13g2 -zz -r $(FILL_GENERATOR) \
+	  -rd output_file=$(abspath $(FLOW_DIR))/11_fill_output.gds $(FLOW_DIR)/11_fill_input.gds > $(FLOW_DIR)/11_fill_generator.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/11_fill_generator.log; exit 1; }
+	@$(KLAYOUT_PYTHON) flow/fill.py collect --filled $(FLOW_DIR)/11_fill_output.gds --plan $(FLOW_DIR)/11_fill.plan --top $(DESIGN) \
+	  --rects $(FLOW_DIR)/11_fill.rects --feol $(FLOW_DIR)/11_fill_feol.gds > $(FLOW_DIR)/11_fill_collect.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/11_fill_collect.log; exit 1; }
+	@grep -h "^fill:" $(FLOW_DIR)/11_fill_collect.log
+	@$(RUN_PNR) flow/fill.tcl > $(FLOW_DIR)/11_fill.log 2>&1 || { tail -20 $(FLOW_DIR)/11_fill.log; exit 1; }
+	@grep -h "^fill:" $(FLOW_DIR)/11_fill.log
+
+# Time the filled layout in each mode and corner
+# Each session reads the parasitics without the fill for early paths and with
+# the fill grounded for late ones, and fails where timing is missed.
+FILL_SCENES := func_slow func_fast shift_slow shift_fast
+FILL_TIMING := $(FILL_SCENES:%=$(FLOW_DIR)/12_finish_fill_%.timing)
+fill-timing: $(FILL_TIMING)
+$(FILL_TIMING): $(FLOW_DIR)/12_finish_fill_%.timing: $(FLOW_DIR)/12_finish.odb $(call corner_parasitics,12_finish) \
+  $(call fill_parasitics,12_finish) flow/fill_timing.tcl $(SDC_INPUTS) $(FLOW_COMMON)
+	@echo "flow: $* timing with the fill, log in $(FLOW_DIR)/12_finish_fill_$*.log"
+	@FILL_SCENE=$* $(RUN_TIMING) flow/fill_timing.tcl > $(FLOW_DIR)/12_finish_fill_$*.log 2>&1 \
+	  || { grep "^fill timing:" $(FLOW_DIR)/12_finish_fill_$*.log; tail -5 $(FLOW_DIR)/12_finish_fill_$*.log; exit 1; }
+	@grep -h "^fill timing:" $(FLOW_DIR)/12_finish_fill_$*.log
+
+# Stream the final layout, with the Activ and GatPoly fill
+$(FINAL_DIR)/$(DESIGN).gds: $(FLOW_DIR)/12_finish.odb $(FLOW_DIR)/11_fill.odb $(FILL_TIMING) flow/stream_gds.py
 	@echo "flow: GDS, log in $(FLOW_DIR)/stream.log"
-	@$(PYTHON) flow/stream_gds.py --def $(FINAL_DIR)/$(DESIGN).def --map $(PLATFORM_DIR)/sg13g2.map --top $(DESIGN) \
-	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
-	  --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds \
-	  --out $@ > $(FLOW_DIR)/stream.log 2>&1 || { tail -20 $(FLOW_DIR)/stream.log; rm -f $@; exit 1; }
-	@tail -1 $(FLOW_DIR)/stream.log
+	@$(call stream_layout,$(FINAL_DIR)/$(DESIGN).def,$@,--fill $(FLOW_DIR)/11_fill_feol.gds) > $(FLOW_DIR)/stream.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/stream.log; rm -f $@; exit 1; }
+	@grep "^stream: fill\|^stream: wrote" $(FLOW_DIR)/stream.log
 
 # Write the hand-off views, each corner's timing model in a session of its own
-$(VIEW_DIR)/views.inputs: $(FLOW_DIR)/11_finish.odb $(call corner_parasitics,11_finish) flow/views.tcl \
+$(VIEW_DIR)/views.inputs: $(FLOW_DIR)/12_finish.odb $(call corner_parasitics,12_finish) $(call fill_parasitics,12_finish) flow/views.tcl \
   scripts/reset_arcs.py $(SDC_INPUTS) $(FLOW_COMMON) FORCE
 	$(call stamp,$(FLOW_SDC_FILES))
 $(VIEW_DIR)/$(DESIGN).lef: $(VIEW_DIR)/views.inputs
@@ -154,8 +213,8 @@ equivalence: $(FLOW_DIR)/5_scan_stitch.odb
 
 # Draw the macros, cell density and pins of a placed stage
 # The final layout is drawn at 3 um a pixel, which keeps the picture small.
-picture: $(FLOW_DIR)/11_finish.png
-$(FLOW_DIR)/11_finish.png: PICTURE_RESOLUTION = 3
+picture: $(FLOW_DIR)/12_finish.png
+$(FLOW_DIR)/12_finish.png: PICTURE_RESOLUTION = 3
 PICTURE_RESOLUTION ?= 1.5
 PICTURE_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
@@ -171,7 +230,7 @@ clean-flow:
 # Reduce the final picture for the README
 # The PNG date chunks are left out, so the same layout always gives the same file.
 CONVERT ?= convert
-doc/layout.png: $(FLOW_DIR)/11_finish.png
+doc/layout.png: $(FLOW_DIR)/12_finish.png
 	$(CONVERT) $< -resize 600x -colors 64 -define png:exclude-chunks=date,time $@
 
 # Verification, sign-off and the project's own checks

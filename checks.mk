@@ -12,7 +12,7 @@ export PYTHONDONTWRITEBYTECODE := 1
 # Point them at an earlier stage to check it, for example
 # make check-scan CHECK_LAYOUT=build/flow/6_place.def
 CHECK_LAYOUT ?= $(FLOW_DIR)/final/$(DESIGN).def
-CHECK_SPEF ?= $(FLOW_DIR)/11_finish_typ.spef
+CHECK_SPEF ?= $(FLOW_DIR)/12_finish_typ_fill.spef
 CHECK_SPEF_SLOW ?= $(FLOW_DIR)/views/$(DESIGN)_slow.spef
 CHECK_SPEF_FAST ?= $(FLOW_DIR)/views/$(DESIGN)_fast.spef
 CHECK_GDS ?= $(FLOW_DIR)/final/$(DESIGN).gds

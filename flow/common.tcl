@@ -17,7 +17,7 @@ proc read_views {} {
 
 # Read every mode's constraints and make a scene for each mode and corner
 # The log of read_sdc is kept, so that the checks can find constraints that match nothing.
-proc read_constraints {{parasitics ""}} {
+proc read_constraints {{parasitics ""} {fill 0}} {
   global sdc_files build_dir rc_script dont_use
   log_begin $build_dir/constraints.log
   foreach {mode file} $sdc_files {
@@ -34,7 +34,7 @@ proc read_constraints {{parasitics ""}} {
   # keep the same register.
   foreach {mode file} $sdc_files {
     define_scene ${mode}_slow -mode $mode -liberty [scene_libraries slow]
-    read_corner_parasitics ${mode}_slow $parasitics
+    read_corner_parasitics ${mode}_slow $parasitics $fill
   }
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     foreach {mode file} $sdc_files {
@@ -45,27 +45,41 @@ proc read_constraints {{parasitics ""}} {
   # Make the fast scenes
   foreach {mode file} $sdc_files {
     define_scene ${mode}_fast -mode $mode -liberty [scene_libraries fast]
-    read_corner_parasitics ${mode}_fast $parasitics
+    read_corner_parasitics ${mode}_fast $parasitics $fill
   }
 }
 
 # Read a scene's parasitics from the extracted file of its corner, NAME_CORNER.spef
-proc read_corner_parasitics {scene name} {
+proc read_corner_parasitics {scene name {fill 0}} {
   if {$name eq ""} {
     return
   }
-  set file ${name}_[lindex [split $scene _] end].spef
+  set corner [lindex [split $scene _] end]
+  set file ${name}_$corner.spef
   if {![file exists $file]} {
     error "flow: no parasitics $file for scene $scene"
   }
-  read_spef -corner $scene $file
+  if {!$fill} {
+    read_spef -corner $scene $file
+    return
+  }
+
+  # Bound a filled layout from both sides
+  # Early paths take the parasitics without the fill, late paths those with
+  # the fill grounded, so each check sees the floating fill at its worst.
+  set fill_file ${name}_${corner}_fill.spef
+  if {![file exists $fill_file]} {
+    error "flow: no parasitics with grounded fill $fill_file for scene $scene"
+  }
+  read_spef -corner $scene -min $file
+  read_spef -corner $scene -max $fill_file
 }
 
-proc load_stage {stage {parasitics ""}} {
+proc load_stage {stage {parasitics ""} {fill 0}} {
   global build_dir
   read_views
   read_db $build_dir/$stage.odb
-  read_constraints $parasitics
+  read_constraints $parasitics $fill
   mark_read_data
 }
 

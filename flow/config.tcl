@@ -164,5 +164,24 @@ set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # margins are kept for later changes rather than for a gap in the timing.
 set eco_setup_margin 0.10
 set eco_hold_margin 0.05
+# Setup repair aims this much above its margin, so that the filled layout
+# keeps the margin. The fill costs the worst register path about 7 ps once it
+# is extracted as grounded metal, and the repaired nets read up to 15 ps worse
+# once they are routed and extracted (run 11).
+set eco_fill_allowance 0.05
 set eco_slew_margin 20
 set eco_cap_margin 20
+
+# Metal fill
+# Fill keeps each layer's own fill spacing from the outline, so that the
+# chip's shapes may come up to the edge.
+set fill_edge_band {Metal1 0.42 Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42 TopMetal1 3.0 Activ 1.5 GatPoly 1.1}
+set fill_macro_layers {Metal1 Metal2 Metal3 Metal4}
+set fill_macro_halo 1.0
+set fill_cell_halo 2.0
+set fill_pin_halo 1.0
+# Clock nets and the nets of paths with less setup slack than this keep fill
+# farther away, on their own layer and on the layers above and below.
+set fill_timing_slack 0.30
+set fill_net_space 2.0
+set fill_net_cover 2.0

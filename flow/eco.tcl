@@ -30,9 +30,10 @@ foreach line [split [read $file] \n] {
   }
 }
 close $file
-set repair [expr {$worst_setup < $eco_setup_margin || $worst_hold < $eco_hold_margin || $limit_violations > 0}]
+set setup_target [expr {$eco_setup_margin + $eco_fill_allowance}]
+set repair [expr {$worst_setup < $setup_target || $worst_hold < $eco_hold_margin || $limit_violations > 0}]
 puts [format "eco: setup slack %.3f ns against a margin of %.3f, hold slack %.3f ns against %.3f, %d limit violations" \
-  $worst_setup $eco_setup_margin $worst_hold $eco_hold_margin $limit_violations]
+  $worst_setup $setup_target $worst_hold $eco_hold_margin $limit_violations]
 
 # Save the layout as it is when nothing needs repair
 if {!$repair} {
@@ -66,7 +67,7 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -start_incremental
 repair_design {*}$repair_case_port_options -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin \
   -max_utilization $max_utilization
-repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
+repair_timing -setup -setup_margin $setup_target -max_utilization $max_utilization
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization {*}$eco_hold_options
 
 # Find the new, resized and moved cells

@@ -2,8 +2,9 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
+# Time the filled layout as sign-off extracts it, without the fill
 set clock_tree_built 1
-load_stage 10_eco $build_dir/10_eco
+load_stage 11_fill $build_dir/11_fill
 set reports $build_dir/reports
 set final_dir $build_dir/final
 file mkdir $final_dir
@@ -11,24 +12,25 @@ file mkdir $final_dir
 # Check placement, clock nets and antennas
 check_placement
 check_clock_nets finish
-set antennas [check_antennas -report_file $reports/11_finish_antennas.txt]
+set antennas [check_antennas -report_file $reports/12_finish_antennas.txt]
 puts "finish: $antennas antenna violations"
 
 # Save the layout
 global_connect
-save_stage 11_finish
+save_stage 12_finish
 write_db $final_dir/$design.odb
 write_def $final_dir/$design.def
 
 # Time the layout at each corner's RC
 report_design_area
 report_slack final
-report_clock_latency > $reports/11_finish_latency.txt
-report_clock_skew > $reports/11_finish_skew.txt
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/11_finish_setup.txt
-report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/11_finish_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/11_finish_limits.txt
-report_cell_usage > $reports/11_finish_cells.txt
+report_clock_latency > $reports/12_finish_latency.txt
+report_clock_skew > $reports/12_finish_skew.txt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/12_finish_setup.txt
+report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/12_finish_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/12_finish_limits.txt
+report_cell_usage > $reports/12_finish_cells.txt
+
 
 # Report hold into the macros, which the delay cells on their inputs serve
 set macro_inputs {}
@@ -47,9 +49,9 @@ foreach pin $macro_inputs {
   }
 }
 puts [format "finish: hold slack into the macros at least %.3f ns" $worst]
-file delete $reports/11_finish_macro_hold.txt
+file delete $reports/12_finish_macro_hold.txt
 foreach scene [get_scenes] {
-  report_checks -path_delay min -scene $scene -to $macro_inputs -digits 3 >> $reports/11_finish_macro_hold.txt
+  report_checks -path_delay min -scene $scene -to $macro_inputs -digits 3 >> $reports/12_finish_macro_hold.txt
 }
 
 # Check the slew at the macros' clock pins

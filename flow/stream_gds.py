@@ -15,6 +15,7 @@ def parse_arguments():
     parser.add_argument("--gds", nargs="+", required=True, help="layouts of the cells and macros")
     parser.add_argument("--map", dest="map_file", required=True, help="the kit's layer map")
     parser.add_argument("--top", required=True)
+    parser.add_argument("--fill", help="fill shapes to add to the top cell, as GDS")
     parser.add_argument("--out", required=True)
     return parser.parse_args()
 
@@ -58,6 +59,37 @@ def main():
         if cell.cell_index() != top.cell_index():
             sys.exit(f"stream: stray top cell {cell.name}")
 
+    # Move the database's fill into the top cell
+    # The DEF reader puts it into a cell of its own, and the block's fill
+    # belongs in the top cell.
+    fill_cells = [inst.cell for inst in top.each_inst() if inst.cell.name == f"{args.top}_DEF_FILL"]
+    for inst in list(top.each_inst()):
+        if inst.cell.name == f"{args.top}_DEF_FILL":
+            inst.flatten()
+    for cell in fill_cells:
+        if not cell.is_top():
+            sys.exit(f"stream: the fill cell {cell.name} is still placed")
+        layout.delete_cell(cell.cell_index())
+    if fill_cells:
+        print(f"stream: fill of the database moved into {args.top}")
+
+    # Add the fill that the database does not hold
+    if args.fill:
+        fill = db.Layout()
+        fill.read(args.fill)
+        fill_top = fill.cell(args.top)
+        if fill_top is None or fill_top.child_cells() != 0:
+            sys.exit(f"stream: {args.fill} has no flat top cell {args.top}")
+        if fill.dbu != layout.dbu:
+            sys.exit(f"stream: {args.fill} has a database unit of {fill.dbu}, the layout {layout.dbu}")
+        count = 0
+        for index in fill.layer_indexes():
+            target = top.shapes(layout.layer(fill.get_info(index)))
+            for shape in fill_top.shapes(index).each():
+                target.insert(shape.box)
+                count += 1
+        print(f"stream: fill added from {args.fill}, {count} shapes")
+
     # Count the shapes of the block's own wiring by layer
     wiring = {}
     for index in layout.layer_indexes():
@@ -66,6 +98,8 @@ def main():
             info = layout.get_info(index)
             wiring[f"{info.layer}/{info.datatype}"] = count
     print("stream: top cell shapes by layer " + ", ".join(f"{key} {value}" for key, value in sorted(wiring.items())))
+    fill_shapes = sum(value for key, value in wiring.items() if key.endswith("/22"))
+    print(f"stream: fill shapes in the top cell {fill_shapes}")
 
     layout.write(args.out)
     print(f"stream: wrote {args.out} with {len(top.called_cells())} cells below {args.top}")

@@ -33,11 +33,12 @@ set_thread_count $threads
 if {$side eq "flat"} {
   set netlist $view_dir/$design.v
   set spef $view_dir/${design}_$corner.spef
+  set spef_nofill $view_dir/${design}_${corner}_nofill.spef
   if {![dict exists $sdc_files func]} {
     error "accuracy: the flow settings name no func mode"
   }
   set sdc_file [dict get $sdc_files func]
-  foreach file [concat $libraries [list $tech_lef $cell_lef $macro_lef $netlist $spef $sdc_file]] {
+  foreach file [concat $libraries [list $tech_lef $cell_lef $macro_lef $netlist $spef $spef_nofill $sdc_file]] {
     if {![file isfile $file]} {
       error "accuracy: no file $file"
     }
@@ -57,8 +58,9 @@ if {$side eq "flat"} {
   # Read func with the clock trees propagated, and the parasitics
   set clock_tree_built 1
   read_sdc $sdc_file
-  read_spef $spef
-  puts "accuracy: constraints $sdc_file, parasitics $spef"
+  read_spef -min $spef_nofill
+  read_spef -max $spef
+  puts "accuracy: constraints $sdc_file, parasitics $spef_nofill (early) and $spef (late)"
 
   # Check that the parasitics cover every driver
   with_output_to_variable annotation {

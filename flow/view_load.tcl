@@ -29,7 +29,8 @@ if {$kind eq "flat"} {
   read_verilog $view_dir/$design.v
   link_design $design
   read_sdc $view_dir/$mode.sdc
-  read_spef $view_dir/${design}_$corner.spef
+  read_spef -min $view_dir/${design}_${corner}_nofill.spef
+  read_spef -max $view_dir/${design}_$corner.spef
   report_parasitic_annotation
 }
 

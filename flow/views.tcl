@@ -15,7 +15,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
 # library and stand for cells that the chip provides.
 if {$corner eq ""} {
   set timing_view 1
-  load_stage 11_finish
+  load_stage 12_finish
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
   write_verilog -remove_cells $filler_cells $view_dir/$design.v
   foreach {mode file} $sdc_files {
@@ -32,7 +32,7 @@ if {$corner eq ""} {
   read_lef $tech_lef
   read_lef $cell_lef
   read_lef $macro_lef
-  read_db $build_dir/11_finish.odb
+  read_db $build_dir/12_finish.odb
 
   # Read the mode without the port drivers
   # The driving cell would fold its own delay at the slow corner into every arc.
@@ -46,9 +46,14 @@ if {$corner eq ""} {
   define_scene ${mode}_$corner -mode $mode -liberty $libraries
 
   # Read the corner's parasitics, then the constraints again
-  # Port delays then count from this corner's mean clock arrival.
-  set parasitics $build_dir/11_finish_$corner.spef
-  read_spef -corner ${mode}_$corner $parasitics
+  # Port delays then count from this corner's mean clock arrival. The router's
+  # timer reads one set of parasitics a scene, so the slow model, which serves
+  # setup, takes the fill as grounded metal, and the fast model, which serves
+  # hold, takes no fill.
+  set parasitics $build_dir/12_finish_$corner.spef
+  set fill_parasitics $build_dir/12_finish_${corner}_fill.spef
+  set model_parasitics [expr {$corner eq "slow" ? $fill_parasitics : $parasitics}]
+  read_spef -corner ${mode}_$corner $model_parasitics
   read_sdc -mode $mode $sdc
   report_slack views
 
@@ -58,7 +63,8 @@ if {$corner eq ""} {
   if {$mode ne [lindex $sdc_files 0]} {
     set name ${design}_${mode}_$corner
   }
-  file copy -force $parasitics $view_dir/${design}_$corner.spef
+  file copy -force $fill_parasitics $view_dir/${design}_$corner.spef
+  file copy -force $parasitics $view_dir/${design}_${corner}_nofill.spef
   write_timing_model -scene ${mode}_$corner -library_name $name $view_dir/$name.lib
   puts "views: $mode mode timing model and parasitics of the $corner corner in $view_dir"
 
@@ -66,7 +72,7 @@ if {$corner eq ""} {
   set reset_ports {}
   foreach port [all_inputs] {
     set path_end [lindex [find_timing_paths -from $port -path_delay max] 0]
-    if {$path_end ne "" && [get_property $path_end startpoint_clock] eq ""} {
+    if {$path_end ne "" && [get_property $path_end startpoint_clock] in {"" NULL}} {
       lappend reset_ports $port
     }
   }

@@ -1,0 +1,74 @@
+# Timing of the filled layout, one mode and corner a session
+
+source [file join [file dirname [info script]] common.tcl]
+
+set scene $::env(FILL_SCENE)
+lassign [split $scene _] mode corner
+if {![dict exists $sdc_files $mode]} {
+  error "fill timing: no mode $mode"
+}
+set reports $build_dir/reports
+file mkdir $reports
+
+# Read the final layout at the corner
+foreach library [scene_libraries $corner] {
+  read_liberty $library
+}
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $macro_lef
+read_def $build_dir/12_finish.def
+
+# Read the parasitics with the fill bounded from both sides
+# Early paths take the parasitics without the fill, late paths those with the
+# fill grounded, so each check sees the floating fill at its worst.
+read_spef -min $build_dir/12_finish_$corner.spef
+read_spef -max $build_dir/12_finish_${corner}_fill.spef
+
+# Read the mode's constraints once the parasitics are in
+# Port delays count from the register nearest the mean clock arrival, which
+# the constraints find from the extracted tree, as sign-off does.
+set clock_tree_built 1
+read_sdc [dict get $sdc_files $mode]
+
+# Check the scene against the repair margins
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+set state met
+if {$setup < 0.0 || $hold < 0.0} {
+  set state missed
+} elseif {$setup < $eco_setup_margin || $hold < $eco_hold_margin} {
+  set state "below the repair margins"
+}
+set summary [format "%s setup %.3f ns, hold %.3f ns, %s" $scene $setup $hold $state]
+puts "fill timing: $summary"
+
+# Report the worst paths with the fill
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/12_finish_fill_${scene}_setup.txt
+report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/12_finish_fill_${scene}_hold.txt
+
+# List the nets of the five worst setup paths
+set file [open $reports/12_finish_fill_${scene}_nets.txt w]
+set rank 0
+foreach path_end [find_timing_paths -path_delay max -group_path_count 5 -endpoint_path_count 1] {
+  incr rank
+  set endpoint [get_full_name [get_property $path_end endpoint]]
+  foreach point [get_property $path_end points] {
+    if {$point eq "NULL"} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects [get_property $point pin]]
+    if {$net ne "" && $net ne "NULL"} {
+      puts $file [format "%s %d %.3f %s %s" $scene $rank [get_property $path_end slack] $endpoint [get_full_name $net]]
+    }
+  }
+}
+close $file
+
+# Stop on a miss, and note the result only when timing is met
+if {$state eq "missed"} {
+  error "fill timing: $scene misses timing with the fill"
+}
+set file [open $build_dir/12_finish_fill_$scene.timing w]
+puts $file $summary
+close $file
