@@ -37,7 +37,7 @@ $(ACCURACY_CORNERS:%=view-accuracy-%): view-accuracy-%:
 	  --model $(ACCURACY_DIR)/model_$*.ports --inside $(ACCURACY_DIR)/flat_$*.inside \
 	  --sdc $(ACCURACY_DIR)/model_$*.sdc --limit $(ACCURACY_LIMIT) --out $(ACCURACY_DIR)/func_$*.rpt
 
-# Measure the metal density of the final GDS against the kit's density rules
+# Measure the density of every filled layer of the final GDS against the kit's rules
 # TopMetal2 belongs to the chip, so the block is expected to have no shape there.
 density:
 	@$(KLAYOUT_PYTHON) scripts/metal_density.py --gds $(DENSITY_GDS) --top $(DESIGN) --empty TopMetal2 \

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Metal density of the block against the kit's density rules."""
+"""Layer density of the block against the kit's density rules."""
 
 import argparse
 import json
@@ -12,10 +12,22 @@ import klayout.db as kdb
 import numpy
 
 METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+LAYERS = ["Activ", "GatPoly"] + METALS
+
+# Front-end layers by their names in the kit's layer properties
+# The platform's layer map has no fill purpose for these, and the kit's deck
+# adds the Activ mask layer to Activ.
+FRONT_END = {
+    "Activ": {"drawing": "Activ.drawing", "fill": "Activ.filler", "mask": "Activ.mask"},
+    "GatPoly": {"drawing": "GatPoly.drawing", "fill": "GatPoly.filler"},
+}
 
 # Global rules by layer, and their keys in the kit's DRC rule values
-# SG13G2 Layout Rules, sections 5.16 Metal1, 5.17 Metal(n=2-5), 5.22 TopMetal1 and 5.25 TopMetal2.
+# SG13G2 Layout Rules, sections 5.6 Activ:filler, 5.9 GatPoly:filler, 5.16 Metal1, 5.17 Metal(n=2-5),
+# 5.22 TopMetal1 and 5.25 TopMetal2. GatPoly has no maximum.
 GLOBAL_RULES = {
+    "Activ": ("AFil.g", "AFil_g", "AFil.g1", "AFil_g1"),
+    "GatPoly": ("GFil.g", "GFil_g", None, None),
     "Metal1": ("M1.j", "M1_j", "M1.k", "M1_k"),
     "Metal2": ("M2.j", "Mn_j", "M2.k", "Mn_k"),
     "Metal3": ("M3.j", "Mn_j", "M3.k", "Mn_k"),
@@ -25,10 +37,20 @@ GLOBAL_RULES = {
     "TopMetal2": ("TM2.c", "TM2_c", "TM2.d", "TM2_d"),
 }
 
-# Windowed rules, for Metal1 to Metal5 only
-# SG13G2 Layout Rules, section 5.18 Metal(n=1-5):filler.
-WINDOW_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
-WINDOW_RULES = ("MFil_h", "MFil_k", "MFil_h_w")
+# Windowed rules, for Activ and Metal1 to Metal5 only
+# SG13G2 Layout Rules, sections 5.6 Activ:filler and 5.18 Metal(n=1-5):filler.
+WINDOW_RULES = {
+    "Activ": ("AFil.g2", "AFil_g2", "AFil.g3", "AFil_g3"),
+    "Metal1": ("M1Fil.h", "MFil_h", "M1Fil.k", "MFil_k"),
+    "Metal2": ("M2Fil.h", "MFil_h", "M2Fil.k", "MFil_k"),
+    "Metal3": ("M3Fil.h", "MFil_h", "M3Fil.k", "MFil_k"),
+    "Metal4": ("M4Fil.h", "MFil_h", "M4Fil.k", "MFil_k"),
+    "Metal5": ("M5Fil.h", "MFil_h", "M5Fil.k", "MFil_k"),
+}
+
+# Window side of each layer's rules
+# Layers without a windowed rule are still reported over windows of their family's side.
+WINDOW_SIDES = {name: "AFil_g_w" if name in FRONT_END else "MFil_h_w" for name in LAYERS}
 
 
 class InputError(Exception):
@@ -70,16 +92,20 @@ def read_layer_map(path):
     return layers
 
 
-def read_slits(path):
-    """Slit layers, which the density deck subtracts, from the kit's layer properties."""
+def read_kit_layers(path):
+    """Metal slits, which the density deck subtracts, and the front-end layers, from the kit's layer properties."""
     text = need_file(path, "layer properties").read_text()
-    slits = {}
-    for name in METALS:
-        found = re.search(rf"<name>{name}\.slit</name>\s*<source>(\d+)/(\d+)", text)
+
+    def find(name):
+        found = re.search(rf"<name>{re.escape(name)}</name>\s*<source>(\d+)/(\d+)", text)
         if not found:
-            raise InputError(f"{path} gives no {name}.slit layer")
-        slits[name] = (int(found.group(1)), int(found.group(2)))
-    return slits
+            raise InputError(f"{path} gives no {name} layer")
+        return int(found.group(1)), int(found.group(2))
+
+    slits = {name: find(f"{name}.slit") for name in METALS}
+    front_end = {name: {role: find(kit_name) for role, kit_name in roles.items()}
+                 for name, roles in FRONT_END.items()}
+    return slits, front_end
 
 
 def read_rules(kit):
@@ -89,7 +115,9 @@ def read_rules(kit):
     technology = need_file(kit / "libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json",
                            "technology rule values")
     rules.update(json.loads(technology.read_text())["drc_rules"])
-    needed = [key for names in GLOBAL_RULES.values() for key in names[1::2]] + list(WINDOW_RULES)
+    needed = [key for names in list(GLOBAL_RULES.values()) + list(WINDOW_RULES.values())
+              for key in names[1::2] if key]
+    needed = list(dict.fromkeys(needed + list(WINDOW_SIDES.values())))
     missing = [key for key in needed if key not in rules]
     if missing:
         raise InputError(f"the kit's rule values lack {', '.join(missing)}")
@@ -120,7 +148,7 @@ class QuarterAreas(kdb.TileOutputReceiver):
 
 
 def quarter_areas(layout, top, indexes, frame, step, offset, threads):
-    """Metal area of each tile, split where the windows flush with the right and top edges start."""
+    """Counted area of each tile, split where the windows flush with the right and top edges start."""
     columns = math.ceil(frame.width() / step - 1e-9)
     rows = math.ceil(frame.height() / step - 1e-9)
     receiver = QuarterAreas(rows, columns)
@@ -136,20 +164,22 @@ def quarter_areas(layout, top, indexes, frame, step, offset, threads):
     processor.var("dy", round(offset[1] / layout.dbu))
     processor.output("areas", receiver)
 
-    # Count drawn metal and fill, less the slits, as the kit's deck does
-    processor.queue("""
-      var metal = (drawing + fill) - slit;
+    # Count drawn shapes, fill and any mask, less any slits, as the kit's deck does
+    added = " + ".join(name for name in indexes if name != "slit")
+    counted = f"({added}) - slit" if "slit" in indexes else f"({added})"
+    processor.queue(f"""
+      var counted = {counted};
       var box = _tile.bbox & _frame.bbox;
       var x = box.left + dx < box.right ? box.left + dx : box.right;
       var y = box.bottom + dy < box.top ? box.bottom + dy : box.top;
       _output(areas, [
-        to_f(metal.area(Box.new(box.left, box.bottom, x, y))),
-        to_f(metal.area(Box.new(x, box.bottom, box.right, y))),
-        to_f(metal.area(Box.new(box.left, y, x, box.top))),
-        to_f(metal.area(Box.new(x, y, box.right, box.top)))
+        to_f(counted.area(Box.new(box.left, box.bottom, x, y))),
+        to_f(counted.area(Box.new(x, box.bottom, box.right, y))),
+        to_f(counted.area(Box.new(box.left, y, x, box.top))),
+        to_f(counted.area(Box.new(x, y, box.right, box.top)))
       ]);
     """)
-    processor.execute("metal density")
+    processor.execute("layer density")
     return receiver.areas
 
 
@@ -202,9 +232,18 @@ def window_extremes(areas, frame, step, window, offset):
 def judge(value, low, high):
     if value < low:
         return "below"
-    if value > high:
+    if high is not None and value > high:
         return "above"
     return "within"
+
+
+def count_fill(layout, top, layer, frame):
+    """Fill shapes of one layer that reach into the outline."""
+    index = layout.find_layer(*layer)
+    if index is None:
+        return 0
+    box = frame.to_itype(layout.dbu)
+    return sum(1 for _ in top.begin_shapes_rec_touching(index, box))
 
 
 def parse_args():
@@ -226,12 +265,22 @@ def main():
 
     # Read the layers and rules of the kit
     layers = read_layer_map(args.map)
-    slits = read_slits(kit / "libs.tech/klayout/tech/sg13g2.lyp")
+    slits, front_end = read_kit_layers(kit / "libs.tech/klayout/tech/sg13g2.lyp")
+    for name in METALS:
+        layers[name]["slit"] = slits[name]
+    layers.update(front_end)
     rules = read_rules(kit)
-    window = rules["MFil_h_w"]
-    if round(window / args.step) * args.step != window:
-        raise InputError(f"the step of {args.step} um does not divide the window of {window} um")
-    say(f"rules from the kit's density deck values, windows of {window:.0f} x {window:.0f} um")
+    windows = {name: rules[key] for name, key in WINDOW_SIDES.items()}
+    for window in windows.values():
+        if round(window / args.step) * args.step != window:
+            raise InputError(f"the step of {args.step} um does not divide the window of {window} um")
+    sizes = sorted(set(windows.values()))
+    if len(sizes) == 1:
+        sides = f"{sizes[0]:.0f} x {sizes[0]:.0f} um"
+    else:
+        sides = " and ".join(f"{size:.0f} x {size:.0f} um for "
+                             + ", ".join(name for name in LAYERS if windows[name] == size) for size in sizes)
+    say(f"rules from the kit's density deck values, windows of {sides}")
 
     # Read the GDS and find the outline
     gds = need_file(args.gds, "GDS")
@@ -243,13 +292,22 @@ def main():
     frame = outline_of(layout, top, layers["DIEAREA"]["outline"])
     say(f"{gds}: top cell {top.name}, outline {frame.width():.2f} x {frame.height():.2f} um")
 
-    # Find where the windows flush with the right and top edges start within a tile
-    offset = ((frame.width() - window) % args.step, (frame.height() - window) % args.step)
+    # Count the fill of each layer
+    fill_counts = {name: count_fill(layout, top, layers[name]["fill"], frame) for name in LAYERS}
+    filled = [f"{name} {fill_counts[name]}" for name in LAYERS if fill_counts[name]]
+    unfilled = [name for name in LAYERS if not fill_counts[name]]
+    if not filled:
+        fill_line = "The outline holds no fill shape on any measured layer."
+    elif not unfilled:
+        fill_line = f"Fill shapes in the outline: {', '.join(filled)}."
+    else:
+        fill_line = f"Fill shapes in the outline: {', '.join(filled)}. No fill on {', '.join(unfilled)}."
+    say(fill_line)
 
     # Measure each layer over tiles, then over windows of tiles
     results = []
     empty = []
-    for name in METALS:
+    for name in LAYERS:
         drawing = layers[name]["drawing"]
         index = layout.find_layer(*drawing)
         if index is None or top.bbox_per_layer(index).empty():
@@ -257,11 +315,11 @@ def main():
                 raise InputError(f"{gds} holds no {name} shape on {drawing[0]}/{drawing[1]}")
             say(f"{name}: no shape on {drawing[0]}/{drawing[1]}, as expected")
             empty.append(name)
-        indexes = {
-            "drawing": layout.layer(*drawing),
-            "fill": layout.layer(*layers[name]["fill"]),
-            "slit": layout.layer(*slits[name]),
-        }
+        indexes = {role: layout.layer(*layer) for role, layer in layers[name].items()}
+
+        # Find where the windows flush with the right and top edges start within a tile
+        window = windows[name]
+        offset = ((frame.width() - window) % args.step, (frame.height() - window) % args.step)
         areas = quarter_areas(layout, top, indexes, frame, args.step, offset, args.threads)
         density = areas.sum() / (frame.width() * frame.height())
         extremes = window_extremes(areas, frame, args.step, window, offset)
@@ -272,29 +330,33 @@ def main():
             f"{100 * extremes[1][0]:.2f}%")
 
     # Write the table
-    low_window, high_window = rules["MFil_h"], rules["MFil_k"]
     lines = [
-        f"Metal density of {top.name}, {gds}",
-        f"Outline {frame.width():.2f} x {frame.height():.2f} um. Windows of {window:.0f} x {window:.0f} um at every "
+        f"Layer density of {top.name}, {gds}",
+        f"Outline {frame.width():.2f} x {frame.height():.2f} um. Windows of {sides} at every "
         f"{args.step:g} um step from either edge, so every window of the kit's deck inside the outline is among them.",
-        "The block has no metal fill. Densities count drawn metal and fill, less slits, as the kit's deck does.",
+        fill_line,
+        "Densities count drawn shapes and fill, with the Activ mask and less the metal slits, as the kit's deck does.",
         "",
-        f"{'Layer':<10} {'GDS':>6}  {'Density':>7}  {'Global rule':<22} {'Result':<7}  {'Window min':>10} "
+        f"{'Layer':<10} {'GDS':>6}  {'Density':>7}  {'Global rule':<24} {'Result':<7}  {'Window min':>10} "
         f"{'max':>7}  {'Window rule':<24} {'Result':<7}",
     ]
     for name, drawing, density, (lowest, highest) in results:
         low_name, low_key, high_name, high_key = GLOBAL_RULES[name]
-        low, high = rules[low_key], rules[high_key]
-        global_rule = f"{low_name} {100 * low:.0f}%, {high_name} {100 * high:.0f}%"
-        if name in WINDOW_LAYERS:
-            number = name[-1]
-            window_rule = f"M{number}Fil.h {100 * low_window:.0f}%, M{number}Fil.k {100 * high_window:.0f}%"
+        low = rules[low_key]
+        high = rules[high_key] if high_key else None
+        global_rule = f"{low_name} {100 * low:.0f}%"
+        if high is not None:
+            global_rule += f", {high_name} {100 * high:.0f}%"
+        if name in WINDOW_RULES:
+            low_name, low_key, high_name, high_key = WINDOW_RULES[name]
+            low_window, high_window = rules[low_key], rules[high_key]
+            window_rule = f"{low_name} {100 * low_window:.0f}%, {high_name} {100 * high_window:.0f}%"
             window_state = " and ".join(state for state, beyond in (("below", lowest[0] < low_window),
                                         ("above", highest[0] > high_window)) if beyond) or "within"
         else:
             window_rule = "none"
             window_state = "-"
-        lines.append(f"{name:<10} {drawing[0]:>4}/{drawing[1]:<1}  {100 * density:>6.2f}%  {global_rule:<22} "
+        lines.append(f"{name:<10} {drawing[0]:>4}/{drawing[1]:<1}  {100 * density:>6.2f}%  {global_rule:<24} "
                      f"{judge(density, low, high):<7}  {100 * lowest[0]:>9.2f}% {100 * highest[0]:>6.2f}%  "
                      f"{window_rule:<24} {window_state:<7}")
     for name in empty:
