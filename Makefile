@@ -10,7 +10,8 @@ SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
 FINAL_DIR := $(FLOW_DIR)/final
 VIEW_DIR := $(FLOW_DIR)/views
-VIEW_FILES := $(VIEW_DIR)/$(DESIGN).lef $(foreach corner,slow fast,$(VIEW_DIR)/$(DESIGN)_$(corner).lib $(VIEW_DIR)/$(DESIGN)_shift_$(corner).lib)
+VIEW_MODELS := $(foreach corner,slow fast,$(DESIGN)_$(corner) $(DESIGN)_shift_$(corner))
+VIEW_FILES := $(VIEW_DIR)/$(DESIGN).lef $(VIEW_MODELS:%=$(VIEW_DIR)/%.lib) $(VIEW_MODELS:%=$(VIEW_DIR)/%_nofill.lib)
 
 ifndef RTL_FILES
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -21,7 +22,7 @@ SDC_INPUTS := $(sort $(foreach file,$(filter %.sdc,$(FLOW_SDC_FILES)),$(wildcard
 export FLOW_HOME PDK_ROOT RTL_FILES FLOW_SDC_FILES
 
 .SECONDARY:
-.PHONY: all synth floorplan place cts route eco fill fill-timing gds views ci-flow equivalence picture clean-flow FORCE
+.PHONY: all synth floorplan place cts route eco fill fill-timing timing-without-fill gds views ci-flow equivalence picture clean-flow FORCE
 all: gds
 
 # Flow, from synthesis to GDS
@@ -164,6 +165,14 @@ $(FILL_TIMING): $(FLOW_DIR)/12_finish_fill_%.timing: $(FLOW_DIR)/12_finish.odb $
 	  || { grep "^fill timing:" $(FLOW_DIR)/12_finish_fill_$*.log; tail -5 $(FLOW_DIR)/12_finish_fill_$*.log; exit 1; }
 	@grep -h "^fill timing:" $(FLOW_DIR)/12_finish_fill_$*.log
 
+# Time the same layout without the fill, for comparison
+timing-without-fill: $(FLOW_DIR)/12_finish.odb $(call corner_parasitics,12_finish)
+	@for scene in $(FILL_SCENES); do \
+	  FILL_BOUND=0 FILL_SCENE=$$scene $(RUN_TIMING) flow/fill_timing.tcl > $(FLOW_DIR)/12_finish_nofill_$$scene.log 2>&1 \
+	    || { tail -5 $(FLOW_DIR)/12_finish_nofill_$$scene.log; exit 1; }; \
+	  grep -h "^fill timing:" $(FLOW_DIR)/12_finish_nofill_$$scene.log; \
+	done
+
 # Stream the final layout, with the Activ and GatPoly fill
 $(FINAL_DIR)/$(DESIGN).gds: $(FLOW_DIR)/12_finish.odb $(FLOW_DIR)/11_fill.odb $(FILL_TIMING) flow/stream_gds.py
 	@echo "flow: GDS, log in $(FLOW_DIR)/stream.log"
@@ -193,6 +202,22 @@ $(VIEW_DIR)/$(DESIGN)_shift_%.lib: $(VIEW_DIR)/views.inputs
 	  || { tail -20 $(VIEW_DIR)/views_shift_$*.log; rm -f $@; exit 1; }
 	@grep -h "^views:" $(VIEW_DIR)/views_shift_$*.log
 	@$(PYTHON) scripts/reset_arcs.py --liberty $@ --figures $(VIEW_DIR)/$(DESIGN)_shift_$*_resets.figures \
+	  || { rm -f $@; exit 1; }
+
+# Early models, read without the fill
+$(VIEW_DIR)/$(DESIGN)_%_nofill.lib: $(VIEW_DIR)/views.inputs
+	@echo "flow: $* corner early timing model, log in $(VIEW_DIR)/views_$*_nofill.log"
+	@VIEW_CORNER=$* VIEW_FILL=nofill $(RUN_PNR) flow/views.tcl > $(VIEW_DIR)/views_$*_nofill.log 2>&1 \
+	  || { tail -20 $(VIEW_DIR)/views_$*_nofill.log; rm -f $@; exit 1; }
+	@grep -h "^views:" $(VIEW_DIR)/views_$*_nofill.log
+	@$(PYTHON) scripts/reset_arcs.py --liberty $@ --figures $(VIEW_DIR)/$(DESIGN)_$*_nofill_resets.figures \
+	  || { rm -f $@; exit 1; }
+$(VIEW_DIR)/$(DESIGN)_shift_%_nofill.lib: $(VIEW_DIR)/views.inputs
+	@echo "flow: $* corner early timing model of the shift mode, log in $(VIEW_DIR)/views_shift_$*_nofill.log"
+	@VIEW_CORNER=$* VIEW_MODE=shift VIEW_FILL=nofill $(RUN_PNR) flow/views.tcl > $(VIEW_DIR)/views_shift_$*_nofill.log 2>&1 \
+	  || { tail -20 $(VIEW_DIR)/views_shift_$*_nofill.log; rm -f $@; exit 1; }
+	@grep -h "^views:" $(VIEW_DIR)/views_shift_$*_nofill.log
+	@$(PYTHON) scripts/reset_arcs.py --liberty $@ --figures $(VIEW_DIR)/$(DESIGN)_shift_$*_nofill_resets.figures \
 	  || { rm -f $@; exit 1; }
 
 # Check a placed stage against the floorplan and scan targets

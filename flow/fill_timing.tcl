@@ -4,6 +4,9 @@ source [file join [file dirname [info script]] common.tcl]
 
 set scene $::env(FILL_SCENE)
 lassign [split $scene _] mode corner
+# FILL_BOUND=0 times the same layout without the fill, for comparison
+set bound [expr {[info exists ::env(FILL_BOUND)] ? $::env(FILL_BOUND) : 1}]
+set tag [expr {$bound ? "fill" : "nofill"}]
 if {![dict exists $sdc_files $mode]} {
   error "fill timing: no mode $mode"
 }
@@ -22,8 +25,12 @@ read_def $build_dir/12_finish.def
 # Read the parasitics with the fill bounded from both sides
 # Early paths take the parasitics without the fill, late paths those with the
 # fill grounded, so each check sees the floating fill at its worst.
-read_spef -min $build_dir/12_finish_$corner.spef
-read_spef -max $build_dir/12_finish_${corner}_fill.spef
+if {$bound} {
+  read_spef -min $build_dir/12_finish_$corner.spef
+  read_spef -max $build_dir/12_finish_${corner}_fill.spef
+} else {
+  read_spef $build_dir/12_finish_$corner.spef
+}
 
 # Read the mode's constraints once the parasitics are in
 # Port delays count from the register nearest the mean clock arrival, which
@@ -41,14 +48,14 @@ if {$setup < 0.0 || $hold < 0.0} {
   set state "below the repair margins"
 }
 set summary [format "%s setup %.3f ns, hold %.3f ns, %s" $scene $setup $hold $state]
-puts "fill timing: $summary"
+puts "fill timing: $summary[expr {$bound ? "" : ", without the fill"}]"
 
 # Report the worst paths with the fill
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/12_finish_fill_${scene}_setup.txt
-report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/12_finish_fill_${scene}_hold.txt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/12_finish_${tag}_${scene}_setup.txt
+report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/12_finish_${tag}_${scene}_hold.txt
 
 # List the nets of the five worst setup paths
-set file [open $reports/12_finish_fill_${scene}_nets.txt w]
+set file [open $reports/12_finish_${tag}_${scene}_nets.txt w]
 set rank 0
 foreach path_end [find_timing_paths -path_delay max -group_path_count 5 -endpoint_path_count 1] {
   incr rank
@@ -66,6 +73,9 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 5 -endpoin
 close $file
 
 # Stop on a miss, and note the result only when timing is met
+if {!$bound} {
+  exit
+}
 if {$state eq "missed"} {
   error "fill timing: $scene misses timing with the fill"
 }

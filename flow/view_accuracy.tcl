@@ -154,23 +154,26 @@ if {$side eq "flat"} {
 } elseif {$side eq "model"} {
   set cell_library [lindex $libraries 0]
   set model $view_dir/${design}_$corner.lib
+  set early_model $view_dir/${design}_${corner}_nofill.lib
   set abstract $view_dir/$design.lef
   set sdc_file $out_dir/model_$corner.sdc
-  foreach file [list $cell_library $tech_lef $cell_lef $model $abstract $sdc_file] {
+  foreach file [list $cell_library $tech_lef $cell_lef $model $early_model $abstract $sdc_file] {
     if {![file isfile $file]} {
       error "accuracy: no file $file"
     }
   }
 
-  # Read the model, and the cell library for the port drivers
+  # Read the late and early models, and the cell library for the port drivers
   read_liberty $cell_library
-  read_liberty $model
+  read_liberty -max $model
+  read_liberty -min $early_model
   read_lef $tech_lef
   read_lef $cell_lef
   read_lef $abstract
-  set cells [get_lib_cells -quiet */$design]
-  if {[llength $cells] != 1} {
-    error "accuracy: $model holds [llength $cells] cells named $design, one expected"
+  set late_name [file rootname [file tail $model]]
+  set cells [get_lib_cells -quiet $late_name/$design]
+  if {[llength $cells] != 1 || [llength [get_lib_cells -quiet */$design]] != 2} {
+    error "accuracy: the late and early models do not hold one cell $design each"
   }
 
   # Write a top level that takes every pin of the model to a port of the same name

@@ -42,7 +42,8 @@ if {$kind eq "model"} {
   }
   read_lef $tech_lef
   read_lef $view_dir/$design.lef
-  read_liberty $view_dir/$name.lib
+  read_liberty -max $view_dir/$name.lib
+  read_liberty -min $view_dir/${name}_nofill.lib
   set file [open $::env(LOAD_WRAPPER) w]
   puts $file "module ${design}_top ();"
   puts $file "  $design u_block ();"
@@ -51,8 +52,9 @@ if {$kind eq "model"} {
   read_verilog $::env(LOAD_WRAPPER)
   link_design ${design}_top
   set pins [llength [get_lib_pins $name/$design/*]]
-  if {$pins == 0} {
-    error "load: the model $name has no pins"
+  set early_pins [llength [get_lib_pins ${name}_nofill/$design/*]]
+  if {$pins == 0 || $early_pins != $pins} {
+    error "load: the models $name and ${name}_nofill have $pins and $early_pins pins"
   }
   puts "load: model $mode $corner corner, $pins pins in $name"
   exit

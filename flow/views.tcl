@@ -46,25 +46,39 @@ if {$corner eq ""} {
   define_scene ${mode}_$corner -mode $mode -liberty $libraries
 
   # Read the corner's parasitics, then the constraints again
-  # Port delays then count from this corner's mean clock arrival. The router's
-  # timer reads one set of parasitics a scene, so the slow model, which serves
-  # setup, takes the fill as grounded metal, and the fast model, which serves
-  # hold, takes no fill.
+  # Port delays then count from this corner's mean clock arrival. A Liberty
+  # arc holds one delay, so each corner has a late model with the fill as
+  # grounded metal and an early one without the fill, for the chip to read
+  # with -max and -min.
+  set fill [expr {[info exists ::env(VIEW_FILL)] ? $::env(VIEW_FILL) : "fill"}]
   set parasitics $build_dir/12_finish_$corner.spef
   set fill_parasitics $build_dir/12_finish_${corner}_fill.spef
-  set model_parasitics [expr {$corner eq "slow" ? $fill_parasitics : $parasitics}]
-  read_spef -corner ${mode}_$corner $model_parasitics
+  switch $fill {
+    fill {
+      read_spef -corner ${mode}_$corner $fill_parasitics
+    }
+    nofill {
+      read_spef -corner ${mode}_$corner $parasitics
+    }
+    default {
+      error "views: VIEW_FILL is $fill, neither fill nor nofill"
+    }
+  }
   read_sdc -mode $mode $sdc
   report_slack views
 
   # Write the corner's parasitics and timing model
-  # The main mode's model is named by the corner alone.
+  # The main mode's late model is named by the corner alone.
   set name ${design}_$corner
   if {$mode ne [lindex $sdc_files 0]} {
     set name ${design}_${mode}_$corner
   }
-  file copy -force $fill_parasitics $view_dir/${design}_$corner.spef
-  file copy -force $parasitics $view_dir/${design}_${corner}_nofill.spef
+  if {$fill eq "nofill"} {
+    set name ${name}_nofill
+  } elseif {$mode eq [lindex $sdc_files 0]} {
+    file copy -force $fill_parasitics $view_dir/${design}_$corner.spef
+    file copy -force $parasitics $view_dir/${design}_${corner}_nofill.spef
+  }
   write_timing_model -scene ${mode}_$corner -library_name $name $view_dir/$name.lib
   puts "views: $mode mode timing model and parasitics of the $corner corner in $view_dir"
 
