@@ -24,6 +24,12 @@ METAL_STACK = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 FEOL = ["Activ", "GatPoly"]
 # Frame for the generator, which fills only the holes of EdgeSeal
 FRAME_WIDTH = 5000
+# Tiles of the GatPoly nofill marker
+# GFil.i allows a GatPoly nofill shape of at most 400 um a side. The gaps
+# between tiles are narrower than the GatPoly fill bar (1.4 um), so they
+# take no fill.
+NOFILL_TILE = 399000
+NOFILL_GAP = 1000
 
 
 class InputError(Exception):
@@ -196,7 +202,13 @@ def collect(args):
             for box in boxes:
                 rects.write(f"{layer} {box.left} {box.bottom} {box.right} {box.top}\n")
         # Mark the outline as filled, so that the chip's generator leaves it alone
-        if layer != "TopMetal2":
+        if layer == "GatPoly":
+            marks = feol_top.shapes(feol.layer(number, NOFILL))
+            for left in range(die.left, die.right, NOFILL_TILE + NOFILL_GAP):
+                for bottom in range(die.bottom, die.top, NOFILL_TILE + NOFILL_GAP):
+                    marks.insert(db.Box(left, bottom, min(left + NOFILL_TILE, die.right),
+                                        min(bottom + NOFILL_TILE, die.top)))
+        elif layer != "TopMetal2":
             feol_top.shapes(feol.layer(number, NOFILL)).insert(die)
         total += len(boxes)
         if layer != "TopMetal2":

@@ -50,6 +50,16 @@ if {$setup < 0.0 || $hold < 0.0} {
 set summary [format "%s setup %.3f ns, hold %.3f ns, %s" $scene $setup $hold $state]
 puts "fill timing: $summary[expr {$bound ? "" : ", without the fill"}]"
 
+# Report hold across the clock domains where the mode times them together
+if {[llength [get_clocks -quiet {clk pclk}]] == 2} {
+  foreach {from to} {pclk clk clk pclk} {
+    set path_end [lindex [find_timing_paths -path_delay min -from [get_clocks $from] -to [get_clocks $to]] 0]
+    if {$path_end ne ""} {
+      puts [format "fill timing: %s hold from %s to %s %.3f ns" $scene $from $to [get_property $path_end slack]]
+    }
+  }
+}
+
 # Report the worst paths with the fill
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/12_finish_${tag}_${scene}_setup.txt
 report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/12_finish_${tag}_${scene}_hold.txt
