@@ -283,3 +283,81 @@ The runs named are records in the runs folder.
      - The picture leaves out the grid and the routing, fills and frames
        the macros and shows the cell density.
      - doc/layout.png (make doc/layout.png)
+
+Fill and extraction review
+--------------------------
+
+The plan for metal fill and for timing with fill was read before the first
+fill run, for the faults that fill most often brings: fill on a pin or in a
+keep-out, fill inside a macro or over cells, shorts, coupling on the worst
+paths, density over a maximum, and a timing bound on the wrong side. The
+trial named is the kit's generator on a copy of the 1.0 layout with only the
+outline, macro and cell keep-outs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 31
+     - With the distances that the kit's generator uses in batch mode
+       (1.5 um between squares on Metal1 and Metal2, 2.0 um above), the
+       trial left Metal1 to Metal5 between 24.0% and 27.7% against the
+       35% global minimum, Metal2 to Metal5 below 25% in some 800 um
+       windows, and Activ at 34.1% against 35%. The keep-outs of the plan
+       take away more.
+     - serious
+     - Not fixed. The fill is the kit's generator, run unchanged, and only
+       its dialog changes the distances. The kit's other generator, for
+       Magic, was run once on the same input and its fill reached outside
+       the outline, so it was not taken further. The integration notes
+       give the shortfall of each layer, so that the chip can reach the
+       global minima outside the block. Activ cannot be raised inside the
+       rows, since no device layer may lie over a cell.
+     - make density, run 11
+   * - 32
+     - The GDS carries no mark of the fill, so the chip's own run of the
+       kit's generator would fill the block again, inside the macros and
+       in the keep-outs.
+     - serious
+     - The GDS holds nofill shapes over the whole outline on Activ,
+       Metal1 to Metal5 and TopMetal1, and on GatPoly in tiles of 399 um
+       with 1 um gaps, because GFil.i allows no larger GatPoly nofill
+       shape (a single shape failed sign-off's DRC in run 12). The
+       integration notes say that the chip fills only TopMetal2 over the
+       block.
+     - stream log of make gds, sign-off DRC and LVS (run 12)
+   * - 33
+     - The timing keep-outs took only the worst path to each endpoint, and
+       the plan and the settings gave different thresholds.
+     - minor
+     - Every path under 0.30 ns of setup slack, up to 1,000 to an
+       endpoint, in every scene, gives its nets the keep-out. The settings
+       hold the one threshold.
+     - 11_fill plan log (run 11)
+   * - 34
+     - Sign-off cannot see the fill, so the flow's bound is the only timing
+       check of the filled layout, and the plan did not say what a miss
+       does.
+     - minor
+     - Each mode and corner is timed in a session of its own, which fails
+       on a miss and then stops the GDS. It failed once on a layout with
+       its capacitance tripled.
+     - make fill-timing (run 11)
+   * - 35
+     - A band of 1.1 um at the outline keeps Activ fill from most of the
+       chip's shapes, but AFil.i asks for 1.5 um from PWell:block.
+     - minor
+     - The band on Activ is 1.5 um.
+     - settings, sign-off DRC (run 12)
+   * - 36
+     - The pin keep-out is on the pin's own layer only, so a via that the
+       chip drops onto a pin may land 0.42 um from fill on the next layer.
+     - minor
+     - The keep-out around each pin, 1 um beyond it, holds on the layers
+       directly above and below too.
+     - 11_fill prepare log (run 11)

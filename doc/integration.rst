@@ -5,9 +5,10 @@ STERNA-CSC is delivered to chip integration as one hard block,
 ``sterna_csc``, of 1,746.72 by 1,171.80 um, with its supply pins on
 TopMetal1 and its signal pins on Metal3 and Metal4. This page tells you how
 to place it, supply it, clock it, time it and test it in the chip. Figures
-name the run that measured them. Run 09 is the sign-off of the layout of
-commit 848d917, recorded in the runs folder. Figures that name a make target
-or the flow's reports were measured on that same layout.
+name the run that measured them. Run 12 is the sign-off of the layout of
+release 1.1, recorded in the runs folder with the fill (run 11). Figures
+that name a make target or the flow's reports were measured on that same
+layout.
 
 Views
 -----
@@ -15,28 +16,42 @@ Views
 ``make gds views`` builds every view from a clean checkout. Synthesis,
 layout and views take about three minutes.
 
-=======================================  ==========================================
-File                                     Content
-=======================================  ==========================================
-``build/flow/final/sterna_csc.gds``      layout with the cells and macros merged
-``build/flow/views/sterna_csc.lef``      abstract with pins, obstructions and the
-                                         TopMetal1 supply pins
-``build/flow/views/sterna_csc.v``        routed netlist, without filler cells
-``build/flow/views/sterna_csc_slow.spef``  parasitics at maximum RC (slow corner)
-``build/flow/views/sterna_csc_fast.spef``  parasitics at minimum RC (fast corner)
-``build/flow/views/sterna_csc_slow.lib``   timing model of ``func``, slow corner
-``build/flow/views/sterna_csc_fast.lib``   timing model of ``func``, fast corner
-``sterna_csc_shift_slow.lib``,           timing models of ``shift``, in the same
-``sterna_csc_shift_fast.lib``            folder
-``build/flow/views/func.sdc``,           the block's constraints of each mode, as
-``build/flow/views/shift.sdc``           timed, without port drivers
-=======================================  ==========================================
+All files lie in ``build/flow/views`` but the GDS, which is
+``build/flow/final/sterna_csc.gds``.
+
+==================================  ============================================
+File                                Content
+==================================  ============================================
+``sterna_csc.gds``                  layout with the cells, macros and fill
+``sterna_csc.lef``                  abstract with pins, obstructions and the
+                                    TopMetal1 supply pins
+``sterna_csc.v``                    routed netlist, without filler cells
+``sterna_csc_slow.spef``            parasitics at maximum RC (slow corner),
+                                    with the fill as grounded metal
+``sterna_csc_fast.spef``            parasitics at minimum RC (fast corner),
+                                    with the fill as grounded metal
+``sterna_csc_slow_nofill.spef``,    the same without the fill
+``sterna_csc_fast_nofill.spef``
+``sterna_csc_slow.lib``,            late timing models of ``func``, slow and
+``sterna_csc_fast.lib``             fast corner, with the fill as grounded metal
+``sterna_csc_slow_nofill.lib``,     early timing models of ``func``, without
+``sterna_csc_fast_nofill.lib``      the fill
+``sterna_csc_shift_*.lib``          the same four models of ``shift``
+``func.sdc``, ``shift.sdc``         the block's constraints of each mode, as
+                                    timed, without port drivers
+==================================  ============================================
 
 The slow corner is 1.08 V and 125 C with the kit's nominal extraction rules
 and 1.12 times their capacitance. The fast corner is 1.32 V and -40 C (the
 macros' fast view is at -55 C) with 0.88 times the capacitance. These are
-the corners that sign-off reads. Each model was written in a session with
-its corner alone, from that corner's SPEF.
+the corners that sign-off reads. The block holds floating metal fill (see
+Metal density and fill), which the extractor does not see. Each corner
+therefore has two SPEF files. The one with the fill extracted as grounded
+metal gives every net at least the capacitance that the floating fill adds,
+and the one without the fill gives every net at most that. Each model was
+written in a session with its corner alone. A Liberty arc holds one delay,
+so each corner and mode has two models: the late one, from the SPEF with the
+grounded fill, and the early one (``_nofill``), from the SPEF without it.
 
 Loading the views
 ~~~~~~~~~~~~~~~~~
@@ -45,7 +60,12 @@ For the chip's timing with the model, read the corner's Liberty and the LEF
 with the chip's own libraries, and instantiate ``sterna_csc``::
 
     read_lef sterna_csc.lef
-    read_liberty sterna_csc_slow.lib
+    read_liberty -max sterna_csc_slow.lib
+    read_liberty -min sterna_csc_slow_nofill.lib
+
+The late model then serves setup and the early one hold. A timer that
+cannot read two models of one cell should take the late model for setup
+and the early one for hold, in separate runs.
 
 For flat timing, read the routed netlist and give its SPEF the block's
 instance path::
@@ -53,24 +73,31 @@ instance path::
     read_liberty sg13g2_stdcell_slow_1p08V_125C.lib
     read_liberty RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
     read_verilog sterna_csc.v
-    read_spef -path u_csc sterna_csc_slow.spef
+    read_spef -path u_csc -min sterna_csc_slow_nofill.spef
+    read_spef -path u_csc -max sterna_csc_slow.spef
+
+With ``-min`` and ``-max`` each check takes the fill at its worst: setup
+paths and the capture clock of hold checks see the grounded fill, the other
+side sees none. A timer that reads one SPEF a corner should take the
+grounded-fill file for setup and the file without fill for hold, which is
+not a bound for the clock paths of hold checks.
 
 ``make view-load`` reads every set in OpenROAD as above, the flat netlist
 with each corner's SPEF and each mode's SDC, and each model in a wrapper. It
 fails if a file does not load or if a driver is left without parasitics.
-All eight sets loaded on the layout of commit 848d917. Read the flat
+All eight sets loaded on the layout of release 1.1. Read the flat
 netlist, its SPEF and ``shift.sdc`` to time scan at the chip. The shift
 models serve the same purpose where the chip times the block by model.
 
 How close the models are
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make view-accuracy`` times each ``func`` model with the block's own port
-budgets and compares the slack at each port with the flat layout's. It
-fails if a model is more than 0.02 ns optimistic at a port, in setup or
-hold, or leaves untimed a port that the flat layout times. Ports where a
-model is pessimistic by more than that pass and are listed. On the layout
-of release 1.0:
+``make view-accuracy`` times each ``func`` model pair with the block's own
+port budgets and compares the slack at each port with the flat layout's,
+read with both SPEF files of the corner. It fails if a model is more than
+0.02 ns optimistic at a port, in setup or hold, or leaves untimed a port
+that the flat layout times. Ports where a model is pessimistic by more than
+that pass and are listed. On the layout of release 1.1:
 
 ==================================  ===============  ===============
 Ports                               Slow corner      Fast corner
@@ -82,7 +109,9 @@ Every port with a port budget       within 0.010 ns  within 0.006 ns
 
 The figure is the model's slack less the flat layout's, the largest in size
 of setup and hold, so a negative figure is on the safe side. ``presetn`` is
-pessimistic because of the way its arc is written (see below).
+pessimistic because of the way its arc is written (see below). Each late
+model alone, read for hold too, was optimistic by up to 0.105 ns at the
+outputs at the slow corner, which is why the early models exist.
 
 Reset arcs
 ~~~~~~~~~~
@@ -97,16 +126,17 @@ corner. ``make views`` therefore writes each reset arc again
 (``scripts/reset_arcs.py``). The flat layout is timed at every
 constrained-pin transition of the arc's table, and each entry is the period
 of the related clock less the flat slack at that transition, the same for
-every related-pin transition. On the layout of release 1.0, ``make views``
-wrote these values, from a 0 ns to a 2.50 ns transition:
+every related-pin transition. On the layout of release 1.1, ``make views``
+wrote these values into the late models, from a 0 ns to a 2.50 ns
+transition (the early models differ by at most 0.06 ns, below them):
 
 ===========  =====  =====  ======  ===================  ===================
 Port         Mode   Clock  Period  Slow corner          Fast corner
 ===========  =====  =====  ======  ===================  ===================
-``rst_n``    func   clk    7.5 ns  0.410 to 0.922 ns    0.172 to 0.443 ns
-``presetn``  func   pclk   20 ns   12.792 to 13.286 ns  12.621 to 12.882 ns
-``rst_n``    shift  clk    40 ns   34.663 to 35.176 ns  33.356 to 33.627 ns
-``presetn``  shift  pclk   40 ns   33.601 to 34.108 ns  32.966 to 33.236 ns
+``rst_n``    func   clk    7.5 ns  0.411 to 0.923 ns    0.173 to 0.444 ns
+``presetn``  func   pclk   20 ns   12.793 to 13.288 ns  12.621 to 12.883 ns
+``rst_n``    shift  clk    40 ns   34.721 to 35.233 ns  33.373 to 33.645 ns
+``presetn``  shift  pclk   40 ns   33.603 to 34.111 ns  32.966 to 33.237 ns
 ===========  =====  =====  ======  ===================  ===================
 
 A reset that the chip launches from a register on the related clock, one
@@ -119,8 +149,9 @@ launch ``presetn`` from a ``pclk`` register or time it on the flat netlist.
 
 A model also leaves out the following:
 
-- the paths between registers inside the block (the worst are +0.102 ns
-  setup at the slow corner and +0.055 ns hold at the fast corner, run 09),
+- the paths between registers inside the block (the worst are +0.136 ns
+  setup at the slow corner and +0.055 ns hold at the fast corner, run 12,
+  and +0.129 ns and +0.055 ns with the fill at its worst, run 11),
 - the bounded crossings between ``clk`` and ``pclk``,
 - all but the worst requirement of each port and clock edge, for example
   mbist_en's check at ``u_core_regs.g_count[1]``'s clock gate (+1.189 ns),
@@ -183,7 +214,7 @@ own TopMetal1 pins are 75.6 um apart, so the chip's TopMetal2 lines can take
 any pitch that keeps these spaces.
 
 The static IR drop of the block is 0.071% on VDD (0.857 mV) and 0.065% on
-VSS at full load (run 09). That figure assumes ideal supplies at all 23
+VSS at full load (run 12). That figure assumes ideal supplies at all 23
 TopMetal1 pins of each net, so the drop in the chip's grid down to those
 pins comes on top and must be budgeted by the chip.
 
@@ -191,21 +222,23 @@ Power
 -----
 
 Power was measured at the typical corner (1.2 V, 25 C) on the routed
-netlist with its parasitics, from the activity of three testbench runs
-(``make check-power``).
+netlist with its parasitics, the fill extracted as grounded metal, from the
+activity of three testbench runs (``make check-power``, layout of release
+1.1).
 
 ===================================  ========  ========  =========================
 Load                                 Cells     Macros    Activity
 ===================================  ========  ========  =========================
-Full load                            27.68 mW  13.16 mW  back-to-back tiles with the
+Full load                            27.75 mW  13.16 mW  back-to-back tiles with the
                                                          next patch written alongside
-Partial load, 42.6% of full          11.79 mW  1.82 mW   requests at 35% duty
+Partial load, 42.6% of full          11.82 mW  1.82 mW   requests at 35% duty
 Idle, 9.3% of full                   2.58 mW   0.00 mW   clocks running, no traffic
 ===================================  ========  ========  =========================
 
-The ratios count standard cells only, against bars of 45% and 15%. The
-whole block draws 46.1 mW at full load, macros and leakage included (run
-09). Of the flops, 95.3% are behind clock gates.
+The ratios count standard cells only, against bars of 45% and 15%.
+Release 1.0, without fill, drew 27.68 mW in its cells at full load. The whole block draws 46.1 mW at full load, macros and leakage
+included, as sign-off extracts it without the fill (run 12). Of the flops,
+95.3% are behind clock gates.
 
 Clocks, resets and modes
 ------------------------
@@ -243,11 +276,12 @@ unknown data and must be masked after a capture cycle.
 Drive ``clk`` and ``pclk`` from the one scan clock in shift and in capture.
 The block times the two as one clock in the shift mode, with hold checked
 on every path between the domains, so a capture cycle that pulses both is
-safe if both ports see the edge together. At the fast corner, the worst
-hold across the domains is +0.153 ns from ``pclk`` to ``clk`` and +0.402 ns
-from ``clk`` to ``pclk`` (the flow's timing of the layout of run 09). So ``clk`` may reach the block at most
-0.15 ns after ``pclk``, and ``pclk`` at most 0.40 ns after ``clk``, less
-the chip's own uncertainty.
+safe if both ports see the edge together. At the fast corner, with the fill
+counted at its worst, the worst hold across the domains is +0.150 ns from
+``pclk`` to ``clk`` and +0.401 ns from ``clk`` to ``pclk``
+(``make fill-timing``, layout of release 1.1). So ``clk`` may reach the
+block at most 0.15 ns after ``pclk``, and ``pclk`` at most 0.40 ns after
+``clk``, less the chip's own uncertainty.
 
 SRAM test port
 --------------
@@ -272,25 +306,91 @@ own BIST pins are tied inactive inside the block.
 Metal density and fill
 ----------------------
 
-The block has no metal fill. ``make density`` measures each layer of the
-final GDS over the outline and over every 800 um window inside it, macros
-included:
+The block fills its own layers. The fill is made by the kit's fill
+generator, run unchanged after the repair on the routed layout, and lies in
+the GDS's top cell: squares of 1 um and 3.5 um on Metal1 to Metal5,
+5 by 10 um rectangles on TopMetal1, and Activ squares with GatPoly bars in
+the band between the core and the outline. There is none on TopMetal2,
+which belongs to the chip.
 
-==========  ========  ================  ============================
-Layer       Outline   800 um windows    Kit's minimum, global/window
-==========  ========  ================  ============================
-Metal1      26.6%     24.8 to 30.5%     35% / 25%
-Metal2      14.6%     9.4 to 20.5%      35% / 25%
-Metal3      17.2%     10.5 to 24.1%     35% / 25%
-Metal4      17.4%     9.9 to 26.0%      35% / 25%
-Metal5      12.8%     7.0 to 18.8%      35% / 25%
-TopMetal1   5.7%      5.7 to 6.1%       25% / none
-TopMetal2   0.0%      0.0%              25% / none
-==========  ========  ================  ============================
+The fill keeps the kit's fill spacing to every shape of its layer, and more
+in these places:
 
-Every layer lies below the kit's minimum, and no window comes near the
-maxima (60% global, 75% in a window). The chip's fill must therefore enter
-the outline on Metal1 to TopMetal2, keeping the kit's fill rules to the
-block's shapes. The views hold no fill, so the block's timing with the
-chip's fill is not characterized. Its setup margin at the slow corner is
-+0.102 ns.
+====================================  =========================================
+Where                                 Kept free of fill
+====================================  =========================================
+along the outline                     0.42 um on Metal1 to Metal5, 3.0 um on
+                                      TopMetal1, 1.5 um on Activ, 1.1 um on
+                                      GatPoly
+each signal pin                       1 um beyond the pin, on its layer and the
+                                      layers above and below
+each macro                            Metal1 to Metal4, 1 um beyond it
+rows and macros                       Activ and GatPoly, 2 um beyond them
+clock nets, and nets on paths with    2 um beside their wires, on the wire's
+less than 0.30 ns of setup slack      layer and the layers above and below
+====================================  =========================================
+
+``make density`` measures every filled layer of the final GDS over the
+outline and over every 800 um window inside it, macros included, on the
+layout of release 1.1:
+
+==========  ========  ================  ==============================
+Layer       Outline   800 um windows    Kit's rules, global and window
+==========  ========  ================  ==============================
+Activ       33.8%     33.9 to 35.5%     35 to 55%, 25 to 65%
+GatPoly     24.3%     22.4 to 25.9%     at least 15%
+Metal1      27.4%     25.2 to 30.6%     35 to 60%, 25 to 75%
+Metal2      23.4%     16.5 to 26.2%     35 to 60%, 25 to 75%
+Metal3      23.4%     16.7 to 28.0%     35 to 60%, 25 to 75%
+Metal4      23.5%     16.5 to 28.3%     35 to 60%, 25 to 75%
+Metal5      22.7%     18.1 to 25.4%     35 to 60%, 25 to 75%
+TopMetal1   25.1%     21.0 to 27.3%     25 to 70%
+TopMetal2   0.0%      0.0%              the chip's
+==========  ========  ================  ==============================
+
+GatPoly and TopMetal1 meet the kit's rules, and no layer comes near a
+maximum. Activ and Metal1 to Metal5 stay below the global minimum of 35%,
+and Metal2 to Metal5 below 25% in the 800 um windows over the centre
+column, for three reasons. The kit's generator spaces its squares 1.5 um
+(Metal1, Metal2) and 2.0 um (Metal3 to Metal5) apart, so it covers at most
+49% of open area with large squares and 16% with small ones, and the
+routed layers leave few openings for large squares. The keep-outs above
+take a further 5 to 10% of each layer. Activ cannot rise inside the rows,
+because no device layer may lie over a cell. The chip must therefore make up
+the global density of these layers outside the block: the block's shortfall
+against 35% is 25,000 um2 of Activ and between 156,000 and 252,000 um2 on
+each of Metal1 to Metal5.
+
+Sign-off's density rules stay off (``decks.density``), because they also
+judge TopMetal2, which the block leaves empty for the chip. The table above
+stands in for them, against the same rule values.
+
+Fill at the chip
+~~~~~~~~~~~~~~~~
+
+Do not let the chip's fill enter the outline on Activ, GatPoly, Metal1 to
+Metal5 or TopMetal1. The GDS carries a nofill shape over the whole outline
+on each of those layers (datatype 23), on GatPoly in tiles of 399 um with
+1 um gaps because GFil.i allows no larger one, and the kit's generator
+honours them when it fills the chip. The chip's shapes may come up to the outline, since
+the block's fill keeps each layer's fill spacing from it.
+
+TopMetal2 over the block is the chip's, for its grid and its fill. The
+block's TopMetal1 fill keeps 3.0 um from the TopMetal1 pins, so a TopVia2
+may land anywhere along a pin. No rule spaces TopMetal2 from TopMetal1
+fill. The block routes its signals no higher than Metal5, so TopMetal2
+lines and fill above it were not included in the block's timing. Keep the
+chip's TopMetal2 fill at the kit's spacing from the chip's own TopMetal2
+lines, as anywhere on the die.
+
+Timing with the fill
+~~~~~~~~~~~~~~~~~~~~
+
+The fill floats, and the extractor that the flow and sign-off use does not
+see fill objects. The flow therefore extracts the final layout twice: as
+sign-off does, which gives every net the least capacitance that the fill can
+leave it, and with the fill as grounded metal, which gives it the most. The
+flow times each mode and corner with the first for early paths and the
+second for late ones (``make fill-timing``), so the fill is counted at its
+worst on both sides of every check. Sign-off's timing is that of the layout
+without the fill, and run 12 records both.

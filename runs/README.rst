@@ -32,6 +32,12 @@ Run  Inputs                     Stage       WNS slow  TNS    Hold      Overflow 
      sign-off
 10   commit 4ed186a, clean      sign-off,   +0.102    0      +0.055    111       0    548,847
      clone, release             release
+11   commit a009de9, fill,      GDS, views  +0.136    0      +0.055    111       0    548,860
+     repair 0.05 ns higher,
+     +0.129 with the fill
+12   commit 7918156, whole      sign-off    +0.136    0      +0.055    111       0    548,860
+     sign-off of the filled
+     layout
 ===  =========================  ==========  ========  =====  ========  ========  ===  ========
 
 =====  ==============================
@@ -47,12 +53,16 @@ Run    Record
 08     ``08_test_port.rst``
 09     ``09_signoff.rst``
 10     ``10_release.rst``
+11     ``11_fill.rst``
+12     ``12_signoff.rst``
 =====  ==============================
 
 Slacks up to run 06 come from the flow's own extraction at nominal RC.
 From run 07 on, the flow extracts at sign-off's RC corners and its figures
-lie within 0.02 ns of sign-off's. Run 09 is the layout in ``build/flow/final``
-and gives sign-off's own figures for it and its verdict, SIGNOFF PASS. Run
-10 rebuilt the same layout from a clean clone and released it.
-``signoff.csv`` holds run 09's main figures, which the record check
-compares with every later run.
+lie within 0.02 ns of sign-off's. From run 11 on the block holds metal
+fill, which the extractor does not see. The slacks of runs 11 and 12 are
+those without the fill, which sign-off reads, and run 11 gives them with the
+fill counted at its worst as well. Run 12 is the layout in
+``build/flow/final`` and gives sign-off's own figures for it and its
+verdict, SIGNOFF PASS. ``signoff.csv`` holds run 12's main figures, which
+the record check compares with every later run.

@@ -4,17 +4,17 @@ sterna_csc,bench_pixels_per_kcycle,1000
 sterna_csc,bench_request_duty_permille,349
 sterna_csc,bench_window_from_ns,5741.1
 sterna_csc,bench_window_to_ns,67173.6
-sterna_csc,cell_area_um2,548847
+sterna_csc,cell_area_um2,548860
 sterna_csc,core_area_um2,1.98402e+06
 sterna_csc,die_area_um2,2.04681e+06
 sterna_csc,excepted_endpoints,1252
 sterna_csc,exceptions,9
-sterna_csc,hold_slack_ns,0.055493
+sterna_csc,hold_slack_ns,0.055496
 sterna_csc,latency_spread_cycles,0
 sterna_csc,max_delays_ns,7.5
 sterna_csc,period_ns,7.5
-sterna_csc,power_mw,46.116
-sterna_csc,setup_slack_ns,0.102211
+sterna_csc,power_mw,46.1184
+sterna_csc,setup_slack_ns,0.135501
 sterna_csc,synth_cells,29016
 sterna_csc,timed_endpoints,21179
-sterna_csc,wire_length_um,1.87738e+06
+sterna_csc,wire_length_um,1.87742e+06

@@ -18,23 +18,42 @@ wrappers' registers fill the channels between each facing pair of macros,
 the select stage and interpolator fill the centre column, and the
 coordinate and velocity units fill the north band.
 
-## Release 1.0
+## Release 1.1
 
-This is release 1.0 of STERNA-CSC. `make signoff` in a fresh clone of commit
-4ed186a rebuilt the layout from the committed files and ended in SIGNOFF
-PASS (29 checks passed), and the project's own checks passed on it
-(`runs/10_release.rst`). Its figures equal those of run 09 of the same
-layout, and every figure below comes from that run or from `make
-own-checks` on it, unless it says otherwise. `signoff run --release` on the
-same layout ended in SIGNOFF PASS as a release, with 30 checks passed and
-nothing pending. No later commit changes an input of the layout.
+This layout is the candidate for release 1.1 of STERNA-CSC, a block that
+fills its own layers and is timed with its fill. The whole sign-off of the
+filled layout ended in SIGNOFF PASS (run 12, 29 checks passed), and the
+project's own checks passed on it. Every figure below comes from run 12
+(`runs/12_signoff.rst`), or from `make own-checks`, `make fill-timing` and
+`make density` on the same layout (`runs/11_fill.rst`), unless it says
+otherwise. Release 1.0 is commit ba7f47a, with figures from a clean clone
+of commit 4ed186a (`runs/10_release.rst`).
+
+What changed since 1.0 (function, RTL, outline, floorplan, pins and the
+locked limits are unchanged):
+
+- The kit's fill generator fills Metal1 to Metal5, TopMetal1 and, in the
+  band outside the rows, Activ and GatPoly, in a flow stage of its own
+  after the repair on the routed layout. The fill keeps away from the
+  outline, the pins, the macros, and the clock nets and the nets of the
+  worst paths. TopMetal2 stays empty for the chip. The GDS marks the outline
+  as filled, so the chip's generator leaves the block alone.
+- The extractor that the flow and sign-off use does not see fill, so the
+  flow extracts the layout a second time with the fill as grounded metal and
+  times every mode and corner with the fill at its worst on both sides of
+  each check. Setup repair on the routed layout aims 0.05 ns above its
+  margin so that the filled layout keeps the margin (`runs/11_fill.rst`).
+- The timing models come in pairs, a late one with the grounded fill and an
+  early one without it, and their reset arcs carry the block's reset bound.
+  `make view-accuracy` fails where a model is optimistic by more than
+  0.02 ns at any port, and no port is.
 
 What is signed off: the RTL against its testbench, coverage and mutants,
 the synthesized and final netlists against the RTL, both modes' constraints
 and timing at the slow, typical and fast corners, the clock trees, the
-power grid and IR drop, power at full load, routing, antennas, DRC and LVS
-of the GDS, and the frozen outline. The hand-off views (below) are built
-by `make gds views` from the same commit.
+power grid and IR drop, power at full load, routing with the fill, antennas,
+DRC and LVS of the filled GDS, and the outline. The hand-off views (below)
+are built by `make gds views` from the same commit.
 
 RTL freeze was declared at commit 098edd1. The RTL has changed twice since,
 each time for a reason from a report: d540437 reset two register stages
@@ -45,20 +64,31 @@ core of 1,726.56 by 1,149.12 um and a die of 1,746.72 by 1,171.80 um, which
 the sign-off configuration holds as a goal. The design has one level, so
 flat timing across a hierarchy does not apply.
 
-The flow extracts the routed layout at sign-off's RC corners and reads every
-worst slack within 0.02 ns of sign-off, but one port-to-port path that it
-reads 0.07 ns more carefully (`runs/07_correlation.rst`,
-`runs/08_test_port.rst`).
+Without the fill the flow's timing equals sign-off's in every scene (run
+11). With the fill counted at its worst the worst setup slack is +0.129 ns
+and the worst hold slack +0.055 ns, against repair margins of 0.10 and
+0.05 ns.
 
 What remains open or weak:
 
-- Setup slack at the slow corner is +0.102 ns. The worst paths are stages of
-  the coordinate and velocity CORDICs, each two iterations deep, and the
-  variance arithmetic (run 08 lists them and what would shorten them).
-- The block has no metal fill, and every metal layer lies below the kit's
-  minimum density (Metal1 26.6%, Metal2 to Metal5 12.8 to 17.4%, against
-  35%). The chip's fill must enter the outline, and the block's timing with
-  that fill is not characterized. Sign-off's DRC does not check density.
+- Sign-off's extraction does not see the fill: it reads the same
+  capacitance on every net as the flow without the fill, so sign-off's
+  timing is that of the unfilled layout. The flow's own bound, with the
+  fill as grounded metal, stands in for timing with the fill
+  (`make fill-timing`), and its figures are the ones given here with fill.
+- Activ and Metal1 to Metal5 stay below the kit's global minimum density of
+  35% (Activ 33.8%, Metal1 27.4%, Metal2 to Metal5 22.7 to 23.5%), and
+  Metal2 to Metal5 fall below 25% in some 800 um windows. The kit's
+  generator spaces its squares widely, and Activ cannot rise inside the
+  rows. The chip must make up these layers' global density outside the
+  block; the integration notes give the shortfall. Sign-off's density rules
+  stay off, because they judge TopMetal2 too, which the block leaves to the
+  chip.
+- The chip's TopMetal2 grid and fill above the block are not in the
+  block's extraction.
+- Setup slack at the slow corner is +0.136 ns without the fill and
+  +0.129 ns with it. The worst paths are stages of the coordinate and
+  velocity CORDICs and the interpolator's products.
 - The IR drop is fed at every TopMetal1 pin of the block, so the chip's own
   grid above it is left out.
 - Mutant 8 of the sign-off draw (`u_coord.index_valid` never reset)
@@ -85,19 +115,21 @@ What remains open or weak:
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock at the slow corner (1.08 V, 125 C) | 7.5 ns, 133 MHz | setup +0.102 ns, hold +0.055 ns over both modes and all corners | sign-off `slack` |
-| APB and shift clocks | 20 ns, 40 ns | shift setup +5.27 ns, hold +0.078 ns, clk and pclk timed as one tester clock | sign-off `slack` |
+| Core clock at the slow corner (1.08 V, 125 C) | 7.5 ns, 133 MHz | setup +0.136 ns, hold +0.055 ns over both modes and all corners; with the fill at its worst +0.129 ns and +0.055 ns | sign-off `slack`; `make fill-timing` |
+| APB and shift clocks | 20 ns, 40 ns | shift setup +5.27 ns, hold +0.078 ns, clk and pclk timed as one tester clock; with the fill +5.21 ns and +0.077 ns | sign-off `slack`; `make fill-timing` |
 | Throughput | one pixel per cycle | 1000 pixels per 1000 cycles | bench, full-load run |
 | Result latency | constant, at most 30 cycles | 28 cycles in every run, spread 0 | bench, all runs |
 | Size | about 31,000 placed cells, ceiling 62,000 | 34,967 placed, 29,016 synthesized, 3,854 flops | sign-off `placement`, `size` |
 | Starting utilization, outline | 53%, aspect 1.5 | 53.21%, core 1,726.56 x 1,149.12 um (1.50), die 2,046,806 um2 | `make check-utilization`, sign-off `goals` |
 | Flops behind clock gates | at least 90% | 95.3% (3,674 of 3,854, 93 gates) | `make check-power` |
-| Idle standard-cell power | at most 15% of full load | 9.3% (2.58 of 27.68 mW) | `make check-power`, typical corner |
-| Power at 35% request duty | at most 45% of full load | 42.6% (11.79 mW) | `make check-power`, typical corner |
-| Total power, full load | | 46.1 mW, of it 13.2 mW in the macros | sign-off `power`, typical corner |
+| Idle standard-cell power | at most 15% of full load | 9.3% (2.58 of 27.75 mW) | `make check-power`, typical corner, grounded fill |
+| Power at 35% request duty | at most 45% of full load | 42.6% (11.82 mW) | `make check-power`, typical corner, grounded fill |
+| Total power, full load | | 46.1 mW, of it 13.2 mW in the macros, without the fill | sign-off `power`, typical corner |
 | Static IR drop per rail | at most 3% | 0.071% (0.86 mV), fed at the TopMetal1 pins | sign-off `ir` |
-| Clock skew at port registers | sign-off bars | 0.100 ns, mean insertion 1.53 ns (clk, slow) | sign-off `clocks` |
-| DRC, LVS, antennas | clean | 0 markers, LVS clean, no antenna violation | sign-off `drc`, `lvs`, `antenna` |
+| Clock skew at port registers | sign-off bars | 0.118 ns, mean insertion 1.53 ns (clk, slow) | sign-off `clocks` |
+| DRC, LVS, antennas | clean | 0 markers, LVS clean, no antenna violation, with the fill in the GDS | sign-off `drc`, `lvs`, `antenna` |
+| Fill | the layers the block owns | Metal1 27.4%, Metal2 to Metal5 22.7 to 23.5%, TopMetal1 25.1%, Activ 33.8%, GatPoly 24.3%, TopMetal2 empty | `make density` |
+| Timing models | never optimistic | within 0.010 ns at every budgeted port, reset ports on the safe side | `make view-accuracy` |
 | TopMetal2 | no shape of the block | none | `make check-topmetal2` |
 | Scan | 8 chains, chain 0 on pclk | 308 and 506 to 507 flops, shifted clean at 25 MHz | `make check-scan` |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage` |
@@ -105,15 +137,15 @@ What remains open or weak:
 
 ## Hand-off views
 
-`make gds views` builds the GDS, the abstract LEF, the routed netlist, the
-SPEF at the slow corner's maximum RC and the fast corner's minimum RC, a
-timing model of each mode at each of those corners, and the constraints of
-each mode. `make view-load` loads every set as the chip would, and
-`make view-accuracy` compares each model with the flat layout (within
-0.010 ns at every port with a budget), and fails where a model is
-optimistic. The integration notes
-(`doc/integration.rst`) tell you how to place, supply, clock, time and test
-the block.
+`make gds views` builds the filled GDS, the abstract LEF, the routed
+netlist, the SPEF at the slow corner's maximum RC and the fast corner's
+minimum RC, each with the fill as grounded metal and without it, a late and
+an early timing model of each mode at each of those corners, and the
+constraints of each mode. `make view-load` loads every set as the chip
+would, and `make view-accuracy` compares each model pair with the flat
+layout (within 0.010 ns at every port with a budget) and fails where a
+model is optimistic. The integration notes (`doc/integration.rst`) tell you
+how to place, supply, clock, time, fill and test the block.
 
 ## Building and testing
 
@@ -130,8 +162,8 @@ to the RTL, and holds the placed design's constraints to their limits
 (`signoff run --early`). It ends with a line `N passed, N failed`.
 
 `make signoff` builds the layout from a clean checkout (synthesis, floorplan,
-scan, power grid, placement, clock trees, routing, ECO, GDS) and the hand-off
-views, then runs the whole sign-off and the project's own checks (scan shift
+scan, power grid, placement, clock trees, routing, ECO, fill, GDS) and the
+hand-off views, then runs the whole sign-off and the project's own checks (scan shift
 through every chain, a four-state reset run, power ratios, clock latency and
 skew, TopMetal2, utilization). `make gds views` builds the layout and the
 views alone, into `build/flow/final` and `build/flow/views`.
@@ -157,9 +189,9 @@ its inputs change by content.
 |---|---|
 | `doc/spec.rst` | the specification: function bit by bit, pipeline, clocks, resets, floorplan |
 | `doc/interface.rst` | ports, port timing, registers, handshakes, resets, requests that meet, SRAM test access |
-| `doc/integration.rst` | views and how to load them, pin order, supplies, power, clocks, scan, SRAM test, metal density |
-| `doc/design_review.rst` | review findings of the plan and of the implementation, their fixes and the tests that cover them |
-| `flow/README.rst` | the layout flow, its stages, outline, macro columns, grid and scan |
+| `doc/integration.rst` | views and how to load them, pin order, supplies, power, clocks, scan, SRAM test, fill and density |
+| `doc/design_review.rst` | review findings of the plan, the implementation and the fill, their fixes and the tests that cover them |
+| `flow/README.rst` | the layout flow, its stages, outline, macro columns, grid, scan and fill |
 | `flow/constraints/README.rst` | derivation of the constraints by mode |
 | `tb/README.rst` | testbench runs, the macro activity check and what each covers |
 | `scripts/checks/README.rst` | the project's own checks |
