@@ -287,8 +287,9 @@ The runs named are records in the runs folder.
 Fill and extraction review
 --------------------------
 
-The plan for metal fill and for timing with fill was read before the first
-fill run, for the faults that fill most often brings: fill on a pin or in a
+The plan for metal fill and for timing with fill was read after a trial of
+the kit's generator on a copy of the layout and before any fill reached
+sign-off, for the faults that fill most often brings: fill on a pin or in a
 keep-out, fill inside a macro or over cells, shorts, coupling on the worst
 paths, density over a maximum, and a timing bound on the wrong side. The
 trial named is the kit's generator on a copy of the 1.0 layout with only the

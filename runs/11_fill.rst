@@ -23,10 +23,12 @@ cover, so the copy carries a frame just outside the outline and the
 keep-outs that ``flow/README.rst`` lists. A first trial on the 1.0 layout,
 with only the frame, the macro and the cell keep-outs, took 9 minutes and
 added these points of density: Metal1 1.0, Metal2 9.4, Metal3 7.1, Metal4
-8.1, Metal5 12.0, TopMetal1 26.5, Activ 0.85, GatPoly 0.52. Before the first
-run in the flow the plan was reviewed (findings 31 to 36 of the design
-review), and the keep-outs at the pins and the outline were widened as the
-review asked.
+8.1, Metal5 12.0, TopMetal1 26.5, Activ 0.85, GatPoly 0.52. The plan was
+reviewed after this trial, and the review's findings (31 to 36 of the design
+review) came back while the first run of the stage in the flow was under
+way. The runs after it widened the keep-outs at the pins and the outline,
+took every path under the slack threshold, and marked the outline as
+filled, as the review asked. No fill reached sign-off before then.
 
 The kit's other generator, the Magic script ``generate_fill.py``, was run
 once on the same input in 4.5 minutes. It fills more densely (for example
@@ -48,7 +50,8 @@ fill objects of the database                0.06989 pF
 special wires of VSS                        0.08562 pF (+22.5%)
 ==========================================  ==================
 
-The extractor ignores fill objects, so the flow extracts a filled stage a
+The extractor's command help names no option for fill. It ignores fill
+objects, so the flow extracts a filled stage a
 second time with every fill shape made a ground wire in memory, the upper
 bound of each net's capacitance. Sign-off reads the final DEF with its fill
 objects and extracts as the flow does: its slow-corner SPEF of run 12 and

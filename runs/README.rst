@@ -38,6 +38,10 @@ Run  Inputs                     Stage       WNS slow  TNS    Hold      Overflow 
 12   commit 7918156, whole      sign-off    +0.136    0      +0.055    111       0    548,860
      sign-off of the filled
      layout
+13   layout of run 12,          release     +0.136    0      +0.055    111       0    548,860
+     release run
+14   commit 99fddc7, clean      sign-off    +0.136    0      +0.055    111       0    548,860
+     clone
 ===  =========================  ==========  ========  =====  ========  ========  ===  ========
 
 =====  ==============================
@@ -55,6 +59,8 @@ Run    Record
 10     ``10_release.rst``
 11     ``11_fill.rst``
 12     ``12_signoff.rst``
+13     ``13_release.rst``
+14     ``13_release.rst``
 =====  ==============================
 
 Slacks up to run 06 come from the flow's own extraction at nominal RC.
@@ -64,5 +70,6 @@ fill, which the extractor does not see. The slacks of runs 11 and 12 are
 those without the fill, which sign-off reads, and run 11 gives them with the
 fill counted at its worst as well. Run 12 is the layout in
 ``build/flow/final`` and gives sign-off's own figures for it and its
-verdict, SIGNOFF PASS. ``signoff.csv`` holds run 12's main figures, which
-the record check compares with every later run.
+verdict, SIGNOFF PASS. Runs 13 and 14 released it and rebuilt it from a
+clean clone. ``signoff.csv`` holds run 12's main figures, which the record
+check compares with every later run.

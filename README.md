@@ -20,14 +20,18 @@ coordinate and velocity units fill the north band.
 
 ## Release 1.1
 
-This layout is the candidate for release 1.1 of STERNA-CSC, a block that
-fills its own layers and is timed with its fill. The whole sign-off of the
-filled layout ended in SIGNOFF PASS (run 12, 29 checks passed), and the
-project's own checks passed on it. Every figure below comes from run 12
-(`runs/12_signoff.rst`), or from `make own-checks`, `make fill-timing` and
-`make density` on the same layout (`runs/11_fill.rst`), unless it says
-otherwise. Release 1.0 is commit ba7f47a, with figures from a clean clone
-of commit 4ed186a (`runs/10_release.rst`).
+This is release 1.1 of STERNA-CSC, a block that fills its own layers and is
+timed with its fill. `make signoff` in a fresh clone of commit 99fddc7
+rebuilt the filled layout from the committed files and ended in SIGNOFF
+PASS (29 checks passed), and the project's own checks passed on it
+(`runs/13_release.rst`). Its layout is that of run 12, the whole sign-off
+with `--record` (SIGNOFF PASS, `runs/12_signoff.rst`), and
+`signoff run --release` on it ended in SIGNOFF PASS as a release, with 30
+checks passed and nothing pending. Every figure below comes from run 12, or
+from `make own-checks`, `make fill-timing` and `make density` on the same
+layout (`runs/11_fill.rst`), unless it says otherwise. Release 1.0 is
+commit ba7f47a, with figures from a clean clone of commit 4ed186a
+(`runs/10_release.rst`).
 
 What changed since 1.0 (function, RTL, outline, floorplan, pins and the
 locked limits are unchanged):
