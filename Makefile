@@ -37,6 +37,13 @@ define stamp
 endef
 
 FLOW_COMMON := flow/config.tcl flow/common.tcl tools/layout_options.tcl
+
+# The kit's fill generator and the rule files that the fill reads
+FILL_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+FILL_GENERATOR := $(FILL_KIT)/tech/scripts/filler.py
+FILL_GENERATOR_FILES := $(FILL_GENERATOR) $(wildcard $(FILL_KIT)/tech/macros/sg13g2_filler_*.lym)
+FILL_RULE_FILES := $(FILL_KIT)/tech/drc/rule_decks/sg13g2_maximal.drc $(FILL_KIT)/tech/drc/rule_decks/sg13g2_tech_default.json
+
 corner_parasitics = $(FLOW_DIR)/$(1)_slow.spef $(FLOW_DIR)/$(1)_fast.spef $(FLOW_DIR)/$(1)_typ.spef
 fill_parasitics = $(FLOW_DIR)/$(1)_slow_fill.spef $(FLOW_DIR)/$(1)_fast_fill.spef $(FLOW_DIR)/$(1)_typ_fill.spef
 
@@ -79,8 +86,8 @@ $(FLOW_DIR)/9_detail_route.inputs: $(FLOW_DIR)/8_global_route.odb flow/detail_ro
 	$(call stamp,$(FLOW_SDC_FILES))
 $(FLOW_DIR)/10_eco.inputs: $(FLOW_DIR)/9_detail_route.odb $(call corner_parasitics,9_detail_route) flow/eco.tcl $(SDC_INPUTS) $(FLOW_COMMON) FORCE
 	$(call stamp,$(FLOW_SDC_FILES))
-$(FLOW_DIR)/11_fill.inputs: $(FLOW_DIR)/10_eco.odb $(call corner_parasitics,10_eco) flow/fill_plan.tcl flow/fill.py \
-  flow/fill.tcl flow/stream_gds.py $(FILL_GENERATOR_FILES) $(SDC_INPUTS) $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/11_fill.inputs: $(FLOW_DIR)/10_eco.odb $(call corner_parasitics,10_eco) flow/decap.tcl flow/fill_plan.tcl flow/fill_settings.tcl \
+  flow/fill.py flow/metal_fill.py flow/fill.tcl flow/stream_gds.py $(FILL_GENERATOR_FILES) $(FILL_RULE_FILES) $(SDC_INPUTS) $(FLOW_COMMON) FORCE
 	$(call stamp,$(FLOW_SDC_FILES))
 $(FLOW_DIR)/12_finish.inputs: $(FLOW_DIR)/11_fill.odb $(call corner_parasitics,11_fill) flow/finish.tcl $(SDC_INPUTS) \
   $(FLOW_COMMON) FORCE
@@ -123,31 +130,38 @@ stream_layout = $(PYTHON) flow/stream_gds.py --def $(1) --map $(PLATFORM_DIR)/sg
   --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds \
   --out $(2) $(3)
 
-# Fill the routed layout with the kit's generator
-# The generator runs unchanged from the kit on a copy of the layout that
-# carries the keep-outs. Its metal fill goes into the database, and its Activ
-# and GatPoly fill, which have no layer in the technology LEF, into the GDS alone.
-FILL_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-FILL_GENERATOR := $(FILL_KIT)/tech/scripts/filler.py
-FILL_GENERATOR_FILES := $(FILL_GENERATOR) $(wildcard $(FILL_KIT)/tech/macros/sg13g2_filler_*.lym)
+# Fill the routed layout
+# Decap cells take the row gaps first. Metal1 to Metal5 are filled by the
+# project's own script, TopMetal1, Activ and GatPoly by the kit's generator,
+# which runs unchanged from the kit on a copy of the layout that carries the
+# keep-outs. The metal fill goes into the database, and the Activ and GatPoly
+# fill, which have no layer in the technology LEF, into the GDS alone.
+FILL_THREADS ?= 4
 KLAYOUT ?= klayout
 $(FLOW_DIR)/11_fill.odb: $(FLOW_DIR)/11_fill.inputs
 	@echo "flow: 11_fill, logs in $(FLOW_DIR)/11_fill*.log"
 	@test -f $(FILL_GENERATOR) || { echo "flow: no fill generator at $(FILL_GENERATOR)"; exit 1; }
+	@$(RUN_PNR) flow/decap.tcl > $(FLOW_DIR)/11_decap.log 2>&1 || { tail -20 $(FLOW_DIR)/11_decap.log; exit 1; }
+	@grep -h "^decap:" $(FLOW_DIR)/11_decap.log
 	@$(RUN_PNR) flow/fill_plan.tcl > $(FLOW_DIR)/11_fill_plan.log 2>&1 || { tail -20 $(FLOW_DIR)/11_fill_plan.log; exit 1; }
 	@grep -h "^fill:" $(FLOW_DIR)/11_fill_plan.log
-	@$(call stream_layout,$(FLOW_DIR)/10_eco.def,$(FLOW_DIR)/11_fill_base.gds) > $(FLOW_DIR)/11_fill_stream.log 2>&1 \
+	@$(call stream_layout,$(FLOW_DIR)/11_decap.def,$(FLOW_DIR)/11_fill_base.gds) > $(FLOW_DIR)/11_fill_stream.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/11_fill_stream.log; exit 1; }
 	@$(KLAYOUT_PYTHON) flow/fill.py prepare --gds $(FLOW_DIR)/11_fill_base.gds --plan $(FLOW_DIR)/11_fill.plan --top $(DESIGN) \
 	  --out $(FLOW_DIR)/11_fill_input.gds > $(FLOW_DIR)/11_fill_prepare.log 2>&1 || { tail -20 $(FLOW_DIR)/11_fill_prepare.log; exit 1; }
 	@grep -h "^fill:" $(FLOW_DIR)/11_fill_prepare.log
 	@rm -f $(FLOW_DIR)/11_fill_output.gds
-	@PDK=ihp-sg13g2 KLAYOUT_PATH=$(FILL_KIT) $(KLAYOUT) -n sg13g2 -zz -r $(FILL_GENERATOR) \
+	@PDK=ihp-sg13g2 KLAYOUT_PATH=$(FILL_KIT) $(KLAYOUT) -n sg13g2 -zz -r $(FILL_GENERATOR) -rd no_metal \
 	  -rd output_file=$(abspath $(FLOW_DIR))/11_fill_output.gds $(FLOW_DIR)/11_fill_input.gds > $(FLOW_DIR)/11_fill_generator.log 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/11_fill_generator.log; exit 1; }
+	  || { tail -20 $(FLOW_DIR)/11_fill_generator.log; exit 1; } &  generator=$$!; \
+	  $(KLAYOUT_PYTHON) flow/metal_fill.py --gds $(FLOW_DIR)/11_fill_base.gds --plan $(FLOW_DIR)/11_fill.plan --top $(DESIGN) \
+	  --kit $(PDK_ROOT)/ihp-sg13g2 --threads $(FILL_THREADS) --rects $(FLOW_DIR)/11_fill_metal.rects > $(FLOW_DIR)/11_fill_metal.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/11_fill_metal.log; kill $$generator; exit 1; }; \
+	  grep -h "^fill:.*squares" $(FLOW_DIR)/11_fill_metal.log; \
+	  wait $$generator
 	@$(KLAYOUT_PYTHON) flow/fill.py collect --filled $(FLOW_DIR)/11_fill_output.gds --plan $(FLOW_DIR)/11_fill.plan --top $(DESIGN) \
-	  --rects $(FLOW_DIR)/11_fill.rects --feol $(FLOW_DIR)/11_fill_feol.gds > $(FLOW_DIR)/11_fill_collect.log 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/11_fill_collect.log; exit 1; }
+	  --metal $(FLOW_DIR)/11_fill_metal.rects --rects $(FLOW_DIR)/11_fill.rects --feol $(FLOW_DIR)/11_fill_feol.gds \
+	  > $(FLOW_DIR)/11_fill_collect.log 2>&1 || { tail -20 $(FLOW_DIR)/11_fill_collect.log; exit 1; }
 	@grep -h "^fill:" $(FLOW_DIR)/11_fill_collect.log
 	@$(RUN_PNR) flow/fill.tcl > $(FLOW_DIR)/11_fill.log 2>&1 || { tail -20 $(FLOW_DIR)/11_fill.log; exit 1; }
 	@grep -h "^fill:" $(FLOW_DIR)/11_fill.log

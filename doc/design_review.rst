@@ -362,3 +362,57 @@ outline, macro and cell keep-outs.
      - The keep-out around each pin, 1 um beyond it, holds on the layers
        directly above and below too.
      - 11_fill prepare log (run 11)
+
+Density review
+--------------
+
+The density plan of release 1.2 was read after a trial of the new metal fill
+on the routed layout of release 1.1 and before the first run of the fill
+stage, for the faults that fill for density most often brings: windows at
+the edges and over the macros, a maximum exceeded over dense routing, fill
+spacing and the slits of larger shapes, keep-outs lost at a pin or a clock
+net, and a timing bound on the wrong side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 37
+     - The trial fill had 103 pairs of squares closer than MnFil.b
+       (0.42 um) on Metal2 to Metal5, such as two Metal3 squares 0.26 um
+       apart near (617, 741) um. KLayout's fill with a per-polygon origin
+       fills one polygon in several passes and keeps no spacing between
+       them.
+     - serious
+     - Each fill stage runs on fixed grids, at the tile's corner and
+       shifted by half a step, and each pass fills only what lies beyond
+       the spacing of the fill already placed. A repeat of the trial had
+       no fill closer than 0.42 um.
+     - sign-off DRC (run 16)
+   * - 38
+     - Metal1 (31.4%) and Activ (33.8%) stayed below the global minimum
+       of 35%, and the plan gave no figure for the decap cells.
+     - serious
+     - Decap cells in the row gaps raise Activ to 38.6% and Metal1 to
+       41.4% on the trial. ``make density`` holds every layer to its
+       global minimum.
+     - ``make density`` (run 15)
+   * - 39
+     - ``make density`` wrote "below" in its table and still passed.
+     - minor
+     - It fails on any missed global or window bar and names the window.
+       It failed on the GDS of release 1.1 with ten missed bars.
+     - ``make density`` (run 15)
+   * - 40
+     - The trial's densities and keep-out timings came from an older fill
+       with other Metal1 stages, whose squares also met across tile lines.
+     - minor
+     - Tiles keep half the widest spacing from their edges. The trial was
+       repeated with the fill as built, and run 15 measures the layout
+       itself.
+     - run 15

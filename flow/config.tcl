@@ -156,8 +156,11 @@ set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 set route_slew_margin 64
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
-# Decap cells break the kit's rule M1.b, so the rows get plain fill only.
+# The rows take plain filler cells up to routing. Decap cells replace them
+# at the fill stage, one site away from any other cell, because beside some
+# cells they break the kit's rule M1.b.
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 
 # Repair on the routed layout
 # The routed stages are extracted and timed at sign-off's RC corners, so the
@@ -171,17 +174,3 @@ set eco_hold_margin 0.05
 set eco_fill_allowance 0.05
 set eco_slew_margin 20
 set eco_cap_margin 20
-
-# Metal fill
-# Fill keeps each layer's own fill spacing from the outline, so that the
-# chip's shapes may come up to the edge.
-set fill_edge_band {Metal1 0.42 Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42 TopMetal1 3.0 Activ 1.5 GatPoly 1.1}
-set fill_macro_layers {Metal1 Metal2 Metal3 Metal4}
-set fill_macro_halo 1.0
-set fill_cell_halo 2.0
-set fill_pin_halo 1.0
-# Clock nets and the nets of paths with less setup slack than this keep fill
-# farther away, on their own layer and on the layers above and below.
-set fill_timing_slack 0.30
-set fill_net_space 2.0
-set fill_net_cover 2.0

@@ -20,6 +20,7 @@ LAYERS = {
 FILL = 22
 NOFILL = 23
 EDGE_SEAL = (39, 0)
+OWN_METAL = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 METAL_STACK = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 FEOL = ["Activ", "GatPoly"]
 # Frame for the generator, which fills only the holes of EdgeSeal
@@ -30,6 +31,7 @@ FRAME_WIDTH = 5000
 # take no fill.
 NOFILL_TILE = 399000
 NOFILL_GAP = 1000
+HALOS = ("macro_halo", "cell_halo", "pin_halo", "net_space", "net_cover", "clock_space", "clock_cover")
 
 
 class InputError(Exception):
@@ -41,7 +43,7 @@ def say(text):
 
 
 def read_plan(path):
-    plan = {"edge": {}, "row": [], "macro": [], "pin": [], "wire": []}
+    plan = {"edge": {}, "stages": {}, "row": [], "macro": [], "pin": [], "wire": [], "clock": []}
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -54,22 +56,24 @@ def read_plan(path):
                 plan["edge"][words[1]] = int(words[2])
             elif kind == "macro_layers":
                 plan["macro_layers"] = words[1:]
-            elif kind in ("macro_halo", "cell_halo", "pin_halo", "net_space", "net_cover"):
+            elif kind == "stages":
+                plan["stages"][words[1]] = words[2:]
+            elif kind in HALOS:
                 plan[kind] = int(words[1])
             elif kind == "die":
                 plan["die"] = db.Box(*map(int, words[1:5]))
             elif kind in ("row", "macro"):
                 plan[kind].append(db.Box(*map(int, words[1:5])))
-            elif kind in ("pin", "wire"):
+            elif kind in ("pin", "wire", "clock"):
                 plan[kind].append((words[1], db.Box(*map(int, words[2:6]))))
             else:
                 raise ValueError(kind)
         except (IndexError, ValueError):
             raise InputError(f"{path}:{number}: cannot read '{line}'")
-    for key in ("die", "macro_layers", "macro_halo", "cell_halo", "pin_halo", "net_space", "net_cover"):
+    for key in ("die", "macro_layers") + HALOS:
         if key not in plan:
             raise InputError(f"{path} gives no {key}")
-    for layer in list(plan["edge"]) + plan["macro_layers"] + [layer for layer, _ in plan["pin"] + plan["wire"]]:
+    for layer in list(plan["edge"]) + plan["macro_layers"] + [layer for layer, _ in plan["pin"] + plan["wire"] + plan["clock"]]:
         if layer not in LAYERS:
             raise InputError(f"{path} names the layer {layer}, which the fill does not know")
     if not plan["row"] or not plan["macro"]:
@@ -125,12 +129,14 @@ def nofill_regions(plan):
             regions[neighbour].insert(box.enlarged(plan["pin_halo"], plan["pin_halo"]))
 
     # Keep fill farther from the timing-critical and clock wires
-    for layer, box in plan["wire"]:
-        if layer not in METAL_STACK:
-            continue
-        regions[layer].insert(box.enlarged(plan["net_space"], plan["net_space"]))
-        for neighbour in neighbours(layer):
-            regions[neighbour].insert(box.enlarged(plan["net_cover"], plan["net_cover"]))
+    for kind, space, cover in (("wire", "net_space", "net_cover"), ("clock", "clock_space", "clock_cover")):
+        for layer, box in plan[kind]:
+            if layer not in METAL_STACK:
+                continue
+            regions[layer].insert(box.enlarged(plan[space], plan[space]))
+            if plan[cover] > 0:
+                for neighbour in neighbours(layer):
+                    regions[neighbour].insert(box.enlarged(plan[cover], plan[cover]))
     return {layer: region.merged() for layer, region in regions.items()}
 
 
@@ -150,9 +156,28 @@ def prepare(args):
         top.shapes(layout.layer(LAYERS[layer], NOFILL)).insert(region)
         share = 100.0 * region.area() / die.area()
         say(f"{layer} kept free of fill over {share:.1f}% of the outline")
-    say(f"{len(plan['wire'])} wire shapes of clock and critical nets kept apart, {len(plan['pin'])} pin shapes kept open")
+    say(f"{len(plan['clock'])} wire shapes of clock nets and {len(plan['wire'])} of critical nets kept apart, "
+        f"{len(plan['pin'])} pin shapes kept open")
     layout.write(args.out)
     say(f"wrote the generator's input {args.out}")
+
+
+def read_rects(path):
+    """Fill rectangles by layer, one 'LAYER X1 Y1 X2 Y2' a line."""
+    rects = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise InputError(f"cannot read {path}: {error}")
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if len(words) != 5 or words[0] not in LAYERS:
+            raise InputError(f"{path}:{number}: cannot read '{line}'")
+        try:
+            rects.setdefault(words[0], []).append(db.Box(*map(int, words[1:])))
+        except ValueError:
+            raise InputError(f"{path}:{number}: cannot read '{line}'")
+    return rects
 
 
 def collect(args):
@@ -168,6 +193,7 @@ def collect(args):
     feol_top = feol.create_cell(args.top)
     rects = open(args.rects, "w")
     total = 0
+    own = read_rects(args.metal)
     for layer, number in LAYERS.items():
         index = layout.find_layer(number, FILL)
         boxes = []
@@ -179,6 +205,14 @@ def collect(args):
                     raise InputError(f"a {layer} fill shape is not a rectangle: {shape}")
                 boxes.append(shape.box.transformed(shapes.trans()))
                 shapes.next()
+
+        # Take Metal1 to Metal5 from the own metal fill
+        if layer in OWN_METAL:
+            if boxes:
+                raise InputError(f"the generator drew {len(boxes)} {layer} fill shapes, where none were asked for")
+            boxes = own.get(layer, [])
+            if not boxes:
+                raise InputError(f"{args.metal} holds no {layer} fill")
 
         # Check each shape against the outline and the keep-outs
         region = db.Region()
@@ -233,6 +267,7 @@ def main():
     collect_parser.add_argument("--filled", required=True, help="the generator's output")
     collect_parser.add_argument("--plan", required=True)
     collect_parser.add_argument("--top", required=True)
+    collect_parser.add_argument("--metal", required=True, help="the own fill of Metal1 to Metal5, one rectangle a line")
     collect_parser.add_argument("--rects", required=True, help="metal fill, one rectangle a line")
     collect_parser.add_argument("--feol", required=True, help="Activ and GatPoly fill and the nofill markers, as GDS")
     args = parser.parse_args()

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_views
-read_db $build_dir/10_eco.odb
+read_db $build_dir/11_decap.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 

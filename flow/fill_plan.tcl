@@ -1,9 +1,10 @@
 # Fill plan
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] fill_settings.tcl]
 
 set clock_tree_built 1
-load_stage 10_eco $build_dir/10_eco
+load_stage 11_decap $build_dir/10_eco
 set block [ord::get_db_block]
 set plan_file $build_dir/11_fill.plan
 set plan [open $plan_file w]
@@ -17,7 +18,10 @@ foreach {layer width} $fill_edge_band {
   puts $plan "edge $layer [dbu $width]"
 }
 puts $plan "macro_layers $fill_macro_layers"
-foreach name {macro_halo cell_halo pin_halo net_space net_cover} {
+dict for {layer stages} $fill_metal_stages {
+  puts $plan "stages $layer $stages"
+}
+foreach name {macro_halo cell_halo pin_halo net_space net_cover clock_space clock_cover} {
   puts $plan "$name [dbu [set fill_$name]]"
 }
 
@@ -68,21 +72,23 @@ foreach scene [get_scenes] {
   }
 }
 
-# Write the wires of those nets
+# Write the wires of those nets, the clock nets apart
 set shape [odb::dbShape]
 set iterator [odb::dbWireShapeItr]
 set wire_count 0
+set clock_names [lmap net [clock_nets] {$net getName}]
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     continue
   }
+  set kind [expr {$name in $clock_names ? "clock" : "wire"}]
   $iterator begin $wire
   while {[$iterator next $shape]} {
     if {[$shape isVia]} {
       continue
     }
-    puts $plan "wire [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+    puts $plan "$kind [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
     incr wire_count
   }
 }

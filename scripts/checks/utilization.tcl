@@ -23,7 +23,7 @@ if {[info exists ::env(CHECK_LAYOUT)]} {
     set area [area_of $inst]
     if {[is_macro $inst]} {
       set macros [expr {$macros + $area}]
-    } elseif {[master_of $inst] in $filler_cells} {
+    } elseif {[master_of $inst] in [concat $filler_cells $decap_cells]} {
       set fill [expr {$fill + $area}]
     } else {
       set cells [expr {$cells + $area}]

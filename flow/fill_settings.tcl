@@ -1,0 +1,26 @@
+# Fill settings
+
+# Fill keeps each layer's own fill spacing from the outline, so that the
+# chip's shapes may come up to the edge.
+set fill_edge_band {Metal1 0.42 Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42 TopMetal1 3.0 Activ 1.5 GatPoly 1.1}
+set fill_macro_layers {Metal1 Metal2 Metal3 Metal4}
+# Fill of Metal1 to Metal5, in stages from large to small (width or width x height, and spacing, in um)
+# The largest square and its spacing bound an open area's density at 80%.
+# Metal1 adds bars that fit between the rails of a row.
+set fill_metal_stages {
+  Metal1 {5.0/0.6 2.5/0.42 1.0x2.5/0.42 2.5x1.0/0.42 1.0/0.42}
+  Metal2 {5.0/0.6 3.0/0.42 1.6/0.42 1.0/0.42}
+  Metal3 {5.0/0.6 3.0/0.42 1.6/0.42 1.0/0.42}
+  Metal4 {5.0/0.6 3.0/0.42 1.6/0.42 1.0/0.42}
+  Metal5 {5.0/0.6 3.0/0.42 1.6/0.42 1.0/0.42}
+}
+set fill_macro_halo 1.0
+set fill_cell_halo 2.0
+set fill_pin_halo 1.0
+# Clock nets and the nets of paths with less setup slack than this keep fill
+# farther away, on their own layer and on the layers above and below.
+set fill_timing_slack 0.30
+set fill_net_space 2.0
+set fill_net_cover 2.0
+set fill_clock_space 2.0
+set fill_clock_cover 2.0
