@@ -11,7 +11,7 @@ DENSITY_REPORT ?= $(FINAL_DIR)/density.rpt
 DENSITY_THREADS ?= 4
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: view-accuracy $(ACCURACY_CORNERS:%=view-accuracy-%) view-load density
+.PHONY: view-accuracy $(ACCURACY_CORNERS:%=view-accuracy-%) view-load density decap-capacitance
 
 view-accuracy: $(ACCURACY_CORNERS:%=view-accuracy-%)
 
@@ -42,6 +42,11 @@ $(ACCURACY_CORNERS:%=view-accuracy-%): view-accuracy-%:
 density:
 	@$(KLAYOUT_PYTHON) scripts/metal_density.py --gds $(DENSITY_GDS) --top $(DESIGN) --empty TopMetal2 \
 	  --map $(PLATFORM_DIR)/sg13g2.map --kit $(PDK_ROOT)/ihp-sg13g2 --threads $(DENSITY_THREADS) --out $(DENSITY_REPORT)
+
+# Sum the decoupling capacitance of the decap cells in the final layout
+DECAP_DEF ?= $(FINAL_DIR)/$(DESIGN).def
+decap-capacitance:
+	@$(PYTHON) scripts/decap_capacitance.py --def $(DECAP_DEF) --kit $(PDK_ROOT)/ihp-sg13g2 --out $(FINAL_DIR)/decap.rpt
 
 # Load each hand-off set as the chip would: the flat netlist with a corner's
 # parasitics and a mode's constraints, and each timing model in a wrapper

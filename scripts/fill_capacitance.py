@@ -103,6 +103,15 @@ def main():
             after = sum(with_fill[net] for net in entry["nets"])
             print(f"{number:>4} {entry['slack']:>7.3f} {len(entry['nets']):>5} {before:>11.4f} {after:>9.4f} "
                   f"{100 * (after - before) / before:>6.1f}%  {entry['endpoint']}")
+
+        # Compare every net that both files hold
+        common = [net for net in without if net in with_fill]
+        if not common:
+            raise InputError("the two parasitics files share no net")
+        before = sum(without[net] for net in common)
+        after = sum(with_fill[net] for net in common)
+        say(f"{args.scene}: average net {1000 * before / len(common):.2f} fF without the fill, "
+            f"{1000 * after / len(common):.2f} fF with it ({100 * (after - before) / before:+.1f}%), over {len(common)} nets")
     except (InputError, ValueError) as error:
         say(f"cannot measure: {error}")
         sys.exit(1)

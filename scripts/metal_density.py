@@ -367,12 +367,39 @@ def main():
         lines.append(f"  {name:<10} lowest {100 * lowest[0]:6.2f}% at ({lowest[1]:.2f}, {lowest[2]:.2f}), "
                      f"highest {100 * highest[0]:6.2f}% at ({highest[1]:.2f}, {highest[2]:.2f})")
 
+    # Judge every layer that the block owns against its global and window bars
+    misses = []
+    for name, drawing, density, (lowest, highest) in results:
+        if name in empty:
+            continue
+        low_name, low_key, high_name, high_key = GLOBAL_RULES[name]
+        if density < rules[low_key]:
+            misses.append(f"{name} {100 * density:.2f}% over the outline, below {low_name} {100 * rules[low_key]:.0f}%")
+        if high_key and density > rules[high_key]:
+            misses.append(f"{name} {100 * density:.2f}% over the outline, above {high_name} {100 * rules[high_key]:.0f}%")
+        if name in WINDOW_RULES:
+            low_name, low_key, high_name, high_key = WINDOW_RULES[name]
+            if lowest[0] < rules[low_key]:
+                misses.append(f"{name} {100 * lowest[0]:.2f}% in the window at ({lowest[1]:.2f}, {lowest[2]:.2f}), "
+                              f"below {low_name} {100 * rules[low_key]:.0f}%")
+            if highest[0] > rules[high_key]:
+                misses.append(f"{name} {100 * highest[0]:.2f}% in the window at ({highest[1]:.2f}, {highest[2]:.2f}), "
+                              f"above {high_name} {100 * rules[high_key]:.0f}%")
+    lines.append("")
+    if misses:
+        lines.append(f"FAIL: {len(misses)} density bars missed")
+        lines.extend(f"  {miss}" for miss in misses)
+    else:
+        lines.append("PASS: every layer of the block meets its global and window bars")
+
     # Write the report
     out = pathlib.Path(args.out)
     out.parent.mkdir(parents=True, exist_ok=True)
     out.write_text("\n".join(lines) + "\n")
     print("\n".join(lines), flush=True)
     say(f"report in {out}")
+    if misses:
+        sys.exit(1)
 
 
 if __name__ == "__main__":
