@@ -17,7 +17,7 @@ if {$corner eq ""} {
   set timing_view 1
   load_stage 12_finish
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
-  write_verilog -remove_cells $filler_cells $view_dir/$design.v
+  write_verilog -remove_cells [concat $filler_cells $decap_cells] $view_dir/$design.v
   foreach {mode file} $sdc_files {
     write_sdc -mode $mode $view_dir/$mode.sdc
   }
@@ -45,25 +45,21 @@ if {$corner eq ""} {
   read_sdc -mode $mode $sdc
   define_scene ${mode}_$corner -mode $mode -liberty $libraries
 
-  # Read the corner's parasitics, then the constraints again
-  # Port delays then count from this corner's mean clock arrival. A Liberty
-  # arc holds one delay, so each corner has a late model with the fill as
-  # grounded metal and an early one without the fill, for the chip to read
-  # with -max and -min.
+  # Read the corner's parasitics with the fill bounded, then the constraints again
+  # Port delays then count from this corner's mean clock arrival. Early paths
+  # take the parasitics without the fill and late paths those with the fill
+  # grounded, so each check of the model counts the fill at its worst. The
+  # early model (_nofill) is written the same way in a session of its own and
+  # comes out equal to the late one. A late model read from the grounded fill
+  # alone took the capture clock late in its setup checks, 0.020 ns optimistic.
   set fill [expr {[info exists ::env(VIEW_FILL)] ? $::env(VIEW_FILL) : "fill"}]
+  if {$fill ni {fill nofill}} {
+    error "views: VIEW_FILL is $fill, neither fill nor nofill"
+  }
   set parasitics $build_dir/12_finish_$corner.spef
   set fill_parasitics $build_dir/12_finish_${corner}_fill.spef
-  switch $fill {
-    fill {
-      read_spef -corner ${mode}_$corner $fill_parasitics
-    }
-    nofill {
-      read_spef -corner ${mode}_$corner $parasitics
-    }
-    default {
-      error "views: VIEW_FILL is $fill, neither fill nor nofill"
-    }
-  }
+  read_spef -corner ${mode}_$corner -min $parasitics
+  read_spef -corner ${mode}_$corner -max $fill_parasitics
   read_sdc -mode $mode $sdc
   report_slack views
 
