@@ -5,8 +5,8 @@ STERNA-CSC is delivered to chip integration as one hard block,
 ``sterna_csc``, of 1,746.72 by 1,171.80 um, with its supply pins on
 TopMetal1 and its signal pins on Metal3 and Metal4. This page tells you how
 to place it, supply it, clock it, time it and test it in the chip. Figures
-name the run that measured them. Run 12 is the sign-off of the layout of
-release 1.1, recorded in the runs folder with the fill (run 11). Figures
+name the run that measured them. Run 16 is the sign-off of the layout of
+release 1.2, recorded in the runs folder with the fill (run 15). Figures
 that name a make target or the flow's reports were measured on that same
 layout.
 
@@ -49,9 +49,12 @@ Metal density and fill), which the extractor does not see. Each corner
 therefore has two SPEF files. The one with the fill extracted as grounded
 metal gives every net at least the capacitance that the floating fill adds,
 and the one without the fill gives every net at most that. Each model was
-written in a session with its corner alone. A Liberty arc holds one delay,
-so each corner and mode has two models: the late one, from the SPEF with the
-grounded fill, and the early one (``_nofill``), from the SPEF without it.
+written in a session with its corner alone, from both files: the one
+without the fill for early paths and the one with the grounded fill for late
+paths, so that its setup and hold checks and its delays each take the fill
+at its worst. Each corner and mode has a late model and an early one
+(``_nofill``). Since release 1.2 both are written the same way and are equal
+but for their names, and either serves setup and hold.
 
 Loading the views
 ~~~~~~~~~~~~~~~~~
@@ -63,9 +66,8 @@ with the chip's own libraries, and instantiate ``sterna_csc``::
     read_liberty -max sterna_csc_slow.lib
     read_liberty -min sterna_csc_slow_nofill.lib
 
-The late model then serves setup and the early one hold. A timer that
-cannot read two models of one cell should take the late model for setup
-and the early one for hold, in separate runs.
+A timer that cannot read two models of one cell may read the late model
+alone.
 
 For flat timing, read the routed netlist and give its SPEF the block's
 instance path::
@@ -85,7 +87,7 @@ not a bound for the clock paths of hold checks.
 ``make view-load`` reads every set in OpenROAD as above, the flat netlist
 with each corner's SPEF and each mode's SDC, and each model in a wrapper. It
 fails if a file does not load or if a driver is left without parasitics.
-All eight sets loaded on the layout of release 1.1. Read the flat
+All eight sets loaded on the layout of release 1.2. Read the flat
 netlist, its SPEF and ``shift.sdc`` to time scan at the chip. The shift
 models serve the same purpose where the chip times the block by model.
 
@@ -97,21 +99,22 @@ port budgets and compares the slack at each port with the flat layout's,
 read with both SPEF files of the corner. It fails if a model is more than
 0.02 ns optimistic at a port, in setup or hold, or leaves untimed a port
 that the flat layout times. Ports where a model is pessimistic by more than
-that pass and are listed. On the layout of release 1.1:
+that pass and are listed. On the layout of release 1.2:
 
 ==================================  ===============  ===============
 Ports                               Slow corner      Fast corner
 ==================================  ===============  ===============
 Every port with a port budget       within 0.010 ns  within 0.006 ns
-``rst_n``                           -0.006 ns        -0.004 ns
+``rst_n``                           -0.007 ns        -0.005 ns
 ``presetn``                         -12.502 ns       -12.501 ns
 ==================================  ===============  ===============
 
 The figure is the model's slack less the flat layout's, the largest in size
 of setup and hold, so a negative figure is on the safe side. ``presetn`` is
-pessimistic because of the way its arc is written (see below). Each late
-model alone, read for hold too, was optimistic by up to 0.105 ns at the
-outputs at the slow corner, which is why the early models exist.
+pessimistic because of the way its arc is written (see below). A late model
+written from the grounded fill alone, as in release 1.1, was optimistic by
+0.020 ns in setup at ``scan_in[5]`` at the slow corner, because its capture
+clock took the fill too, and failed the check.
 
 Reset arcs
 ~~~~~~~~~~
@@ -126,17 +129,16 @@ corner. ``make views`` therefore writes each reset arc again
 (``scripts/reset_arcs.py``). The flat layout is timed at every
 constrained-pin transition of the arc's table, and each entry is the period
 of the related clock less the flat slack at that transition, the same for
-every related-pin transition. On the layout of release 1.1, ``make views``
-wrote these values into the late models, from a 0 ns to a 2.50 ns
-transition (the early models differ by at most 0.06 ns, below them):
+every related-pin transition. On the layout of release 1.2, ``make views``
+wrote these values into every model, from a 0 ns to a 2.50 ns transition:
 
 ===========  =====  =====  ======  ===================  ===================
 Port         Mode   Clock  Period  Slow corner          Fast corner
 ===========  =====  =====  ======  ===================  ===================
-``rst_n``    func   clk    7.5 ns  0.411 to 0.923 ns    0.173 to 0.444 ns
-``presetn``  func   pclk   20 ns   12.793 to 13.288 ns  12.621 to 12.883 ns
-``rst_n``    shift  clk    40 ns   34.721 to 35.233 ns  33.373 to 33.645 ns
-``presetn``  shift  pclk   40 ns   33.603 to 34.111 ns  32.966 to 33.237 ns
+``rst_n``    func   clk    7.5 ns  0.419 to 0.932 ns    0.176 to 0.448 ns
+``presetn``  func   pclk   20 ns   12.797 to 13.293 ns  12.623 to 12.885 ns
+``rst_n``    shift  clk    40 ns   34.772 to 35.285 ns  33.389 to 33.662 ns
+``presetn``  shift  pclk   40 ns   33.613 to 34.121 ns  32.969 to 33.241 ns
 ===========  =====  =====  ======  ===================  ===================
 
 A reset that the chip launches from a register on the related clock, one
@@ -150,8 +152,8 @@ launch ``presetn`` from a ``pclk`` register or time it on the flat netlist.
 A model also leaves out the following:
 
 - the paths between registers inside the block (the worst are +0.136 ns
-  setup at the slow corner and +0.055 ns hold at the fast corner, run 12,
-  and +0.129 ns and +0.055 ns with the fill at its worst, run 11),
+  setup at the slow corner and +0.055 ns hold at the fast corner, run 16,
+  and +0.114 ns and +0.052 ns with the fill at its worst, run 15),
 - the bounded crossings between ``clk`` and ``pclk``,
 - all but the worst requirement of each port and clock edge, for example
   mbist_en's check at ``u_core_regs.g_count[1]``'s clock gate (+1.189 ns),
@@ -213,8 +215,8 @@ layout rules, a recommended rule that the kit's deck checks). The block's
 own TopMetal1 pins are 75.6 um apart, so the chip's TopMetal2 lines can take
 any pitch that keeps these spaces.
 
-The static IR drop of the block is 0.071% on VDD (0.857 mV) and 0.065% on
-VSS at full load (run 12). That figure assumes ideal supplies at all 23
+The static IR drop of the block is 0.080% on VDD (0.964 mV) and 0.063% on
+VSS at full load (run 16). That figure assumes ideal supplies at all 23
 TopMetal1 pins of each net, so the drop in the chip's grid down to those
 pins comes on top and must be budgeted by the chip.
 
@@ -224,20 +226,22 @@ Power
 Power was measured at the typical corner (1.2 V, 25 C) on the routed
 netlist with its parasitics, the fill extracted as grounded metal, from the
 activity of three testbench runs (``make check-power``, layout of release
-1.1).
+1.2).
 
 ===================================  ========  ========  =========================
 Load                                 Cells     Macros    Activity
 ===================================  ========  ========  =========================
-Full load                            27.75 mW  13.16 mW  back-to-back tiles with the
+Full load                            27.99 mW  13.16 mW  back-to-back tiles with the
                                                          next patch written alongside
-Partial load, 42.6% of full          11.82 mW  1.82 mW   requests at 35% duty
-Idle, 9.3% of full                   2.58 mW   0.00 mW   clocks running, no traffic
+Partial load, 42.7% of full          11.94 mW  1.82 mW   requests at 35% duty
+Idle, 9.4% of full                   2.64 mW   0.00 mW   clocks running, no traffic
 ===================================  ========  ========  =========================
 
 The ratios count standard cells only, against bars of 45% and 15%.
-Release 1.0, without fill, drew 27.68 mW in its cells at full load. The whole block draws 46.1 mW at full load, macros and leakage
-included, as sign-off extracts it without the fill (run 12). Of the flops,
+Release 1.0, without fill, drew 27.68 mW in its cells at full load, and
+release 1.1, with its sparser fill, 27.75 mW. The cells' leakage of
+0.055 mW includes the decap cells' 0.047 mW. The whole block draws 46.2 mW at full load, macros and leakage
+included, as sign-off extracts it without the fill (run 16). Of the flops,
 95.3% are behind clock gates.
 
 Clocks, resets and modes
@@ -250,11 +254,12 @@ start at the ports with no source latency assumed.
 =====  ===================  ===================  ======================
 Clock  Sinks                Insertion delay      Skew
 =====  ===================  ===================  ======================
-clk    3,554                1.50 to 1.73 ns      0.228 ns (slow corner)
-pclk   308                  0.95 to 0.97 ns      0.024 ns (slow corner)
+clk    3,554                1.53 to 1.74 ns      0.219 ns (slow corner)
+pclk   308                  0.96 to 0.98 ns      0.020 ns (slow corner)
 =====  ===================  ===================  ======================
 
-The figures are from ``make check-clocks``. The port budgets count from the
+The figures are from ``make check-clocks``, with the fill as grounded
+metal. The port budgets count from the
 mean arrival, and are listed in the interface description (Port timing).
 
 Both resets are asserted asynchronously, must be held low for at least
@@ -277,10 +282,10 @@ Drive ``clk`` and ``pclk`` from the one scan clock in shift and in capture.
 The block times the two as one clock in the shift mode, with hold checked
 on every path between the domains, so a capture cycle that pulses both is
 safe if both ports see the edge together. At the fast corner, with the fill
-counted at its worst, the worst hold across the domains is +0.150 ns from
-``pclk`` to ``clk`` and +0.401 ns from ``clk`` to ``pclk``
-(``make fill-timing``, layout of release 1.1). So ``clk`` may reach the
-block at most 0.15 ns after ``pclk``, and ``pclk`` at most 0.40 ns after
+counted at its worst, the worst hold across the domains is +0.144 ns from
+``pclk`` to ``clk`` and +0.399 ns from ``clk`` to ``pclk``
+(``make fill-timing``, layout of release 1.2). So ``clk`` may reach the
+block at most 0.14 ns after ``pclk``, and ``pclk`` at most 0.39 ns after
 ``clk``, less the chip's own uncertainty.
 
 SRAM test port
@@ -306,12 +311,14 @@ own BIST pins are tied inactive inside the block.
 Metal density and fill
 ----------------------
 
-The block fills its own layers. The fill is made by the kit's fill
-generator, run unchanged after the repair on the routed layout, and lies in
-the GDS's top cell: squares of 1 um and 3.5 um on Metal1 to Metal5,
-5 by 10 um rectangles on TopMetal1, and Activ squares with GatPoly bars in
-the band between the core and the outline. There is none on TopMetal2,
-which belongs to the chip.
+The block fills its own layers, so that no 800 um window inside the outline
+needs the chip's fill. Metal1 to Metal5 carry squares of 1 to 5 um (and
+Metal1 bars of 1 by 2.5 um between the rails of a row) at the kit's fill
+spacings, TopMetal1 the kit's generator's 5 by 10 um rectangles, and the
+band between the core and the outline Activ squares with GatPoly bars. The
+row gaps hold decap cells, 61,352 of them, which add Activ and Metal1 inside
+the rows and about 2.1 nF between the supplies. There is nothing on
+TopMetal2, which belongs to the chip. All fill lies in the GDS's top cell.
 
 The fill keeps the kit's fill spacing to every shape of its layer, and more
 in these places:
@@ -330,36 +337,34 @@ clock nets, and nets on paths with    2 um beside their wires, on the wire's
 less than 0.30 ns of setup slack      layer and the layers above and below
 ====================================  =========================================
 
-``make density`` measures every filled layer of the final GDS over the
-outline and over every 800 um window inside it, macros included, on the
-layout of release 1.1:
+``make density`` measures every layer of the final GDS over the outline
+and over every 800 um window wholly inside it, on a 10 um grid from either
+edge, macros included, and fails when a layer misses a bar. On the layout
+of release 1.2 (run 15):
 
 ==========  ========  ================  ==============================
 Layer       Outline   800 um windows    Kit's rules, global and window
 ==========  ========  ================  ==============================
-Activ       33.8%     33.9 to 35.5%     35 to 55%, 25 to 65%
-GatPoly     24.3%     22.4 to 25.9%     at least 15%
-Metal1      27.4%     25.2 to 30.6%     35 to 60%, 25 to 75%
-Metal2      23.4%     16.5 to 26.2%     35 to 60%, 25 to 75%
-Metal3      23.4%     16.7 to 28.0%     35 to 60%, 25 to 75%
-Metal4      23.5%     16.5 to 28.3%     35 to 60%, 25 to 75%
-Metal5      22.7%     18.1 to 25.4%     35 to 60%, 25 to 75%
+Activ       38.6%     37.4 to 40.4%     35 to 55%, 25 to 65%
+GatPoly     25.6%     23.3 to 27.4%     at least 15%
+Metal1      41.4%     40.3 to 41.7%     35 to 60%, 25 to 75%
+Metal2      36.6%     28.2 to 37.8%     35 to 60%, 25 to 75%
+Metal3      37.0%     28.3 to 37.9%     35 to 60%, 25 to 75%
+Metal4      39.7%     30.0 to 43.0%     35 to 60%, 25 to 75%
+Metal5      48.3%     37.7 to 51.2%     35 to 60%, 25 to 75%
 TopMetal1   25.1%     21.0 to 27.3%     25 to 70%
 TopMetal2   0.0%      0.0%              the chip's
 ==========  ========  ================  ==============================
 
-GatPoly and TopMetal1 meet the kit's rules, and no layer comes near a
-maximum. Activ and Metal1 to Metal5 stay below the global minimum of 35%,
-and Metal2 to Metal5 below 25% in the 800 um windows over the centre
-column, for three reasons. The kit's generator spaces its squares 1.5 um
-(Metal1, Metal2) and 2.0 um (Metal3 to Metal5) apart, so it covers at most
-49% of open area with large squares and 16% with small ones, and the
-routed layers leave few openings for large squares. The keep-outs above
-take a further 5 to 10% of each layer. Activ cannot rise inside the rows,
-because no device layer may lie over a cell. The chip must therefore make up
-the global density of these layers outside the block: the block's shortfall
-against 35% is 25,000 um2 of Activ and between 156,000 and 252,000 um2 on
-each of Metal1 to Metal5.
+The lowest windows of Metal2 to Metal5 lie over the centre column, with
+their lower left corner between (357, 122) and (510, 130) um, where the
+routing and the clock and critical nets' keep-outs are densest. The
+highest lie at the east edge, at (947, 2) to (947, 372) um. Every layer
+meets its global minimum and maximum, and every window meets the kit's
+window minimum and maximum, so no window inside the outline needs the
+chip's fill and the chip has no shortfall of the block to make up outside
+it. TopMetal1 has no window rule and meets its global minimum by 0.1
+point, so keep the chip's own TopMetal1 at or above 25% around the block.
 
 Sign-off's density rules stay off (``decks.density``), because they also
 judge TopMetal2, which the block leaves empty for the chip. The table above
@@ -393,4 +398,4 @@ leave it, and with the fill as grounded metal, which gives it the most. The
 flow times each mode and corner with the first for early paths and the
 second for late ones (``make fill-timing``), so the fill is counted at its
 worst on both sides of every check. Sign-off's timing is that of the layout
-without the fill, and run 12 records both.
+without the fill, and runs 15 and 16 record both.

@@ -42,6 +42,15 @@ Run  Inputs                     Stage       WNS slow  TNS    Hold      Overflow 
      release run
 14   commit 99fddc7, clean      sign-off    +0.136    0      +0.055    111       0    548,860
      clone
+15   commit a7cfd0f, own        GDS, views  +0.136    0      +0.055    111       0    548,860
+     metal fill, decaps,
+     +0.114 with the fill
+16   commit 3969dad, whole      sign-off    +0.136    0      +0.055    111       0    548,860
+     sign-off
+17   layout of run 16,          release     +0.136    0      +0.055    111       0    548,860
+     release run
+18   release commit, clean      sign-off    +0.136    0      +0.055    111       0    548,860
+     clone at the project
 ===  =========================  ==========  ========  =====  ========  ========  ===  ========
 
 =====  ==============================
@@ -61,15 +70,21 @@ Run    Record
 12     ``12_signoff.rst``
 13     ``13_release.rst``
 14     ``13_release.rst``
+15     ``15_density.rst``
+16     ``16_signoff.rst``
+17     ``17_release.rst``
+18     ``17_release.rst``
 =====  ==============================
 
 Slacks up to run 06 come from the flow's own extraction at nominal RC.
 From run 07 on, the flow extracts at sign-off's RC corners and its figures
 lie within 0.02 ns of sign-off's. From run 11 on the block holds metal
-fill, which the extractor does not see. The slacks of runs 11 and 12 are
-those without the fill, which sign-off reads, and run 11 gives them with the
-fill counted at its worst as well. Run 12 is the layout in
-``build/flow/final`` and gives sign-off's own figures for it and its
-verdict, SIGNOFF PASS. Runs 13 and 14 released it and rebuilt it from a
-clean clone. ``signoff.csv`` holds run 12's main figures, which the record
-check compares with every later run.
+fill, which the extractor does not see. The slacks from run 11 on are
+those without the fill, which sign-off reads, and runs 11 and 15 give them
+with the fill counted at its worst as well. Run 12 signed off the layout of
+release 1.1, and runs 13 and 14 released it and rebuilt it from a clean
+clone. Run 15 filled the same routed layout for window density, run 16
+signed it off, and runs 17 and 18 released it and rebuilt it from a clean
+clone placed beside the locked limits, so that the lock check ran. Run 16
+is the layout in ``build/flow/final``. ``signoff.csv`` holds run 16's main
+figures, which the record check compares with every later run.

@@ -13,7 +13,7 @@ sterna_csc,hold_slack_ns,0.055496
 sterna_csc,latency_spread_cycles,0
 sterna_csc,max_delays_ns,7.5
 sterna_csc,period_ns,7.5
-sterna_csc,power_mw,46.1184
+sterna_csc,power_mw,46.1652
 sterna_csc,setup_slack_ns,0.135501
 sterna_csc,synth_cells,29016
 sterna_csc,timed_endpoints,21179
