@@ -342,29 +342,30 @@ and over every 800 um window wholly inside it, on a 10 um grid from either
 edge, macros included, and fails when a layer misses a bar. On the layout
 of release 1.2 (run 15):
 
-==========  ========  ================  ==============================
-Layer       Outline   800 um windows    Kit's rules, global and window
-==========  ========  ================  ==============================
-Activ       38.6%     37.4 to 40.4%     35 to 55%, 25 to 65%
-GatPoly     25.6%     23.3 to 27.4%     at least 15%
-Metal1      41.4%     40.3 to 41.7%     35 to 60%, 25 to 75%
-Metal2      36.6%     28.2 to 37.8%     35 to 60%, 25 to 75%
-Metal3      37.0%     28.3 to 37.9%     35 to 60%, 25 to 75%
-Metal4      39.7%     30.0 to 43.0%     35 to 60%, 25 to 75%
-Metal5      48.3%     37.7 to 51.2%     35 to 60%, 25 to 75%
-TopMetal1   25.1%     21.0 to 27.3%     25 to 70%
-TopMetal2   0.0%      0.0%              the chip's
-==========  ========  ================  ==============================
+==========  =======  =======================  =======================  ====================
+Layer       Outline  Lowest window            Highest window           Kit's rules, global
+                                                                       and window
+==========  =======  =======================  =======================  ====================
+Activ       38.6%    37.4% at (0, 0)          40.4% at (287, 360)      35 to 55%, 25 to 65%
+GatPoly     25.6%    23.3% at (0, 0)          27.4% at (610, 360)      at least 15%
+Metal1      41.4%    40.3% at (940, 10)       41.7% at (0, 370)        35 to 60%, 25 to 75%
+Metal2      36.6%    28.2% at (510, 130)      37.8% at (947, 372)      35 to 60%, 25 to 75%
+Metal3      37.0%    28.3% at (437, 122)      37.9% at (947, 372)      35 to 60%, 25 to 75%
+Metal4      39.7%    30.0% at (440, 122)      43.0% at (947, 370)      35 to 60%, 25 to 75%
+Metal5      48.3%    37.7% at (357, 122)      51.2% at (947, 2)        35 to 60%, 25 to 75%
+TopMetal1   25.1%    21.0% at (280, 100)      27.3% at (937, 12)       25 to 70%
+TopMetal2   0.0%     0.0%                     0.0%                     the chip's
+==========  =======  =======================  =======================  ====================
 
-The lowest windows of Metal2 to Metal5 lie over the centre column, with
-their lower left corner between (357, 122) and (510, 130) um, where the
-routing and the clock and critical nets' keep-outs are densest. The
-highest lie at the east edge, at (947, 2) to (947, 372) um. Every layer
-meets its global minimum and maximum, and every window meets the kit's
-window minimum and maximum, so no window inside the outline needs the
-chip's fill and the chip has no shortfall of the block to make up outside
-it. TopMetal1 has no window rule and meets its global minimum by 0.1
-point, so keep the chip's own TopMetal1 at or above 25% around the block.
+A window's position is its lower left corner in um from the outline's lower
+left corner. The lowest windows of Metal2 to Metal5 lie over the centre
+column, where the routing and the clock and critical nets' keep-outs are
+densest, and the highest at the east edge. Every layer meets its global
+minimum and maximum, and every window meets the kit's window minimum and
+maximum, so no window inside the outline needs the chip's fill and the chip
+has no shortfall of the block to make up outside it. TopMetal1 has no
+window rule and meets its global minimum by 0.1 point, so keep the chip's
+own TopMetal1 at or above 25% around the block.
 
 Sign-off's density rules stay off (``decks.density``), because they also
 judge TopMetal2, which the block leaves empty for the chip. The table above

@@ -45,18 +45,20 @@ Keep-outs at the nets
 Each trial filled the 1.1 layout with the same stages and changed only the
 keep-out beside the wires of the 828 nets on paths under 0.30 ns of setup
 slack and of the 931 clock nets, on the wire's layer and on the layers above
-and below. The layout without fill reads +0.136 ns setup (func slow) and
-+0.055 ns hold (func fast).
+and below. The trials ran without the decaps, which change only Activ and
+Metal1. The layout without fill reads +0.136 ns setup (func slow) and
++0.055 ns hold (func fast). The flow's run with 2 um gave the same figures
+as the trial of that row.
 
-==========================  ==========  ========  ================  ================
-Keep-out, nets / clock      Setup       Hold      Metal2            Metal3
+==========================  ==========  ==========  ================  ================
+Keep-out, nets / clock      Setup       Hold        Metal2            Metal3
 (own layer, other layers)   func slow   func fast
-==========================  ==========  ========  ================  ================
-1.0, 1.0 / 2.0, 2.0         +0.104      +0.052    36.7% (28.3%)     37.1% (28.5%)
-1.5, 1.0 / 1.5, 1.5         +0.103      +0.051    37.2% (29.0%)     37.7% (29.4%)
-2.0, 2.0 / 2.0, 2.0         +0.114      +0.052    36.6% (28.2%)     37.0% (28.3%)
-3.0, 2.0 / 2.0, 2.0         +0.115      +0.052    36.5% (28.1%)     36.9% (28.3%)
-==========================  ==========  ========  ================  ================
+==========================  ==========  ==========  ================  ================
+1.0, 1.0 / 2.0, 2.0         +0.104      +0.052      36.7% (28.3%)     37.1% (28.5%)
+1.5, 1.0 / 1.5, 1.5         +0.103      +0.051      37.2% (29.0%)     37.7% (29.4%)
+2.0, 2.0 / 2.0, 2.0         +0.114      +0.052      36.6% (28.2%)     37.0% (28.3%)
+3.0, 2.0 / 2.0, 2.0         +0.115      +0.052      36.5% (28.1%)     36.9% (28.3%)
+==========================  ==========  ==========  ================  ================
 
 With the first, sparser fill, keep-outs of 0.42 um (the rule's spacing) cost
 the worst path 78 ps (+0.058 ns) and hold 11 ps (+0.044 ns), and 1 um
@@ -206,6 +208,8 @@ Not checked
 
 Sign-off's density rules were not run, since they judge TopMetal2 too;
 ``make density`` stands in. The fill's spacing was judged by sign-off's
-DRC alone (run 16). The grounded fill is taken as the upper bound of each
+DRC alone (run 16). The keep-outs take the wires' segments but not their
+vias, so a net routed by vias alone has no keep-out, and a via pad at the
+end of a segment is covered only by the segment's keep-out. The grounded fill is taken as the upper bound of each
 net's capacitance without a field solver's check. The decap cells'
 capacitance rests on the kit's typical models at one bias and frequency.
