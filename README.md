@@ -22,13 +22,17 @@ coordinate and velocity units fill the north band.
 
 This is release 1.2 of STERNA-CSC, a block whose fill meets the kit's
 window density in every 800 um window inside its outline, so that the chip
-needs to put no fill into it. Its layout is that of run 16, the whole
-sign-off with `--record` (SIGNOFF PASS, `runs/16_signoff.rst`), and
+needs to put no fill into it. `make signoff` in a fresh clone of commit
+06f1b10, placed beside the locked limits so that its lock check ran,
+rebuilt the filled layout from the committed files and ended in SIGNOFF
+PASS (30 checks passed), and the project's own checks passed on it (run 18,
+`runs/17_release.rst`). Its layout is that of run 16, the whole sign-off
+with `--record` (SIGNOFF PASS, `runs/16_signoff.rst`), and
 `signoff run --release` on it ended in SIGNOFF PASS as a release, with
-nothing pending (run 17, `runs/17_release.rst`). Every figure below comes
-from run 16, or from `make own-checks`, `make fill-timing` and
+nothing pending (run 17). Every figure below comes from run 16, on the
+layout of commit 3969dad, or from `make own-checks`, `make fill-timing` and
 `make density` on the same layout (`runs/15_density.rst`), unless it says
-otherwise. Release 1.1 is commit 0b36a8e, with figures from the layout of
+otherwise. The commits after 3969dad change only records and documents. Release 1.1 is commit 0b36a8e, with figures from the layout of
 commit 7918156, and release 1.0 is commit ba7f47a, with figures from a
 clean clone of commit 4ed186a.
 
