@@ -19,10 +19,11 @@ endif
 FLOW_SDC_FILES ?= func flow/constraints/func.sdc shift flow/constraints/shift.sdc
 # Every constraint file beside the modes' files, since they source shared ones
 SDC_INPUTS := $(sort $(foreach file,$(filter %.sdc,$(FLOW_SDC_FILES)),$(wildcard $(dir $(file))*.sdc)))
-export FLOW_HOME PDK_ROOT RTL_FILES FLOW_SDC_FILES
+export FLOW_HOME PDK_ROOT RTL_FILES FLOW_SDC_FILES FLOW_DIR
 
 .SECONDARY:
-.PHONY: all synth floorplan place cts route eco fill fill-timing timing-without-fill gds views ci-flow equivalence picture clean-flow FORCE
+.PHONY: all synth floorplan place cts route eco fill fill-timing timing-without-fill gds views ci-flow equivalence \
+  spare-report picture clean-flow FORCE
 all: gds
 
 # Flow, from synthesis to GDS
@@ -74,7 +75,7 @@ $(FLOW_DIR)/3_pdn.inputs: $(FLOW_DIR)/2_scan_swap.odb flow/pdn.tcl $(FLOW_COMMON
 	$(call stamp)
 $(FLOW_DIR)/4_global_place.inputs: $(FLOW_DIR)/3_pdn.odb flow/global_place.tcl $(SDC_INPUTS) $(FLOW_COMMON) FORCE
 	$(call stamp,$(FLOW_SDC_FILES))
-$(FLOW_DIR)/5_scan_stitch.inputs: $(FLOW_DIR)/4_global_place.odb flow/scan_stitch.tcl $(SDC_INPUTS) $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/5_scan_stitch.inputs: $(FLOW_DIR)/4_global_place.odb flow/scan_stitch.tcl flow/spares.tcl $(SDC_INPUTS) $(FLOW_COMMON) FORCE
 	$(call stamp,$(FLOW_SDC_FILES))
 $(FLOW_DIR)/6_place.inputs: $(FLOW_DIR)/5_scan_stitch.odb flow/place.tcl $(SDC_INPUTS) $(FLOW_COMMON) FORCE
 	$(call stamp,$(FLOW_SDC_FILES))
@@ -131,8 +132,8 @@ stream_layout = $(PYTHON) flow/stream_gds.py --def $(1) --map $(PLATFORM_DIR)/sg
   --out $(2) $(3)
 
 # Fill the routed layout
-# Decap cells take the row gaps first. Metal1 to Metal5 are filled by the
-# project's own script, TopMetal1, Activ and GatPoly by the kit's generator,
+# Decap cells take the row gaps first. Metal1 to TopMetal1 are filled by the
+# project's own script, Activ and GatPoly by the kit's generator,
 # which runs unchanged from the kit on a copy of the layout that carries the
 # keep-outs. The metal fill goes into the database, and the Activ and GatPoly
 # fill, which have no layer in the technology LEF, into the GDS alone.
@@ -151,7 +152,7 @@ $(FLOW_DIR)/11_fill.odb: $(FLOW_DIR)/11_fill.inputs
 	  --out $(FLOW_DIR)/11_fill_input.gds > $(FLOW_DIR)/11_fill_prepare.log 2>&1 || { tail -20 $(FLOW_DIR)/11_fill_prepare.log; exit 1; }
 	@grep -h "^fill:" $(FLOW_DIR)/11_fill_prepare.log
 	@rm -f $(FLOW_DIR)/11_fill_output.gds
-	@PDK=ihp-sg13g2 KLAYOUT_PATH=$(FILL_KIT) $(KLAYOUT) -n sg13g2 -zz -r $(FILL_GENERATOR) -rd no_metal \
+	@PDK=ihp-sg13g2 KLAYOUT_PATH=$(FILL_KIT) $(KLAYOUT) -n sg13g2 -zz -r $(FILL_GENERATOR) -rd no_metal -rd no_topmetal \
 	  -rd output_file=$(abspath $(FLOW_DIR))/11_fill_output.gds $(FLOW_DIR)/11_fill_input.gds > $(FLOW_DIR)/11_fill_generator.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/11_fill_generator.log; exit 1; } &  generator=$$!; \
 	  $(KLAYOUT_PYTHON) flow/metal_fill.py --gds $(FLOW_DIR)/11_fill_base.gds --plan $(FLOW_DIR)/11_fill.plan --top $(DESIGN) \
@@ -188,9 +189,11 @@ timing-without-fill: $(FLOW_DIR)/12_finish.odb $(call corner_parasitics,12_finis
 	done
 
 # Stream the final layout, with the Activ and GatPoly fill
-$(FINAL_DIR)/$(DESIGN).gds: $(FLOW_DIR)/12_finish.odb $(FLOW_DIR)/11_fill.odb $(FILL_TIMING) flow/stream_gds.py
+FILL_FEOL ?= $(FLOW_DIR)/11_fill_feol.gds
+$(FLOW_DIR)/11_fill_feol.gds: $(FLOW_DIR)/11_fill.odb
+$(FINAL_DIR)/$(DESIGN).gds: $(FLOW_DIR)/12_finish.odb $(FILL_FEOL) $(FILL_TIMING) flow/stream_gds.py
 	@echo "flow: GDS, log in $(FLOW_DIR)/stream.log"
-	@$(call stream_layout,$(FINAL_DIR)/$(DESIGN).def,$@,--fill $(FLOW_DIR)/11_fill_feol.gds) > $(FLOW_DIR)/stream.log 2>&1 \
+	@$(call stream_layout,$(FINAL_DIR)/$(DESIGN).def,$@,--fill $(FILL_FEOL)) > $(FLOW_DIR)/stream.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/stream.log; rm -f $@; exit 1; }
 	@grep "^stream: fill\|^stream: wrote" $(FLOW_DIR)/stream.log
 
@@ -236,14 +239,22 @@ $(VIEW_DIR)/$(DESIGN)_shift_%_nofill.lib: $(VIEW_DIR)/views.inputs
 
 # Check a placed stage against the floorplan and scan targets
 CHECK_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
-$(FLOW_DIR)/%.checked: $(FLOW_DIR)/%.odb $(FLOW_DIR)/2_scan_swap.odb flow/check_flow.tcl flow/checks/floorplan_check.py
+$(FLOW_DIR)/%.checked: $(FLOW_DIR)/%.odb $(FLOW_DIR)/2_scan_swap.odb flow/check_flow.tcl flow/checks/floorplan_check.py \
+  flow/checks/spare_check.py
 	@CHECK_STAGE=$* $(RUN_PNR) flow/check_flow.tcl > $(FLOW_DIR)/$*.check.log 2>&1; \
 	  status=$$?; grep "^check:" $(FLOW_DIR)/$*.check.log; \
 	  if [ $$status -ne 0 ]; then echo "flow: checks of $* failed (exit $$status)"; exit 1; fi
 	@$(PYTHON) flow/checks/floorplan_check.py --settings flow/config.tcl --pins flow/pins.txt \
 	  --lef $(CHECK_LEFS) --start $(FLOW_DIR)/2_scan_swap.def --def $(FLOW_DIR)/$*.def --stitched \
 	  $(if $(filter 6_%,$*),--legal)
+	@$(PYTHON) flow/checks/spare_check.py --settings flow/config.tcl --lef $(CHECK_LEFS) --def $(FLOW_DIR)/$*.def --base
 	@touch $@
+
+# Report the spare cells of the final layout: clusters, reach, and what is used
+SPARE_CHECK_OPTIONS ?= --base
+spare-report: $(FINAL_DIR)/$(DESIGN).gds
+	@$(PYTHON) flow/checks/spare_check.py --settings flow/config.tcl --lef $(CHECK_LEFS) --def $(FINAL_DIR)/$(DESIGN).def \
+	  $(SPARE_CHECK_OPTIONS)
 
 ci-flow: $(FLOW_DIR)/5_scan_stitch.odb $(FLOW_DIR)/5_scan_stitch.checked
 

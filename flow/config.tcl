@@ -7,6 +7,9 @@ set threads 8
 # Folders
 set flow_dir [file dirname [file normalize [info script]]]
 set build_dir build/flow
+if {[info exists ::env(FLOW_DIR)]} {
+  set build_dir $::env(FLOW_DIR)
+}
 set netlist build/synth/$design.v
 
 # Constraints by mode, the first mode is the main one
@@ -137,6 +140,22 @@ set place_density 0.60
 set place_seed 1
 set setup_margin 0.0
 set max_utilization 85
+
+# Spare cells
+# One cluster at each grid point with a row within reach, and one more at the
+# middle of each unit named, with the inputs tied by the cluster's own tie cells
+set spare_origin {120.0 11.0}
+set spare_pitch {250.0 160.0}
+set spare_reach 60.0
+set spare_units {u_apb_regs}
+set spare_cluster {
+  inv_1 2 buf_2 1 nand2_1 2 nor2_1 2 and2_1 1 or2_1 3 a21oi_1 1 o21ai_1 1
+  mux2_1 2 xor2_1 1 xnor2_1 1 sdfrbp_1 1
+}
+set spare_flop sg13g2_sdfrbp_1
+set spare_tie_fanout 8
+set spare_block_width 24.0
+set spare_clock_neighbours 20
 
 # Clock tree
 # The Liberty fanout limit of 8 holds on clock nets too, so no leaf drives more.

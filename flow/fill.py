@@ -20,7 +20,7 @@ LAYERS = {
 FILL = 22
 NOFILL = 23
 EDGE_SEAL = (39, 0)
-OWN_METAL = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+OWN_METAL = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 METAL_STACK = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 FEOL = ["Activ", "GatPoly"]
 # Frame for the generator, which fills only the holes of EdgeSeal
@@ -206,7 +206,7 @@ def collect(args):
                 boxes.append(shape.box.transformed(shapes.trans()))
                 shapes.next()
 
-        # Take Metal1 to Metal5 from the own metal fill
+        # Take Metal1 to TopMetal1 from the own metal fill
         if layer in OWN_METAL:
             if boxes:
                 raise InputError(f"the generator drew {len(boxes)} {layer} fill shapes, where none were asked for")

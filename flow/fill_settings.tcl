@@ -4,8 +4,8 @@
 # chip's shapes may come up to the edge.
 set fill_edge_band {Metal1 0.42 Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42 TopMetal1 3.0 Activ 1.5 GatPoly 1.1}
 set fill_macro_layers {Metal1 Metal2 Metal3 Metal4}
-# Fill of Metal1 to Metal5, in stages from large to small (width or width x height, and spacing, in um)
-# The largest square and its spacing bound an open area's density at 80%.
+# Fill of Metal1 to TopMetal1, in stages from large to small (width or width x height, and spacing, in um)
+# The largest square and its spacing bound an open area's density at 80%, and at 59% on TopMetal1.
 # Metal1 adds bars that fit between the rails of a row.
 set fill_metal_stages {
   Metal1 {5.0/0.6 2.5/0.42 1.0x2.5/0.42 2.5x1.0/0.42 1.0/0.42}
@@ -13,6 +13,7 @@ set fill_metal_stages {
   Metal3 {5.0/0.6 3.0/0.42 1.6/0.42 1.0/0.42}
   Metal4 {5.0/0.6 3.0/0.42 1.6/0.42 1.0/0.42}
   Metal5 {5.0/0.6 3.0/0.42 1.6/0.42 1.0/0.42}
+  TopMetal1 {10.0/3.0 5.0/3.0}
 }
 set fill_macro_halo 1.0
 set fill_cell_halo 2.0

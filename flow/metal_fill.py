@@ -1,4 +1,4 @@
-# Metal fill of the routed layout, Metal1 to Metal5
+# Metal fill of the routed layout, Metal1 to TopMetal1
 #
 # The fill is drawn with KLayout's fill functions, in squares whose width and
 # spacing come from the kit's rule deck and rule values, read in place. Each
@@ -18,7 +18,7 @@ import klayout.db as db
 
 import fill
 
-METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 # Layers of the kit beside the metals: TRANS and NoMetFiller keep fill away
 TRANS = (26, 0)
 NO_METAL_FILL = (160, 0)
@@ -35,12 +35,13 @@ def say(text):
 
 
 def read_rules(kit):
-    """Fill width and spacing rules of Metal1 to Metal5, from the kit's deck and rule values.
+    """Fill width and spacing rules of Metal1 to TopMetal1, from the kit's deck and rule values.
 
-    The deck's Metal(n):filler checks give the minimum width (MnFil.a1), the
-    spacing between fill shapes (MnFil.b) and to TRANS (MnFil.d) in their
-    messages; the rule values give the maximum width (MFil_a2) and the spacing
-    to the layer's own metal (MFil_c), which the deck reads from there.
+    The deck's filler checks give the minimum width (MnFil.a1, TM1Fil.a), the
+    spacing between fill shapes (MnFil.b, TM1Fil.b) and to TRANS (MnFil.d,
+    TM1Fil.d) in their messages; the rule values give the maximum width
+    (MFil_a2, TM1Fil_a1) and the spacing to the layer's own metal (MFil_c,
+    TM1Fil_c), which the deck reads from there.
     """
     decks = pathlib.Path(kit) / "libs.tech/klayout/tech/drc/rule_decks"
     deck = decks / "sg13g2_maximal.drc"
@@ -50,18 +51,21 @@ def read_rules(kit):
         rule_values = json.loads(values.read_text())["drc_rules"]
     except (OSError, ValueError, KeyError) as error:
         raise RuleError(f"cannot read the kit's rules: {error}")
+    names = {layer: (f"M{number}Fil", {"a1": "a1", "b": "b", "d": "d"}, {"a2": "MFil_a2", "c": "MFil_c"})
+             for number, layer in enumerate(METALS[:5], 1)}
+    names["TopMetal1"] = ("TM1Fil", {"a1": "a", "b": "b", "d": "d"}, {"a2": "TM1Fil_a1", "c": "TM1Fil_c"})
     rules = {}
-    for number, layer in enumerate(METALS, 1):
+    for layer in METALS:
+        prefix, deck_rules, value_rules = names[layer]
         found = {}
-        for rule in ("a1", "b", "d"):
-            match = re.search(rf'output\("M{number}Fil\.{rule}", "[^"]*= *([0-9.]+)"\)', deck_text)
+        for rule, name in deck_rules.items():
+            match = re.search(rf'output\("{prefix}\.{name}", "[^"]*= *([0-9.]+)"\)', deck_text)
             if not match:
-                raise RuleError(f"{deck} has no rule M{number}Fil.{rule}")
+                raise RuleError(f"{deck} has no rule {prefix}.{name}")
             found[rule] = float(match.group(1))
-        for rule in ("a2", "c"):
-            key = f"MFil_{rule}"
+        for rule, key in value_rules.items():
             if key not in rule_values:
-                raise RuleError(f"{values} has no {key}")
+                raise RuleError(f"{values} has no rule value {key}")
             found[rule] = float(rule_values[key])
         rules[layer] = found
     return rules
@@ -116,8 +120,8 @@ def fill_tile(job):
         if index is not None:
             blocked += db.Region(top.begin_shapes_rec_touching(index, reach)).sized(size)
     blocked += SHARED["keepouts"][layer] & db.Region(reach)
-    # Keep half the widest fill spacing from the tile's edges, so that squares of neighbouring tiles stay apart
-    margin = SHARED["tile_margin"]
+    # Keep half the layer's widest fill spacing from the tile's edges, so that squares of neighbouring tiles stay apart
+    margin = SHARED["tile_margin"][layer]
     free = (db.Region(tile.enlarged(-margin, -margin)) & SHARED["inside"]) - blocked
 
     # Fill from the largest square down
@@ -160,7 +164,7 @@ def fill_tile(job):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Fill Metal1 to Metal5 of the routed layout.")
+    parser = argparse.ArgumentParser(description="Fill Metal1 to TopMetal1 of the routed layout.")
     parser.add_argument("--gds", required=True, help="the routed layout without fill")
     parser.add_argument("--plan", required=True, help="keep-outs from the fill plan")
     parser.add_argument("--top", required=True)
@@ -192,9 +196,9 @@ def main():
 
     # The outline less each layer's edge band is what may take fill
     die = plan["die"]
-    widest = max(space for layer in METALS for _, _, space in stages[layer])
+    margins = {layer: round(max(space for _, _, space in stages[layer]) / 2 / layout.dbu) + 1 for layer in METALS}
     SHARED.update(layout=layout, top=top, rules=rules, stages=stages, keepouts=keepouts,
-                  inside=db.Region(die), tile_margin=round(widest / 2 / layout.dbu) + 1)
+                  inside=db.Region(die), tile_margin=margins)
     step = round(args.tile / layout.dbu)
     jobs = [(layer, db.Box(x, y, min(x + step, die.right), min(y + step, die.top)))
             for layer in METALS

@@ -6,6 +6,9 @@ load_stage 4_global_place
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
+# Make the spare cells, so that the spare flops join the chains
+source [file join [file dirname [info script]] spares.tcl]
+
 foreach {plain scan} $scan_pairs {
   set is_scan($scan) 1
 }
@@ -27,43 +30,6 @@ proc repeater_output {inst} {
     set out [$inst findITerm Y]
   }
   return $out
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-# Walk back from a clock pin through buffers and clock gates to the clock port
-proc clock_root {iterm} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set iterm [$inst findITerm CLK]
-    if {$iterm eq "NULL"} {
-      set iterm [$inst findITerm A]
-    }
-    if {$iterm eq "NULL"} {
-      return ""
-    }
-  }
-  return ""
 }
 
 # Follow a net forward through repeaters to the flops whose data pin it reaches

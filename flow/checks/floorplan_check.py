@@ -7,10 +7,13 @@ import sys
 from collections import defaultdict
 
 EDGES = ("north", "south", "west", "east")
+OUTPUT_PINS = {"Q", "X", "Y", "GCLK", "L_HI", "L_LO", "Q_N"}
+SPARE_NAME = re.compile(r"spare_c(\d{2})_([a-z0-9]+)_(\d+)")
 
 
 class Check:
-    def __init__(self):
+    def __init__(self, name="floorplan check"):
+        self.name = name
         self.faults = 0
         self.passes = 0
 
@@ -19,11 +22,11 @@ class Check:
             self.passes += 1
         else:
             self.faults += 1
-            print(f"floorplan check: FAIL {text}")
+            print(f"{self.name}: FAIL {text}", flush=True)
         return condition
 
     def note(self, text):
-        print(f"floorplan check: {text}")
+        print(f"{self.name}: {text}", flush=True)
 
 
 def read_settings(path):
@@ -131,6 +134,55 @@ def read_def(path):
         design["nets"][unescape(words[1])] = connections
         design["routed_layers"].update(re.findall(r"(?:ROUTED|NEW) (\w+)", entry))
     return design
+
+
+class Links:
+    """Driver, loads and pins of every net."""
+
+    def __init__(self, design):
+        self.pins_of = defaultdict(dict)
+        self.loads = defaultdict(list)
+        self.driver = {}
+        self.port_net = {}
+        for net, connections in design["nets"].items():
+            for inst, pin in connections:
+                if inst == "PIN":
+                    self.port_net[pin] = net
+                    continue
+                self.pins_of[inst][pin] = net
+                if pin in OUTPUT_PINS or pin.startswith("A_DOUT"):
+                    self.driver[net] = (inst, pin)
+                else:
+                    self.loads[net].append((inst, pin))
+        self.port_of_net = {net: port for port, net in self.port_net.items()}
+
+    def clock_source(self, inst):
+        """Port behind a clock pin, and the clock gates passed on the way."""
+        net = self.pins_of[inst].get("CLK")
+        gates = 0
+        for _ in range(32):
+            if net is None:
+                return None, gates
+            if net in self.port_of_net:
+                return self.port_of_net[net], gates
+            source = self.driver.get(net)
+            if source is None:
+                return None, gates
+            if source[1] == "GCLK":
+                gates += 1
+            pins = self.pins_of[source[0]]
+            net = pins.get("CLK", pins.get("A"))
+        return None, gates
+
+
+def cell_kind(master):
+    return re.sub(r"^sg13g2_|_\d+$", "", master)
+
+
+def is_spare_flop(name, component, settings):
+    spare = SPARE_NAME.fullmatch(name)
+    flop = settings.get("spare_flop", [""])[0]
+    return bool(spare) and component["master"] == flop and spare.group(2) == cell_kind(flop)
 
 
 def overlaps(a, b):
@@ -323,39 +375,15 @@ def check_scan(check, design, settings):
     pairs = settings["scan_pairs"]
     scan_masters = set(pairs[1::2])
     components = design["components"]
-    pins_of = defaultdict(dict)
-    loads = defaultdict(list)
-    driver = {}
-    port_net = {}
-    outputs = {"Q", "X", "Y", "GCLK", "L_HI", "L_LO", "Q_N"}
-    for net, connections in design["nets"].items():
-        for inst, pin in connections:
-            if inst == "PIN":
-                port_net[pin] = net
-                continue
-            pins_of[inst][pin] = net
-            if pin in outputs or pin.startswith("A_DOUT"):
-                driver[net] = (inst, pin)
-            else:
-                loads[net].append((inst, pin))
-    port_of_net = {net: port for port, net in port_net.items()}
+    links = Links(design)
+    pins_of, loads, driver, port_net = links.pins_of, links.loads, links.driver, links.port_net
 
     def repeater(inst):
         master = components[inst]["master"]
         return master.startswith("sg13g2_buf_") or master.startswith("sg13g2_inv_")
 
     def clock_root(inst):
-        net = pins_of[inst].get("CLK")
-        for _ in range(32):
-            if net is None:
-                return None
-            if net in port_of_net:
-                return port_of_net[net]
-            source = driver.get(net)
-            if source is None:
-                return None
-            net = pins_of[source[0]].get("CLK", pins_of[source[0]].get("A"))
-        return None
+        return links.clock_source(inst)[0]
 
     def forward(net):
         found = []
@@ -407,8 +435,10 @@ def check_scan(check, design, settings):
         return None
 
     flops = [name for name, c in components.items() if c["master"] in scan_masters]
-    plain = [name for name, c in components.items() if c["master"] in pairs[0::2]]
-    check.expect(not plain, f"{len(plain)} flops without scan")
+    # Find the spare flops, which may be plain flops outside the chains
+    spares = {name for name, c in components.items() if is_spare_flop(name, c, settings)}
+    plain = sorted(name for name, c in components.items() if c["master"] in pairs[0::2] and name not in spares)
+    check.expect(not plain, f"{len(plain)} flops without scan ({', '.join(plain[:5])})")
     clocks = settings["scan_clock_of_chain"]
     chained = set()
     lengths = []
@@ -444,6 +474,13 @@ def check_scan(check, design, settings):
             check.expect(reset is not None, f"chain {chain} ends on {last}, a reset synchronizer's first stage")
         lengths.append((chain, len(members)))
     check.expect(len(chained) == len(flops), f"{len(flops) - len(chained)} scan flops in no chain")
+    if spares:
+        spare_clocks = defaultdict(int)
+        for name in spares:
+            spare_clocks[str(clock_root(name))] += 1
+        check.note(f"{len(spares)} spare flops, " +
+                   ", ".join(f"{count} on {clock}" for clock, count in sorted(spare_clocks.items())) +
+                   f", {len(spares & chained)} of them in chains")
     for clock in set(clocks):
         counts = [n for chain, n in lengths if clocks[chain] == clock]
         if len(counts) > 1:

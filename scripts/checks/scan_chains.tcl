@@ -112,25 +112,35 @@ proc data_loads {net} {
 # wrappers, and by structure. It then takes its data straight from a flop on the
 # other clock and feeds one flop of its own, or, in a reset synchronizer, takes
 # a tie cell's constant and has its reset straight from a port.
+# A spare flop that is a plain flop is kept out of the chains, so that a
+# metal-only change can use it without stitching a chain again.
+regsub -all {^sg13g2_|_[0-9]+$} $spare_flop {} spare_kind
 set flops {}
 set scan_flops 0
+set spare_flops {}
 foreach inst [$block getInsts] {
   if {![is_sequential $inst]} {
     continue
   }
-  lappend flops $inst
   lassign [clock_source [$inst findITerm CLK]] port gated
   if {$port eq ""} {
     fault "[$inst getName] has no clock port behind its clock pin"
   }
   set clock_of($inst) $port
+  if {[string match "spare_c\[0-9\]\[0-9\]_${spare_kind}_*" [$inst getName]] && [master_of $inst] eq $spare_flop} {
+    lappend spare_flops $inst
+    if {![is_scan_flop $inst]} {
+      continue
+    }
+  }
+  lappend flops $inst
   if {[is_scan_flop $inst]} {
     incr scan_flops
   } else {
     fault "[$inst getName] ([master_of $inst]) is no scan flop"
   }
 }
-puts "scan-chains: [llength $flops] flops, $scan_flops of them scan flops"
+puts "scan-chains: [llength $flops] flops to chain, $scan_flops of them scan flops"
 
 set first_stage_names {*u_sync_*.first* *u_reset_sync_*.first*}
 set by_name 0
@@ -249,7 +259,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   puts $args_file "+chain${chain}_length=$length"
   puts $args_file "+chain${chain}_inverted=$parity"
 }
-close $chain_file
 close $args_file
 
 # Every scan flop lies in exactly one chain
@@ -266,5 +275,23 @@ if {$outside > 10} {
   fault "[expr {$outside - 10}] more flops lie in no chain"
 }
 puts "scan-chains: [array size chain_of] flops in chains, $outside outside, chains written to $out_dir/chains.txt"
+
+# Name the spare flops by clock and chain
+set spare_clocks [dict create]
+set spare_chained 0
+puts $chain_file "spare flops [llength $spare_flops]"
+foreach inst $spare_flops {
+  set chain [expr {[info exists chain_of($inst)] ? $chain_of($inst) : "none"}]
+  puts $chain_file "  [$inst getName] clock $clock_of($inst) chain $chain"
+  dict incr spare_clocks [expr {$clock_of($inst) eq "" ? "no clock" : $clock_of($inst)}]
+  incr spare_chained [info exists chain_of($inst)]
+}
+close $chain_file
+set counts {}
+dict for {clock count} $spare_clocks {
+  lappend counts "$count on $clock"
+}
+puts "scan-chains: [llength $spare_flops] spare flops ($spare_flop)[join [linsert $counts 0 {}] {, }],\
+  $spare_chained of them in chains"
 
 finish $faults
