@@ -28,24 +28,41 @@ EQUIVALENCE_NETLIST ?= build/flow/5_scan_stitch.odb
 EQUIVALENCE_CELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 EQUIVALENCE_MACRO_LIB = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
 
-define run_equivalence
+define equivalence_inputs
 	@rm -rf $(EQUIVALENCE_DIR)
 	@mkdir -p $(EQUIVALENCE_DIR)/in
-	@echo "equivalence: reference from the RTL"
+	@echo "equivalence: reference from the RTL in $(sort $(dir $(RTL_FILES)))"
 	$(SYNTH_TOOL) ref --top $(DESIGN) --lib $(EQUIVALENCE_CELL_LIB) --lib $(EQUIVALENCE_MACRO_LIB) --remove-port scan_out \
 	  --findings $(EQUIVALENCE_DIR)/in/ref.findings -o $(EQUIVALENCE_DIR)/in/ref.v $(RTL_FILES) \
 	  > $(EQUIVALENCE_DIR)/ref.log 2>&1
-	@echo "equivalence: netlist of $(notdir $(EQUIVALENCE_NETLIST)) without the scan outputs"
-	EQUIVALENCE_DB=$(EQUIVALENCE_NETLIST) EQUIVALENCE_OUT=$(EQUIVALENCE_DIR)/in/netlist.v \
+	@echo "equivalence: netlist of $(EQUIVALENCE_NETLIST) without the scan outputs"
+	EQUIVALENCE_DB=$(EQUIVALENCE_NETLIST) EQUIVALENCE_OUT=$(EQUIVALENCE_DIR)/in/netlist.v EQUIVALENCE_DROP='$(EQUIVALENCE_DROP)' \
 	  $(RUN_PNR) tools/equivalence_netlist.tcl > $(EQUIVALENCE_DIR)/netlist.log 2>&1
 	@cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
 	@sed -e 's|@TOP@|$(DESIGN)|g; s|@CELL_LIB@|$(EQUIVALENCE_CELL_LIB)|; s|@MACRO_LIB@|$(EQUIVALENCE_MACRO_LIB)|' \
 	  tools/equivalence.yaml > $(EQUIVALENCE_DIR)/job.yaml
 	@echo "equivalence: proving, log in $(EQUIVALENCE_DIR)/eqcheck.log"
+endef
+
+define run_equivalence
+	$(equivalence_inputs)
 	cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE_TOOL) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -5 eqcheck.log; \
 	  if [ $$status -ne 0 ]; then echo "equivalence: FAIL (exit $$status)"; exit 1; fi
 	@echo "equivalence: PASS"
+endef
+
+# Show that a netlist differs from the RTL, and only where expected
+# Registers are paired by name, so each difference names a register whose next
+# state differs. The checker ends with 1 on a difference that it found, and
+# with 2 where it decided nothing, which does not count.
+define run_equivalence_difference
+	$(equivalence_inputs)
+	@sed -i 's/^mode: replace$$/registers: paired/' $(EQUIVALENCE_DIR)/job.yaml
+	cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE_TOOL) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -3 eqcheck.log; \
+	  if [ $$status -ne 1 ]; then echo "equivalence: no difference found (exit $$status), one was expected"; exit 1; fi
+	@$(PYTHON) scripts/equivalence_differences.py --report $(EQUIVALENCE_DIR)/report.json --expected '$(EQUIVALENCE_CHANGED)'
 endef
 
 # Run the testbench in the simulator: sources, simulator seed, plusargs
