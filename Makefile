@@ -23,7 +23,7 @@ export FLOW_HOME PDK_ROOT RTL_FILES FLOW_SDC_FILES FLOW_DIR
 
 .SECONDARY:
 .PHONY: all synth floorplan place cts route eco fill fill-timing timing-without-fill gds views ci-flow equivalence \
-  spare-report picture clean-flow FORCE
+  equivalence-netlist equivalence-difference spare-report picture clean-flow FORCE
 all: gds
 
 # Flow, from synthesis to GDS
@@ -90,9 +90,12 @@ $(FLOW_DIR)/10_eco.inputs: $(FLOW_DIR)/9_detail_route.odb $(call corner_parasiti
 $(FLOW_DIR)/11_fill.inputs: $(FLOW_DIR)/10_eco.odb $(call corner_parasitics,10_eco) flow/decap.tcl flow/fill_plan.tcl flow/fill_settings.tcl \
   flow/fill.py flow/metal_fill.py flow/fill.tcl flow/stream_gds.py $(FILL_GENERATOR_FILES) $(FILL_RULE_FILES) $(SDC_INPUTS) $(FLOW_COMMON) FORCE
 	$(call stamp,$(FLOW_SDC_FILES))
+# An ECO layout takes its final stage from the ECO instead (eco.mk)
+ifndef ECO_LAYOUT
 $(FLOW_DIR)/12_finish.inputs: $(FLOW_DIR)/11_fill.odb $(call corner_parasitics,11_fill) flow/finish.tcl $(SDC_INPUTS) \
   $(FLOW_COMMON) FORCE
 	$(call stamp,$(FLOW_SDC_FILES))
+endif
 
 # Extract a routed stage at the slow corner's maximum, the fast corner's minimum and the typical corner's nominal RC
 $(FLOW_DIR)/%_slow.spef $(FLOW_DIR)/%_fast.spef $(FLOW_DIR)/%_typ.spef: $(FLOW_DIR)/%.odb flow/extract.tcl flow/config.tcl
@@ -261,6 +264,12 @@ ci-flow: $(FLOW_DIR)/5_scan_stitch.odb $(FLOW_DIR)/5_scan_stitch.checked
 equivalence: $(FLOW_DIR)/5_scan_stitch.odb
 	$(run_equivalence)
 
+# Prove a given netlist against the RTL, or show where it differs
+equivalence-netlist:
+	$(run_equivalence)
+equivalence-difference:
+	$(run_equivalence_difference)
+
 # Draw the macros, cell density and pins of a placed stage
 # The final layout is drawn at 3 um a pixel, which keeps the picture small.
 picture: $(FLOW_DIR)/12_finish.png
@@ -282,6 +291,9 @@ clean-flow:
 CONVERT ?= convert
 doc/layout.png: $(FLOW_DIR)/12_finish.png
 	$(CONVERT) $< -resize 600x -colors 64 -define png:exclude-chunks=date,time $@
+
+# Metal-only ECOs on the base layout
+include eco.mk
 
 # Verification, sign-off and the project's own checks
 include verify.mk

@@ -4,7 +4,8 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/sterna_csc.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: model-accuracy cases-check function early signoff-slack signoff-full signoff ci
+.PHONY: model-accuracy cases-check function early signoff-slack signoff-full signoff-base signoff ci \
+  eco-function eco-signoff-full eco-signoff-slack eco-own-checks
 
 # Check the reference model and the generated cases
 model-accuracy:
@@ -18,8 +19,13 @@ cases-check:
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
+# Run the bench, its coverage and mutants on the ECO's patched sources
+eco-function: eco-sources
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only design,bench,coverage,mutants --out $(SIGNOFF_OUT)/eco_function
+
 # Hold the constraints of the placed design to their limits
 early: $(FLOW_DIR)/5_scan_stitch.odb
+	@echo "early: the base's placed layout $(FLOW_DIR)/5_scan_stitch.def, from the RTL in rtl/"
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_scan_stitch.def --out $(SIGNOFF_OUT)/early
 
 # Time the final layout between full runs
@@ -30,12 +36,29 @@ signoff-slack:
 signoff-full:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/sterna_csc
 
-signoff: gds views
+signoff-base: gds views
 	@scripts/ci_steps.sh signoff-full own-checks
+
+# Sign off the release: the metal-only ECO on the base, and its own checks
+ECO_SIGNOFF_CONFIG := signoff/sterna_csc_eco.toml
+ECO_CHECK_SETTINGS = FLOW_DIR=$(ECO_FLOW_DIR) CHECK_SYNTH_NETLIST=$(ECO_SYNTH_DIR)/$(DESIGN).v RTL_FILES="$(ECO_RTL_FILES)"
+
+eco-signoff-full:
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/sterna_csc_eco
+
+eco-signoff-slack:
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only slack,electrical --out $(SIGNOFF_OUT)/eco_slack
+
+eco-own-checks:
+	@$(MAKE) --no-print-directory own-checks $(ECO_CHECK_SETTINGS)
+
+signoff: eco
+	@scripts/ci_steps.sh eco-signoff-full eco-own-checks
 
 # Continuous integration
 ci:
-	@scripts/ci_steps.sh model-accuracy cases-check function skew-sim skew-sim-fault activity-sim activity-sim-fault ci-flow equivalence early
+	@scripts/ci_steps.sh model-accuracy cases-check function eco-function skew-sim skew-sim-fault activity-sim activity-sim-fault \
+	  ci-flow equivalence early
 
 # Reset runs with synchronizers that settle a cycle late at random
 # The model of tests/skew stands in for the synchronizer, so separately

@@ -157,7 +157,7 @@ Offset   Name             Access   Fields
 0x01C    THRESHOLD        RW       15:0 power threshold, shadow
 0x020    PATCH_COUNT      R        15:0 patches ended
 0x024    TILE_COUNT       R        15:0 tiles ended
-0x028    ERROR_COUNT      R        15:0 framing errors
+0x028    ERROR_COUNT      R        15:0 framing errors, saturating
 =======  ===============  =======  =============================================
 
 Unused bits read 0. A read of CTRL returns 0, and a write of CTRL with
@@ -218,7 +218,10 @@ reset ends, it loads the reference without counting. ``rst_n`` alone
 therefore never adds an event, and ``presetn`` clears the totals. An event
 counted in the last four ``pclk`` periods (80 ns) before ``rst_n`` is asserted can
 be lost, because the reset clears the count before the APB side has taken
-it. The totals wrap at 65,536.
+it. PATCH_COUNT and TILE_COUNT wrap at 65,536, so software can take the
+difference of two reads. ERROR_COUNT saturates: an addition that would pass
+0xFFFF leaves it at 0xFFFF, where it stays until ``presetn``. A link with
+many framing errors therefore never reads as a small count.
 
 Each reset alone
 ----------------

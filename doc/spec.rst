@@ -316,6 +316,10 @@ returns zeros and the tile count stays aligned. patch_last on the
 descriptor beat ends a patch with no data beats, which is a framing error
 even for a legal descriptor.
 
+Software reads the framing errors in ERROR_COUNT to judge the link. That
+total saturates at 0xFFFF and never wraps, while PATCH_COUNT and TILE_COUNT
+wrap at 65,536 (STERNA-CSC interface, Event counts).
+
 Clocks and modes
 ----------------
 

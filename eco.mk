@@ -1,0 +1,109 @@
+# Metal-only ECO on the base layout
+# The base is built from rtl/ and the flow as they stand. An ECO is a patch of
+# the sources in eco/, applied to a copy, and a gate patch that the stage
+# flow/metal_eco.tcl maps onto the base's spare cells.
+
+ECO_NAME ?= error_count
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_SOURCE_PATCH := eco/$(ECO_NAME).patch
+ECO_GATE_PATCH := eco/$(ECO_NAME).tcl
+ECO_DESIGN := $(ECO_DIR)/design.json
+BASE_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ECO_RTL_FILES := $(patsubst %,$(ECO_SRC)/%,$(BASE_RTL_FILES))
+BASE_FLOW_DIR := build/flow
+BASE_FINAL_DEF := $(BASE_FLOW_DIR)/final/$(DESIGN).def
+
+.PHONY: eco eco-sources eco-synth eco-layout eco-cone eco-equivalence eco-masks eco-spares
+
+# Patch a copy of the sources
+eco-sources: $(ECO_DESIGN)
+$(ECO_DIR)/sources.inputs: $(ECO_SOURCE_PATCH) $(BASE_RTL_FILES) $(wildcard tb/*.sv model/*.py) design.json scripts/eco_design.py FORCE
+	$(call stamp)
+$(ECO_DESIGN): $(ECO_DIR)/sources.inputs
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp -r rtl tb model $(ECO_SRC)/
+	@patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_SOURCE_PATCH) \
+	  || { echo "eco: $(ECO_SOURCE_PATCH) does not apply"; exit 1; }
+	@$(PYTHON) scripts/eco_design.py --design design.json --sources $(ECO_SRC) --out $@
+	@echo "eco: sources patched by $(ECO_SOURCE_PATCH) in $(ECO_SRC)"
+
+# Synthesize the patched RTL
+eco-synth: $(ECO_SYNTH_DIR)/$(DESIGN).v
+$(ECO_SYNTH_DIR)/synth.inputs: $(ECO_DESIGN) tools/synth.tcl flow/config.tcl $(SDC_INPUTS) FORCE
+	$(call stamp,$(ECO_RTL_FILES) $(FLOW_SDC_FILES))
+$(ECO_SYNTH_DIR)/$(DESIGN).v: $(ECO_SYNTH_DIR)/synth.inputs
+	@echo "eco: synthesis of the patched RTL, log in $(ECO_SYNTH_DIR)/synth.log"
+	@rm -rf $(ECO_SYNTH_DIR)/stages
+	@SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" $(RUN_SYNTH) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+
+# Build the base, then lay out the ECO on it and write its views
+eco: eco-synth
+	@$(MAKE) --no-print-directory gds views
+	@$(MAKE) --no-print-directory eco-layout
+
+eco-layout: $(ECO_SYNTH_DIR)/$(DESIGN).v
+	@$(MAKE) --no-print-directory ECO_LAYOUT=1 FLOW_DIR=$(ECO_FLOW_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
+	  FILL_FEOL=$(BASE_FLOW_DIR)/11_fill_feol.gds gds views
+
+ifdef ECO_LAYOUT
+# The final stage of an ECO layout is the metal-only ECO on the base's final DEF
+$(FLOW_DIR)/12_finish.inputs: $(BASE_FINAL_DEF) $(ECO_GATE_PATCH) flow/metal_eco.tcl flow/eco_settings.tcl flow/eco_splice.py \
+  flow/eco_finish.tcl eco/base_layout.sha256 \
+  $(FLOW_COMMON) FORCE
+	$(call stamp)
+$(FLOW_DIR)/12_finish.odb: $(FLOW_DIR)/12_finish.inputs
+	@echo "eco: metal-only ECO $(ECO_NAME), logs in $(FLOW_DIR)/11_eco*.log"
+	@sha256sum --quiet -c eco/base_layout.sha256 \
+	  || { echo "eco: the rebuilt base is not the layout that the ECO was made on"; exit 1; }
+	@mkdir -p $(FLOW_DIR)
+	@awk '/^FILLS /{skip = 1} !skip {print} /^END FILLS/{skip = 0}' $(BASE_FINAL_DEF) > $(FLOW_DIR)/11_eco_base.def
+	@rm -f $(FLOW_DIR)/11_eco_route.excluded
+	@for try in 1 2 3 4 5 6 7 8; do \
+	  rm -f $(FLOW_DIR)/11_eco_route.blocked; \
+	  if ECO_PATCH=$(ECO_GATE_PATCH) ECO_BASE_DEF=$(FLOW_DIR)/11_eco_base.def ECO_OUT=$(FLOW_DIR)/11_eco_route \
+	    ECO_EXCLUDE=$(FLOW_DIR)/11_eco_route.excluded $(RUN_PNR) flow/metal_eco.tcl > $(FLOW_DIR)/11_eco_route.log 2>&1; then \
+	    exit 0; fi; \
+	  if [ ! -f $(FLOW_DIR)/11_eco_route.blocked ]; then tail -20 $(FLOW_DIR)/11_eco_route.log; exit 1; fi; \
+	  cat $(FLOW_DIR)/11_eco_route.blocked >> $(FLOW_DIR)/11_eco_route.excluded; \
+	  echo "eco: try $$try found no way into a pin of $$(cat $(FLOW_DIR)/11_eco_route.blocked), which the next try leaves out"; \
+	done; echo "eco: no routable choice of spares after 8 tries"; exit 1
+	@grep -h "^eco:" $(FLOW_DIR)/11_eco_route.log
+	@$(PYTHON) flow/eco_splice.py --base $(BASE_FINAL_DEF) --routed $(FLOW_DIR)/11_eco_route.def \
+	  --nets $(FLOW_DIR)/11_eco_route.nets --shapes $(FLOW_DIR)/11_eco_route.shapes \
+	  --fill-layers Metal2 Metal3 --keepout 2.0 --out $(FLOW_DIR)/11_eco.def > $(FLOW_DIR)/11_eco_splice.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/11_eco_splice.log; exit 1; }
+	@cat $(FLOW_DIR)/11_eco_splice.log
+	@$(RUN_PNR) flow/eco_finish.tcl > $(FLOW_DIR)/12_finish.log 2>&1 || { tail -20 $(FLOW_DIR)/12_finish.log; exit 1; }
+	@grep -h "^finish:" $(FLOW_DIR)/12_finish.log
+endif
+
+# Find the changed cone: the base's routed netlist against the patched RTL's
+# netlist, register by register
+# The proof must find a difference, and only at the framing error total.
+ECO_CHANGED ?= g_total.{1,3}2.{1,3}.total_q
+eco-cone: $(ECO_SYNTH_DIR)/$(DESIGN).v
+	@test -f $(BASE_FLOW_DIR)/12_finish.odb || { echo "eco: build the base first"; exit 1; }
+	@$(MAKE) --no-print-directory equivalence-difference RTL_FILES="$(ECO_SYNTH_DIR)/$(DESIGN).v" \
+	  EQUIVALENCE_NETLIST=$(BASE_FLOW_DIR)/12_finish.odb EQUIVALENCE_DIR=$(realpath $(ECO_DIR))/cone \
+	  EQUIVALENCE_CHANGED='$(ECO_CHANGED)' EQUIVALENCE_DROP='spare_c*_sdfrbp_*'
+
+# Prove the ECO layout's netlist equal to the patched RTL
+eco-equivalence: $(ECO_FLOW_DIR)/12_finish.odb
+	@$(MAKE) --no-print-directory equivalence-netlist RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	  EQUIVALENCE_NETLIST=$(ECO_FLOW_DIR)/12_finish.odb EQUIVALENCE_DIR=$(realpath $(ECO_DIR))/equivalence
+
+# Compare the ECO's GDS with the base's, layer by layer, to name the masks it changes
+KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+eco-masks: $(ECO_FLOW_DIR)/final/$(DESIGN).gds
+	@$(KLAYOUT_PYTHON) scripts/gds_layers.py --base $(BASE_FLOW_DIR)/final/$(DESIGN).gds \
+	  --changed $(ECO_FLOW_DIR)/final/$(DESIGN).gds --top $(DESIGN) --layers $(KIT_LAYERS)
+
+# Report the spares of the ECO layout, used and free
+eco-spares: $(ECO_FLOW_DIR)/final/$(DESIGN).gds
+	@$(PYTHON) flow/checks/spare_check.py --settings flow/config.tcl --lef $(CHECK_LEFS) \
+	  --def $(ECO_FLOW_DIR)/final/$(DESIGN).def
