@@ -58,7 +58,7 @@ view-load:
 	  LOAD_KIND=$$kind LOAD_MODE=$$mode LOAD_CORNER=$$corner LOAD_VIEWS=$(VIEW_DIR) LOAD_WRAPPER=$(LOAD_DIR)/wrapper.v \
 	    $(RUN_ACCURACY) flow/view_load.tcl > $$log 2>&1 \
 	    || { tail -5 $$log; echo "load: $$kind $$mode $$corner FAILED, see $$log"; exit 1; }; \
-	  if [ $$kind = flat ] && ! grep -q "^Found 0 unannotated drivers" $$log; then \
+	  if [ $$kind = flat ] && ! grep -q "^load: 0 drivers of nets without full parasitics" $$log; then \
 	    echo "load: $$kind $$mode $$corner leaves drivers without parasitics, see $$log"; exit 1; fi; \
 	  grep "^load:" $$log; \
 	done; done; done

@@ -1,6 +1,7 @@
 # Port slack of the flat layout and of the timing model
 
 source [file join [file dirname [file normalize [info script]]] config.tcl]
+source [file join [file dirname [file normalize [info script]]] annotation.tcl]
 
 # Find the corner's views
 foreach name {ACCURACY_SIDE ACCURACY_CORNER ACCURACY_VIEWS ACCURACY_DIR} {
@@ -62,13 +63,11 @@ if {$side eq "flat"} {
   read_spef -max $spef
   puts "accuracy: constraints $sdc_file, parasitics $spef_nofill (early) and $spef (late)"
 
-  # Check that the parasitics cover every driver
-  with_output_to_variable annotation {
-    report_parasitic_annotation
-  }
-  if {![regexp {Found ([0-9]+) unannotated drivers.*Found ([0-9]+) partially} $annotation match missing partial]
-      || $missing > 0 || $partial > 0} {
-    error "accuracy: $spef does not annotate the netlist: [string trim $annotation]"
+  # Check that the parasitics cover every driver of a net
+  lassign [unannotated_drivers] missing partial
+  if {[llength $missing] || [llength $partial]} {
+    error "accuracy: $spef does not annotate the netlist: [llength $missing] drivers without parasitics\
+      ([lrange $missing 0 4]), [llength $partial] in part ([lrange $partial 0 4])"
   }
 
   # Write the constraints as this session reads them

@@ -1,6 +1,7 @@
 # Load one hand-off set for the chip
 
 source [file join [file dirname [file normalize [info script]]] config.tcl]
+source [file join [file dirname [file normalize [info script]]] annotation.tcl]
 
 set corner $::env(LOAD_CORNER)
 set mode $::env(LOAD_MODE)
@@ -31,7 +32,9 @@ if {$kind eq "flat"} {
   read_sdc $view_dir/$mode.sdc
   read_spef -min $view_dir/${design}_${corner}_nofill.spef
   read_spef -max $view_dir/${design}_$corner.spef
-  report_parasitic_annotation
+  lassign [unannotated_drivers] missing partial
+  puts "load: [expr {[llength $missing] + [llength $partial]}] drivers of nets without full parasitics\
+    [lrange [concat $missing $partial] 0 4]"
 }
 
 # Read the timing model as the only cell of a wrapper
