@@ -416,3 +416,99 @@ net, and a timing bound on the wrong side.
        repeated with the fill as built, and run 15 measures the layout
        itself.
      - run 15
+
+Spare and ECO review
+--------------------
+
+The plan of the spare cells and of the metal-only ECO of release 1.3 was read
+before the first flow run with spares, for the faults that such a plan most
+often brings: a spare input left floating, spare flops that stop the tree
+builder or break the chains, spares too far from the logic they must serve,
+a cell or diode added by repair or the router, base-layer fill drawn anew, a
+patched path left untimed across clk and pclk, an antenna on a long ECO net,
+and a base rebuilt from the wrong RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 41
+     - The first grid (250 by 160 um from (120, 171) um, two OR2 a
+       cluster) left the 16 flops of the error total, at x 170 to 197 and
+       y 764 to 909 um, with clusters 73 to 190 um away and ten forcing
+       gates within reach, for 16 needed. The nearest-spare choice sent
+       bits 10 to 15 some 260 um away.
+     - serious
+     - One more cluster at the median of ``u_apb_regs``, and three OR2 in
+       every cluster. The patch took 9 of its 19 spares from that cluster,
+       and the farthest spare lies 162 um (x plus y) from the middle of
+       the cells that it serves.
+     - spare check (run 19), ECO stage log (run 20)
+   * - 42
+     - The stage routed every changed net whole, and the data nets of bits
+       4 and 5 run 43 um on Metal4 through two Via3, so Metal4 and Via3
+       would change.
+     - serious
+     - The stage refuses a patch that would route again a net with wires
+       above Metal3. Bits 4 and 5 are forced at the B1 input of their
+       OAI21 drivers, whose nets lie on Metal1 to Metal3.
+     - sign-off ``frozen``, Via3 and up unchanged, and the GDS compared
+       layer by layer (run 20)
+   * - 43
+     - The plan did not name the base that the ECO is made against, and
+       ECO settings in ``config.tcl`` would rebuild every base stage.
+     - serious
+     - The base with spares is signed off on its own (run 19). The ECO's
+       settings stand in ``eco_settings.tcl``, the changed sources in a
+       patch in ``eco/``, and ``make eco`` stops unless the rebuilt base's
+       final DEF has the checksum in ``eco/base_layout.sha256``.
+     - run 19, clean clone (run 22)
+   * - 44
+     - A row point at the south edge of the centre column, such as
+       (745, 13) um, lay 201 um from the nearest cluster.
+     - minor
+     - The grid starts at y = 11 um, which adds three clusters in the
+       south edge band. The farthest row point now lies 149 um from a
+       cluster.
+     - spare check (run 19)
+   * - 45
+     - Spare flops outside the chains would leave a used one without scan.
+     - minor
+     - The spare flops are scan flops in the chains, with D tied low and
+       the reset tied high so that they shift.
+     - scan check (run 19)
+   * - 46
+     - Leaving the spare flops out of the clock gating figure changes what
+       it measures.
+     - minor
+     - The bar stays on the design's flops, which it was set for, and a
+       second line gives the share with the 49 spare flops. Both are above
+       90%.
+     - clock gating check (runs 19 and 20)
+   * - 47
+     - The ECO's sign-off would read ``design.json``, which names the
+       unpatched RTL and bench.
+     - minor
+     - The ECO's configuration reads ``build/eco/design.json``, which names
+       the patched copies.
+     - sign-off ``rtl`` and ``bench`` (run 20)
+   * - 48
+     - A NOR2 driving seven ORs 570 um apart would give a 1.5 ns edge at
+       the slow corner, over the flow's own 0.9 ns.
+     - minor
+     - Both overflow gates stand in the cluster at the APB registers, so
+       the longer overflow net runs about 290 um, and sign-off's slew check
+       passes on the ECO layout.
+     - sign-off ``electrical`` (run 20)
+   * - 49
+     - The plan's counts left out the tie cells, and the flow notes still
+       gave the core of an older netlist.
+     - minor
+     - The integration notes give the tie cells (294), and the flow notes
+       the frozen core of 1,726.56 by 1,149.12 um.
+     - documents

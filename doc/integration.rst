@@ -400,3 +400,99 @@ flow times each mode and corner with the first for early paths and the
 second for late ones (``make fill-timing``), so the fill is counted at its
 worst on both sides of every check. Sign-off's timing is that of the layout
 without the fill, and runs 15 and 16 record both.
+
+Spare cells and metal-only ECOs
+-------------------------------
+
+The base layers carry 49 clusters of spare cells, so that a change of
+function after the masks are made costs metal and vias only. Each cluster
+holds the same 18 cells, with five tie-low cells and one tie-high cell of
+its own. Every spare gate input is tied low, outputs are open, and the spare
+flop of each cluster is a scan flop in a chain, with D tied low and its reset
+tied high. Release 1.3 used 19 spares for its own ECO (see below):
+
+===================  ========  ========  ======  ====================================
+Cell                 Per       Total     Used    Left after release 1.3
+                     cluster
+===================  ========  ========  ======  ====================================
+``sg13g2_inv_1``     2         98        1       97
+``sg13g2_buf_2``     1         49        0       49
+``sg13g2_nand2_1``   2         98        0       98
+``sg13g2_nor2_1``    2         98        2       96
+``sg13g2_and2_1``    1         49        0       49
+``sg13g2_or2_1``     3         147       8       139
+``sg13g2_a21oi_1``   1         49        0       49
+``sg13g2_o21ai_1``   1         49        0       49
+``sg13g2_mux2_1``    2         98        5       93
+``sg13g2_xor2_1``    1         49        3       46
+``sg13g2_xnor2_1``   1         49        0       49
+``sg13g2_sdfrbp_1``  1         49        0       49
+tie cells            6         294       (tie nets rewired, no tie cell used up)
+===================  ========  ========  ======  ====================================
+
+The 882 spare cells are 3.0% of the 29,016 synthesized cells. 45 spare flops
+are on ``clk`` and the 4 near the APB registers on ``pclk``. The clusters
+stand near these points, in um, with cluster numbers counting from the
+south-west (``spare_c00`` to ``spare_c48``):
+
+=============  ================================================================
+Row of points  Clusters (x of each)
+=============  ================================================================
+y = 11         c00 to c02 at 620, 870, 1120 (south edge band, centre column)
+y = 171        c03 to c09 at 120, 370, 620, 870, 1120, 1370, 1620 (channels)
+y = 331        c10 to c12 at 620, 870, 1120 (centre column)
+y = 491        c13 to c19 at 120 to 1620 (channels)
+y = 651        c20 to c26 at 120 to 1620 (first rows above the macros)
+y = 811        c27 to c33 at 120 to 1620 (north band)
+y = 971        c34 to c40 at 120 to 1620 (north band)
+y = 1131       c41 to c47 at 120 to 1620 (north edge band)
+APB registers  c48 at (187, 818)
+=============  ================================================================
+
+No point of a row lies more than 149 um from a cluster. Within 200 um of the
+median cell of each unit lie at least 17 free spare gates and one spare
+flop (the SRAM wrappers beside the macros), and 85 gates and 5 flops for
+the APB registers. ``make spare-report`` prints these figures, the clusters
+and the use of every spare for the base, and ``make eco-spares`` for the ECO
+layout.
+
+The ECO of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+ERROR_COUNT was made to saturate by 19 spares of clusters c48, c27 and c34,
+no more than 162 um from the cells that each serves: an inverter and two
+NOR2 flag an addition that passes 0xFFFF, and eight OR2, five MUX2 and three
+XOR2 force the 16 bits of the total to one. Bits 4 and 5 are forced at the
+B1 input of their OAI21 drivers, since their data nets run on Metal4. 53
+nets were routed again on Metal2 and Metal3. Compared with the base's GDS
+layer by layer, the ECO changes the Via1, Metal2, Via2 and Metal3 masks and
+holds every other mask, Metal1 included (each new Via1 lands inside a cell
+pin, so the Metal1 mask does not change, though sign-off's frozen check
+counts each new via as a Metal1 change and is set to hold Via3 and up).
+
+Making the next metal-only ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. Write the change as a patch of ``rtl``, ``tb`` and ``model`` in ``eco/``,
+   and name it in ``ECO_NAME``. ``make eco-function`` runs the bench, its
+   coverage and mutants on the patched copy.
+2. Run ``make eco-cone``. It compares the base's routed netlist with the
+   patched RTL's netlist register by register, and lists the registers whose
+   next state differs (``ECO_CHANGED`` gives the pattern that they must
+   match). Those registers' data cones are what the gate patch must change.
+3. Write the gate patch ``eco/NAME.tcl`` with the stage's commands:
+   ``eco_instance`` and ``eco_net_of`` find base cells and nets,
+   ``eco_gate`` takes the nearest free spare of the kinds it names and wires
+   its inputs, ``@high`` and ``@low`` standing for the cluster's tie nets,
+   ``eco_connect`` moves a pin to another net, and ``eco_held`` tells
+   whether a net runs above Metal3, in which case the patch must make its
+   change elsewhere. Take the spares' counts from the table above, less the
+   ones used.
+4. Run ``make eco``. It builds the base, checks its final DEF against
+   ``eco/base_layout.sha256``, maps and routes the patch, and writes the ECO
+   layout and its views in ``build/eco/flow``. Then run ``make eco-masks``
+   for the masks that the ECO changes, ``make eco-equivalence``, and
+   ``make signoff``, which signs off the ECO against the base with its
+   ``[frozen]`` table.
+5. A later ECO joins its changes to this one's source patch and gate
+   patch, so that make rebuilds both on the same base.

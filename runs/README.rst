@@ -51,6 +51,12 @@ Run  Inputs                     Stage       WNS slow  TNS    Hold      Overflow 
      release run
 18   release commit, clean      sign-off    +0.136    0      +0.055    111       0    548,860
      clone at the project
+19   commit 5e4ca65, base       sign-off    +0.147    0      +0.083    446       0    559,931
+     with spare cells, own
+     TopMetal1 fill, +0.101
+     with the fill
+20   commit 6d314a9, metal-     sign-off    +0.147    0      +0.083    n/a       0    559,931
+     only ECO on run 19
 ===  =========================  ==========  ========  =====  ========  ========  ===  ========
 
 =====  ==============================
@@ -74,6 +80,8 @@ Run    Record
 16     ``16_signoff.rst``
 17     ``17_release.rst``
 18     ``17_release.rst``
+19     ``19_base.rst``
+20     ``20_eco.rst``
 =====  ==============================
 
 Slacks up to run 06 come from the flow's own extraction at nominal RC.
@@ -85,6 +93,11 @@ with the fill counted at its worst as well. Run 12 signed off the layout of
 release 1.1, and runs 13 and 14 released it and rebuilt it from a clean
 clone. Run 15 filled the same routed layout for window density, run 16
 signed it off, and runs 17 and 18 released it and rebuilt it from a clean
-clone placed beside the locked limits, so that the lock check ran. Run 16
-is the layout in ``build/flow/final``. ``signoff.csv`` holds run 16's main
-figures, which the record check compares with every later run.
+clone placed beside the locked limits, so that the lock check ran. Run 19 built
+and signed off the base of release 1.3, with spare cells, from the RTL of
+release 1.2, and run 20 signed off the metal-only ECO on it against the
+patched sources and the base. Run 19 is the layout in ``build/flow/final``,
+and run 20 the one in ``build/eco/flow/final``. ``signoff.csv`` holds the
+main figures of run 19 under ``sterna_csc`` and of run 20 under
+``sterna_csc_eco``, which the record check compares with every later run of
+each configuration.

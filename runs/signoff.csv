@@ -4,17 +4,36 @@ sterna_csc,bench_pixels_per_kcycle,1000
 sterna_csc,bench_request_duty_permille,349
 sterna_csc,bench_window_from_ns,5741.1
 sterna_csc,bench_window_to_ns,67173.6
-sterna_csc,cell_area_um2,548860
+sterna_csc,cell_area_um2,559931
 sterna_csc,core_area_um2,1.98402e+06
 sterna_csc,die_area_um2,2.04681e+06
 sterna_csc,excepted_endpoints,1252
 sterna_csc,exceptions,9
-sterna_csc,hold_slack_ns,0.055496
+sterna_csc,hold_slack_ns,0.082796
 sterna_csc,latency_spread_cycles,0
 sterna_csc,max_delays_ns,7.5
 sterna_csc,period_ns,7.5
-sterna_csc,power_mw,46.1652
-sterna_csc,setup_slack_ns,0.135501
+sterna_csc,power_mw,45.9544
+sterna_csc,setup_slack_ns,0.14722
 sterna_csc,synth_cells,29016
-sterna_csc,timed_endpoints,21179
-sterna_csc,wire_length_um,1.87742e+06
+sterna_csc,timed_endpoints,21326
+sterna_csc,wire_length_um,1.98372e+06
+sterna_csc_eco,bench_latency_cycles,28
+sterna_csc_eco,bench_pixels_per_kcycle,1000
+sterna_csc_eco,bench_request_duty_permille,349
+sterna_csc_eco,bench_window_from_ns,5741.1
+sterna_csc_eco,bench_window_to_ns,67173.6
+sterna_csc_eco,cell_area_um2,559931
+sterna_csc_eco,core_area_um2,1.98402e+06
+sterna_csc_eco,die_area_um2,2.04681e+06
+sterna_csc_eco,excepted_endpoints,1252
+sterna_csc_eco,exceptions,9
+sterna_csc_eco,hold_slack_ns,0.082796
+sterna_csc_eco,latency_spread_cycles,0
+sterna_csc_eco,max_delays_ns,7.5
+sterna_csc_eco,period_ns,7.5
+sterna_csc_eco,power_mw,45.9546
+sterna_csc_eco,setup_slack_ns,0.14722
+sterna_csc_eco,synth_cells,29134
+sterna_csc_eco,timed_endpoints,21326
+sterna_csc_eco,wire_length_um,1.98716e+06
