@@ -5,19 +5,21 @@ STERNA-CSC is delivered to chip integration as one hard block,
 ``sterna_csc``, of 1,746.72 by 1,171.80 um, with its supply pins on
 TopMetal1 and its signal pins on Metal3 and Metal4. This page tells you how
 to place it, supply it, clock it, time it and test it in the chip. Figures
-name the run that measured them. Run 16 is the sign-off of the layout of
-release 1.2, recorded in the runs folder with the fill (run 15). Figures
-that name a make target or the flow's reports were measured on that same
-layout.
+name the run that measured them. Run 20 is the sign-off of the layout of
+release 1.3, the metal-only ECO on the base of run 19, recorded in the runs
+folder. Figures that name a make target or the flow's reports were measured
+on that same layout.
 
 Views
 -----
 
-``make gds views`` builds every view from a clean checkout. Synthesis,
-layout and views take about three minutes.
+``make eco`` builds every view of release 1.3 from a clean checkout: the
+base, then the ECO on it. The base takes about 15 minutes with its fill, and
+the ECO about 4.
 
-All files lie in ``build/flow/views`` but the GDS, which is
-``build/flow/final/sterna_csc.gds``.
+All files lie in ``build/eco/flow/views`` but the GDS, which is
+``build/eco/flow/final/sterna_csc.gds``. The base's own views, in
+``build/flow``, are those of the function of release 1.2.
 
 ==================================  ============================================
 File                                Content
@@ -86,8 +88,9 @@ not a bound for the clock paths of hold checks.
 
 ``make view-load`` reads every set in OpenROAD as above, the flat netlist
 with each corner's SPEF and each mode's SDC, and each model in a wrapper. It
-fails if a file does not load or if a driver is left without parasitics.
-All eight sets loaded on the layout of release 1.2. Read the flat
+fails if a file does not load or if a driver of a net is left without
+parasitics (the open outputs of free spare cells drive no net). All eight
+sets loaded on the layout of release 1.3 (``FLOW_DIR=build/eco/flow``). Read the flat
 netlist, its SPEF and ``shift.sdc`` to time scan at the chip. The shift
 models serve the same purpose where the chip times the block by model.
 
@@ -99,12 +102,12 @@ port budgets and compares the slack at each port with the flat layout's,
 read with both SPEF files of the corner. It fails if a model is more than
 0.02 ns optimistic at a port, in setup or hold, or leaves untimed a port
 that the flat layout times. Ports where a model is pessimistic by more than
-that pass and are listed. On the layout of release 1.2:
+that pass and are listed. On the layout of release 1.3:
 
 ==================================  ===============  ===============
 Ports                               Slow corner      Fast corner
 ==================================  ===============  ===============
-Every port with a port budget       within 0.010 ns  within 0.006 ns
+Every port with a port budget       within 0.009 ns  within 0.009 ns
 ``rst_n``                           -0.007 ns        -0.005 ns
 ``presetn``                         -12.502 ns       -12.501 ns
 ==================================  ===============  ===============
@@ -129,16 +132,16 @@ corner. ``make views`` therefore writes each reset arc again
 (``scripts/reset_arcs.py``). The flat layout is timed at every
 constrained-pin transition of the arc's table, and each entry is the period
 of the related clock less the flat slack at that transition, the same for
-every related-pin transition. On the layout of release 1.2, ``make views``
+every related-pin transition. On the layout of release 1.3, ``make views``
 wrote these values into every model, from a 0 ns to a 2.50 ns transition:
 
 ===========  =====  =====  ======  ===================  ===================
 Port         Mode   Clock  Period  Slow corner          Fast corner
 ===========  =====  =====  ======  ===================  ===================
-``rst_n``    func   clk    7.5 ns  0.419 to 0.932 ns    0.176 to 0.448 ns
-``presetn``  func   pclk   20 ns   12.797 to 13.293 ns  12.623 to 12.885 ns
-``rst_n``    shift  clk    40 ns   34.772 to 35.285 ns  33.389 to 33.662 ns
-``presetn``  shift  pclk   40 ns   33.613 to 34.121 ns  32.969 to 33.241 ns
+``rst_n``    func   clk    7.5 ns  0.818 to 1.331 ns    0.319 to 0.587 ns
+``presetn``  func   pclk   20 ns   12.798 to 13.295 ns  12.624 to 12.886 ns
+``rst_n``    shift  clk    40 ns   36.603 to 37.116 ns  34.091 to 34.359 ns
+``presetn``  shift  pclk   40 ns   33.826 to 34.335 ns  33.039 to 33.310 ns
 ===========  =====  =====  ======  ===================  ===================
 
 A reset that the chip launches from a register on the related clock, one
@@ -151,12 +154,12 @@ launch ``presetn`` from a ``pclk`` register or time it on the flat netlist.
 
 A model also leaves out the following:
 
-- the paths between registers inside the block (the worst are +0.136 ns
-  setup at the slow corner and +0.055 ns hold at the fast corner, run 16,
-  and +0.114 ns and +0.052 ns with the fill at its worst, run 15),
+- the paths between registers inside the block (the worst are +0.147 ns
+  setup at the slow corner and +0.083 ns hold at the fast corner, run 20,
+  and +0.101 ns and +0.081 ns with the fill at its worst),
 - the bounded crossings between ``clk`` and ``pclk``,
 - all but the worst requirement of each port and clock edge, for example
-  mbist_en's check at ``u_core_regs.g_count[1]``'s clock gate (+1.189 ns),
+  mbist_en's worst check inside the block (+1.001 ns at the slow corner),
   which lies behind its worst register path (+0.960 ns),
 - the 5% derate of the block's constraints, which the model's arcs do not
   carry. Apply your own on-chip variation to the model.
@@ -215,8 +218,8 @@ layout rules, a recommended rule that the kit's deck checks). The block's
 own TopMetal1 pins are 75.6 um apart, so the chip's TopMetal2 lines can take
 any pitch that keeps these spaces.
 
-The static IR drop of the block is 0.080% on VDD (0.964 mV) and 0.063% on
-VSS at full load (run 16). That figure assumes ideal supplies at all 23
+The static IR drop of the block is 0.087% on VDD (1.046 mV) at full load
+(run 20). That figure assumes ideal supplies at all 23
 TopMetal1 pins of each net, so the drop in the chip's grid down to those
 pins comes on top and must be budgeted by the chip.
 
@@ -226,23 +229,24 @@ Power
 Power was measured at the typical corner (1.2 V, 25 C) on the routed
 netlist with its parasitics, the fill extracted as grounded metal, from the
 activity of three testbench runs (``make check-power``, layout of release
-1.2).
+1.3).
 
 ===================================  ========  ========  =========================
 Load                                 Cells     Macros    Activity
 ===================================  ========  ========  =========================
-Full load                            27.99 mW  13.16 mW  back-to-back tiles with the
+Full load                            27.64 mW  13.16 mW  back-to-back tiles with the
                                                          next patch written alongside
-Partial load, 42.7% of full          11.94 mW  1.82 mW   requests at 35% duty
-Idle, 9.4% of full                   2.64 mW   0.00 mW   clocks running, no traffic
+Partial load, 44.0% of full          12.17 mW  1.82 mW   requests at 35% duty
+Idle, 11.5% of full                  3.19 mW   0.00 mW   clocks running, no traffic
 ===================================  ========  ========  =========================
 
-The ratios count standard cells only, against bars of 45% and 15%.
-Release 1.0, without fill, drew 27.68 mW in its cells at full load, and
-release 1.1, with its sparser fill, 27.75 mW. The cells' leakage of
-0.055 mW includes the decap cells' 0.047 mW. The whole block draws 46.2 mW at full load, macros and leakage
-included, as sign-off extracts it without the fill (run 16). Of the flops,
-95.3% are behind clock gates.
+The ratios count standard cells only, against bars of 45% and 15%. The 49
+spare flops, which run on the clock trees without a clock gate, raise the
+idle figure from 9.4% in release 1.2 to 11.5% and the partial one from
+42.7% to 44.0%. The cells' leakage of 0.054 mW includes the decap cells'.
+The whole block draws 46.0 mW at full load, macros and leakage included, as
+sign-off extracts it without the fill (run 20). Of the design's flops,
+95.3% are behind clock gates, and 94.1% with the spare flops counted.
 
 Clocks, resets and modes
 ------------------------
@@ -282,10 +286,10 @@ Drive ``clk`` and ``pclk`` from the one scan clock in shift and in capture.
 The block times the two as one clock in the shift mode, with hold checked
 on every path between the domains, so a capture cycle that pulses both is
 safe if both ports see the edge together. At the fast corner, with the fill
-counted at its worst, the worst hold across the domains is +0.144 ns from
-``pclk`` to ``clk`` and +0.399 ns from ``clk`` to ``pclk``
-(``make fill-timing``, layout of release 1.2). So ``clk`` may reach the
-block at most 0.14 ns after ``pclk``, and ``pclk`` at most 0.39 ns after
+counted at its worst, the worst hold across the domains is +0.129 ns from
+``pclk`` to ``clk`` and +0.436 ns from ``clk`` to ``pclk``
+(``make fill-timing``, layout of release 1.3). So ``clk`` may reach the
+block at most 0.12 ns after ``pclk``, and ``pclk`` at most 0.43 ns after
 ``clk``, less the chip's own uncertainty.
 
 SRAM test port
@@ -314,10 +318,10 @@ Metal density and fill
 The block fills its own layers, so that no 800 um window inside the outline
 needs the chip's fill. Metal1 to Metal5 carry squares of 1 to 5 um (and
 Metal1 bars of 1 by 2.5 um between the rails of a row) at the kit's fill
-spacings, TopMetal1 the kit's generator's 5 by 10 um rectangles, and the
-band between the core and the outline Activ squares with GatPoly bars. The
-row gaps hold decap cells, 61,352 of them, which add Activ and Metal1 inside
-the rows and about 2.1 nF between the supplies. There is nothing on
+spacings, TopMetal1 squares of 10 and 5 um 3 um apart, and the band
+between the core and the outline Activ squares with GatPoly bars. The row
+gaps hold decap cells, 59,995 of them, which add Activ and Metal1 inside the
+rows and about 2.0 nF between the supplies. There is nothing on
 TopMetal2, which belongs to the chip. All fill lies in the GDS's top cell.
 
 The fill keeps the kit's fill spacing to every shape of its layer, and more
@@ -340,20 +344,20 @@ less than 0.30 ns of setup slack      layer and the layers above and below
 ``make density`` measures every layer of the final GDS over the outline
 and over every 800 um window wholly inside it, on a 10 um grid from either
 edge, macros included, and fails when a layer misses a bar. On the layout
-of release 1.2 (run 15):
+of release 1.3 (run 20):
 
 ==========  =======  =======================  =======================  ====================
 Layer       Outline  Lowest window            Highest window           Kit's rules, global
                                                                        and window
 ==========  =======  =======================  =======================  ====================
-Activ       38.6%    37.4% at (0, 0)          40.4% at (287, 360)      35 to 55%, 25 to 65%
-GatPoly     25.6%    23.3% at (0, 0)          27.4% at (610, 360)      at least 15%
-Metal1      41.4%    40.3% at (940, 10)       41.7% at (0, 370)        35 to 60%, 25 to 75%
-Metal2      36.6%    28.2% at (510, 130)      37.8% at (947, 372)      35 to 60%, 25 to 75%
-Metal3      37.0%    28.3% at (437, 122)      37.9% at (947, 372)      35 to 60%, 25 to 75%
-Metal4      39.7%    30.0% at (440, 122)      43.0% at (947, 370)      35 to 60%, 25 to 75%
-Metal5      48.3%    37.7% at (357, 122)      51.2% at (947, 2)        35 to 60%, 25 to 75%
-TopMetal1   25.1%    21.0% at (280, 100)      27.3% at (937, 12)       25 to 70%
+Activ       38.5%    37.3% at (0, 0)          40.2% at (287, 360)      35 to 55%, 25 to 65%
+GatPoly     25.4%    23.1% at (0, 0)          27.0% at (610, 360)      at least 15%
+Metal1      41.2%    40.2% at (840, 250)      41.5% at (0, 370)        35 to 60%, 25 to 75%
+Metal2      35.7%    27.4% at (437, 122)      36.7% at (947, 372)      35 to 60%, 25 to 75%
+Metal3      35.8%    27.1% at (490, 130)      36.3% at (947, 0)        35 to 60%, 25 to 75%
+Metal4      37.9%    28.3% at (350, 130)      40.1% at (947, 370)      35 to 60%, 25 to 75%
+Metal5      46.4%    35.9% at (350, 130)      49.2% at (947, 0)        35 to 60%, 25 to 75%
+TopMetal1   30.8%    26.4% at (190, 142)      32.8% at (940, 12)       25 to 70%
 TopMetal2   0.0%     0.0%                     0.0%                     the chip's
 ==========  =======  =======================  =======================  ====================
 
@@ -364,8 +368,9 @@ densest, and the highest at the east edge. Every layer meets its global
 minimum and maximum, and every window meets the kit's window minimum and
 maximum, so no window inside the outline needs the chip's fill and the chip
 has no shortfall of the block to make up outside it. TopMetal1 has no
-window rule and meets its global minimum by 0.1 point, so keep the chip's
-own TopMetal1 at or above 25% around the block.
+window rule and stands at 30.8%. The ECO took out fill on Metal2 and Metal3
+within 2 um of its new wires, 514 and 359 squares near the APB registers,
+which no lowest window holds.
 
 Sign-off's density rules stay off (``decks.density``), because they also
 judge TopMetal2, which the block leaves empty for the chip. The table above
@@ -399,7 +404,7 @@ leave it, and with the fill as grounded metal, which gives it the most. The
 flow times each mode and corner with the first for early paths and the
 second for late ones (``make fill-timing``), so the fill is counted at its
 worst on both sides of every check. Sign-off's timing is that of the layout
-without the fill, and runs 15 and 16 record both.
+without the fill, and runs 19 and 20 record both.
 
 Spare cells and metal-only ECOs
 -------------------------------
@@ -463,8 +468,9 @@ ERROR_COUNT was made to saturate by 19 spares of clusters c48, c27 and c34,
 no more than 162 um from the cells that each serves: an inverter and two
 NOR2 flag an addition that passes 0xFFFF, and eight OR2, five MUX2 and three
 XOR2 force the 16 bits of the total to one. Bits 4 and 5 are forced at the
-B1 input of their OAI21 drivers, since their data nets run on Metal4. 53
-nets were routed again on Metal2 and Metal3. Compared with the base's GDS
+B1 input of their OAI21 drivers, since their data nets run on Metal4. 52
+nets were routed again on Metal2 and Metal3, 19 of them new (sign-off's
+frozen check reports 53 nets rerouted). Compared with the base's GDS
 layer by layer, the ECO changes the Via1, Metal2, Via2 and Metal3 masks and
 holds every other mask, Metal1 included (each new Via1 lands inside a cell
 pin, so the Metal1 mask does not change, though sign-off's frozen check

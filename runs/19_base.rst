@@ -89,6 +89,8 @@ cores. While it ran, a change of a
 comment in a file that every stage reads made the flow rebuild the base
 from synthesis; the new final DEF had the same checksum as the one being
 signed off, and its GDS was streamed from it with the same fill. The
+clean clone of run 22 built the same final DEF and a GDS equal to it on
+every layer (``scripts/gds_layers.py``). The
 ``--record`` figures of this run are in ``signoff.csv`` under
 ``sterna_csc``; they were written back from the run's report after the
 working copy of that file had been reset.

@@ -46,8 +46,8 @@ The ECO stage
 ::
 
     eco: try 1 found no way into a pin of spare_c27_or2_0, which the next try leaves out
-    eco: 19 spares used, 53 nets to route
-    eco: 35566 nets frozen as fixed shapes
+    eco: 19 spares used, 52 nets to route
+    eco: 35567 nets frozen as fixed shapes
     eco: 0 routing violations, 0 antenna violations
     eco splice: fill removed near the new wires: Metal2 514, Metal3 359
     finish: 0 antenna violations
@@ -94,7 +94,9 @@ Sign-off
     SIGNOFF PASS sterna_csc_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
 The frozen check held the base layers, pins, pin order, outline and every
-layer from Via3 to TopMetal2. With Metal1 added to its list it failed on the
+layer from Via3 to TopMetal2. It counts 53 nets rerouted where the final DEF
+differs from the base's in 52 nets, 19 of them new, which are the nets that
+the stage routed. With Metal1 added to its list it failed on the
 43 new Via1 of the ECO, which it counts on Metal1 although their Metal1 lies
 inside the cells' pins. The whole run took 26 minutes on 12 cores, and its
 figures are in ``signoff.csv`` under ``sterna_csc_eco``.

@@ -57,6 +57,10 @@ Run  Inputs                     Stage       WNS slow  TNS    Hold      Overflow 
      with the fill
 20   commit 6d314a9, metal-     sign-off    +0.147    0      +0.083    n/a       0    559,931
      only ECO on run 19
+21   layout of run 20,          release     +0.147    0      +0.083    n/a       0    559,931
+     release run
+22   commit 5abd2c8, clean      sign-off    +0.147    0      +0.083    446       0    559,931
+     clone, base and ECO
 ===  =========================  ==========  ========  =====  ========  ========  ===  ========
 
 =====  ==============================
@@ -82,6 +86,8 @@ Run    Record
 18     ``17_release.rst``
 19     ``19_base.rst``
 20     ``20_eco.rst``
+21     ``21_release.rst``
+22     ``21_release.rst``
 =====  ==============================
 
 Slacks up to run 06 come from the flow's own extraction at nominal RC.
@@ -97,7 +103,9 @@ clone placed beside the locked limits, so that the lock check ran. Run 19 built
 and signed off the base of release 1.3, with spare cells, from the RTL of
 release 1.2, and run 20 signed off the metal-only ECO on it against the
 patched sources and the base. Run 19 is the layout in ``build/flow/final``,
-and run 20 the one in ``build/eco/flow/final``. ``signoff.csv`` holds the
+and run 20 the one in ``build/eco/flow/final``. Run 21 released the ECO
+layout, and run 22 rebuilt base and ECO from a clean clone beside the
+locked limits. ``signoff.csv`` holds the
 main figures of run 19 under ``sterna_csc`` and of run 20 under
 ``sterna_csc_eco``, which the record check compares with every later run of
 each configuration.
