@@ -1,0 +1,87 @@
+# STERNA-CSC color-flow scan converter, 150 MHz speed grade: limits from the
+# statement of work, with the core clock at 150 MHz. Same function, latency,
+# pins, pin order and outline as the 133 MHz grade, so it drops into the
+# same place on the chip.
+kind = "block"
+kit = "ihp-sg13g2"
+
+# ceiling: twice the planned 31,000 placed cells
+cells = 62000
+
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# core clock, 150 MHz in functional mode
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 6.666
+
+# APB clock, 50 MHz, asynchronous to the core clock
+[[timing.clock]]
+name = "pclk"
+modes = ["func"]
+period_ns = 20.0
+
+# scan shift at 25 MHz on every clock port
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+
+# core clock uncertainty in every mode: hold, setup
+[[timing.clock]]
+name = "clk"
+uncertainty_ns = [0.05, 0.225]
+
+# patch stream from the adjacent frame-memory DMA
+[[timing.port]]
+name = "patch_*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# pixel requests from the display compositor
+[[timing.port]]
+name = "req_*"
+modes = ["func"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+
+# results to the display compositor
+[[timing.port]]
+name = "res_*"
+modes = ["func"]
+output_ns = [0.0, 3.4]
+
+# APB register port
+[[timing.port]]
+name = "apb_*"
+modes = ["func"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# one pixel per cycle, sustained over the workload
+[[goal]]
+figure = "bench_pixels_per_kcycle"
+min = 1000
+
+# result latency at most 30 cycles
+[[goal]]
+figure = "bench_max_latency_cycles"
+max = 30
+
+# result latency constant over every run
+[[goal]]
+figure = "latency_spread_cycles"
+value = "bench_max_latency_cycles - bench_min_latency_cycles"
+max = 0
+
+# the outline of the 133 MHz grade: die of 1,746.72 x 1,171.80 um
+[[goal]]
+figure = "die_area_um2"
+max = 2046807
