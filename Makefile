@@ -6,20 +6,44 @@ DESIGN := sterna_csc
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
-SYNTH_DIR := build/synth
-FLOW_DIR := build/flow
+
+# Speed grade
+# f150, the 150 MHz grade, is built from the mainline sources in build/f150.
+# 133 is the base layout of release 1.3 in build: its function is that of
+# release 1.2, so it is built from a copy of the sources with the ECO's
+# source patch reversed (eco.mk), and its ECO layout carries the mainline's.
+GRADE ?= f150
+MAINLINE_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifeq ($(GRADE),f150)
+GRADE_DIR := build/f150
+GRADE_SDC_FILES := func flow/constraints/func_f150.sdc shift flow/constraints/shift_f150.sdc
+GRADE_RTL_FILES := $(MAINLINE_RTL_FILES)
+GRADE_FLOW_FILES := flow/config_f150.tcl
+SIGNOFF_CONFIG := signoff/sterna_csc_f150.toml
+GRADE_PERIOD_NS := 6.666
+else ifeq ($(GRADE),133)
+GRADE_DIR := build
+GRADE_SDC_FILES := func flow/constraints/func.sdc shift flow/constraints/shift.sdc
+GRADE_RTL_FILES := $(addprefix build/base/src/,$(MAINLINE_RTL_FILES))
+GRADE_FLOW_FILES :=
+SIGNOFF_CONFIG := signoff/sterna_csc.toml
+GRADE_PERIOD_NS := 7.5
+else
+$(error GRADE is f150 or 133, not $(GRADE))
+endif
+FLOW_GRADE := $(GRADE)
+SYNTH_DIR := $(GRADE_DIR)/synth
+FLOW_DIR := $(GRADE_DIR)/flow
 FINAL_DIR := $(FLOW_DIR)/final
 VIEW_DIR := $(FLOW_DIR)/views
 VIEW_MODELS := $(foreach corner,slow fast,$(DESIGN)_$(corner) $(DESIGN)_shift_$(corner))
 VIEW_FILES := $(VIEW_DIR)/$(DESIGN).lef $(VIEW_MODELS:%=$(VIEW_DIR)/%.lib) $(VIEW_MODELS:%=$(VIEW_DIR)/%_nofill.lib)
 
-ifndef RTL_FILES
-RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-endif
-FLOW_SDC_FILES ?= func flow/constraints/func.sdc shift flow/constraints/shift.sdc
+RTL_FILES ?= $(GRADE_RTL_FILES)
+FLOW_SDC_FILES ?= $(GRADE_SDC_FILES)
 # Every constraint file beside the modes' files, since they source shared ones
 SDC_INPUTS := $(sort $(foreach file,$(filter %.sdc,$(FLOW_SDC_FILES)),$(wildcard $(dir $(file))*.sdc)))
-export FLOW_HOME PDK_ROOT RTL_FILES FLOW_SDC_FILES FLOW_DIR
+export FLOW_HOME PDK_ROOT RTL_FILES FLOW_SDC_FILES FLOW_DIR SYNTH_DIR FLOW_GRADE
 
 .SECONDARY:
 .PHONY: all synth floorplan place cts route eco fill fill-timing timing-without-fill gds views ci-flow equivalence \
@@ -37,7 +61,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(basename $(@F)) changed"; fi
 endef
 
-FLOW_COMMON := flow/config.tcl flow/common.tcl tools/layout_options.tcl
+FLOW_COMMON := flow/config.tcl flow/common.tcl tools/layout_options.tcl $(GRADE_FLOW_FILES)
 
 # The kit's fill generator and the rule files that the fill reads
 FILL_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
@@ -58,7 +82,7 @@ fill: $(FLOW_DIR)/11_fill.odb
 gds: $(FINAL_DIR)/$(DESIGN).gds
 views: $(VIEW_FILES)
 
-$(SYNTH_DIR)/synth.inputs: $(RTL_FILES) tools/synth.tcl flow/config.tcl $(SDC_INPUTS) FORCE
+$(SYNTH_DIR)/synth.inputs: $(RTL_FILES) tools/synth.tcl flow/config.tcl $(GRADE_FLOW_FILES) $(SDC_INPUTS) FORCE
 	$(call stamp,$(RTL_FILES) $(FLOW_SDC_FILES))
 
 $(SYNTH_DIR)/$(DESIGN).v: $(SYNTH_DIR)/synth.inputs

@@ -2,7 +2,7 @@
 
 include tools/checks.mk
 
-CHECK_DIR := build/checks
+CHECK_DIR := $(GRADE_DIR)/checks
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Keep compiled Python out of the checkout

@@ -1,53 +1,57 @@
-# Metal-only ECO on the base layout
-# The base is built from rtl/ and the flow as they stand. An ECO is a patch of
-# the sources in eco/, applied to a copy, and a gate patch that the stage
-# flow/metal_eco.tcl maps onto the base's spare cells.
+# Metal-only ECO on the base layout of the 133 MHz grade
+# The base of release 1.3 carries the function of release 1.2. Its sources are
+# a copy of rtl/, tb/ and model/ with the ECO's source patch reversed: the
+# patch was made as the difference from the release 1.2 sources to the
+# mainline's, and the mainline has carried its function since. The ECO's
+# function is the mainline's, and a gate patch in eco/ maps it onto the
+# base's spare cells by the stage flow/metal_eco.tcl.
 
 ECO_NAME ?= error_count
 ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_FLOW_DIR := $(ECO_DIR)/flow
 ECO_SOURCE_PATCH := eco/$(ECO_NAME).patch
 ECO_GATE_PATCH := eco/$(ECO_NAME).tcl
-ECO_DESIGN := $(ECO_DIR)/design.json
-BASE_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-ECO_RTL_FILES := $(patsubst %,$(ECO_SRC)/%,$(BASE_RTL_FILES))
+ECO_RTL_FILES := $(MAINLINE_RTL_FILES)
+ECO_SDC_FILES := func flow/constraints/func.sdc shift flow/constraints/shift.sdc
+BASE_SRC := build/base/src
+BASE_DESIGN := build/base/design.json
 BASE_FLOW_DIR := build/flow
 BASE_FINAL_DEF := $(BASE_FLOW_DIR)/final/$(DESIGN).def
 
-.PHONY: eco eco-sources eco-synth eco-layout eco-cone eco-equivalence eco-masks eco-spares
+.PHONY: eco base-sources eco-synth eco-layout eco-cone eco-equivalence eco-masks eco-spares
 
-# Patch a copy of the sources
-eco-sources: $(ECO_DESIGN)
-$(ECO_DIR)/sources.inputs: $(ECO_SOURCE_PATCH) $(BASE_RTL_FILES) $(wildcard tb/*.sv model/*.py) design.json scripts/eco_design.py FORCE
+# The base's sources: the mainline with the ECO's source patch reversed
+base-sources: $(BASE_DESIGN)
+build/base/sources.inputs: $(ECO_SOURCE_PATCH) $(MAINLINE_RTL_FILES) $(wildcard tb/*.sv model/*.py) design.json scripts/eco_design.py FORCE
 	$(call stamp)
-$(ECO_DESIGN): $(ECO_DIR)/sources.inputs
-	@rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	@cp -r rtl tb model $(ECO_SRC)/
-	@patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_SOURCE_PATCH) \
-	  || { echo "eco: $(ECO_SOURCE_PATCH) does not apply"; exit 1; }
-	@$(PYTHON) scripts/eco_design.py --design design.json --sources $(ECO_SRC) --out $@
-	@echo "eco: sources patched by $(ECO_SOURCE_PATCH) in $(ECO_SRC)"
+$(BASE_DESIGN): build/base/sources.inputs
+	@rm -rf $(BASE_SRC)
+	@mkdir -p $(BASE_SRC)
+	@cp -r rtl tb model $(BASE_SRC)/
+	@patch -R -p1 -s --no-backup-if-mismatch -d $(BASE_SRC) < $(ECO_SOURCE_PATCH) \
+	  || { echo "eco: $(ECO_SOURCE_PATCH) does not reverse on the mainline"; exit 1; }
+	@$(PYTHON) scripts/eco_design.py --design design.json --sources $(BASE_SRC) --out $@
+	@echo "eco: base sources of release 1.3 (function of release 1.2) in $(BASE_SRC)"
+$(addprefix $(BASE_SRC)/,$(MAINLINE_RTL_FILES)): $(BASE_DESIGN) ;
 
-# Synthesize the patched RTL
+# Synthesize the mainline RTL at the 133 MHz grade's constraints
 eco-synth: $(ECO_SYNTH_DIR)/$(DESIGN).v
-$(ECO_SYNTH_DIR)/synth.inputs: $(ECO_DESIGN) tools/synth.tcl flow/config.tcl $(SDC_INPUTS) FORCE
-	$(call stamp,$(ECO_RTL_FILES) $(FLOW_SDC_FILES))
+$(ECO_SYNTH_DIR)/synth.inputs: $(ECO_RTL_FILES) tools/synth.tcl flow/config.tcl $(wildcard flow/constraints/*.sdc) FORCE
+	$(call stamp,$(ECO_RTL_FILES) $(ECO_SDC_FILES))
 $(ECO_SYNTH_DIR)/$(DESIGN).v: $(ECO_SYNTH_DIR)/synth.inputs
-	@echo "eco: synthesis of the patched RTL, log in $(ECO_SYNTH_DIR)/synth.log"
+	@echo "eco: synthesis of the mainline RTL, log in $(ECO_SYNTH_DIR)/synth.log"
 	@rm -rf $(ECO_SYNTH_DIR)/stages
-	@SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" $(RUN_SYNTH) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" FLOW_SDC_FILES="$(ECO_SDC_FILES)" FLOW_GRADE=133 \
+	  $(RUN_SYNTH) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 
 # Build the base, then lay out the ECO on it and write its views
 eco: eco-synth
-	@$(MAKE) --no-print-directory gds views
+	@$(MAKE) --no-print-directory GRADE=133 gds views
 	@$(MAKE) --no-print-directory eco-layout
 
 eco-layout: $(ECO_SYNTH_DIR)/$(DESIGN).v
-	@$(MAKE) --no-print-directory ECO_LAYOUT=1 FLOW_DIR=$(ECO_FLOW_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
+	@$(MAKE) --no-print-directory GRADE=133 ECO_LAYOUT=1 FLOW_DIR=$(ECO_FLOW_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
 	  FILL_FEOL=$(BASE_FLOW_DIR)/11_fill_feol.gds gds views
 
 ifdef ECO_LAYOUT
@@ -82,19 +86,19 @@ $(FLOW_DIR)/12_finish.odb: $(FLOW_DIR)/12_finish.inputs
 	@grep -h "^finish:" $(FLOW_DIR)/12_finish.log
 endif
 
-# Find the changed cone: the base's routed netlist against the patched RTL's
+# Find the changed cone: the base's routed netlist against the mainline RTL's
 # netlist, register by register
 # The proof must find a difference, and only at the framing error total.
 ECO_CHANGED ?= g_total.{1,3}2.{1,3}.total_q
 eco-cone: $(ECO_SYNTH_DIR)/$(DESIGN).v
 	@test -f $(BASE_FLOW_DIR)/12_finish.odb || { echo "eco: build the base first"; exit 1; }
-	@$(MAKE) --no-print-directory equivalence-difference RTL_FILES="$(ECO_SYNTH_DIR)/$(DESIGN).v" \
+	@$(MAKE) --no-print-directory GRADE=133 equivalence-difference RTL_FILES="$(ECO_SYNTH_DIR)/$(DESIGN).v" \
 	  EQUIVALENCE_NETLIST=$(BASE_FLOW_DIR)/12_finish.odb EQUIVALENCE_DIR=$(realpath $(ECO_DIR))/cone \
 	  EQUIVALENCE_CHANGED='$(ECO_CHANGED)' EQUIVALENCE_DROP='spare_c*_sdfrbp_*'
 
-# Prove the ECO layout's netlist equal to the patched RTL
+# Prove the ECO layout's netlist equal to the mainline RTL
 eco-equivalence: $(ECO_FLOW_DIR)/12_finish.odb
-	@$(MAKE) --no-print-directory equivalence-netlist RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	@$(MAKE) --no-print-directory GRADE=133 equivalence-netlist RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) \
 	  EQUIVALENCE_NETLIST=$(ECO_FLOW_DIR)/12_finish.odb EQUIVALENCE_DIR=$(realpath $(ECO_DIR))/equivalence
 
 # Compare the ECO's GDS with the base's, layer by layer, to name the masks it changes

@@ -1,7 +1,6 @@
 # Verification and sign-off targets
 
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG := signoff/sterna_csc.toml
 SIGNOFF_OUT := build/signoff
 
 .PHONY: model-accuracy cases-check function early signoff-slack signoff-full signoff-base signoff ci \
@@ -19,29 +18,31 @@ cases-check:
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
-# Run the bench, its coverage and mutants on the ECO's patched sources
-eco-function: eco-sources
+# Run the bench, its coverage and mutants at the 133 MHz grade's clock
+eco-function:
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only design,bench,coverage,mutants --out $(SIGNOFF_OUT)/eco_function
 
 # Hold the constraints of the placed design to their limits
 early: $(FLOW_DIR)/5_scan_stitch.odb
-	@echo "early: the base's placed layout $(FLOW_DIR)/5_scan_stitch.def, from the RTL in rtl/"
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_scan_stitch.def --out $(SIGNOFF_OUT)/early
+	@echo "early: the $(GRADE) grade's placed layout $(FLOW_DIR)/5_scan_stitch.def, from the RTL in $(sort $(dir $(RTL_FILES)))"
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_scan_stitch.def --out $(SIGNOFF_OUT)/early_$(GRADE)
 
 # Time the final layout between full runs
 signoff-slack:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical --out $(SIGNOFF_OUT)/slack
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical --out $(SIGNOFF_OUT)/slack_$(GRADE)
 
 # Sign off the final layout, then run the project's own checks
 signoff-full:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/sterna_csc
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(basename $(notdir $(SIGNOFF_CONFIG)))
 
-signoff-base: gds views
-	@scripts/ci_steps.sh signoff-full own-checks
+# The base layout of release 1.3 alone
+signoff-base:
+	@$(MAKE) --no-print-directory GRADE=133 gds views
+	@GRADE=133 scripts/ci_steps.sh signoff-full own-checks
 
 # Sign off the release: the metal-only ECO on the base, and its own checks
 ECO_SIGNOFF_CONFIG := signoff/sterna_csc_eco.toml
-ECO_CHECK_SETTINGS = FLOW_DIR=$(ECO_FLOW_DIR) CHECK_SYNTH_NETLIST=$(ECO_SYNTH_DIR)/$(DESIGN).v RTL_FILES="$(ECO_RTL_FILES)"
+ECO_CHECK_SETTINGS = GRADE=133 FLOW_DIR=$(ECO_FLOW_DIR) CHECK_SYNTH_NETLIST=$(ECO_SYNTH_DIR)/$(DESIGN).v RTL_FILES="$(ECO_RTL_FILES)"
 
 eco-signoff-full:
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/sterna_csc_eco
@@ -52,8 +53,18 @@ eco-signoff-slack:
 eco-own-checks:
 	@$(MAKE) --no-print-directory own-checks $(ECO_CHECK_SETTINGS)
 
-signoff: eco
-	@scripts/ci_steps.sh eco-signoff-full eco-own-checks
+# Both grades: release 1.3 (the ECO on its base) and the 150 MHz grade, each
+# with its own checks, even after the first fails
+.PHONY: signoff-133 signoff-f150
+signoff-133: eco
+	@GRADE=133 scripts/ci_steps.sh eco-signoff-full eco-own-checks
+
+signoff-f150:
+	@$(MAKE) --no-print-directory GRADE=f150 gds views
+	@GRADE=f150 scripts/ci_steps.sh signoff-full own-checks
+
+signoff:
+	@scripts/ci_steps.sh signoff-133 signoff-f150
 
 # Continuous integration
 ci:
@@ -78,7 +89,7 @@ skew-sim:
 	@failed=0; for run in $(SKEW_RUNS); do for seed in $(SKEW_SEEDS); do \
 	  plusargs="+test=$$(echo $$run | sed 's/+/ +/')"; \
 	  log=$(SKEW_DIR)/$$run.$$seed.log; \
-	  if $(call run_bench,$(SIM_KIT_MODELS) tests/skew/csc_sync.sv $(SKEW_RTL) tb/sterna_csc_tb.sv,$$seed,$$plusargs +period_ns=7.5) > $$log 2>&1 \
+	  if $(call run_bench,$(SIM_KIT_MODELS) tests/skew/csc_sync.sv $(SKEW_RTL) tb/sterna_csc_tb.sv,$$seed,$$plusargs +period_ns=$(GRADE_PERIOD_NS)) > $$log 2>&1 \
 	    && tail -1 $$log | grep -q "BENCH PASS"; then echo "skew: $$run, seed $$seed passed"; \
 	  else echo "skew: $$run, seed $$seed FAILED, see $$log"; failed=$$((failed + 1)); fi; \
 	done; done; \
@@ -109,7 +120,7 @@ activity-sim:
 	@failed=0; for run in $(ACTIVITY_RUNS); do \
 	  plusargs="+test=$$(echo $$run | sed 's/+/ +/')"; \
 	  log=$(ACTIVITY_DIR)/$$run.log; \
-	  if timeout $(ACTIVITY_TIMEOUT) $(call run_bench,$(SIM_KIT_MODELS) $(RTL_FILES) tb/sterna_csc_tb.sv tb/macro_activity.sv,1,$$plusargs +period_ns=7.5) > $$log 2>&1 \
+	  if timeout $(ACTIVITY_TIMEOUT) $(call run_bench,$(SIM_KIT_MODELS) $(RTL_FILES) tb/sterna_csc_tb.sv tb/macro_activity.sv,1,$$plusargs +period_ns=$(GRADE_PERIOD_NS)) > $$log 2>&1 \
 	    && grep -q "^BENCH PASS" $$log && grep -q "^macro activity: PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
 	    echo "activity: $$run passed"; \
 	  else echo "activity: $$run FAILED, see $$log"; failed=$$((failed + 1)); fi; \
@@ -145,3 +156,4 @@ activity-sim-fault:
 	done; \
 	if [ $$failed -ne 0 ]; then echo "activity fault: FAIL, $$failed mutants not shown caught"; exit 1; fi; \
 	echo "activity fault: PASS, every mutant caught"
+

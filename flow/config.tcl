@@ -10,7 +10,11 @@ set build_dir build/flow
 if {[info exists ::env(FLOW_DIR)]} {
   set build_dir $::env(FLOW_DIR)
 }
-set netlist build/synth/$design.v
+set synth_dir build/synth
+if {[info exists ::env(SYNTH_DIR)]} {
+  set synth_dir $::env(SYNTH_DIR)
+}
+set netlist $synth_dir/$design.v
 
 # Constraints by mode, the first mode is the main one
 set sdc_files [list func flow/constraints/func.sdc shift flow/constraints/shift.sdc]
@@ -193,3 +197,14 @@ set eco_hold_margin 0.05
 set eco_fill_allowance 0.05
 set eco_slew_margin 20
 set eco_cap_margin 20
+
+# Speed grade
+# The settings above are those of the 133 MHz grade. Another grade changes
+# them in a file of its own (make GRADE=...).
+set grade 133
+if {[info exists ::env(FLOW_GRADE)]} {
+  set grade $::env(FLOW_GRADE)
+}
+if {$grade ne "133"} {
+  source $flow_dir/config_$grade.tcl
+}

@@ -25,6 +25,7 @@ CORDIC_WIDTH = 22
 BANK_WORDS = 256
 MAX_BEAMS = 16
 MAX_CELLS = 64
+TOTAL_MAX = 0xFFFF
 
 
 def check_signed(value, width, name):
@@ -329,6 +330,25 @@ def split_patches(beats):
     return patches
 
 
+@dataclass
+class Totals:
+    patches: int = 0
+    tiles: int = 0
+    errors: int = 0
+
+    def add(self, patches=0, tiles=0, errors=0):
+        # Each step adds the difference of two 8-bit counts, and the error
+        # total holds at 0xFFFF until presetn
+        for count in (patches, tiles, errors):
+            assert 0 <= count < 256
+        self.patches = (self.patches + patches) & TOTAL_MAX
+        self.tiles = (self.tiles + tiles) & TOTAL_MAX
+        self.errors = min(self.errors + errors, TOTAL_MAX)
+
+    def registers(self):
+        return self.patches, self.tiles, self.errors
+
+
 class Block:
     def __init__(self, iterations=ITERATIONS, table=ANGLE_TABLE):
         assert 11 <= iterations <= 15
@@ -340,6 +360,7 @@ class Block:
         self.framing_errors = 0
         self.patches_ended = 0
         self.tiles_ended = 0
+        self.totals = Totals()
 
     def write_patch(self, patch, buffer):
         self.written[buffer] = set()
@@ -347,6 +368,7 @@ class Block:
         self.patches_ended += 1
         if not patch.valid:
             self.framing_errors += 1
+        self.totals.add(patches=1, errors=int(not patch.valid))
         if not patch.descriptor.legal():
             return
 
@@ -376,6 +398,7 @@ class Block:
 
         results = [pixel(x, y, geometry, descriptor, read, self.iterations, self.table) for x, y in requests]
         self.tiles_ended += 1
+        self.totals.add(tiles=1)
         return results
 
     def run(self, beats, geometries, requests):
@@ -436,6 +459,32 @@ def hand_checks():
     assert pixel(100, 120, geometry, Descriptor(4, 8, 0, 5), constant_reader(cells), 13) == (0, 0, 600)
 
 
+def total_checks():
+    # The framing set, then errors in steps of two up to 0xFFFF and over it
+    totals = Totals()
+    totals.add(patches=8, tiles=8, errors=5)
+    for _ in range((0xFFFD - 5) // 2):
+        totals.add(patches=2, errors=2)
+    assert totals.registers() == (0, 8, 0xFFFD), totals
+    totals.add(patches=2, errors=2)
+    assert totals.registers() == (2, 8, 0xFFFF), totals
+    totals.add(patches=2, errors=2)
+    assert totals.registers() == (4, 8, 0xFFFF), totals
+
+    # One step of 255 from far below, and the tile total wrapping
+    totals = Totals(tiles=0xFFFE, errors=0xFF80)
+    totals.add(tiles=3, errors=255)
+    assert totals.registers() == (0, 1, 0xFFFF), totals
+
+    # Every bare descriptor a framing error
+    block = Block()
+    bare = Patch(Descriptor(16, 64, 0, 0), [], False, "beat count")
+    for _ in range(TOTAL_MAX + 5):
+        block.write_patch(bare, 0)
+    assert block.framing_errors == TOTAL_MAX + 5
+    assert block.totals.registers() == (4, 0, 0xFFFF), block.totals
+
+
 def main():
     parser = argparse.ArgumentParser(description="STERNA-CSC reference model")
     parser.add_argument("--iterations", type=int, default=ITERATIONS, choices=range(11, 16))
@@ -445,6 +494,8 @@ def main():
     check_tables()
     print("checking hand-derived pixels")
     hand_checks()
+    print("checking event totals")
+    total_checks()
 
     iterations = arguments.iterations
     print(f"N = {iterations}, C = {cordic_cycles(iterations)}, S = {quotient_steps(iterations)}, "

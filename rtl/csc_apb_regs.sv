@@ -159,12 +159,23 @@ module csc_apb_regs (
     logic [7:0]  count_binary;
     logic [7:0]  reference_q;
     logic [15:0] total_q;
+    logic [16:0] sum;
+    logic [15:0] total_d;
 
     // Convert Gray to binary
     always_comb begin
       for (int i = 0; i < 8; i++) begin
         count_binary[i] = ^(count_gray[e] >> i);
       end
+    end
+
+    assign sum = {1'b0, total_q} + {9'd0, 8'(count_binary - reference_q)};
+
+    // Hold the error total at 0xFFFF, so that a link with many errors never reads small
+    if (e == 2) begin : g_saturate
+      assign total_d = sum[16] ? 16'hFFFF : sum[15:0];
+    end else begin : g_wrap
+      assign total_d = sum[15:0];
     end
 
     csc_clock_gate u_gate_total (
@@ -181,7 +192,7 @@ module csc_apb_regs (
       end else begin
         reference_q <= count_binary;
         if (!reload) begin
-          total_q <= total_q + {8'd0, 8'(count_binary - reference_q)};
+          total_q <= total_d;
         end
       end
     end

@@ -1,4 +1,4 @@
-# STERNA-CSC sign-off settings shared by the base layout and its ECOs
+# STERNA-CSC sign-off settings shared by both speed grades, the base layout and its ECOs
 
 # The shift mode drives both clock ports from the one tester clock
 related_clocks = [["clk", "pclk"]]
@@ -6,18 +6,7 @@ related_clocks = [["clk", "pclk"]]
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
-# Modes, functional first
-[[mode]]
-name = "func"
-sdc = ["flow/constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/constraints/shift.sdc"]
-
-# Timing bars of the project's own
-[timing]
-max_delay_ns = 7.5
+# Modes and the longest bound stand in each speed grade's settings.
 
 [[timing.clock]]
 name = "pclk"

@@ -1,7 +1,8 @@
 # STERNA-CSC sign-off configuration of the metal-only ECO
-# The patched sources and their netlist come from make eco, which builds the base first.
-include = ["signoff/sterna_csc.limits.toml", "signoff/sterna_csc_common.toml"]
-design = "build/eco/design.json"
+# The ECO's function is the mainline's (rtl/, tb/, model/); its netlist, of the
+# mainline RTL at 7.5 ns, comes from make eco, which builds the base first.
+include = ["signoff/sterna_csc.limits.toml", "signoff/sterna_csc_common.toml", "signoff/sterna_csc_133.toml"]
+design = "design.json"
 patience = 3
 
 [files]

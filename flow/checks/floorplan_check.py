@@ -29,11 +29,13 @@ class Check:
         print(f"{self.name}: {text}", flush=True)
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Settings of the flow, a later file's over an earlier one's."""
     settings = {}
     pattern = re.compile(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", re.M)
-    for name, value in pattern.findall(open(path).read()):
-        settings[name] = value.strip("{}").split()
+    for path in [paths] if isinstance(paths, str) else paths:
+        for name, value in pattern.findall(open(path).read()):
+            settings[name] = value.strip("{}").split()
     return settings
 
 
@@ -229,8 +231,16 @@ def check_outline(check, design, settings, sizes, start):
     placed = utilization(design["components"])
     check.note(f"core {width:.2f} x {height:.2f} um, starting utilization {100 * starting:.2f} %, "
                f"now {100 * placed:.2f} %")
-    check.expect(abs(starting - float(settings["target_utilization"][0])) <= 0.005,
-                 f"starting utilization {100 * starting:.2f} % is not 53 %")
+    # A frozen outline keeps its size, and only the netlist that froze it started at 53 %
+    if "frozen_sites" in settings:
+        sites = round(width / float(settings["site_width"][0]))
+        rows = round(height / row_height)
+        frozen = (int(settings["frozen_sites"][0]), int(settings["frozen_rows"][0]))
+        check.expect((sites, rows) == frozen, f"core of {sites} sites by {rows} rows, the frozen outline has "
+                     f"{frozen[0]} by {frozen[1]}")
+    else:
+        check.expect(abs(starting - float(settings["target_utilization"][0])) <= 0.005,
+                     f"starting utilization {100 * starting:.2f} % is not 53 %")
     check.expect(placed <= float(settings["max_utilization"][0]) / 100.0,
                  f"utilization {100 * placed:.2f} % over the limit")
     return core
@@ -490,7 +500,7 @@ def check_scan(check, design, settings):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", required=True, help="flow settings (Tcl)")
+    parser.add_argument("--settings", required=True, nargs="+", help="flow settings (Tcl), the grade's last")
     parser.add_argument("--pins", required=True, help="port order by edge")
     parser.add_argument("--lef", required=True, nargs="+", help="cell and macro LEF files")
     parser.add_argument("--start", required=True, help="DEF of the scan swap, for the starting utilization")

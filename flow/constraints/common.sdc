@@ -79,7 +79,7 @@ set_output_delay {*}$clk_outside -max $test_port_budget [get_ports {mbist_dout[*
 set_output_delay {*}$clk_outside -min 0.0 [get_ports {mbist_dout[*]}]
 
 # Bound crossings and asynchronous resets to one functional clk period
-set asynchronous_bound 7.5
+set asynchronous_bound $functional_period
 
 # Bound the crossings where the clocks are asynchronous
 # In the shift mode both clock ports carry the one tester clock, so paths

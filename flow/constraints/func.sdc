@@ -1,7 +1,11 @@
 # Functional mode
 
 # Set periods
-set clk_period 7.5
+# A speed grade sets functional_period before it reads this file.
+if {![info exists functional_period]} {
+  set functional_period 7.5
+}
+set clk_period $functional_period
 set pclk_period 20.0
 set tester_clock 0
 

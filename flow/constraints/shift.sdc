@@ -6,6 +6,11 @@
 set clk_period 40.0
 set pclk_period 40.0
 set tester_clock 1
+# The functional period bounds the crossings and resets (common.sdc). A speed
+# grade sets it before it reads this file.
+if {![info exists functional_period]} {
+  set functional_period 7.5
+}
 
 # Hold scan mode on, which bypasses the reset synchronizers and disables the
 # macros. scan_en stays free, so that shift and capture are both timed here.
