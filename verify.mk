@@ -69,6 +69,7 @@ signoff:
 # Continuous integration
 ci:
 	@scripts/ci_steps.sh model-accuracy cases-check function eco-function skew-sim skew-sim-fault activity-sim activity-sim-fault \
+	  mbist-idle-sim mbist-idle-sim-fault \
 	  ci-flow equivalence early
 
 # Reset runs with synchronizers that settle a cycle late at random
@@ -157,3 +158,62 @@ activity-sim-fault:
 	if [ $$failed -ne 0 ]; then echo "activity fault: FAIL, $$failed mutants not shown caught"; exit 1; fi; \
 	echo "activity fault: PASS, every mutant caught"
 
+# Idle streams at each rise of mbist_en
+# The 150 MHz grade gives the paths from mbist_en to the ready outputs two
+# cycles, which holds only while nothing is offered at the first edge that
+# samples mbist_en high. The checker binds itself to the top level, so the
+# bench runs unchanged and never names it.
+MBIST_IDLE_RUNS := workload partial idle edges velocity+seed=3 framing framing_beats core_reset+seed=5 \
+  apb_reset+seed=7 both_resets+seed=11 mbist registers
+MBIST_IDLE_DIR := build/mbist_idle
+MBIST_IDLE_PERIOD_NS := 6.666
+MBIST_IDLE_TIMEOUT := 120
+
+.PHONY: mbist-idle-sim mbist-idle-sim-fault
+mbist-idle-sim:
+	@mkdir -p $(MBIST_IDLE_DIR)
+	@failed=0; rises=0; for run in $(MBIST_IDLE_RUNS); do \
+	  plusargs="+test=$$(echo $$run | sed 's/+/ +/')"; \
+	  log=$(MBIST_IDLE_DIR)/$$run.log; \
+	  timeout $(MBIST_IDLE_TIMEOUT) $(call run_bench,$(SIM_KIT_MODELS) $(MAINLINE_RTL_FILES) tb/sterna_csc_tb.sv tb/mbist_idle.sv,1,$$plusargs +period_ns=$(MBIST_IDLE_PERIOD_NS)) > $$log 2>&1; \
+	  status=$$?; \
+	  summary=$$(grep "^mbist idle: \(PASS\|FAIL\)" $$log); \
+	  if [ -z "$$summary" ]; then \
+	    echo "mbist idle: $$run FAILED, no summary from the checker (exit $$status), see $$log"; failed=$$((failed + 1)); \
+	  elif [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $$log || grep -q "BENCH FAIL" $$log \
+	    || ! echo "$$summary" | grep -q "^mbist idle: PASS"; then \
+	    echo "mbist idle: $$run FAILED (exit $$status), $${summary#mbist idle: }, see $$log"; failed=$$((failed + 1)); \
+	  else \
+	    rises=$$((rises + $$(echo "$$summary" | sed -n 's/^mbist idle: PASS, \([0-9]*\) rise.*/\1/p'))); \
+	    echo "mbist idle: $$run passed, $${summary#mbist idle: PASS, }"; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "mbist idle: FAIL, $$failed runs failed"; exit 1; fi; \
+	if [ $$rises -eq 0 ]; then echo "mbist idle: FAIL, no run raised mbist_en, so nothing was checked"; exit 1; fi; \
+	echo "mbist idle: PASS, $$rises rises checked over $(words $(MBIST_IDLE_RUNS)) runs"
+
+# Show that the checker catches a patch offered at the rise of mbist_en
+# The copy of the bench offers patch 2 one cycle early in the SRAM test run,
+# where both buffers are full, so the bench itself still passes and only the
+# checker may fail the run.
+mbist-idle-sim-fault:
+	@rm -rf $(MBIST_IDLE_DIR)/fault
+	@mkdir -p $(MBIST_IDLE_DIR)/fault
+	@sed -f tests/mbist_idle/offer_at_rise.sed tb/sterna_csc_tb.sv > $(MBIST_IDLE_DIR)/fault/sterna_csc_tb.sv
+	@changed=$$(diff tb/sterna_csc_tb.sv $(MBIST_IDLE_DIR)/fault/sterna_csc_tb.sv | grep -c "^>"); \
+	  expected=$$(grep -c "^s" tests/mbist_idle/offer_at_rise.sed); \
+	  if [ $$changed -ne $$expected ]; then \
+	    echo "mbist idle fault: $$changed lines changed, $$expected expected, the script no longer applies"; exit 1; fi; \
+	  echo "mbist idle fault: bench copied with patch 2 offered at the rise, $$changed lines changed"
+	@log=$(MBIST_IDLE_DIR)/fault/mbist.log; \
+	  timeout $(MBIST_IDLE_TIMEOUT) $(call run_bench,$(SIM_KIT_MODELS) $(MAINLINE_RTL_FILES) $(MBIST_IDLE_DIR)/fault/sterna_csc_tb.sv tb/mbist_idle.sv,1,+test=mbist +period_ns=$(MBIST_IDLE_PERIOD_NS)) > $$log 2>&1; \
+	  status=$$?; \
+	  summary=$$(grep "^mbist idle: \(PASS\|FAIL\)" $$log); \
+	  first=$$(grep -m 1 "BENCH FAIL" $$log); \
+	  if [ -z "$$summary" ] || ! grep -q "^BENCH PASS" $$log; then \
+	    echo "mbist idle fault: FAIL, the run did not finish with the bench passing (exit $$status), see $$log"; exit 1; \
+	  elif [ $$status -eq 0 ] || ! echo "$$summary" | grep -q "^mbist idle: FAIL"; then \
+	    echo "mbist idle fault: FAIL, the patch offered at the rise was NOT caught, see $$log"; exit 1; \
+	  elif ! echo "$$first" | grep -q "^BENCH FAIL mbist idle: patch_valid 1, req_valid 0 at edge [0-9]*, the first that samples mbist_en high"; then \
+	    echo "mbist idle fault: FAIL, the run failed for another reason: $$first"; exit 1; fi; \
+	  echo "mbist idle fault: PASS, caught: $${first#BENCH FAIL mbist idle: }"; \
+	  echo "mbist idle fault: the checker ends with: $$summary"
