@@ -47,7 +47,7 @@ export FLOW_HOME PDK_ROOT RTL_FILES FLOW_SDC_FILES FLOW_DIR SYNTH_DIR FLOW_GRADE
 
 .SECONDARY:
 .PHONY: all synth floorplan place cts route eco fill fill-timing timing-without-fill gds views ci-flow equivalence \
-  equivalence-netlist equivalence-difference spare-report picture clean-flow FORCE
+  equivalence-netlist equivalence-difference spare-report spare-reach picture clean-flow FORCE
 all: gds
 
 # Flow, from synthesis to GDS
@@ -107,9 +107,9 @@ $(FLOW_DIR)/7_cts.inputs: $(FLOW_DIR)/6_place.odb flow/cts.tcl $(SDC_INPUTS) $(F
 	$(call stamp,$(FLOW_SDC_FILES))
 $(FLOW_DIR)/8_global_route.inputs: $(FLOW_DIR)/7_cts.odb flow/global_route.tcl $(SDC_INPUTS) $(FLOW_COMMON) FORCE
 	$(call stamp,$(FLOW_SDC_FILES))
-$(FLOW_DIR)/9_detail_route.inputs: $(FLOW_DIR)/8_global_route.odb flow/detail_route.tcl $(SDC_INPUTS) $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/9_detail_route.inputs: $(FLOW_DIR)/8_global_route.odb flow/detail_route.tcl flow/spare_pins.tcl $(SDC_INPUTS) $(FLOW_COMMON) FORCE
 	$(call stamp,$(FLOW_SDC_FILES))
-$(FLOW_DIR)/10_eco.inputs: $(FLOW_DIR)/9_detail_route.odb $(call corner_parasitics,9_detail_route) flow/eco.tcl $(SDC_INPUTS) $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/10_eco.inputs: $(FLOW_DIR)/9_detail_route.odb $(call corner_parasitics,9_detail_route) flow/eco.tcl flow/spare_pins.tcl $(SDC_INPUTS) $(FLOW_COMMON) FORCE
 	$(call stamp,$(FLOW_SDC_FILES))
 $(FLOW_DIR)/11_fill.inputs: $(FLOW_DIR)/10_eco.odb $(call corner_parasitics,10_eco) flow/decap.tcl flow/fill_plan.tcl flow/fill_settings.tcl \
   flow/fill.py flow/metal_fill.py flow/fill.tcl flow/stream_gds.py $(FILL_GENERATOR_FILES) $(FILL_RULE_FILES) $(SDC_INPUTS) $(FLOW_COMMON) FORCE
@@ -271,17 +271,28 @@ $(FLOW_DIR)/%.checked: $(FLOW_DIR)/%.odb $(FLOW_DIR)/2_scan_swap.odb flow/check_
 	@CHECK_STAGE=$* $(RUN_PNR) flow/check_flow.tcl > $(FLOW_DIR)/$*.check.log 2>&1; \
 	  status=$$?; grep "^check:" $(FLOW_DIR)/$*.check.log; \
 	  if [ $$status -ne 0 ]; then echo "flow: checks of $* failed (exit $$status)"; exit 1; fi
-	@$(PYTHON) flow/checks/floorplan_check.py --settings flow/config.tcl --pins flow/pins.txt \
+	@$(PYTHON) flow/checks/floorplan_check.py --settings flow/config.tcl $(GRADE_FLOW_FILES) --pins flow/pins.txt \
 	  --lef $(CHECK_LEFS) --start $(FLOW_DIR)/2_scan_swap.def --def $(FLOW_DIR)/$*.def --stitched \
 	  $(if $(filter 6_%,$*),--legal)
-	@$(PYTHON) flow/checks/spare_check.py --settings flow/config.tcl --lef $(CHECK_LEFS) --def $(FLOW_DIR)/$*.def --base
+	@$(PYTHON) flow/checks/spare_check.py --settings flow/config.tcl $(GRADE_FLOW_FILES) --lef $(CHECK_LEFS) --def $(FLOW_DIR)/$*.def --base
 	@touch $@
 
 # Report the spare cells of the final layout: clusters, reach, and what is used
 SPARE_CHECK_OPTIONS ?= --base
 spare-report: $(FINAL_DIR)/$(DESIGN).gds
-	@$(PYTHON) flow/checks/spare_check.py --settings flow/config.tcl --lef $(CHECK_LEFS) --def $(FINAL_DIR)/$(DESIGN).def \
+	@$(PYTHON) flow/checks/spare_check.py --settings flow/config.tcl $(GRADE_FLOW_FILES) --lef $(CHECK_LEFS) --def $(FINAL_DIR)/$(DESIGN).def \
 	  $(SPARE_CHECK_OPTIONS)
+
+# Try a new wire on every pin of every spare cell in the final layout
+# Every other net keeps its wires, as in a metal-only ECO, and the check fails
+# on a pin that no wire on the ECO's layers can reach.
+REACH_DIR := $(FLOW_DIR)/reach
+spare-reach: $(FLOW_DIR)/12_finish.odb
+	@mkdir -p $(REACH_DIR)
+	@echo "reach: trial routes on the spare pins of $(FLOW_DIR)/final/$(DESIGN).def, log in $(REACH_DIR)/spare_reach.log"
+	@REACH_DEF=$(FLOW_DIR)/final/$(DESIGN).def REACH_OUT=$(REACH_DIR) $(RUN_PNR) flow/checks/spare_reach.tcl \
+	  > $(REACH_DIR)/spare_reach.log 2>&1; status=$$?; grep -h "^reach:" $(REACH_DIR)/spare_reach.log; \
+	  if [ $$status -ne 0 ]; then tail -1 $(REACH_DIR)/spare_reach.log; echo "reach: FAIL (exit $$status)"; exit 1; fi
 
 ci-flow: $(FLOW_DIR)/5_scan_stitch.odb $(FLOW_DIR)/5_scan_stitch.checked
 

@@ -30,12 +30,29 @@ close $log
 puts "check: $unmatched constraints that match nothing"
 
 # Find unconstrained endpoints in every mode
+# Gated spare flops take no clock in function mode, so their own scan inputs
+# are untimed there, and are timed in the shift mode.
 foreach {mode file} $sdc_files {
   set_mode $mode
-  if {![check_setup -verbose -unconstrained_endpoints]} {
-    fault "unconstrained endpoints in mode $mode"
+  with_output_to_variable report { check_setup -verbose -unconstrained_endpoints }
+  set endpoints {}
+  set spares 0
+  foreach line [split $report \n] {
+    set pin [string trim $line]
+    if {$pin eq "" || ![string is space [string index $line 0]]} {
+      continue
+    }
+    if {[info exists spare_clock_gate] && $mode ne "shift" && [string match spare_c*_sdfrbp_*/SCD $pin]} {
+      incr spares
+      continue
+    }
+    lappend endpoints $pin
+  }
+  if {[llength $endpoints] || ![regexp {unconstrained endpoints|^\s*$} $report]} {
+    puts $report
+    fault "unconstrained endpoints in mode $mode: [lrange $endpoints 0 4]"
   } else {
-    puts "check: no unconstrained endpoint in mode $mode"
+    puts "check: no unconstrained endpoint in mode $mode, but for $spares gated spare flops' scan inputs"
   }
 }
 

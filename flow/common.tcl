@@ -38,7 +38,7 @@ proc read_constraints {{parasitics ""} {fill 0}} {
   }
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     foreach {mode file} $sdc_files {
-      read_sdc -mode $mode $file
+      read_mode_constraints $mode $file
     }
   }
 
@@ -157,9 +157,30 @@ proc reread_constraints {} {
   set ::clock_tree_built 1
   log_begin $build_dir/constraints_tree.log
   foreach {mode file} $sdc_files {
-    read_sdc -mode $mode $file
+    read_mode_constraints $mode $file
   }
   log_end
+}
+
+# Read a mode's constraints again, with the mode current where the grade asks
+# The files count port delays from the registers' mean clock arrival, which
+# the timer measures in the current mode. Gated spare flops take no clock in
+# function mode, where both enables of their gates are low, but the router's
+# timer does not follow the constant through a clock gate, so their gates'
+# clock arcs are cut in that mode first.
+proc read_mode_constraints {mode file} {
+  global sdc_mode_current sdc_files spare_clock_gate
+  if {[info exists sdc_mode_current] && $sdc_mode_current} {
+    set_mode $mode
+    if {[info exists spare_clock_gate] && $mode eq [lindex $sdc_files 0]} {
+      regsub -all {^sg13g2_|_[0-9]+$} [lindex $spare_clock_gate 0] {} kind
+      set gates [get_cells -quiet spare_c*_${kind}_*]
+      if {[llength $gates]} {
+        set_disable_timing -from CLK -to GCLK $gates
+      }
+    }
+  }
+  read_sdc -mode $mode $file
 }
 
 # Find the clock nets, from each clock port through buffers, inverters and clock gates

@@ -8,13 +8,36 @@ set reports $build_dir/reports
 file mkdir $reports
 
 # Route and check the rules
+set held {}
+if {[info exists spare_pin_keepout]} {
+  source [file join [file dirname [info script]] spare_pins.tcl]
+  set held [hold_spare_pins]
+}
 set start [clock seconds]
 detailed_route -output_drc $reports/9_detail_route_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route: detailed route took [expr {[clock seconds] - $start}] s, $violations violations"
 
-# Check antennas
+# Check antennas, and repair them with diodes where the routes break the rule
 set antennas [check_antennas -report_file $reports/9_detail_route_antennas.txt]
 puts "route: $antennas antenna violations"
+if {$antennas > 0} {
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  detailed_route -output_drc $reports/9_detail_route_drc.rpt -verbose 1
+  set violations [detailed_route_num_drvs]
+  set antennas [check_antennas -report_file $reports/9_detail_route_antennas.txt]
+  puts "route: after antenna repair $violations violations, $antennas antenna violations"
+}
+if {[llength $held]} {
+  release_spare_pins $held
+
+  # Mend what the held pins left, such as a wire too short beside one
+  if {$violations > 0} {
+    detailed_route -output_drc $reports/9_detail_route_drc.rpt -verbose 1
+    set violations [detailed_route_num_drvs]
+    set antennas [check_antennas -report_file $reports/9_detail_route_antennas.txt]
+    puts "route: with the spare pins released $violations violations, $antennas antenna violations"
+  }
+}
 
 save_stage 9_detail_route

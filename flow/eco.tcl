@@ -149,6 +149,11 @@ puts "eco: [dict size $rerouted] nets to route again"
 
 # Route the changed nets
 global_route -end_incremental
+set held {}
+if {[info exists spare_pin_keepout]} {
+  source [file join [file dirname [info script]] spare_pins.tcl]
+  set held [hold_spare_pins]
+}
 detailed_route -output_drc $reports/10_eco_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 
@@ -159,6 +164,9 @@ if {$antennas > 0} {
   detailed_route -output_drc $reports/10_eco_drc.rpt -verbose 1
   set violations [detailed_route_num_drvs]
   set antennas [check_antennas -report_file $reports/10_eco_antennas.txt]
+}
+if {[llength $held]} {
+  release_spare_pins $held
 }
 puts "eco: $violations router violations, $antennas antenna violations"
 

@@ -161,8 +161,13 @@ set clocks [lsort -unique $scan_clock_of_chain]
 foreach clock $clocks {
   set units($clock) {}
 }
+set spare_pattern spare_c*_[regsub -all {^sg13g2_|_[0-9]+$} $spare_flop {}]_*
 foreach inst $flops {
   if {[info exists is_follower($inst)]} {
+    continue
+  }
+  if {[info exists scan_spares_last] && [string match $spare_pattern [$inst getName]]} {
+    lappend spare_flop_units($clock_of($inst)) [list $inst]
     continue
   }
   set unit [list $inst]
@@ -200,6 +205,20 @@ foreach clock $clocks {
     incr done [llength $unit]
     if {$done >= ($index + 1) * $share} {
       incr index
+    }
+  }
+
+  # End the clock's chains with its spare flops, in runs along the same stripes
+  if {![info exists spare_flop_units($clock)]} {
+    continue
+  }
+  set ordered [serpentine $spare_flop_units($clock)]
+  set share [expr {double([llength $ordered]) / [llength $chains_of_clock]}]
+  for {set index 0} {$index < [llength $chains_of_clock]} {incr index} {
+    set first [expr {int(round($index * $share))}]
+    set last [expr {int(round(($index + 1) * $share)) - 1}]
+    foreach unit [lrange $ordered $first $last] {
+      lappend chain_flops([lindex $chains_of_clock $index]) {*}$unit
     }
   }
 }

@@ -116,6 +116,41 @@ foreach unit $spare_units {
   lappend points [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
 }
 
+# Keep clusters out of the macro channels and their mouths
+# A channel is the gap between two macros of one column, and its read and
+# write buses run along both macro edges. A grade that sets a clearance drops
+# every point within it of a channel.
+set channel_boxes {}
+if {[info exists spare_channel_clearance]} {
+  set clearance [dbu $spare_channel_clearance]
+  set macro_boxes {}
+  foreach inst [macro_instances] {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach lower $macro_boxes {
+    foreach upper $macro_boxes {
+      lassign $lower lx0 ly0 lx1 ly1
+      lassign $upper ux0 uy0 ux1 uy1
+      set gap [expr {$uy0 - $ly1}]
+      if {$lx0 == $ux0 && $gap > 0 && $gap < [dbu [expr {2 * $channel_min_height}]]} {
+        lappend channel_boxes [list [expr {$lx0 - $clearance}] [expr {$ly1 - $clearance}] \
+          [expr {$lx1 + $clearance}] [expr {$uy0 + $clearance}]]
+      }
+    }
+  }
+}
+proc near_channel {x y} {
+  global channel_boxes
+  foreach box $channel_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Make each cluster at its point
 set site_dbu [dbu $site_width]
 set row_dbu [dbu $row_height]
@@ -123,13 +158,19 @@ set scan_enable [[$block findBTerm $scan_enable_port] getNet]
 set clusters 0
 set spares 0
 set ties 0
+set gates 0
 set dropped {}
+set kept_out {}
 set clock_count [dict create]
 foreach point $points {
   lassign $point px py
   lassign [nearest_row $px $py] row distance
   if {$row eq "" || $distance > [dbu $spare_reach]} {
     lappend dropped [format "(%.0f, %.0f)" [microns $px] [microns $py]]
+    continue
+  }
+  if {[near_channel $px $py]} {
+    lappend kept_out [format "(%.0f, %.0f)" [microns $px] [microns $py]]
     continue
   }
   set name [format "spare_c%02d" $clusters]
@@ -159,12 +200,27 @@ foreach point $points {
     incr spares
 
     # Clock the flop as most of its neighbours, and leave its scan input to the chains
+    # Behind a clock gate of its own, the flop takes no clock in function mode,
+    # since one enable is tied low and the other is scan_en, so it shifts.
     if {$master_name eq $spare_flop} {
       set clock [nearby_clock $px $py]
       if {$clock eq ""} {
         error "spares: no clock near $name"
       }
-      [$inst findITerm CLK] connect [[$block findBTerm $clock] getNet]
+      set clock_net [[$block findBTerm $clock] getNet]
+      if {[info exists spare_clock_gate]} {
+        lassign $spare_clock_gate gate_master gate_tied gate_scan
+        regsub -all {^sg13g2_|_[0-9]+$} $gate_master {} gate_kind
+        set gate [make_inst $gate_master ${name}_${gate_kind}_0 $x $y]
+        advance $gate
+        incr gates
+        [$gate findITerm CLK] connect $clock_net
+        [$gate findITerm $gate_scan] connect $scan_enable
+        lappend inputs [$gate findITerm $gate_tied]
+        set clock_net [odb::dbNet_create $block ${name}_gclk]
+        [$gate findITerm GCLK] connect $clock_net
+      }
+      [$inst findITerm CLK] connect $clock_net
       [$inst findITerm SCE] connect $scan_enable
       lappend resets [$inst findITerm RESET_B]
       lappend inputs [$inst findITerm D]
@@ -209,6 +265,12 @@ foreach point $points {
 }
 puts [format "spares: %d clusters, %d spare cells and %d tie cells, dropped on macros %s" \
   $clusters $spares $ties [join $dropped ", "]]
+if {$gates} {
+  puts "spares: $gates spare flops behind a clock gate of their own, $gate_tied tied low and $gate_scan on $scan_enable_port"
+}
+if {[llength $kept_out]} {
+  puts "spares: kept out of the macro channels [join $kept_out {, }]"
+}
 dict for {clock count} $clock_count {
   puts "spares: $count spare flops on $clock"
 }

@@ -48,6 +48,7 @@ class Spares:
         self.tie_high = settings["tie_high"]
         self.flop = settings["spare_flop"][0]
         self.scan_flop = self.flop in settings["scan_pairs"][1::2]
+        self.gate, self.gate_tied, self.gate_scan = settings.get("spare_clock_gate", [None, None, None])
         self.cells = {}
         self.clusters = defaultdict(list)
         for name in self.components:
@@ -65,6 +66,9 @@ class Spares:
     def is_flop(self, name):
         return self.components[name]["master"] == self.flop
 
+    def is_gate(self, name):
+        return self.components[name]["master"] == self.gate
+
     def centre(self, name):
         return cell_centre(self.components[name], self.sizes)
 
@@ -73,7 +77,7 @@ class Spares:
 
     def tied_pins(self, master):
         """Inputs that a free spare of this master holds on a tie net."""
-        kept = {"CLK", "SCD", "SCE"} if master == self.flop else set()
+        kept = {"CLK", "SCD", "SCE"} if master == self.flop else {"CLK", self.gate_scan} if master == self.gate else set()
         return [pin for pin, way in self.cell_pins[master].items() if way == "INPUT" and pin not in kept]
 
     def inputs(self, name):
@@ -86,7 +90,7 @@ def cell_centre(component, sizes):
     return (x + width / 2, y + height / 2)
 
 
-def cluster_points(design, settings):
+def cluster_points(design, settings, sizes):
     """Grid points and unit medians that keep a cluster, in the order of their numbers."""
     origin_x, origin_y = (float(v) for v in settings["spare_origin"])
     pitch_x, pitch_y = (float(v) for v in settings["spare_pitch"])
@@ -113,11 +117,37 @@ def cluster_points(design, settings):
                            f"median of {unit}"))
 
     kept = []
+    channels = channel_boxes(design, settings, sizes, float(settings.get("spare_channel_clearance", ["0"])[0]))
     for x, y, what in points:
         gaps = [max(row[1] - y, y - row[1] - row_height, 0.0) for row in design["rows"] if row[0] <= x <= row[2]]
         if gaps and min(gaps) <= reach + 1e-6:
+            if "spare_channel_clearance" in settings and inside(channels, (x, y)):
+                continue
             kept.append((x, y, what))
     return kept
+
+
+def channel_boxes(design, settings, sizes, clearance):
+    """Gaps between two macros of one column, grown by a clearance."""
+    master = settings["macro_master"][0]
+    height = 2 * float(settings["channel_min_height"][0])
+    macros = []
+    for component in design["components"].values():
+        if component["master"] == master:
+            x, y = component["placed"]
+            width, tall = sizes[master]
+            macros.append((x, y, x + width, y + tall))
+    boxes = []
+    for lower in macros:
+        for upper in macros:
+            gap = upper[1] - lower[3]
+            if abs(lower[0] - upper[0]) < 1e-3 and 0 < gap < height:
+                boxes.append((lower[0] - clearance, lower[3] - clearance, lower[2] + clearance, upper[1] + clearance))
+    return boxes
+
+
+def inside(boxes, point):
+    return any(box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3] for box in boxes)
 
 
 def check_clusters(check, spares, design, settings):
@@ -126,9 +156,11 @@ def check_clusters(check, spares, design, settings):
     words = settings["spare_cluster"]
     for kind, count in zip(words[0::2], words[1::2]):
         wanted[cell_kind("sg13g2_" + kind)] = ("sg13g2_" + kind, int(count))
+    if spares.gate:
+        wanted[cell_kind(spares.gate)] = (spares.gate, 1)
 
     # Compare the clusters with the points and the list
-    points = cluster_points(design, settings)
+    points = cluster_points(design, settings, spares.sizes)
     names = [f"{n:02d}" for n in range(len(points))]
     check.expect(sorted(spares.clusters) == names,
                  f"clusters {', '.join('c' + n for n in sorted(spares.clusters))} found, "
@@ -174,22 +206,28 @@ def place_clusters(check, spares, points):
     return centres
 
 
-def check_rows(check, design, settings, centres, limit):
+def check_rows(check, design, settings, sizes, centres, limit, channel_limit):
     # Sample every row each 10 um and find the point farthest from a cluster
+    # Where the clusters keep out of the macro channels, the channels' rows are judged on their own.
     row_height = float(settings["row_height"][0])
-    worst = (0.0, None, None)
+    channels = channel_boxes(design, settings, sizes, 0.0) if "spare_channel_clearance" in settings else []
+    worst = {"rows": (0.0, None, None), "channel rows": (0.0, None, None)}
     for x0, y0, x1 in design["rows"]:
         y = y0 + row_height / 2
         for step in range(int((x1 - x0) / 10.0) + 1):
             x = min(x0 + 10.0 * step, x1)
             distance, cluster = min((math.dist((x, y), centre), cluster) for cluster, centre in centres.items())
-            if distance > worst[0]:
-                worst = (distance, (x, y), cluster)
-    distance, point, cluster = worst
-    check.note(f"farthest row point ({point[0]:.0f}, {point[1]:.0f}) um lies {distance:.0f} um from c{cluster} "
-               f"(at most {limit:.0f} um)")
-    check.expect(distance <= limit, f"row point ({point[0]:.0f}, {point[1]:.0f}) lies {distance:.0f} um "
-                 f"from the nearest cluster, over {limit:.0f} um")
+            where = "channel rows" if inside(channels, (x, y)) else "rows"
+            if distance > worst[where][0]:
+                worst[where] = (distance, (x, y), cluster)
+    for where, bar in (("rows", limit), ("channel rows", channel_limit)):
+        distance, point, cluster = worst[where]
+        if point is None:
+            continue
+        check.note(f"farthest point of the {where} ({point[0]:.0f}, {point[1]:.0f}) um lies {distance:.0f} um "
+                   f"from c{cluster} (at most {bar:.0f} um)")
+        check.expect(distance <= bar, f"point of the {where} ({point[0]:.0f}, {point[1]:.0f}) lies {distance:.0f} um "
+                     f"from the nearest cluster, over {bar:.0f} um")
 
 
 def walk(links, components, net):
@@ -277,8 +315,12 @@ def check_connections(check, spares, links, settings, base):
             else:
                 moved = True
 
-        # A spare scan flop drives its chain from Q, which is no use of it
+        # A spare scan flop drives its chain from Q, and a spare flop's gate its clock, which is no use of either
         outputs = [pins[pin] for pin in spares.pins(name, "OUTPUT") if pin in pins]
+        if spares.is_gate(name) and "GCLK" in pins:
+            flop = f"spare_c{cluster}_{cell_kind(spares.flop)}_0"
+            if [(inst, pin) for inst, pin in links.loads.get(pins["GCLK"], [])] == [(flop, "CLK")]:
+                outputs.remove(pins["GCLK"])
         if spares.is_flop(name) and spares.scan_flop and pins.get("Q") in outputs:
             if all(in_chain(links, spares.components, scan_masters, scan_out, inst, pin)
                    for inst, pin in walk(links, spares.components, pins["Q"])):
@@ -299,29 +341,28 @@ def check_flops(check, spares, links, settings):
     scan_enable = settings["scan_enable_port"][0]
     per_clock = Counter()
     for name in sorted(spares.cells):
-        if spares.is_tie(name) or not spares.is_flop(name):
+        if spares.is_tie(name) or not (spares.is_flop(name) or spares.is_gate(name)):
             continue
         pins = links.pins_of[name]
+        if spares.is_gate(name):
+            check_scan_enable(check, spares, links, name, spares.gate_scan, scan_enable)
+            continue
 
         # Trace the clock pin to its port, through buffers alone
         port, gates = links.clock_source(name)
         per_clock[str(port)] += 1
         check.expect(port in clocks, f"{name} CLK traces to {port}, not to {' or '.join(sorted(clocks))}")
-        check.expect(gates == 0, f"{name} CLK passes {gates} clock gates")
+        expected = 1 if spares.gate else 0
+        check.expect(gates == expected, f"{name} CLK passes {gates} clock gates, {expected} expected")
+        if spares.gate:
+            gate = links.driver.get(pins.get("CLK"), ("",))[0]
+            check.expect(gate == f"spare_c{spares.cells[name][0]}_{cell_kind(spares.gate)}_0",
+                         f"{name} CLK comes from {gate}, not from its cluster's clock gate")
         if not spares.scan_flop:
             continue
 
         # Hold a spare scan flop to the chains
-        net = pins.get("SCE")
-        for _ in range(32):
-            if net is None or net in links.port_of_net:
-                break
-            driver = links.driver.get(net)
-            if driver is None or not spares.components[driver[0]]["master"].startswith(REPEATERS):
-                break
-            net = links.pins_of[driver[0]].get("A")
-        check.expect(net is not None and links.port_of_net.get(net) == scan_enable,
-                     f"{name} SCE does not come from {scan_enable}")
+        check_scan_enable(check, spares, links, name, "SCE", scan_enable)
         net = pins.get("SCD")
         check.expect(net is not None and (net in links.driver or net in links.port_of_net),
                      f"{name} SCD is on no chain")
@@ -341,18 +382,37 @@ def check_flops(check, spares, links, settings):
                     check.expect(False, f"{name} {pin} reaches the scan data pin of {inst}")
 
 
+def check_scan_enable(check, spares, links, name, pin, scan_enable):
+    # Trace the pin to its port, through buffers alone
+    net = links.pins_of[name].get(pin)
+    for _ in range(32):
+        if net is None or net in links.port_of_net:
+            break
+        driver = links.driver.get(net)
+        if driver is None or not spares.components[driver[0]]["master"].startswith(REPEATERS):
+            break
+        net = links.pins_of[driver[0]].get("A")
+    check.expect(net is not None and links.port_of_net.get(net) == scan_enable,
+                 f"{name} {pin} does not come from {scan_enable}")
+
+
 def report_kinds(check, spares, used):
     # Count the spares of each kind, used and free
     total = Counter()
     taken = Counter()
+    gates = 0
     for name in spares.cells:
-        if not spares.is_tie(name):
+        if spares.is_gate(name):
+            gates += 1
+        elif not spares.is_tie(name):
             total[spares.kind(name)] += 1
             taken[spares.kind(name)] += name in used
     for kind in sorted(total):
         check.note(f"{kind:6s} {total[kind]:4d} spares, {taken[kind]:3d} used, {total[kind] - taken[kind]:4d} free")
     check.note(f"all    {sum(total.values()):4d} spares, {len(used):3d} used, "
                f"{sum(total.values()) - len(used):4d} free")
+    if gates:
+        check.note(f"{gates} clock gates of the spare flops besides")
 
 
 def report_units(check, spares, design, settings, sizes, used, reach):
@@ -360,7 +420,7 @@ def report_units(check, spares, design, settings, sizes, used, reach):
     gates = []
     flops = []
     for name in spares.cells:
-        if not spares.is_tie(name) and name not in used:
+        if not spares.is_tie(name) and not spares.is_gate(name) and name not in used:
             (flops if spares.is_flop(name) else gates).append(spares.centre(name))
     flop_masters = set(settings["scan_pairs"])
     units = defaultdict(list)
@@ -394,12 +454,14 @@ def report_units(check, spares, design, settings, sizes, used, reach):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", required=True, help="flow settings (Tcl)")
+    parser.add_argument("--settings", required=True, nargs="+", help="flow settings (Tcl), the grade's last")
     parser.add_argument("--lef", required=True, nargs="+", help="cell and macro LEF files")
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the layout")
     parser.add_argument("--base", action="store_true", help="the base layout, in which no spare may be used")
     parser.add_argument("--max-row-distance", type=float, default=180.0,
                         help="largest distance in um from a point of a row to the nearest cluster")
+    parser.add_argument("--max-channel-distance", type=float, default=650.0,
+                        help="the same in the macro channels, where the grade keeps clusters out of them")
     parser.add_argument("--reach", type=float, default=200.0, help="radius in um of the counts at each unit")
     args = parser.parse_args()
 
@@ -417,7 +479,7 @@ def main():
         else:
             points = check_clusters(check, spares, design, settings)
             centres = place_clusters(check, spares, points)
-            check_rows(check, design, settings, centres, args.max_row_distance)
+            check_rows(check, design, settings, sizes, centres, args.max_row_distance, args.max_channel_distance)
             used = check_connections(check, spares, links, settings, args.base)
             check_flops(check, spares, links, settings)
             report_kinds(check, spares, used)

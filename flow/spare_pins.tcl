@@ -1,0 +1,41 @@
+# Open pins of spare cells
+
+# Hold the layer above each open spare pin free while the base is routed
+# Nothing connects to these pins, so the router would otherwise run wires
+# straight over them and leave a later patch no way in.
+proc hold_spare_pins {} {
+  global spare_pin_keepout
+  set block [ord::get_db_block]
+  lassign $spare_pin_keepout layer_name margin
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set margin [dbu $margin]
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![string match spare_c* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] ne "NULL"} {
+        continue
+      }
+      set transform [$inst getTransform]
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+          set shape [odb::Rect]
+          $shape init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+          $transform apply $shape
+          lappend held [odb::dbObstruction_create $block $layer [expr {[$shape xMin] - $margin}] \
+            [expr {[$shape yMin] - $margin}] [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]]
+        }
+      }
+    }
+  }
+  puts "route: $layer_name held free over [llength $held] shapes of open spare pins"
+  return $held
+}
+
+proc release_spare_pins {held} {
+  foreach obstruction $held {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
