@@ -1,10 +1,7 @@
 # Synthesis of sterna_csc
 
 source flow/config.tcl
-set out_dir build/synth
-if {[info exists ::env(SYNTH_DIR)]} {
-  set out_dir $::env(SYNTH_DIR)
-}
+set out_dir $synth_dir
 set rtl_files $::env(RTL_FILES)
 set main_sdc [lindex $sdc_files 1]
 set_thread_count $threads
