@@ -50,3 +50,13 @@ check-topmetal2:
 check-utilization:
 	@$(PYTHON) scripts/checks/utilization.py --layout $(CHECK_LAYOUT) --synth $(CHECK_SYNTH_NETLIST) \
 	  --out $(CHECK_DIR)/utilization
+
+# Split the standard-cell power of the power check's runs by cell group
+# It reads the window VCDs that check-power leaves, so run that first.
+.PHONY: power-groups
+power-groups:
+	@POWER_LAYOUT=$(CHECK_LAYOUT) POWER_SPEF=$(CHECK_SPEF) POWER_RESULT=$(CHECK_DIR)/power/groups.txt \
+	  POWER_RUNS="$(foreach run,workload partial idle,$(run) $(CHECK_DIR)/power/$(run).window.vcd)" \
+	  $(RUN_PNR) scripts/power_groups.tcl > $(CHECK_DIR)/power/groups.log 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/power/groups.log; exit 1; }
+	@grep -h "^power_groups:" $(CHECK_DIR)/power/groups.log
