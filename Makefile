@@ -215,6 +215,15 @@ timing-without-fill: $(FLOW_DIR)/12_finish.odb $(call corner_parasitics,12_finis
 	  grep -h "^fill timing:" $(FLOW_DIR)/12_finish_nofill_$$scene.log; \
 	done
 
+# Report each macro's read path, the select stage after it, and its inputs with the fill
+.PHONY: sram-paths
+sram-paths: $(FLOW_DIR)/12_finish.odb $(call corner_parasitics,12_finish) $(call fill_parasitics,12_finish)
+	@for corner in slow fast; do \
+	  SRAM_CORNER=$$corner $(RUN_TIMING) flow/sram_paths.tcl > $(FLOW_DIR)/12_finish_sram_$$corner.log 2>&1 \
+	    || { tail -5 $(FLOW_DIR)/12_finish_sram_$$corner.log; exit 1; }; \
+	  grep -h "^sram:" $(FLOW_DIR)/12_finish_sram_$$corner.log; \
+	done
+
 # Stream the final layout, with the Activ and GatPoly fill
 FILL_FEOL ?= $(FLOW_DIR)/11_fill_feol.gds
 $(FLOW_DIR)/11_fill_feol.gds: $(FLOW_DIR)/11_fill.odb

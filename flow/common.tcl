@@ -173,8 +173,16 @@ proc read_mode_constraints {mode file} {
   if {[info exists sdc_mode_current] && $sdc_mode_current} {
     set_mode $mode
     if {[info exists spare_clock_gate] && $mode eq [lindex $sdc_files 0]} {
-      regsub -all {^sg13g2_|_[0-9]+$} [lindex $spare_clock_gate 0] {} kind
-      set gates [get_cells -quiet spare_c*_${kind}_*]
+      lassign $spare_clock_gate master tied_pin scan_pin
+      regsub -all {^sg13g2_|_[0-9]+$} $master {} kind
+      set gates {}
+      foreach gate [get_cells -quiet spare_c*_${kind}_*] {
+        # A patch that uses the flop ties the gate's scan enable pin high
+        set net [get_nets -quiet -of_objects [get_pins [get_full_name $gate]/$scan_pin]]
+        if {$net eq "" || ![string match spare_c*_high_* [get_full_name $net]]} {
+          lappend gates $gate
+        }
+      }
       if {[llength $gates]} {
         set_disable_timing -from CLK -to GCLK $gates
       }

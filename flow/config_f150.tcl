@@ -6,11 +6,11 @@
 # Spare cells
 # Each spare flop sits behind a clock gate of its own, with one enable tied
 # low through a tie cell of its cluster and the other on scan_en, so it
-# shifts in scan and takes no clock in function mode. A patch that uses the
-# flop ties the low enable high in metal. The cell ORs GATE and SCE, but the
-# timer takes GCLK as constant 0 whenever GATE is tied low, whatever SCE does,
-# which would leave the flops unclocked in the shift mode too. So scan_en
-# drives GATE and the tie drives SCE.
+# shifts in scan and takes no clock in function mode. The cell ORs GATE and
+# SCE, but sign-off's timer takes GCLK as constant whenever GATE is constant
+# 0, whatever SCE does, which would leave the flops unclocked in the shift
+# mode too. So scan_en drives GATE and the tie drives SCE, and a patch that
+# uses the flop moves GATE to the cluster's tie-high net in metal.
 set spare_clock_gate {sg13g2_slgcp_1 SCE GATE}
 # Keep clusters this far from every macro channel, so they stay off the
 # channels' read and write buses and out of their mouths.

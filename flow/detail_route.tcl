@@ -29,15 +29,12 @@ if {$antennas > 0} {
   puts "route: after antenna repair $violations violations, $antennas antenna violations"
 }
 if {[llength $held]} {
-  release_spare_pins $held
-
-  # Mend what the held pins left, such as a wire too short beside one
-  if {$violations > 0} {
-    detailed_route -output_drc $reports/9_detail_route_drc.rpt -verbose 1
-    set violations [detailed_route_num_drvs]
-    set antennas [check_antennas -report_file $reports/9_detail_route_antennas.txt]
-    puts "route: with the spare pins released $violations violations, $antennas antenna violations"
-  }
+  lassign [release_and_mend $held $violations $antennas $reports/9_detail_route_drc.rpt \
+    $reports/9_detail_route_antennas.txt] violations antennas
+  puts "route: with the spare pins released $violations violations, $antennas antenna violations"
+}
+if {$violations > 0 || $antennas > 0} {
+  error "route: $violations violations and $antennas antenna violations left"
 }
 
 save_stage 9_detail_route

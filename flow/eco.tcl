@@ -166,9 +166,13 @@ if {$antennas > 0} {
   set antennas [check_antennas -report_file $reports/10_eco_antennas.txt]
 }
 if {[llength $held]} {
-  release_spare_pins $held
+  lassign [release_and_mend $held $violations $antennas $reports/10_eco_drc.rpt $reports/10_eco_antennas.txt] \
+    violations antennas
 }
 puts "eco: $violations router violations, $antennas antenna violations"
+if {$violations > 0 || $antennas > 0} {
+  error "eco: the repaired layout is not routed clean"
+}
 
 # Fill the rows again
 filler_placement $filler_cells

@@ -39,3 +39,15 @@ proc release_spare_pins {held} {
     odb::dbObstruction_destroy $obstruction
   }
 }
+
+# Release the held pins and mend what they left, such as a wire too short beside one
+# Returns the router's violations and the antenna violations after the mend.
+proc release_and_mend {held violations antennas drc_report antenna_report} {
+  release_spare_pins $held
+  if {$violations > 0} {
+    detailed_route -output_drc $drc_report -verbose 1
+    set violations [detailed_route_num_drvs]
+    set antennas [check_antennas -report_file $antenna_report]
+  }
+  return [list $violations $antennas]
+}

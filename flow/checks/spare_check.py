@@ -335,7 +335,7 @@ def check_connections(check, spares, links, settings, base):
     return used
 
 
-def check_flops(check, spares, links, settings):
+def check_flops(check, spares, links, settings, base):
     clocks = set(settings["scan_clock_of_chain"])
     scan_masters = set(settings["scan_pairs"][1::2])
     scan_enable = settings["scan_enable_port"][0]
@@ -345,7 +345,12 @@ def check_flops(check, spares, links, settings):
             continue
         pins = links.pins_of[name]
         if spares.is_gate(name):
-            check_scan_enable(check, spares, links, name, spares.gate_scan, scan_enable)
+            # A patch that uses the flop ties the gate's scan enable pin high
+            if pins.get(spares.gate_scan) == f"spare_c{spares.cells[name][0]}_high_0":
+                check.note(f"{name} {spares.gate_scan} tied high, so its flop takes the clock in function mode")
+                check.expect(not base, f"{name} is enabled in the base layout")
+            else:
+                check_scan_enable(check, spares, links, name, spares.gate_scan, scan_enable)
             continue
 
         # Trace the clock pin to its port, through buffers alone
@@ -481,7 +486,7 @@ def main():
             centres = place_clusters(check, spares, points)
             check_rows(check, design, settings, sizes, centres, args.max_row_distance, args.max_channel_distance)
             used = check_connections(check, spares, links, settings, args.base)
-            check_flops(check, spares, links, settings)
+            check_flops(check, spares, links, settings, args.base)
             report_kinds(check, spares, used)
             report_units(check, spares, design, settings, sizes, used, args.reach)
     except Exception as error:
