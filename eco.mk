@@ -18,12 +18,15 @@ BASE_SRC := build/base/src
 BASE_DESIGN := build/base/design.json
 BASE_FLOW_DIR := build/flow
 BASE_FINAL_DEF := $(BASE_FLOW_DIR)/final/$(DESIGN).def
+# Checksums of the base's RTL, bench and model, those of release 1.2 (commit
+# 5f96c1d), written by make base-sources-sum from a copy of that commit
+BASE_SOURCES_SUM := eco/base_sources.sha256
 
 .PHONY: eco base-sources eco-synth eco-layout eco-cone eco-equivalence eco-masks eco-spares
 
 # The base's sources: the mainline with the ECO's source patch reversed
 base-sources: $(BASE_DESIGN)
-build/base/sources.inputs: $(ECO_SOURCE_PATCH) $(MAINLINE_RTL_FILES) $(wildcard tb/*.sv model/*.py) design.json scripts/eco_design.py FORCE
+build/base/sources.inputs: $(ECO_SOURCE_PATCH) $(BASE_SOURCES_SUM) $(MAINLINE_RTL_FILES) $(wildcard tb/*.sv model/*.py) design.json scripts/eco_design.py FORCE
 	$(call stamp)
 $(BASE_DESIGN): build/base/sources.inputs
 	@rm -rf $(BASE_SRC)
@@ -31,9 +34,22 @@ $(BASE_DESIGN): build/base/sources.inputs
 	@cp -r rtl tb model $(BASE_SRC)/
 	@patch -R -p1 -s --no-backup-if-mismatch -d $(BASE_SRC) < $(ECO_SOURCE_PATCH) \
 	  || { echo "eco: $(ECO_SOURCE_PATCH) does not reverse on the mainline"; exit 1; }
+	@cd $(BASE_SRC) && sha256sum --quiet -c $(CURDIR)/$(BASE_SOURCES_SUM) \
+	  || { echo "eco: the reversed sources are not those of the base (release 1.2), see $(BASE_SOURCES_SUM)"; exit 1; }
 	@$(PYTHON) scripts/eco_design.py --design design.json --sources $(BASE_SRC) --out $@
 	@echo "eco: base sources of release 1.3 (function of release 1.2) in $(BASE_SRC)"
 $(addprefix $(BASE_SRC)/,$(MAINLINE_RTL_FILES)): $(BASE_DESIGN) ;
+
+# Write the checksums of the base's sources from the commit of release 1.2
+# The base's design description names them: the RTL, the bench and the model.
+BASE_SOURCES_COMMIT := 5f96c1d
+.PHONY: base-sources-sum
+base-sources-sum:
+	@rm -rf build/base/release
+	@mkdir -p build/base/release
+	@git archive $(BASE_SOURCES_COMMIT) $(MAINLINE_RTL_FILES) tb/sterna_csc_tb.sv model/csc_model.py | tar -x -C build/base/release
+	@cd build/base/release && sha256sum $(MAINLINE_RTL_FILES) tb/sterna_csc_tb.sv model/csc_model.py > $(CURDIR)/$(BASE_SOURCES_SUM)
+	@echo "eco: $(BASE_SOURCES_SUM) written from commit $(BASE_SOURCES_COMMIT)"
 
 # Synthesize the mainline RTL at the 133 MHz grade's constraints
 eco-synth: $(ECO_SYNTH_DIR)/$(DESIGN).v
