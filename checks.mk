@@ -38,7 +38,8 @@ check-reset-x:
 	@$(PYTHON) scripts/checks/reset_x.py --layout $(CHECK_LAYOUT) --out $(CHECK_DIR)/reset_x
 
 check-power:
-	@$(PYTHON) scripts/checks/power.py --layout $(CHECK_LAYOUT) --spef "$(CHECK_SPEF)" --out $(CHECK_DIR)/power
+	@$(PYTHON) scripts/checks/power.py --layout $(CHECK_LAYOUT) --spef "$(CHECK_SPEF)" --period-ns $(GRADE_PERIOD_NS) \
+	  --out $(CHECK_DIR)/power
 
 check-clocks:
 	@$(PYTHON) scripts/checks/clocks.py --layout $(CHECK_LAYOUT) --spef-slow $(CHECK_SPEF_SLOW) \

@@ -24,6 +24,7 @@ def parse_args():
     parser.add_argument("--layout", required=True, help="routed database or DEF")
     parser.add_argument("--spef", default="", help="its parasitics; empty to estimate them from placement")
     parser.add_argument("--out", required=True, help="folder of the check's files")
+    parser.add_argument("--period-ns", type=float, required=True, help="clk period of the bench runs")
     return parser.parse_args()
 
 
@@ -88,8 +89,8 @@ def body(check):
     netlist = write_netlist(layout, out / "netlist.v", check)
     files = write_file_list(out / "files.f", kit_models() + [netlist, ROOT / "tb/sterna_csc_tb.sv"])
     for run in RUNS:
-        (out / f"{run}.args").write_text(f"+test={run}\n")
-    check.say(f"simulating the runs {', '.join(RUNS)} on the netlist, with a VCD each")
+        (out / f"{run}.args").write_text(f"+test={run}\n+period_ns={args.period_ns:g}\n")
+    check.say(f"simulating the runs {', '.join(RUNS)} on the netlist at clk {args.period_ns:g} ns, with a VCD each")
     with concurrent.futures.ThreadPoolExecutor(max_workers=len(RUNS)) as pool:
         power = dict(pool.map(lambda run: measure_run(check, files, out, layout, spef, run), RUNS))
     for run in RUNS:
