@@ -39,8 +39,10 @@ VIEW_DIR := $(FLOW_DIR)/views
 VIEW_MODELS := $(foreach corner,slow fast,$(DESIGN)_$(corner) $(DESIGN)_shift_$(corner))
 VIEW_FILES := $(VIEW_DIR)/$(DESIGN).lef $(VIEW_MODELS:%=$(VIEW_DIR)/%.lib) $(VIEW_MODELS:%=$(VIEW_DIR)/%_nofill.lib)
 
-RTL_FILES ?= $(GRADE_RTL_FILES)
-FLOW_SDC_FILES ?= $(GRADE_SDC_FILES)
+# Taken from the grade, not from the environment, since a make that runs
+# another grade exports its own; a command line still names others.
+RTL_FILES := $(GRADE_RTL_FILES)
+FLOW_SDC_FILES := $(GRADE_SDC_FILES)
 # Every constraint file beside the modes' files, since they source shared ones
 SDC_INPUTS := $(sort $(foreach file,$(filter %.sdc,$(FLOW_SDC_FILES)),$(wildcard $(dir $(file))*.sdc)))
 export FLOW_HOME PDK_ROOT RTL_FILES FLOW_SDC_FILES FLOW_DIR SYNTH_DIR FLOW_GRADE
@@ -201,7 +203,7 @@ FILL_SCENES := func_slow func_fast shift_slow shift_fast
 FILL_TIMING := $(FILL_SCENES:%=$(FLOW_DIR)/12_finish_fill_%.timing)
 fill-timing: $(FILL_TIMING)
 $(FILL_TIMING): $(FLOW_DIR)/12_finish_fill_%.timing: $(FLOW_DIR)/12_finish.odb $(call corner_parasitics,12_finish) \
-  $(call fill_parasitics,12_finish) flow/fill_timing.tcl $(SDC_INPUTS) $(FLOW_COMMON)
+  $(call fill_parasitics,12_finish) flow/fill_timing.tcl flow/final_session.tcl $(SDC_INPUTS) $(FLOW_COMMON)
 	@echo "flow: $* timing with the fill, log in $(FLOW_DIR)/12_finish_fill_$*.log"
 	@FILL_SCENE=$* $(RUN_TIMING) flow/fill_timing.tcl > $(FLOW_DIR)/12_finish_fill_$*.log 2>&1 \
 	  || { grep "^fill timing:" $(FLOW_DIR)/12_finish_fill_$*.log; tail -5 $(FLOW_DIR)/12_finish_fill_$*.log; exit 1; }
@@ -296,7 +298,7 @@ spare-report: $(FINAL_DIR)/$(DESIGN).gds
 # Every other net keeps its wires, as in a metal-only ECO, and the check fails
 # on a pin that no wire on the ECO's layers can reach.
 REACH_DIR := $(FLOW_DIR)/reach
-spare-reach: $(FLOW_DIR)/12_finish.odb
+spare-reach: $(FLOW_DIR)/12_finish.odb flow/checks/spare_reach.tcl flow/eco_wires.tcl
 	@mkdir -p $(REACH_DIR)
 	@echo "reach: trial routes on the spare pins of $(FLOW_DIR)/final/$(DESIGN).def, log in $(REACH_DIR)/spare_reach.log"
 	@REACH_DEF=$(FLOW_DIR)/final/$(DESIGN).def REACH_OUT=$(REACH_DIR) $(RUN_PNR) flow/checks/spare_reach.tcl \

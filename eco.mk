@@ -72,7 +72,7 @@ eco-layout: $(ECO_SYNTH_DIR)/$(DESIGN).v
 
 ifdef ECO_LAYOUT
 # The final stage of an ECO layout is the metal-only ECO on the base's final DEF
-$(FLOW_DIR)/12_finish.inputs: $(BASE_FINAL_DEF) $(ECO_GATE_PATCH) flow/metal_eco.tcl flow/eco_settings.tcl flow/eco_splice.py \
+$(FLOW_DIR)/12_finish.inputs: $(BASE_FINAL_DEF) $(ECO_GATE_PATCH) flow/metal_eco.tcl flow/eco_wires.tcl flow/eco_settings.tcl flow/eco_splice.py \
   flow/eco_finish.tcl eco/base_layout.sha256 \
   $(FLOW_COMMON) FORCE
 	$(call stamp)

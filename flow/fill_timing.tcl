@@ -1,6 +1,7 @@
 # Timing of the filled layout, one mode and corner a session
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] final_session.tcl]
 
 set scene $::env(FILL_SCENE)
 lassign [split $scene _] mode corner
@@ -13,30 +14,8 @@ if {![dict exists $sdc_files $mode]} {
 set reports $build_dir/reports
 file mkdir $reports
 
-# Read the final layout at the corner
-foreach library [scene_libraries $corner] {
-  read_liberty $library
-}
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $macro_lef
-read_def $build_dir/12_finish.def
-
-# Read the parasitics with the fill bounded from both sides
-# Early paths take the parasitics without the fill, late paths those with the
-# fill grounded, so each check sees the floating fill at its worst.
-if {$bound} {
-  read_spef -min $build_dir/12_finish_$corner.spef
-  read_spef -max $build_dir/12_finish_${corner}_fill.spef
-} else {
-  read_spef $build_dir/12_finish_$corner.spef
-}
-
-# Read the mode's constraints once the parasitics are in
-# Port delays count from the register nearest the mean clock arrival, which
-# the constraints find from the extracted tree, as sign-off does.
-set clock_tree_built 1
-read_sdc [dict get $sdc_files $mode]
+# Read the final layout at the corner, and the mode's constraints
+read_final_layout $mode $corner $bound
 
 # Check the scene against the repair margins
 set setup [sta::worst_slack -max]

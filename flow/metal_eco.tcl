@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] eco_settings.tcl]
 source [file join [file dirname [info script]] .. tools layout_options.tcl]
+source [file join [file dirname [info script]] eco_wires.tcl]
 set_thread_count $threads
 
 set patch $::env(ECO_PATCH)
@@ -49,26 +50,6 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
-# List a wire's shapes: each a via with its layers and place, or a box on a layer
-proc wire_shapes {wire} {
-  set found {}
-  set shapes [odb::dbWireShapeItr]
-  $shapes begin $wire
-  set shape [odb::dbShape]
-  while {[$shapes next $shape]} {
-    set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      lappend found [list via $via [list [$via getBottomLayer] [$via getTopLayer]] [$shape getViaXY] $box]
-    } else {
-      lappend found [list box [$shape getTechLayer] [list [$shape getTechLayer]] {} $box]
-    }
-  }
-  return $found
-}
 
 # Tell whether a net of the base has wires above the ECO's layers
 proc eco_held {name} {
@@ -225,18 +206,7 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || $wire eq "NULL"} {
     continue
   }
-  set swire [odb::dbSWire_create $net ROUTED]
-  foreach shape [wire_shapes $wire] {
-    lassign $shape kind object layers place box
-    if {$kind eq "via"} {
-      odb::dbSBox_create $swire $object {*}$place NONE
-    } else {
-      odb::dbSBox_create $swire $object {*}$box NONE
-    }
-  }
-  odb::dbWire_destroy $wire
-  $net setSpecial
-  lappend frozen_wires $swire
+  lappend frozen_wires [freeze_wire $net]
   incr frozen
 }
 puts "eco: $frozen nets frozen as fixed shapes"

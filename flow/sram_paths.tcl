@@ -1,6 +1,7 @@
 # SRAM paths of the final layout, one corner a session
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] final_session.tcl]
 
 set corner $::env(SRAM_CORNER)
 set mode [lindex $sdc_files 0]
@@ -8,17 +9,7 @@ set reports $build_dir/reports
 file mkdir $reports
 
 # Read the final layout at the corner, with the fill bounded from both sides
-foreach library [scene_libraries $corner] {
-  read_liberty $library
-}
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $macro_lef
-read_def $build_dir/12_finish.def
-read_spef -min $build_dir/12_finish_$corner.spef
-read_spef -max $build_dir/12_finish_${corner}_fill.spef
-set clock_tree_built 1
-read_sdc [dict get $sdc_files $mode]
+read_final_layout $mode $corner 1
 
 # Take the worst slack of a search at once, since the next search frees its paths
 proc worst {args} {

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] .. config.tcl]
 source [file join [file dirname [info script]] .. eco_settings.tcl]
+source [file join [file dirname [info script]] .. eco_wires.tcl]
 # Run on four threads, since the check often runs beside a flow stage
 set_thread_count 4
 
@@ -33,26 +34,6 @@ foreach fill $fills {
 }
 puts "reach: $def_file, [llength $fills] fill shapes removed"
 
-# List a wire's shapes: each a via with its layers and place, or a box on a layer
-proc wire_shapes {wire} {
-  set found {}
-  set shapes [odb::dbWireShapeItr]
-  $shapes begin $wire
-  set shape [odb::dbShape]
-  while {[$shapes next $shape]} {
-    set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      lappend found [list via $via [list [$via getBottomLayer] [$via getTopLayer]] [$shape getViaXY] $box]
-    } else {
-      lappend found [list box [$shape getTechLayer] [list [$shape getTechLayer]] {} $box]
-    }
-  }
-  return $found
-}
 
 proc iterm_of {key} {
   global block
@@ -171,17 +152,7 @@ foreach net [$block getNets] {
     }
     continue
   }
-  set swire [odb::dbSWire_create $net ROUTED]
-  foreach shape [wire_shapes $wire] {
-    lassign $shape kind object layers place box
-    if {$kind eq "via"} {
-      odb::dbSBox_create $swire $object {*}$place NONE
-    } else {
-      odb::dbSBox_create $swire $object {*}$box NONE
-    }
-  }
-  odb::dbWire_destroy $wire
-  $net setSpecial
+  freeze_wire $net
   incr frozen
 }
 puts "reach: $frozen nets frozen as fixed shapes"
