@@ -61,7 +61,7 @@ signoff-133: eco
 
 signoff-f150:
 	@$(MAKE) --no-print-directory GRADE=f150 gds views
-	@GRADE=f150 scripts/ci_steps.sh signoff-full own-checks
+	@GRADE=f150 scripts/ci_steps.sh signoff-full own-checks spare-reach power-groups sram-paths
 
 signoff:
 	@scripts/ci_steps.sh signoff-133 signoff-f150

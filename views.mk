@@ -50,7 +50,7 @@ decap-capacitance:
 
 # Load each hand-off set as the chip would: the flat netlist with a corner's
 # parasitics and a mode's constraints, and each timing model in a wrapper
-LOAD_DIR ?= build/views_load
+LOAD_DIR ?= $(GRADE_DIR)/views_load
 view-load:
 	@mkdir -p $(LOAD_DIR)
 	@for kind in flat model; do for mode in func shift; do for corner in slow fast; do \

@@ -10,6 +10,7 @@ set faults 0
 # Trace each flop's clock pin back to its port, counting the clock gates passed
 regsub -all {^sg13g2_|_[0-9]+$} $spare_flop {} spare_kind
 set spare_clocks [dict create]
+set spare_gated 0
 set flops 0
 set gated 0
 set gates 0
@@ -22,7 +23,7 @@ foreach inst [$block getInsts] {
     continue
   }
 
-  # Count the spare flops apart, because they run ungated on purpose
+  # Count the spare flops apart, because the bar is set for the design's flops
   set spare [expr {[string match "spare_c\[0-9\]\[0-9\]_${spare_kind}_*" [$inst getName]] && \
     [master_of $inst] eq $spare_flop}]
   if {!$spare} {
@@ -36,6 +37,9 @@ foreach inst [$block getInsts] {
   }
   if {$spare} {
     dict incr spare_clocks $port
+    if {$passed > 0} {
+      incr spare_gated
+    }
     continue
   }
   if {$passed > 0} {
@@ -59,14 +63,16 @@ foreach unit [lsort [array names free]] {
 }
 set spares 0
 dict for {clock count} $spare_clocks {
-  puts "gating: $count spare flops ($spare_flop) on $clock left out, because a spare flop runs without\
-    a clock gate until a metal-only change uses it"
+  puts "gating: $count spare flops ($spare_flop) on $clock left out of the design's share"
   incr spares $count
+}
+if {$spares > 0} {
+  puts "gating: $spare_gated of $spares spare flops behind clock gates"
 }
 set share [expr {100.0 * $gated / $flops}]
 puts [format "gating: %d of %d design flops behind %d clock gates, %.1f%% (at least %.0f%%)" $gated $flops $gates $share $least_share]
 if {$spares > 0} {
-  puts [format "gating: %.1f%% of all %d flops with the spare flops" [expr {100.0 * $gated / ($flops + $spares)}] \
+  puts [format "gating: %.1f%% of all %d flops with the spare flops" [expr {100.0 * ($gated + $spare_gated) / ($flops + $spares)}] \
     [expr {$flops + $spares}]]
 }
 if {$share < $least_share} {
