@@ -494,8 +494,9 @@ and a base rebuilt from the wrong RTL.
      - The ECO's sign-off would read ``design.json``, which names the
        unpatched RTL and bench.
      - minor
-     - The ECO's configuration reads ``build/eco/design.json``, which names
-       the patched copies.
+     - The ECO's configuration read ``build/eco/design.json``, which named
+       the patched copies. Since release 1.4 the mainline carries that
+       function, and it reads ``design.json`` (row 50).
      - sign-off ``rtl`` and ``bench`` (run 20)
    * - 48
      - A NOR2 driving seven ORs 570 um apart would give a 1.5 ns edge at
@@ -512,3 +513,164 @@ and a base rebuilt from the wrong RTL.
      - The integration notes give the tie cells (294), and the flow notes
        the frozen core of 1,726.56 by 1,149.12 um.
      - documents
+
+Release 1.3 review
+------------------
+
+Release 1.3 was read after its release: the spare plan and table, the ECO
+stage and its gate patch, the frozen check's settings, the mask comparison,
+the bench's saturation test and the README. No flow was run for that
+reading. Its four findings are answered in release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 50
+     - The released function lived only in a patch applied to a copy, so
+       any new layout built from ``rtl/`` would wrap ERROR_COUNT again.
+     - serious
+     - ``rtl/`` and ``model/`` carry the saturation, as the locked bench
+       expects. The base of release 1.3 is built from a copy with the
+       patch reversed, checked against the sources of release 1.2
+       (``eco/base_sources.sha256``).
+     - sign-off ``bench`` of the 150 MHz grade (run 25); the base and ECO
+       of release 1.3 rebuilt byte for byte (run 25, clean clone)
+   * - 51
+     - Idle power rose from 9.4% to 11.5% of full load and partial load
+       from 42.7% to 44.0%, put on the spare flops without a trace.
+     - serious
+     - Traced by cell group (run 23): the spare flops and their ungated
+       tree branches give 1.77 of 2.08 idle points. In the 150 MHz grade
+       each spare flop sits behind its own clock gate, enable tied off,
+       test enable on ``scan_en``.
+     - ``make power-groups`` (runs 23 and 25), ``make check-power``
+   * - 52
+     - ``spare_c27_or2_0`` had an output pin shut in by the base's wires,
+       and no other spare was tried, so the spare table overstated what an
+       ECO could use.
+     - serious
+     - ``make spare-reach`` routes a trial wire to every spare pin with
+       every other net frozen. On the base of release 1.3 it fails on 32
+       shut-in outputs in 19 clusters. The 150 MHz grade holds Metal2
+       free over every open spare pin while it routes.
+     - ``make spare-reach`` (runs 24 and 25)
+   * - 53
+     - Global route overflow rose from 111 to 446 tracks, most on Metal3
+       at the channel mouths, where clusters stood in the channels and
+       the mouths.
+     - serious
+     - No cluster within 60 um of a macro channel in the 150 MHz grade:
+       the overflow fell to 40 tracks (29 after repair).
+     - run 24, run 25
+
+150 MHz grade review
+--------------------
+
+The timing plan of the 150 MHz grade and its spare changes were read after
+the trial layouts of run 24 and before the layout that was signed off, for
+the commonest faults of a faster grade: the read path's skew eating the
+select stage, hold at the macro inputs, a gated spare flop that stops
+shifting or stops the tree builder, power at the faster clock, congestion
+with larger cells, the 1.3 base rebuilt from the wrong sources, and CI and
+``make signoff`` over two grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 54
+     - The two-cycle path from mbist_en to the ready outputs rests on a
+       rule for the DMA and the compositor that no document gave, while
+       the interface promised ready low whenever mbist_en is high. A
+       neighbour that offers, or registers ready, at the edge where
+       mbist_en first reads high could see a late ready.
+     - serious
+     - The interface now forbids a beat or request at that edge and says
+       that ready may show the rise one edge late in this grade, and the
+       constraints guide and integration notes give the chip the same two
+       cycles and the rule. A registered ready is forbidden there too. The
+       bench's stimulus obeys the rule on every run; the chip's must.
+     - ``make mbist-idle-sim`` and its fault run; the integration notes
+   * - 55
+     - A patch that ties the gate's SCE high would leave the used spare
+       flop unclocked in function mode to sign-off's timer, which takes
+       GCLK as constant while GATE is, and the flow cut every spare
+       gate's clock arc.
+     - serious
+     - A patch moves GATE to the cluster's tie-high net instead, which the
+       timer follows; the flow keeps such a gate's arc and the spare check
+       reports it as used.
+     - a trial on a copy of the grade's layout (the flop's scan input then
+       timed at 6.666 ns); integration notes
+   * - 56
+     - Every chain now ends on a spare flop that takes no clock in
+       function mode, so scan_out might stay unknown after reset.
+     - serious
+     - The scan outputs are gated by ``scan_mode`` and read 0 in function
+       mode; the reset check reads them.
+     - ``make check-reset-x`` (run 25)
+   * - 57
+     - The routed-layout repair left two router violations and went on.
+     - serious
+     - Both routing stages route again after releasing the held pins, and
+       stop on a violation left.
+     - run 25, sign-off ``drc``
+   * - 58
+     - Without clusters in the channels, the wrappers of banks 0, 2, 4 and
+       6 lay 311 to 349 um from the nearest cluster in a trial (265 to 291
+       um in run 25), and the check's bar for channel rows (650 um) is set
+       apart from the 180 um elsewhere.
+     - serious
+     - Kept: a cluster in a channel stands on its read and write buses,
+       which the release 1.3 review asked to keep clear. A patch in a
+       channel reaches a cluster at its mouth over at most 600 um of
+       Metal2 and Metal3. The figures stand in the integration notes.
+     - ``make spare-report`` (run 25)
+   * - 59
+     - Power of the grade was neither planned nor measured, and each spare
+       flop's gate still hangs on the ungated tree.
+     - serious
+     - Measured at 6.666 ns on the grade's layout, by group.
+     - ``make check-power power-groups`` (run 25)
+   * - 60
+     - The 1.3 base now comes from the mainline with a patch reversed, so a
+       later mainline change would silently build another base.
+     - serious
+     - The reversed sources must match the checksums of release 1.2's, and
+       the rebuilt base's final DEF those of run 19.
+     - ``eco/base_sources.sha256``; clean clone
+   * - 61
+     - CI now runs two grades' function checks and more simulations,
+       untimed.
+     - serious
+     - Timed on a clean clone.
+     - CI (run 25)
+   * - 62
+     - The per-macro read slacks of the plan stood in no report, and the
+       select stage after the capture registers was not named.
+     - minor
+     - ``make sram-paths`` reports both for each macro with the fill.
+     - run 25
+   * - 63
+     - The plan said that hold keeps 0.10 ns, while the routed stage keeps
+       0.05 ns.
+     - minor
+     - The plan gives both margins.
+     - documents
+   * - 64
+     - ``make spare-reach`` was in neither CI nor the grade's sign-off
+       target, and had run only on a trial route.
+     - minor
+     - ``make signoff`` runs it on the final layout of the 150 MHz grade.
+     - run 25

@@ -3,19 +3,25 @@ Integration notes
 
 STERNA-CSC is delivered to chip integration as one hard block,
 ``sterna_csc``, of 1,746.72 by 1,171.80 um, with its supply pins on
-TopMetal1 and its signal pins on Metal3 and Metal4. This page tells you how
-to place it, supply it, clock it, time it and test it in the chip. Figures
-name the run that measured them. Run 20 is the sign-off of the layout of
-release 1.3, the metal-only ECO on the base of run 19, recorded in the runs
+TopMetal1 and its signal pins on Metal3 and Metal4. It comes in two speed
+grades with the same function, ports, pin order, outline, macros and
+latency, so either takes the same place on the chip: the 133 MHz grade of
+release 1.3 and the 150 MHz grade of release 1.4 (see The 150 MHz grade).
+This page tells you how to place the block, supply it, clock it, time it and
+test it in the chip. Figures name the run that measured them. Run 20 is the
+sign-off of the 133 MHz layout of release 1.3, the metal-only ECO on the
+base of run 19, and run 25 that of the 150 MHz layout, recorded in the runs
 folder. Figures that name a make target or the flow's reports were measured
-on that same layout.
+on the layout of the grade they name, or of release 1.3 where none is named.
 
 Views
 -----
 
 ``make eco`` builds every view of release 1.3 from a clean checkout: the
 base, then the ECO on it. The base takes about 15 minutes with its fill, and
-the ECO about 4.
+the ECO about 4. ``make GRADE=f150 gds views`` builds the 150 MHz grade's,
+in about 20 minutes, into ``build/f150/flow/views`` and
+``build/f150/flow/final``, under the same file names.
 
 All files lie in ``build/eco/flow/views`` but the GDS, which is
 ``build/eco/flow/final/sterna_csc.gds``. The base's own views, in
@@ -164,6 +170,148 @@ A model also leaves out the following:
 - the 5% derate of the block's constraints, which the model's arcs do not
   carry. Apply your own on-chip variation to the model.
 
+The 150 MHz grade
+-----------------
+
+The 150 MHz grade runs ``clk`` at 6.666 ns. Its RTL is the mainline's, with
+the function of release 1.3, and its layout keeps the outline, pins, pin
+order, macro columns and power grid of the 133 MHz grade. Everything else
+in these notes holds for both grades unless a figure names one of them.
+
+=====================================  ======================  ======================
+                                       133 MHz (release 1.3)   150 MHz (release 1.4)
+=====================================  ======================  ======================
+``clk`` in function                    7.5 ns                  6.666 ns
+views                                  ``build/eco/flow``      ``build/f150/flow``
+result latency                         28 cycles               28 cycles
+``clk`` insertion delay, slow corner   1.47 to 1.65 ns         1.38 to 1.66 ns
+``clk`` skew, all sinks / port         0.181 / 0.108 ns        0.278 / 0.203 ns
+registers, slow corner
+macro ``A_CLK`` arrival, slow corner   1.46 to 1.54 ns         1.38 to 1.40 ns
+capture register after its macro       +0.07 to +0.14 ns       +0.09 to +0.21 ns
+read path slack, slow, with the fill   +1.35 to +1.45 ns       +0.55 to +0.64 ns
+hold into the macros, fast, with fill  at least +0.082 ns      at least +0.071 ns
+paths from ``mbist_en`` to the ready   one cycle               two cycles
+outputs
+reset and crossing bound               7.5 ns                  6.666 ns
+=====================================  ======================  ======================
+
+The clock figures are from ``make check-clocks`` and the macro figures from
+``make sram-paths``, both with the fill as grounded metal, on each grade's
+final layout (the 133 MHz grade's rebuilt byte for byte from release 1.3).
+The capture registers at the macros' read data pins hang behind the
+wrappers' capture clock gates, so they are clocked later than their macro,
+which the read path gains; no useful skew was added in either grade, and
+the select stage after the capture registers keeps at least +2.46 ns at
+150 MHz.
+
+The grade's worst register path is +0.267 ns of setup at the slow corner
+(+0.221 ns with the fill at its worst), and its worst hold +0.060 ns at the
+fast corner (+0.064 ns with the fill bound, run 25 and ``make
+fill-timing``). Its timing models were checked like the 133 MHz grade's
+(``make view-accuracy``): no port is optimistic by more than 0.020 ns, the
+largest difference at a port with a budget is 0.045 ns pessimistic (hold at
+``req_valid``, slow corner), and ``presetn`` is 13.3 ns pessimistic because
+its arc is written from the 6.666 ns bound against the 20 ns ``pclk``.
+``make view-load`` loaded all eight sets. The reset arcs in function, from
+a 0 to a 2.5 ns transition, are 0.93 to 1.56 ns (slow) and 0.37 to 0.75 ns
+(fast) for ``rst_n`` and 13.64 to 14.14 ns and 13.46 to 13.72 ns for
+``presetn``.
+
+Two paths of mbist_en
+~~~~~~~~~~~~~~~~~~~~~
+
+The block refuses beats and requests while ``mbist_en`` is high, and the
+refusal is combinational from the port (STERNA-CSC interface, SRAM test
+access). At 6.666 ns that path from the south edge to the north edge cannot
+fit between the 3.0 ns and 3.4 ns budgets, so the grade gives the paths from
+``mbist_en`` to ``patch_ready`` and ``req_ready`` two cycles. The block's
+timing model carries them as one-cycle arcs. At the chip:
+
+- Give the same paths two cycles::
+
+      set_multicycle_path -setup 2 -from [get_ports u_csc/mbist_en] -to [get_ports {u_csc/patch_ready u_csc/req_ready}]
+      set_multicycle_path -hold 1 -from [get_ports u_csc/mbist_en] -to [get_ports {u_csc/patch_ready u_csc/req_ready}]
+
+  with the instance's pins in place of the ports above.
+- Raise ``mbist_en`` only while the DMA offers no beat and the compositor no
+  request at the next edge, and let neither of them load ``patch_ready`` or
+  ``req_ready`` into a register at that edge. The ready outputs may show the
+  rise one edge late. A fall changes neither at the next edge, where the
+  block's own registers hold both low.
+
+Power at 150 MHz
+~~~~~~~~~~~~~~~~
+
+Measured as for the 133 MHz grade (``make check-power``), with the bench at
+6.666 ns on the grade's final layout:
+
+===================================  ========  ========  =========================
+Load                                 Cells     Macros    Activity
+===================================  ========  ========  =========================
+Full load                            32.28 mW  14.81 mW  back-to-back tiles
+Partial load, 43.2% of full          13.95 mW  2.05 mW   requests at 35% duty
+Idle, 10.1% of full                  3.27 mW   0.00 mW   clocks running, no traffic
+===================================  ========  ========  =========================
+
+The spare flops of this grade sit behind clock gates of their own and take
+no clock in function mode (0.000 mW in idle, against 0.134 mW for the 49
+ungated ones of release 1.3). Their gates draw 0.077 mW in every run and the
+ungated tree that reaches them and the design's gates 2.51 mW
+(``make power-groups``). Of the design's flops, 95.3% are behind clock
+gates, and 95.4% with the spare flops counted.
+
+Spare cells of the 150 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps the cluster of release 1.3 (below), with three changes:
+
+- Each spare flop sits behind its own ``sg13g2_slgcp_1``
+  (``spare_cNN_slgcp_0``), with GATE on ``scan_en`` and SCE tied low by the
+  cluster's tie cell, so it shifts in scan and takes no clock in function
+  mode. The spare flops end each scan chain of their clock.
+- No cluster stands within 60 um of a macro channel, so the channels' read
+  and write buses and their mouths stay clear: 37 clusters, with 666 spare
+  cells (2.2% of the 29,882 synthesized cells), 37 clock gates and 222 tie
+  cells. The wrappers of banks 0, 2, 4 and 6 lie 265 to 291 um from the
+  nearest cluster, those of banks 1, 3, 5 and 7 136 to 197 um. No point of a
+  row outside the channels lies more than 177 um from a cluster, and none in
+  a channel more than 529 um.
+- Metal2 was held free over every open spare pin while the base was routed,
+  and ``make spare-reach`` reached every pin of every spare with a trial wire
+  on Metal2 and Metal3, every other net frozen: 2,553 pins, all reachable.
+
+=====================  ========  ========  ==========================
+Cell                   Per       Total     Reachable by a trial wire
+                       cluster
+=====================  ========  ========  ==========================
+``sg13g2_inv_1``       2         74        74
+``sg13g2_buf_2``       1         37        37
+``sg13g2_nand2_1``     2         74        74
+``sg13g2_nor2_1``      2         74        74
+``sg13g2_and2_1``      1         37        37
+``sg13g2_or2_1``       3         111       111
+``sg13g2_a21oi_1``     1         37        37
+``sg13g2_o21ai_1``     1         37        37
+``sg13g2_mux2_1``      2         74        74
+``sg13g2_xor2_1``      1         37        37
+``sg13g2_xnor2_1``     1         37        37
+``sg13g2_sdfrbp_1``    1         37        37
+``sg13g2_slgcp_1``     1         37        37 (the spare flop's gate)
+tie cells              6         222       222
+=====================  ========  ========  ==========================
+
+A patch on this grade is made as in Making the next metal-only ECO below,
+with two differences. A patch that uses a spare flop also moves its gate's
+GATE from ``scan_en`` to the cluster's tie-high net (``spare_cNN_high_0``),
+in metal, so that the flop takes the clock in both modes; sign-off's timer
+clocks it then (tried on a copy of a trial layout of the grade), while a
+gate with SCE tied high and GATE still on ``scan_en`` stays unclocked to that
+timer in function mode. And the ECO targets are set up for the 133 MHz base
+(``build/flow``, ``eco/base_layout.sha256``): a patch on this grade needs
+them pointed at ``build/f150/flow`` and its own checksum, which has not been
+tried.
+
 Display-pipeline port
 ---------------------
 
@@ -229,7 +377,7 @@ Power
 Power was measured at the typical corner (1.2 V, 25 C) on the routed
 netlist with its parasitics, the fill extracted as grounded metal, from the
 activity of three testbench runs (``make check-power``, layout of release
-1.3).
+1.3 at 7.5 ns; the 150 MHz grade's figures stand in The 150 MHz grade).
 
 ===================================  ========  ========  =========================
 Load                                 Cells     Macros    Activity
@@ -241,9 +389,11 @@ Idle, 11.5% of full                  3.19 mW   0.00 mW   clocks running, no traf
 ===================================  ========  ========  =========================
 
 The ratios count standard cells only, against bars of 45% and 15%. The 49
-spare flops, which run on the clock trees without a clock gate, raise the
-idle figure from 9.4% in release 1.2 to 11.5% and the partial one from
-42.7% to 44.0%. The cells' leakage of 0.054 mW includes the decap cells'.
+spare flops, which run on the clock trees without a clock gate, and the
+tree branches that reach them raise the idle figure from 9.4% in release
+1.2 to 11.5% and the partial one from 42.7% to 44.0% (1.77 of the 2.08
+idle points and 1.12 of the 1.34 partial points, run 23); the rest comes
+from a smaller full load. The cells' leakage of 0.054 mW includes the decap cells'.
 The whole block draws 46.0 mW at full load, macros and leakage included, as
 sign-off extracts it without the fill (run 20). Of the design's flops,
 95.3% are behind clock gates, and 94.1% with the spare flops counted.
@@ -251,20 +401,25 @@ sign-off extracts it without the fill (run 20). Of the design's flops,
 Clocks, resets and modes
 ------------------------
 
-``clk`` runs at 133 MHz (7.5 ns) and ``pclk`` at 50 MHz in function, both
-at 25 MHz in scan shift. In function they are asynchronous. The clock trees
-start at the ports with no source latency assumed.
+``clk`` runs at 133 MHz (7.5 ns) or 150 MHz (6.666 ns), by grade, and
+``pclk`` at 50 MHz in function, both at 25 MHz in scan shift. In function
+they are asynchronous. The clock trees start at the ports with no source
+latency assumed.
 
-=====  ===================  ===================  ======================
-Clock  Sinks                Insertion delay      Skew
-=====  ===================  ===================  ======================
-clk    3,554                1.53 to 1.74 ns      0.219 ns (slow corner)
-pclk   308                  0.96 to 0.98 ns      0.020 ns (slow corner)
-=====  ===================  ===================  ======================
+=======  =====  ======  ===================  ======================
+Grade    Clock  Sinks   Insertion delay      Skew
+=======  =====  ======  ===================  ======================
+133 MHz  clk    3,599   1.47 to 1.65 ns      0.181 ns (slow corner)
+133 MHz  pclk   312     0.86 to 0.91 ns      0.048 ns (slow corner)
+150 MHz  clk    3,554   1.38 to 1.66 ns      0.278 ns (slow corner)
+150 MHz  pclk   308     0.84 to 0.87 ns      0.030 ns (slow corner)
+=======  =====  ======  ===================  ======================
 
 The figures are from ``make check-clocks``, with the fill as grounded
-metal. The port budgets count from the
-mean arrival, and are listed in the interface description (Port timing).
+metal, on the ECO layout of release 1.3 (run 20) and the 150 MHz layout. In
+the 150 MHz grade the 37 spare flops and their gates take no clock in
+function mode and are not counted. The port budgets count from the mean
+arrival, and are listed in the interface description (Port timing).
 
 Both resets are asserted asynchronously, must be held low for at least
 80 ns with both clocks running, and may be released in either order.
@@ -274,8 +429,10 @@ restart their current patch and tile with it.
 Scan
 ----
 
-Scan is full scan with eight chains: chain 0 on ``pclk`` (308 flops) and
-chains 1 to 7 on ``clk`` (506 or 507 flops each). Drive scan_mode to 1 and
+Scan is full scan with eight chains: chain 0 on ``pclk`` and chains 1 to 7
+on ``clk``, with 312 and 513 flops in the 133 MHz grade and 312 and 511 or
+512 in the 150 MHz grade, spare flops included. In the 150 MHz grade each
+chain ends with its run of spare flops. Drive scan_mode to 1 and
 scan_en to 1 for shift, and scan_en to 0 for capture. The tester drives
 scan_in and scan_en and strobes scan_out within 10 ns of each 40 ns cycle.
 Stop the clocks before you change a reset in scan mode. In scan_mode the
@@ -290,7 +447,8 @@ counted at its worst, the worst hold across the domains is +0.129 ns from
 ``pclk`` to ``clk`` and +0.436 ns from ``clk`` to ``pclk``
 (``make fill-timing``, layout of release 1.3). So ``clk`` may reach the
 block at most 0.12 ns after ``pclk``, and ``pclk`` at most 0.43 ns after
-``clk``, less the chip's own uncertainty.
+``clk``, less the chip's own uncertainty. In the 150 MHz grade the figures
+are +0.176 ns and +0.385 ns, so 0.17 ns and 0.38 ns.
 
 SRAM test port
 --------------
@@ -300,8 +458,10 @@ the chip's memory test controller. The port is registered at the south edge
 of the block. The protocol is in the interface description (SRAM test
 access). In short:
 
-- Raise mbist_en only while the block is idle. Patches and requests are
-  refused while it is high and at the first edge after it falls.
+- Raise mbist_en only while the block is idle, with no beat or request
+  offered at the first edge that samples it high. Patches and requests are
+  refused while it is high and at the first edge after it falls. In the
+  150 MHz grade see Two paths of mbist_en.
 - An access is sampled at a rising edge n: a write with mbist_men and
   mbist_wen high, a read with mbist_men and mbist_ren high, on the macro
   that mbist_sel selects, at mbist_addr. Bit masks are all ones.
@@ -416,24 +576,41 @@ its own. Every spare gate input is tied low, outputs are open, and the spare
 flop of each cluster is a scan flop in a chain, with D tied low and its reset
 tied high. Release 1.3 used 19 spares for its own ECO (see below):
 
-===================  ========  ========  ======  ====================================
-Cell                 Per       Total     Used    Left after release 1.3
+===================  ========  ========  ======  =========  ==================================
+Cell                 Per       Total     Used    Shut in    Left after release 1.3, reachable
                      cluster
-===================  ========  ========  ======  ====================================
-``sg13g2_inv_1``     2         98        1       97
-``sg13g2_buf_2``     1         49        0       49
-``sg13g2_nand2_1``   2         98        0       98
-``sg13g2_nor2_1``    2         98        2       96
-``sg13g2_and2_1``    1         49        0       49
-``sg13g2_or2_1``     3         147       8       139
-``sg13g2_a21oi_1``   1         49        0       49
-``sg13g2_o21ai_1``   1         49        0       49
-``sg13g2_mux2_1``    2         98        5       93
-``sg13g2_xor2_1``    1         49        3       46
-``sg13g2_xnor2_1``   1         49        0       49
-``sg13g2_sdfrbp_1``  1         49        0       49
+===================  ========  ========  ======  =========  ==================================
+``sg13g2_inv_1``     2         98        1       6          91
+``sg13g2_buf_2``     1         49        0       4          45
+``sg13g2_nand2_1``   2         98        0       0          98
+``sg13g2_nor2_1``    2         98        2       1          95
+``sg13g2_and2_1``    1         49        0       6          43
+``sg13g2_or2_1``     3         147       8       7          132
+``sg13g2_a21oi_1``   1         49        0       0          49
+``sg13g2_o21ai_1``   1         49        0       0          49
+``sg13g2_mux2_1``    2         98        5       7          86
+``sg13g2_xor2_1``    1         49        3       0          46
+``sg13g2_xnor2_1``   1         49        0       0          49
+``sg13g2_sdfrbp_1``  1         49        0       1 (Q_N)    49, by Q
 tie cells            6         294       (tie nets rewired, no tie cell used up)
-===================  ========  ========  ======  ====================================
+===================  ========  ========  ======  =========  ==================================
+
+A spare is shut in when the base's wires cover one of its pins so that no
+new wire can reach it. ``make GRADE=133 spare-reach`` tries a wire to every
+pin of every spare of the base, every other net frozen as in an ECO, and
+finds 32 output pins shut in, in 19 clusters, each under a Metal2 wire of
+the base that runs straight over it: the outputs of ``spare_c00_and2_0``,
+``c01_mux2_1``, ``c05_buf_0``, ``c07_inv_0``, ``c10_mux2_0``,
+``c10_mux2_1``, ``c10_or2_1``, ``c10_or2_2``, ``c11_and2_0``,
+``c11_mux2_1``, ``c11_or2_1``, ``c12_or2_2``, ``c16_buf_0``, ``c16_inv_1``,
+``c17_mux2_0``, ``c18_inv_1``, ``c18_mux2_0``, ``c22_and2_0``,
+``c22_buf_0``, ``c22_inv_0``, ``c22_inv_1``, ``c22_or2_2``,
+``c23_mux2_0``, ``c23_nor2_0``, ``c27_or2_0``, ``c29_sdfrbp_0`` (Q_N),
+``c31_and2_0``, ``c33_inv_0``, ``c38_or2_1``, ``c39_and2_0``,
+``c42_and2_0`` and ``c42_buf_0``. Every input and every tie cell is
+reachable, and so are the 19 spares that release 1.3 used. A patch on this
+base must leave these out; the ECO stage leaves out a spare that it cannot
+reach and takes the next.
 
 The 882 spare cells are 3.0% of the 29,016 synthesized cells. 45 spare flops
 are on ``clk`` and the 4 near the APB registers on ``pclk``. The clusters
@@ -479,11 +656,15 @@ counts each new via as a Metal1 change and is set to hold Via3 and up).
 Making the next metal-only ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-1. Write the change as a patch of ``rtl``, ``tb`` and ``model`` in ``eco/``,
-   and name it in ``ECO_NAME``. ``make eco-function`` runs the bench, its
-   coverage and mutants on the patched copy.
+1. Make the change in the mainline's ``rtl``, ``tb`` and ``model``, and
+   add it to the source patch in ``eco/`` (named by ``ECO_NAME``), which
+   leads from the base's sources to the mainline's: ``make GRADE=133
+   base-sources`` reverses it on the mainline and stops unless the result
+   is the base's sources (``eco/base_sources.sha256``). ``make
+   eco-function`` runs the bench, its coverage and mutants on the mainline
+   at 7.5 ns.
 2. Run ``make eco-cone``. It compares the base's routed netlist with the
-   patched RTL's netlist register by register, and lists the registers whose
+   mainline RTL's netlist register by register, and lists the registers whose
    next state differs (``ECO_CHANGED`` gives the pattern that they must
    match). Those registers' data cones are what the gate patch must change.
 3. Write the gate patch ``eco/NAME.tcl`` with the stage's commands:
@@ -501,4 +682,6 @@ Making the next metal-only ECO
    ``make signoff``, which signs off the ECO against the base with its
    ``[frozen]`` table.
 5. A later ECO joins its changes to this one's source patch and gate
-   patch, so that make rebuilds both on the same base.
+   patch, so that make rebuilds both on the same base. The 150 MHz grade
+   is built from the mainline too, so it carries every such change from its
+   next layout on.

@@ -76,7 +76,18 @@ Every input is driven as by an sg13g2_buf_4, and every output drives 10 fF
 (a neighbour's port buffer behind about 35 um of wire). In the shift mode
 (25 MHz on both clocks) scan_mode is 1 and the tester changes the resets
 only while the clocks are stopped. Paths between ``clk`` and ``pclk``, and
-from the reset ports, are bounded to 7.5 ns.
+from the reset ports, are bounded to one ``clk`` period.
+
+The block comes in two speed grades with the same ports, budgets, pin order
+and outline:
+
+=========  ==========  =====================================================
+Grade      ``clk``     Note
+=========  ==========  =====================================================
+133 MHz    7.5 ns      release 1.3
+150 MHz    6.666 ns    the paths from mbist_en to patch_ready and req_ready
+                       take two cycles (SRAM test access)
+=========  ==========  =====================================================
 
 Patch stream
 ------------
@@ -276,7 +287,11 @@ SRAM test access
 ----------------
 
 The chip's memory test controller reaches each macro through the SRAM test
-ports. mbist_en may change only while the block is idle. The test port is
+ports. mbist_en may change only while the block is idle, and at the first
+edge that samples it high no beat or request may be offered (patch_valid and
+req_valid low). In the 150 MHz grade the ready outputs may show a rise of
+mbist_en only one edge later, so a transfer offered at that edge could be
+seen as taken by the neighbour and refused by the block. The test port is
 registered at the south edge, so each test access takes effect one cycle
 after it is sampled. The block refuses patches and requests while mbist_en
 is high and at the first edge that sees it low again; the test port drives

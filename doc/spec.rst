@@ -326,8 +326,10 @@ Clocks and modes
 ===========  ======================  ===========================================
 Clock        Period                  Use
 ===========  ======================  ===========================================
-``clk``      7.5 ns (func), 40 ns    core, SRAM macros, patch, request, result
-             (shift)                 and SRAM test ports
+``clk``      7.5 ns (func, 133 MHz   core, SRAM macros, patch, request, result
+             grade), 6.666 ns        and SRAM test ports
+             (func, 150 MHz grade),
+             40 ns (shift)
 ``pclk``     20 ns (func), 40 ns     APB registers
              (shift)
 ===========  ======================  ===========================================
@@ -373,7 +375,8 @@ SRAM macros
 
 The macro's clock to output is 5.32 ns at the slow corner, so its read data
 go into capture registers at the macro's pins with no logic between. That
-leaves about 1.3 ns of setup slack after uncertainty and 5% derate. Buffer
+leaves about 1.3 ns of setup slack after uncertainty and 5% derate at
+7.5 ns, and about 0.55 ns at 6.666 ns in the 150 MHz grade. Buffer
 select follows in the channel and parity rotation in the centre column,
 in the select stage. The macro needs up to 1.1 ns of hold on its data inputs
 and up to 1.4 ns on its address at the slow corner, which the flow meets
@@ -444,7 +447,8 @@ SRAM read path
    tables, 5.59 ns at its pin load with the 5% derate. A capture register
    needs 0.33 ns of setup, and the clock has 0.225 ns of uncertainty, which
    leaves about 1.35 ns of the 7.5 ns period for clock skew between the macro
-   and its capture register and for the wire. No logic can stand between the
+   and its capture register and for the wire, and about 0.5 ns of the
+   6.666 ns period of the 150 MHz grade. No logic can stand between the
    macro and the capture register.
 
 CORDIC stage

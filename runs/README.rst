@@ -61,6 +61,14 @@ Run  Inputs                     Stage       WNS slow  TNS    Hold      Overflow 
      release run
 22   commit 5abd2c8, clean      sign-off    +0.147    0      +0.083    446       0    559,931
      clone, base and ECO
+23   layouts of releases 1.2    power by    n/a       n/a    n/a       n/a       n/a  n/a
+     and 1.3                    cell group
+24   mainline at 6.666 ns,      trials to   +0.165    0      +0.059    213, 40   0    n/a
+     spares of 1.3, then of     GDS and to
+     the 150 MHz grade          route
+25   commit 465d7ff, 150 MHz    sign-off    +0.267    0      +0.059    40        0    570,466
+     grade, whole sign-off;
+     release 1.3 rebuilt
 ===  =========================  ==========  ========  =====  ========  ========  ===  ========
 
 =====  ==============================
@@ -88,6 +96,9 @@ Run    Record
 20     ``20_eco.rst``
 21     ``21_release.rst``
 22     ``21_release.rst``
+23     ``23_power_trace.rst``
+24     ``24_f150_trials.rst``
+25     ``25_f150_signoff.rst``
 =====  ==============================
 
 Slacks up to run 06 come from the flow's own extraction at nominal RC.
@@ -109,3 +120,9 @@ locked limits. ``signoff.csv`` holds the
 main figures of run 19 under ``sterna_csc`` and of run 20 under
 ``sterna_csc_eco``, which the record check compares with every later run of
 each configuration.
+
+Run 23 split the power of releases 1.2 and 1.3 by cell group. Run 24 laid
+out the mainline at 6.666 ns in trial folders, and run 25 signed off the
+150 MHz grade in ``build/f150/flow/final`` and rebuilt release 1.3's base and
+ECO from this tree. ``signoff.csv`` holds run 25's figures under
+``sterna_csc_f150``.

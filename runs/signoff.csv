@@ -37,3 +37,23 @@ sterna_csc_eco,setup_slack_ns,0.14722
 sterna_csc_eco,synth_cells,29134
 sterna_csc_eco,timed_endpoints,21326
 sterna_csc_eco,wire_length_um,1.98716e+06
+sterna_csc_f150,bench_latency_cycles,28
+sterna_csc_f150,bench_pixels_per_kcycle,1000
+sterna_csc_f150,bench_request_duty_permille,349
+sterna_csc_f150,bench_window_from_ns,5269.4
+sterna_csc_f150,bench_window_to_ns,59870.6
+sterna_csc_f150,cell_area_um2,570466
+sterna_csc_f150,core_area_um2,1.98402e+06
+sterna_csc_f150,die_area_um2,2.04681e+06
+sterna_csc_f150,excepted_endpoints,1256
+sterna_csc_f150,exceptions,11
+sterna_csc_f150,hold_slack_ns,0.068239
+sterna_csc_f150,latency_spread_cycles,0
+sterna_csc_f150,max_delays_ns,6.666
+sterna_csc_f150,multicycles,3
+sterna_csc_f150,period_ns,6.666
+sterna_csc_f150,power_mw,52.7045
+sterna_csc_f150,setup_slack_ns,0.268904
+sterna_csc_f150,synth_cells,29874
+sterna_csc_f150,timed_endpoints,21290
+sterna_csc_f150,wire_length_um,1.91051e+06
