@@ -654,8 +654,8 @@ with larger cells, the 1.3 base rebuilt from the wrong sources, and CI and
      - CI now runs two grades' function checks and more simulations,
        untimed.
      - serious
-     - Timed on a clean clone.
-     - CI (run 25)
+     - Timed on a fresh clone: 13 steps in 4.8 minutes, of 20 allowed.
+     - CI (runs 26 and 27)
    * - 62
      - The per-macro read slacks of the plan stood in no report, and the
        select stage after the capture registers was not named.

@@ -228,12 +228,13 @@ fit between the 3.0 ns and 3.4 ns budgets, so the grade gives the paths from
 ``mbist_en`` to ``patch_ready`` and ``req_ready`` two cycles. The block's
 timing model carries them as one-cycle arcs. At the chip:
 
-- Give the same paths two cycles::
+- Give the same paths two cycles, through the block's instance (here
+  ``u_csc``)::
 
-      set_multicycle_path -setup 2 -from [get_ports u_csc/mbist_en] -to [get_ports {u_csc/patch_ready u_csc/req_ready}]
-      set_multicycle_path -hold 1 -from [get_ports u_csc/mbist_en] -to [get_ports {u_csc/patch_ready u_csc/req_ready}]
+      set ready [get_pins {u_csc/patch_ready u_csc/req_ready}]
+      set_multicycle_path -setup 2 -through [get_pins u_csc/mbist_en] -through $ready
+      set_multicycle_path -hold 1 -through [get_pins u_csc/mbist_en] -through $ready
 
-  with the instance's pins in place of the ports above.
 - Raise ``mbist_en`` only while the DMA offers no beat and the compositor no
   request at the next edge, and let neither of them load ``patch_ready`` or
   ``req_ready`` into a register at that edge. The ready outputs may show the
@@ -592,7 +593,7 @@ Cell                 Per       Total     Used    Shut in    Left after release 1
 ``sg13g2_xor2_1``    1         49        3       0          46
 ``sg13g2_xnor2_1``   1         49        0       0          49
 ``sg13g2_sdfrbp_1``  1         49        0       1 (Q_N)    49, by Q
-tie cells            6         294       (tie nets rewired, no tie cell used up)
+tie cells            6         294       0       0          294 (tie nets rewired, none used up)
 ===================  ========  ========  ======  =========  ==================================
 
 A spare is shut in when the base's wires cover one of its pins so that no

@@ -35,22 +35,22 @@ arithmetic (flooring) shift for signed values and a logical shift for
 unsigned ones. Angles are binary angle units of 16 bits, in which 65,536
 units are one full turn and sums wrap modulo 2^16.
 
-========================  ======  =========================================
-Quantity                  Width   Format
-========================  ======  =========================================
-Cell real part            16      signed
-Cell imaginary part       16      signed
-Cell power                16      unsigned
-Pixel x, y                12      unsigned, display pixels
-Apex x, y (APEX_X/Y)      13      signed, display pixels
-Angle start (ANGLE_START) 16      binary angle of frame beam 0
-Beam scale (BEAM_SCALE)   16      unsigned, 2^20 / angle units per beam
-Range scale (RANGE_SCALE) 16      unsigned, 2^14 / (K * pixels per cell)
-Power threshold           16      unsigned
-Result velocity           10      signed, binary angle, 1/1024 turn
-Result variance           8       unsigned
-Result power              16      unsigned
-========================  ======  =========================================
+=========================  ======  =========================================
+Quantity                   Width   Format
+=========================  ======  =========================================
+Cell real part             16      signed
+Cell imaginary part        16      signed
+Cell power                 16      unsigned
+Pixel x, y                 12      unsigned, display pixels
+Apex x, y (APEX_X/Y)       13      signed, display pixels
+Angle start (ANGLE_START)  16      binary angle of frame beam 0
+Beam scale (BEAM_SCALE)    16      unsigned, 2^20 / angle units per beam
+Range scale (RANGE_SCALE)  16      unsigned, 2^14 / (K * pixels per cell)
+Power threshold            16      unsigned
+Result velocity            10      signed, binary angle, 1/1024 turn
+Result variance            8       unsigned
+Result power               16      unsigned
+=========================  ======  =========================================
 
 Patches and the line store
 --------------------------

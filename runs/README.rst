@@ -69,6 +69,10 @@ Run  Inputs                     Stage       WNS slow  TNS    Hold      Overflow 
 25   commit 465d7ff, 150 MHz    sign-off    +0.267    0      +0.059    40        0    570,466
      grade, whole sign-off;
      release 1.3 rebuilt
+26   layout of run 25,          release     +0.267    0      +0.059    40        0    570,466
+     release run
+27   commit 8550fbc, clean      sign-off    +0.267    0      +0.059    40        0    570,466
+     clone, both grades
 ===  =========================  ==========  ========  =====  ========  ========  ===  ========
 
 =====  ==============================
@@ -99,6 +103,8 @@ Run    Record
 23     ``23_power_trace.rst``
 24     ``24_f150_trials.rst``
 25     ``25_f150_signoff.rst``
+26     ``26_release.rst``
+27     ``26_release.rst``
 =====  ==============================
 
 Slacks up to run 06 come from the flow's own extraction at nominal RC.
@@ -125,4 +131,5 @@ Run 23 split the power of releases 1.2 and 1.3 by cell group. Run 24 laid
 out the mainline at 6.666 ns in trial folders, and run 25 signed off the
 150 MHz grade in ``build/f150/flow/final`` and rebuilt release 1.3's base and
 ECO from this tree. ``signoff.csv`` holds run 25's figures under
-``sterna_csc_f150``.
+``sterna_csc_f150``. Runs 26 and 27 released the 150 MHz grade and rebuilt
+both grades from a clean clone beside the locked limits.

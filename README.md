@@ -30,7 +30,7 @@ released and still rebuilds byte for byte from this tree.
 
 | Grade | Release | Commit | Runs | Layout |
 |---|---|---|---|---|
-| 150 MHz | 1.4 | the release commit | 25 (sign-off), 26 (release), 27 (clean clone) | `make GRADE=f150 gds views`, `build/f150` |
+| 150 MHz | 1.4 | the commit of this README; layout of 465d7ff | 25 (sign-off), 26 (release), 27 (clean clone) | `make GRADE=f150 gds views`, `build/f150` |
 | 133 MHz | 1.3 | f45c787; base 5e4ca65, ECO 6d314a9 | 19, 20, 21, 22; rebuilt in 25 and 27 | `make eco`, `build/flow` and `build/eco` |
 | 133 MHz | 1.2 | 5f96c1d, figures from 3969dad | 16 to 18 | |
 | 133 MHz | 1.1 | 0b36a8e (7918156) | 12 to 14 | |
@@ -45,9 +45,19 @@ released and still rebuilds byte for byte from this tree.
   final DEFs, with GDS equal on every layer, and `make signoff-base` passed
   on that base (SIGNOFF PASS, 30 checks, its record check comparing
   every figure with run 19's).
-- Runs 26 (`signoff run --release` on that layout) and 27 (`make signoff`
-  in a clean clone of this commit beside the locked limits) and CI on it
-  follow this commit, and the release commit records them.
+- Run 26, `signoff run --release` on that layout: SIGNOFF PASS as a
+  release, 30 checks, its record check comparing every figure with run 25's,
+  nothing pending.
+- Run 27, `make signoff` in a clean clone of commit 8550fbc placed beside
+  the locked limits: both grades rebuilt from the committed files in 81
+  minutes, SIGNOFF PASS for release 1.3's ECO layout (31 checks, lock,
+  frozen and record compared) and for the 150 MHz grade (30 checks, lock
+  and record compared), the own checks passing on both, and the reach,
+  power-group and SRAM reports on the 150 MHz grade. Every final DEF came
+  out byte for byte that of runs 19, 20 and 25 (`runs/26_release.rst`).
+- CI (`.ci/run`, empty `HOME`, fresh clone): 13 passed, 0 failed, in 4.8
+  minutes on commit 8550fbc. The commits after it change records and
+  documents only.
 
 What changed since 1.3:
 
@@ -107,8 +117,12 @@ What remains open or weak:
 - Holding Metal2 over the spare pins brought 57 antenna violations on
   unrelated nets in the detailed route, which the stage repairs with
   diodes; their cause was not traced.
-- The 133 MHz base of release 1.3 keeps its 32 shut-in spare outputs, and
-  its ungated spare flops (idle 11.5%, partial 44.0%).
+- Release 1.3 keeps what it left open: its 32 shut-in spare outputs, its
+  ungated spare flops (idle 11.5%, partial 44.0%), setup with the fill
+  +0.101 ns (1 ps over the repair margin), sign-off's frozen check counting
+  each new Via1 as a Metal1 change (its `[frozen]` table holds Via3 and up,
+  the Metal1 mask is unchanged in the GDS), a gate patch written by hand
+  and proved by equivalence, and 220 to 293 nets at each channel mouth.
 - The locked bench compares mbist_dout with `!=`, so a test read that
   returns unknown data passes it; the macro activity check catches a test
   access that does not happen.
@@ -121,14 +135,17 @@ What remains open or weak:
   judges every other layer.
 - The chip's TopMetal2 grid and fill are not in the extraction, and the IR
   drop is fed at every TopMetal1 pin.
-- Sign-off's RTL comparison rests on random simulation for part of the
-  interpolator's compare points; the project's own equivalence check proves
-  the netlists equal.
+- Sign-off's RTL comparison rests on random simulation for 208 of 13,425
+  compare points of the interpolator's products (run 25); the project's own
+  equivalence check proves the netlists equal.
 - The timing models carry the reset bound as setup arcs, 13.3 ns
   pessimistic at `presetn` in the 150 MHz grade (12.5 ns in the 133 MHz
   grade).
 - An event counted in the last 80 ns before `rst_n` can be lost, as the
   interface description says.
+- `make eco` shares its name with the alias of the flow's stage `10_eco`,
+  so in the default grade it also brings the 150 MHz layout to that stage
+  before it builds release 1.3; nothing else depends on the order.
 
 ## Release 1.3
 
