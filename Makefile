@@ -7,11 +7,13 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 
-# Speed grade
+# Speed grade and derivative
 # f150, the 150 MHz grade, is built from the mainline sources in build/f150.
 # 133 is the base layout of release 1.3 in build: its function is that of
 # release 1.2, so it is built from a copy of the sources with the ECO's
 # source patch reversed (eco.mk), and its ECO layout carries the mainline's.
+# compact, the compact derivative, is built from the mainline sources at the
+# 133 MHz grade's constraints on a smaller outline, in build/compact.
 GRADE ?= f150
 MAINLINE_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 ifeq ($(GRADE),f150)
@@ -28,9 +30,19 @@ GRADE_RTL_FILES := $(addprefix build/base/src/,$(MAINLINE_RTL_FILES))
 GRADE_FLOW_FILES :=
 SIGNOFF_CONFIG := signoff/sterna_csc.toml
 GRADE_PERIOD_NS := 7.5
+else ifeq ($(GRADE),compact)
+GRADE_DIR := build/compact
+GRADE_SDC_FILES := func flow/constraints/func.sdc shift flow/constraints/shift.sdc
+GRADE_RTL_FILES := $(MAINLINE_RTL_FILES)
+GRADE_FLOW_FILES := flow/config_f150.tcl flow/config_compact.tcl
+SIGNOFF_CONFIG := signoff/sterna_csc_compact.toml
+GRADE_PERIOD_NS := 7.5
+GRADE_UTILIZATION := 0.65
+CHECK_UTILIZATION_OPTIONS := --planned-pct 65 --at-least
 else
-$(error GRADE is f150 or 133, not $(GRADE))
+$(error GRADE is f150, 133 or compact, not $(GRADE))
 endif
+GRADE_UTILIZATION ?= 0.53
 FLOW_GRADE := $(GRADE)
 SYNTH_DIR := $(GRADE_DIR)/synth
 FLOW_DIR := $(GRADE_DIR)/flow
@@ -48,7 +60,7 @@ SDC_INPUTS := $(sort $(foreach file,$(filter %.sdc,$(FLOW_SDC_FILES)),$(wildcard
 export FLOW_HOME PDK_ROOT RTL_FILES FLOW_SDC_FILES FLOW_DIR SYNTH_DIR FLOW_GRADE
 
 .SECONDARY:
-.PHONY: all synth floorplan place cts route eco fill fill-timing timing-without-fill gds views ci-flow equivalence \
+.PHONY: all synth floorplan place cts route repair fill fill-timing timing-without-fill gds views ci-flow equivalence \
   equivalence-netlist equivalence-difference spare-report spare-reach picture clean-flow FORCE
 all: gds
 
@@ -79,7 +91,7 @@ floorplan: $(FLOW_DIR)/3_pdn.odb
 place: $(FLOW_DIR)/6_place.odb $(FLOW_DIR)/6_place.checked
 cts: $(FLOW_DIR)/7_cts.odb
 route: $(FLOW_DIR)/9_detail_route.odb
-eco: $(FLOW_DIR)/10_eco.odb
+repair: $(FLOW_DIR)/10_eco.odb
 fill: $(FLOW_DIR)/11_fill.odb
 gds: $(FINAL_DIR)/$(DESIGN).gds
 views: $(VIEW_FILES)
@@ -283,7 +295,7 @@ $(FLOW_DIR)/%.checked: $(FLOW_DIR)/%.odb $(FLOW_DIR)/2_scan_swap.odb flow/check_
 	  status=$$?; grep "^check:" $(FLOW_DIR)/$*.check.log; \
 	  if [ $$status -ne 0 ]; then echo "flow: checks of $* failed (exit $$status)"; exit 1; fi
 	@$(PYTHON) flow/checks/floorplan_check.py --settings flow/config.tcl $(GRADE_FLOW_FILES) --pins flow/pins.txt \
-	  --lef $(CHECK_LEFS) --start $(FLOW_DIR)/2_scan_swap.def --def $(FLOW_DIR)/$*.def --stitched \
+	  --lef $(CHECK_LEFS) --start $(FLOW_DIR)/2_scan_swap.def --def $(FLOW_DIR)/$*.def --stitched --utilization $(GRADE_UTILIZATION) \
 	  $(if $(filter 6_%,$*),--legal)
 	@$(PYTHON) flow/checks/spare_check.py --settings flow/config.tcl $(GRADE_FLOW_FILES) --lef $(CHECK_LEFS) --def $(FLOW_DIR)/$*.def --base
 	@touch $@

@@ -50,7 +50,7 @@ check-topmetal2:
 
 check-utilization:
 	@$(PYTHON) scripts/checks/utilization.py --layout $(CHECK_LAYOUT) --synth $(CHECK_SYNTH_NETLIST) \
-	  --out $(CHECK_DIR)/utilization
+	  --out $(CHECK_DIR)/utilization $(CHECK_UTILIZATION_OPTIONS)
 
 # Split the standard-cell power of the power check's runs by cell group
 # It reads the window VCDs that check-power leaves, so run that first.

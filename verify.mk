@@ -16,7 +16,7 @@ cases-check:
 
 # Run the bench, its coverage and mutants through the sign-off command
 function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_$(GRADE)
 
 # Run the bench, its coverage and mutants at the 133 MHz grade's clock
 eco-function:
@@ -42,7 +42,8 @@ signoff-base:
 
 # Sign off the release: the metal-only ECO on the base, and its own checks
 ECO_SIGNOFF_CONFIG := signoff/sterna_csc_eco.toml
-ECO_CHECK_SETTINGS = GRADE=133 FLOW_DIR=$(ECO_FLOW_DIR) CHECK_SYNTH_NETLIST=$(ECO_SYNTH_DIR)/$(DESIGN).v RTL_FILES="$(ECO_RTL_FILES)"
+ECO_CHECK_SETTINGS = GRADE=133 FLOW_DIR=$(ECO_FLOW_DIR) CHECK_DIR=$(ECO_DIR)/checks CHECK_SYNTH_NETLIST=$(ECO_SYNTH_DIR)/$(DESIGN).v \
+  RTL_FILES="$(ECO_RTL_FILES)"
 
 eco-signoff-full:
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/sterna_csc_eco
@@ -53,9 +54,9 @@ eco-signoff-slack:
 eco-own-checks:
 	@$(MAKE) --no-print-directory own-checks $(ECO_CHECK_SETTINGS)
 
-# Both grades: release 1.3 (the ECO on its base) and the 150 MHz grade, each
-# with its own checks, even after the first fails
-.PHONY: signoff-133 signoff-f150
+# Every released layout: release 1.3 (the ECO on its base), the 150 MHz grade
+# and the compact derivative, each with its own checks, even after one fails
+.PHONY: signoff-133 signoff-f150 signoff-compact
 signoff-133: eco
 	@GRADE=133 scripts/ci_steps.sh eco-signoff-full eco-own-checks
 
@@ -63,14 +64,27 @@ signoff-f150:
 	@$(MAKE) --no-print-directory GRADE=f150 gds views
 	@GRADE=f150 scripts/ci_steps.sh signoff-full own-checks spare-reach power-groups sram-paths
 
+signoff-compact:
+	@$(MAKE) --no-print-directory GRADE=compact gds views
+	@GRADE=compact scripts/ci_steps.sh signoff-full own-checks spare-reach power-groups sram-paths
+
 signoff:
-	@scripts/ci_steps.sh signoff-133 signoff-f150
+	@scripts/ci_steps.sh signoff-133 signoff-f150 signoff-compact
 
 # Continuous integration
 ci:
 	@scripts/ci_steps.sh model-accuracy cases-check function eco-function skew-sim skew-sim-fault activity-sim activity-sim-fault \
 	  mbist-idle-sim mbist-idle-sim-fault \
-	  ci-flow equivalence early
+	  ci-flow equivalence early ci-compact-flow ci-compact-equivalence ci-compact-early
+
+# The compact derivative through placement, with its checks, equivalence and early sign-off
+.PHONY: ci-compact-flow ci-compact-equivalence ci-compact-early
+ci-compact-flow:
+	@$(MAKE) --no-print-directory GRADE=compact ci-flow
+ci-compact-equivalence:
+	@$(MAKE) --no-print-directory GRADE=compact equivalence
+ci-compact-early:
+	@$(MAKE) --no-print-directory GRADE=compact early
 
 # Reset runs with synchronizers that settle a cycle late at random
 # The model of tests/skew stands in for the synchronizer, so separately

@@ -166,6 +166,8 @@ set spare_clock_neighbours 20
 set clock_fanout_limit 8
 set clock_max_slew 0.20
 set clock_max_skew 0.15
+# Buffer put between a clock port and the first level of its tree, where the tree builder hangs several there
+set clock_root_cell sg13g2_buf_8
 set macro_clock_max_slew 0.20
 
 # Repair after the tree

@@ -18,7 +18,17 @@ detailed_route -output_drc $reports/9_detail_route_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route: detailed route took [expr {[clock seconds] - $start}] s, $violations violations"
 
-# Check antennas, and repair them with diodes where the routes break the rule
+# Release the held spare pins before antennas are checked, where the layout asks
+# The router bridges antennas itself only at the end of a route that closes,
+# and the holds can leave a Metal2 wire too short beside a held pin, so the
+# repair below then takes every net near the antenna limit instead.
+if {[llength $held] && [info exists spare_pins_mend_first] && $spare_pins_mend_first} {
+  set violations [mend_released $held $violations $reports/9_detail_route_drc.rpt]
+  set held {}
+  puts "route: with the spare pins released $violations violations"
+}
+
+# Check antennas, and repair them where the routes break the rule
 set antennas [check_antennas -report_file $reports/9_detail_route_antennas.txt]
 puts "route: $antennas antenna violations"
 if {$antennas > 0} {

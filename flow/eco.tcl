@@ -156,6 +156,10 @@ if {[info exists spare_pin_keepout]} {
 }
 detailed_route -output_drc $reports/10_eco_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
+if {[llength $held] && [info exists spare_pins_mend_first] && $spare_pins_mend_first} {
+  set violations [mend_released $held $violations $reports/10_eco_drc.rpt]
+  set held {}
+}
 
 # Repair antennas that the new wires break
 set antennas [check_antennas -report_file $reports/10_eco_antennas.txt]

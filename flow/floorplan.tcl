@@ -31,9 +31,36 @@ foreach inst [$block getInsts] {
 
 # Size the core from the starting utilization at aspect 1.5, long edge north
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set sites [expr {int(round(sqrt($core_area * $aspect_ratio) / $site_width))}]
-set rows [expr {int(round(sqrt($core_area / $aspect_ratio) / $row_height))}]
-puts [format "floorplan: the 53 %% rule gives %d rows of %d sites" $rows $sites]
+if {[info exists outline_utilization_floor] && $outline_utilization_floor} {
+  # Whole sites and rows no more than the rule's, so the starting
+  # utilization is the target or more
+  set sites [expr {int(floor(sqrt($core_area * $aspect_ratio) / $site_width))}]
+  set rows [expr {int(floor(sqrt($core_area / $aspect_ratio) / $row_height))}]
+} else {
+  set sites [expr {int(round(sqrt($core_area * $aspect_ratio) / $site_width))}]
+  set rows [expr {int(round(sqrt($core_area / $aspect_ratio) / $row_height))}]
+}
+puts [format "floorplan: the %.0f %% rule gives %d rows of %d sites" [expr {100.0 * $target_utilization}] $rows $sites]
+
+# Keep the die within its area bound, taking a row or a column of sites,
+# whichever leaves the aspect nearer its target
+if {[info exists die_area_max]} {
+  proc die_area {sites rows} {
+    global site_width row_height core_margin_x core_margin_y
+    expr {($sites * $site_width + 2 * $core_margin_x) * ($rows * $row_height + 2 * $core_margin_y)}
+  }
+  while {[die_area $sites $rows] > $die_area_max} {
+    set fewer_sites [expr {abs(($sites - 1) * $site_width / ($rows * $row_height) - $aspect_ratio)}]
+    set fewer_rows [expr {abs($sites * $site_width / (($rows - 1) * $row_height) - $aspect_ratio)}]
+    if {$fewer_sites <= $fewer_rows} {
+      incr sites -1
+    } else {
+      incr rows -1
+    }
+  }
+  puts [format "floorplan: die %.0f um2 within the bound of %.0f um2 at %d rows of %d sites" \
+    [die_area $sites $rows] $die_area_max $rows $sites]
+}
 
 # Keep the frozen outline
 if {[info exists frozen_sites]} {
@@ -122,8 +149,12 @@ foreach layer $channel_layers {
 }
 puts [format "floorplan: channel %.2f um, %d horizontal tracks for about %d nets (%.0f %%)" \
   $channel_height $tracks $channel_planned_nets [expr {100.0 * $channel_planned_nets / $tracks}]]
-if {$channel_planned_nets > 0.5 * $tracks} {
-  error "floorplan: channel mouth over half full"
+set planned_share 0.5
+if {[info exists channel_planned_share]} {
+  set planned_share $channel_planned_share
+}
+if {$channel_planned_nets > $planned_share * $tracks} {
+  error [format "floorplan: channel mouth over %.0f %% full" [expr {100.0 * $planned_share}]]
 }
 
 # Cut rows around the macros and drop slivers
@@ -138,6 +169,13 @@ foreach beam {0 1} {
     set y1 [expr {$upper_y($range)}]
     create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $channel_max_density
   }
+}
+
+# Thin out the centre column beside the back-to-back macros, where the wires
+# between the upper and lower channels pass
+if {[info exists neck_max_density]} {
+  set neck [list [expr {$column_x(0) + $macro_width}] $upper_y(0) $column_x(1) [expr {$lower_y(1) + $macro_height}]]
+  create_blockage -region $neck -max_density $neck_max_density
 }
 
 source $flow_dir/pins.tcl

@@ -41,13 +41,21 @@ proc release_spare_pins {held} {
 }
 
 # Release the held pins and mend what they left, such as a wire too short beside one
-# Returns the router's violations and the antenna violations after the mend.
-proc release_and_mend {held violations antennas drc_report antenna_report} {
+# Returns the router's violations after the mend.
+proc mend_released {held violations drc_report} {
   release_spare_pins $held
   if {$violations > 0} {
     detailed_route -output_drc $drc_report -verbose 1
     set violations [detailed_route_num_drvs]
+  }
+  return $violations
+}
+
+# The same after the antenna check, which is then made again
+proc release_and_mend {held violations antennas drc_report antenna_report} {
+  set mended [mend_released $held $violations $drc_report]
+  if {$violations > 0} {
     set antennas [check_antennas -report_file $antenna_report]
   }
-  return [list $violations $antennas]
+  return [list $mended $antennas]
 }

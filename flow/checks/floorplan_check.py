@@ -32,10 +32,14 @@ class Check:
 def read_settings(paths):
     """Settings of the flow, a later file's over an earlier one's."""
     settings = {}
-    pattern = re.compile(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", re.M)
+    pattern = re.compile(r"^(?:set\s+(\w+)\s+(\{[^}]*\}|\S+)|unset\s+(.+))$", re.M)
     for path in [paths] if isinstance(paths, str) else paths:
-        for name, value in pattern.findall(open(path).read()):
-            settings[name] = value.strip("{}").split()
+        for name, value, removed in pattern.findall(open(path).read()):
+            if removed:
+                for gone in removed.split():
+                    settings.pop(gone, None)
+            else:
+                settings[name] = value.strip("{}").split()
     return settings
 
 
@@ -188,7 +192,10 @@ def is_spare_flop(name, component, settings):
 
 
 def overlaps(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+    # Boxes that only abut, within rounding, do not overlap
+    tolerance = 1e-6
+    return (a[0] < b[2] - tolerance and b[0] < a[2] - tolerance
+            and a[1] < b[3] - tolerance and b[1] < a[3] - tolerance)
 
 
 def cell_box(component, sizes):
@@ -199,8 +206,10 @@ def cell_box(component, sizes):
     return (x, y, x + width, y + height)
 
 
-def check_settings(check, settings):
-    check.expect(float(settings["target_utilization"][0]) == 0.53, "starting utilization target is not 53 %")
+def check_settings(check, settings, planned):
+    target = float(settings["target_utilization"][0])
+    check.expect(target == planned, f"starting utilization target is {100 * target:.0f} %, "
+                 f"not the planned {100 * planned:.0f} %")
     check.expect(float(settings["aspect_ratio"][0]) == 1.5, "aspect ratio is not 1.5")
     check.expect(float(settings["channel_min_height"][0]) >= 80.0, "channel height under 80 um")
     for name in ("signal_layers", "clock_layers"):
@@ -211,7 +220,7 @@ def check_settings(check, settings):
     check.expect(clocks == ["pclk"] + ["clk"] * 7, f"chain clocks {clocks}, pclk then seven of clk expected")
 
 
-def check_outline(check, design, settings, sizes, start):
+def check_outline(check, design, settings, sizes, start, planned):
     die = design["die"]
     xs = [row[0] for row in design["rows"]] + [row[2] for row in design["rows"]]
     ys = [row[1] for row in design["rows"]]
@@ -238,9 +247,15 @@ def check_outline(check, design, settings, sizes, start):
         frozen = (int(settings["frozen_sites"][0]), int(settings["frozen_rows"][0]))
         check.expect((sites, rows) == frozen, f"core of {sites} sites by {rows} rows, the frozen outline has "
                      f"{frozen[0]} by {frozen[1]}")
-    else:
+    if "outline_utilization_floor" in settings:
+        target = float(settings["target_utilization"][0])
+        check.expect(starting >= target, f"starting utilization {100 * starting:.2f} % under {100 * target:.0f} %")
+    elif "frozen_sites" not in settings:
         check.expect(abs(starting - float(settings["target_utilization"][0])) <= 0.005,
-                     f"starting utilization {100 * starting:.2f} % is not 53 %")
+                     f"starting utilization {100 * starting:.2f} % is not {100 * planned:.0f} %")
+    if "die_area_max" in settings:
+        area = (die[2] - die[0]) * (die[3] - die[1])
+        check.expect(area <= float(settings["die_area_max"][0]), f"die of {area:.0f} um2 over its bound")
     check.expect(placed <= float(settings["max_utilization"][0]) / 100.0,
                  f"utilization {100 * placed:.2f} % over the limit")
     return core
@@ -304,6 +319,14 @@ def check_keepouts(check, design, settings, sizes, macro_boxes, channels, legal)
         check.expect(inside_macro == 0, f"{inside_macro} cells on a macro")
         check.expect(inside_halo == 0, f"{inside_halo} cells in a macro halo")
     blockages = [b for b in design["blockages"] if b[1] < 100.0]
+    if "neck_max_density" in settings:
+        necks = [b for b in blockages if not any(all(abs(a - c) < 0.01 for a, c in zip(b[0], channel))
+                                                 for channel in channels)]
+        blockages = [b for b in blockages if b not in necks]
+        if not legal:
+            check.expect(len(necks) == 1, f"{len(necks)} blockages of the centre column, 1 expected")
+        for box, density in necks:
+            check.expect(density <= float(settings["neck_max_density"][0]), f"centre column density {density} %")
     if not legal:
         check.expect(len(blockages) == 4, f"{len(blockages)} channel blockages, 4 expected")
     for box, density in blockages:
@@ -507,6 +530,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the stage to check")
     parser.add_argument("--legal", action="store_true", help="the stage is legalized")
     parser.add_argument("--stitched", action="store_true", help="the scan chains are stitched")
+    parser.add_argument("--utilization", type=float, default=0.53, help="the layout's planned starting utilization")
     args = parser.parse_args()
 
     check = Check()
@@ -517,8 +541,8 @@ def main():
     design = read_def(args.def_file)
     start = read_def(args.start)
 
-    check_settings(check, settings)
-    core = check_outline(check, design, settings, sizes, start)
+    check_settings(check, settings, args.utilization)
+    core = check_outline(check, design, settings, sizes, start, args.utilization)
     macro_boxes, channels = check_macros(check, design, settings, sizes, core)
     check_keepouts(check, design, settings, sizes, macro_boxes, channels, args.legal)
     check_channels(check, design, settings, sizes, channels)

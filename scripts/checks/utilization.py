@@ -6,7 +6,6 @@ import pathlib
 
 from checklib import Check, need_file, router
 
-STARTING_PCT = 53.0
 TOLERANCE_PCT = 1.0
 
 
@@ -15,6 +14,8 @@ def parse_args():
     parser.add_argument("--layout", required=True, help="final database or DEF")
     parser.add_argument("--synth", required=True, help="synthesized netlist")
     parser.add_argument("--out", required=True, help="folder of the check's files")
+    parser.add_argument("--planned-pct", type=float, default=53.0, help="planned starting utilization")
+    parser.add_argument("--at-least", action="store_true", help="the outline was sized for the planned figure or more")
     return parser.parse_args()
 
 
@@ -37,9 +38,15 @@ def body(check):
     router("utilization.tcl", out / "start.log", {"CHECK_SYNTH_NETLIST": synth, "CHECK_CORE_AREA": core,
            "CHECK_RESULT": out / "start.txt"}, check, prefix="utilization")
     start = read_result(out / "start.txt")["start_pct"]
-    check.say(f"starting utilization {start:.2f}%, {STARTING_PCT:.0f}% planned within {TOLERANCE_PCT:.0f} point")
-    if abs(start - STARTING_PCT) > TOLERANCE_PCT:
-        check.fail(f"the synthesized netlist fills {start:.2f}% of the core, not {STARTING_PCT:.0f}%")
+    planned = args.planned_pct
+    if args.at_least:
+        check.say(f"starting utilization {start:.2f}%, at least {planned:.0f}% planned")
+        if start < planned:
+            check.fail(f"the synthesized netlist fills {start:.2f}% of the core, under {planned:.0f}%")
+    else:
+        check.say(f"starting utilization {start:.2f}%, {planned:.0f}% planned within {TOLERANCE_PCT:.0f} point")
+        if abs(start - planned) > TOLERANCE_PCT:
+            check.fail(f"the synthesized netlist fills {start:.2f}% of the core, not {planned:.0f}%")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,77 @@
+# Flow settings of the compact derivative, read after config.tcl
+# The derivative runs the mainline function at the 133 MHz grade's
+# constraints on a smaller outline, with the same ports, pin order, edges and
+# macros. Its floorplan plan and the figures it assumes are in the flow
+# guide (Compact derivative).
+
+# Spare cells, scan chains, routing holds and constraint reading as in the
+# 150 MHz grade: gated spare flops at the chains' tails, the channel
+# keep-out, Metal2 held over open spare pins, and each mode's constraints
+# read with that mode current
+source $flow_dir/config_f150.tcl
+
+# Outline
+# At least 65 % starting utilization at aspect 1.5 from the mainline
+# netlist: whole sites and rows no more than the rule gives, so the
+# utilization is at least the target, and the die held to the
+# specification's bound of 1,680,000 um2.
+set target_utilization 0.65
+set outline_utilization_floor 1
+set die_area_max 1680000
+# Outline frozen at its first layout
+# The mainline netlist at 7.5 ns, 490,298 um2 of cells with every flop as
+# its scan twin and 566,799 um2 of macros, gave 3,253 sites by 275 rows
+# (65.13 %). Later netlists keep it, so that pins, macros and spares stay.
+set frozen_sites 3253
+set frozen_rows 275
+
+# Macro channels
+# The nets across a channel's mouth were counted on the global routes of the
+# 150 MHz grade (run 25): 195 to 251 on Metal3 and Metal5, the read and
+# write buses, addresses and controls of the two macros that face it, on 388
+# tracks, where that grade routed clean at 63 to 65 %. A channel of at least
+# 90 um gives 221 tracks on each of the two layers.
+set channel_min_height 90.0
+set channel_planned_nets 251
+set channel_planned_share 0.65
+
+# Placement
+# The logic takes about 55 % of the rows beside the macros once repaired, so
+# global placement spreads to 70 %. The wrappers' registers fill 23 to 30 %
+# of a channel, and at the 60 % of both grades the first placement put 61
+# cells of the patch writer and 94 other cells of the centre column into the
+# upper west channel, whose mouth then carried 367 nets, and global route
+# overflowed by 1,180 tracks around it.
+set place_density 0.70
+set channel_max_density 40
+# With the channels kept clear, global route still overflowed by 708 tracks,
+# 415 of its congested edges upright in the centre column beside the
+# back-to-back macros, one or two tracks over on most, where the upper
+# macros' read data, the MBIST and write data buses and the select stage's
+# outputs pass. The cells there are thinned out during global placement like
+# those of a channel, so that their own nets leave those tracks to the buses.
+set neck_max_density 40
+
+# Spare cells
+# A grid of 222.6 by 140 um from (11.7, 17) um puts two points in the centre
+# column on each row of the grid, each cluster's block wholly outside the
+# keep-out of the channels' mouths, and a point on each edge of the north
+# band, within the rows. Grids of 245 to 247 um left points of the east and
+# west edges 182 to 185 um from a cluster, and blocks at the mouths 11 um
+# inside the keep-out.
+set spare_origin {11.7 17.0}
+set spare_pitch {222.6 140.0}
+
+# Power grid
+# The TopMetal1 straps are centred on the narrower core, 21 of each supply,
+# where the offset of both grades left the east 73.6 um without VDD.
+set top_strap_offset 4.72
+
+# Routing
+# The Metal2 holds over open spare pins left three wires too short beside
+# held pins of spare tie nets in the 150 MHz grade, so its route never closed
+# and the router skipped its own antenna repair. The flow's repair then
+# bridged every net within 30 % of the limit, 128 nets, 57 of them over it.
+# Here the pins are released and the route mended before antennas are
+# checked.
+set spare_pins_mend_first 1
