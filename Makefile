@@ -350,6 +350,11 @@ CONVERT ?= convert
 doc/layout.png: $(FLOW_DIR)/12_finish.png
 	$(CONVERT) $< -resize 600x -colors 64 -define png:exclude-chunks=date,time $@
 
+# The same of the compact derivative, at the same scale of 3 um a pixel
+doc/layout_compact.png: FORCE
+	@$(MAKE) --no-print-directory GRADE=compact picture
+	$(CONVERT) build/compact/flow/12_finish.png -resize 540x -colors 64 -define png:exclude-chunks=date,time $@
+
 # Metal-only ECOs on the base layout
 include eco.mk
 

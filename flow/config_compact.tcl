@@ -53,14 +53,14 @@ set channel_max_density 40
 set neck_max_density 40
 
 # Spare cells
-# A grid of 222.6 by 140 um from (11.7, 17) um puts two points in the centre
-# column on each row of the grid, each cluster's block wholly outside the
-# keep-out of the channels' mouths, and a point on each edge of the north
-# band, within the rows. Grids of 245 to 247 um left points of the east and
-# west edges 182 to 185 um from a cluster, and blocks at the mouths 11 um
-# inside the keep-out.
-set spare_origin {11.7 17.0}
-set spare_pitch {222.6 140.0}
+# A grid of 170 by 140 um from (18.6, 17) um puts two points in the centre
+# column on each row of the grid, each cluster's block 20 um clear of the
+# keep-out of the channels' mouths, which legalization took up to 12 um
+# of, and keeps every row point within 180 um of a cluster. The grids tried
+# before it left row points 182 to 234 um from a cluster, or cells of the
+# mouth clusters inside the keep-out.
+set spare_origin {18.6 17.0}
+set spare_pitch {170.0 140.0}
 
 # Power grid
 # The TopMetal1 straps are centred on the narrower core, 21 of each supply,

@@ -53,6 +53,7 @@ clock_tree_synthesis -sink_clustering_size $clock_fanout_limit {*}$clock_tree_op
 # Give each clock port a single root buffer
 # The tree builder can hang the first level of a tree on the port itself,
 # and the port would then drive each of those buffers.
+set roots 0
 foreach net [clock_nets] {
   if {![llength [$net getBTerms]]} {
     continue
@@ -61,9 +62,12 @@ foreach net [clock_nets] {
   if {[llength $loads] > 1} {
     set root [insert_buffer -net [$net getName] -buffer_cell $clock_root_cell -buffer_name [$net getName]_root]
     puts "cts: [$root getName] takes the [llength $loads] loads of clock port net [$net getName]"
+    incr roots
   }
 }
-detailed_placement
+if {$roots} {
+  detailed_placement
+}
 check_clock_nets cts
 
 # Time the ports from the mean clock arrival

@@ -206,6 +206,24 @@ def place_clusters(check, spares, points):
     return centres
 
 
+def check_keepout(check, spares, design, settings, sizes):
+    # Hold every cell of a cluster, not only its point, clear of the channels by the clearance
+    if "spare_channel_clearance" not in settings:
+        return
+    clearance = float(settings["spare_channel_clearance"][0])
+    channels = channel_boxes(design, settings, sizes, clearance)
+    inside_cells = []
+    for name in spares.cells:
+        component = spares.components[name]
+        width, height = sizes[component["master"]]
+        x, y = component["placed"]
+        if any(x < box[2] and box[0] < x + width and y < box[3] and box[1] < y + height for box in channels):
+            inside_cells.append(name)
+    check.expect(not inside_cells, f"{len(inside_cells)} spare cells within {clearance:.0f} um of a channel, "
+                 f"such as {', '.join(sorted(inside_cells)[:3])}")
+    check.note(f"every spare cell at least {clearance:.0f} um from the macro channels")
+
+
 def check_rows(check, design, settings, sizes, centres, limit, channel_limit):
     # Sample every row each 10 um and find the point farthest from a cluster
     # Where the clusters keep out of the macro channels, the channels' rows are judged on their own.
@@ -420,7 +438,7 @@ def report_kinds(check, spares, used):
         check.note(f"{gates} clock gates of the spare flops besides")
 
 
-def report_units(check, spares, design, settings, sizes, used, reach):
+def report_units(check, spares, design, settings, sizes, used, reach, centres):
     # Take the free spares and the design cells of each unit
     gates = []
     flops = []
@@ -449,7 +467,8 @@ def report_units(check, spares, design, settings, sizes, used, reach):
     for unit in sorted(units):
         places = units[unit]
         median = (statistics.median(p[0] for p in places), statistics.median(p[1] for p in places))
-        line = (f"{unit}: median ({median[0]:.0f}, {median[1]:.0f}) um, "
+        distance, nearest = min((math.dist(median, centre), cluster) for cluster, centre in centres.items())
+        line = (f"{unit}: median ({median[0]:.0f}, {median[1]:.0f}) um, c{nearest} {distance:.0f} um away, "
                 f"{within(gates, median)} gates and {within(flops, median)} flops")
         if unit_flops[unit]:
             fewest, flop = min((within(gates, place), name) for name, place in unit_flops[unit])
@@ -484,11 +503,12 @@ def main():
         else:
             points = check_clusters(check, spares, design, settings)
             centres = place_clusters(check, spares, points)
+            check_keepout(check, spares, design, settings, sizes)
             check_rows(check, design, settings, sizes, centres, args.max_row_distance, args.max_channel_distance)
             used = check_connections(check, spares, links, settings, args.base)
             check_flops(check, spares, links, settings, args.base)
             report_kinds(check, spares, used)
-            report_units(check, spares, design, settings, sizes, used, args.reach)
+            report_units(check, spares, design, settings, sizes, used, args.reach, centres)
     except Exception as error:
         traceback.print_exc()
         check.expect(False, f"cannot run: {type(error).__name__} {error}")
