@@ -39,4 +39,40 @@ if {[info exists ::env(EQUIVALENCE_DROP)] && $::env(EQUIVALENCE_DROP) ne ""} {
   }
   puts "equivalence: $dropped instances matching $::env(EQUIVALENCE_DROP) left out of their chains"
 }
+# Give each register that a patch moved onto a spare flop its old name
+# The checker pairs registers through the names of the synthesis stages, so
+# the spare flop takes the name, and the old flop, which the patch left with
+# no load but its scan chain, is taken out with its chain joined around it.
+if {[info exists ::env(EQUIVALENCE_MOVED)] && $::env(EQUIVALENCE_MOVED) ne ""} {
+  set file [open $::env(EQUIVALENCE_MOVED)]
+  set moved [read $file]
+  close $file
+  foreach pair [split [string trim $moved] \n] {
+    lassign $pair old_name new_name
+    set old [$block findInst $old_name]
+    set new [$block findInst $new_name]
+    if {$old eq "NULL" || $new eq "NULL"} {
+      error "equivalence: no instance $old_name or $new_name"
+    }
+    set chain_in [[$old findITerm SCD] getNet]
+    set chain_out [[$old findITerm Q] getNet]
+    foreach iterm [$chain_out getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
+        error "equivalence: $old_name still drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    foreach iterm [$old getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 0
+      }
+    }
+    odb::dbInst_destroy $old
+    foreach iterm [$chain_out getITerms] {
+      $iterm disconnect
+      $iterm connect $chain_in
+    }
+    $new rename $old_name
+    puts "equivalence: $new_name takes the name $old_name, whose old flop is left out of its chain"
+  }
+}
 write_verilog $::env(EQUIVALENCE_OUT)

@@ -8,6 +8,13 @@ PYTHON ?= python3
 
 RUN_SYNTH = $(SYNTH_TOOL) tools/synth.tcl
 RUN_PNR = $(PNR_TOOL) -exit
+# Hold a run beside others to fewer threads than the flow's settings ask
+# The flow's scripts set their own thread count, so the script is sourced
+# in a session that caps set_thread_count.
+PNR_THREAD_LIMIT ?=
+ifneq ($(PNR_THREAD_LIMIT),)
+RUN_PNR = sh -c 'PNR_SCRIPT=$$0 PNR_THREAD_LIMIT=$(PNR_THREAD_LIMIT) exec $(PNR_TOOL) -exit tools/thread_limit.tcl'
+endif
 # Extract routed stages with OpenROAD
 # The router's own extraction reads a median 7% more capacitance per net than
 # OpenROAD's with the same rules, which sign-off uses, and 0.1 ns more delay
@@ -37,10 +44,11 @@ define equivalence_inputs
 	  > $(EQUIVALENCE_DIR)/ref.log 2>&1
 	@echo "equivalence: netlist of $(EQUIVALENCE_NETLIST) without the scan outputs"
 	EQUIVALENCE_DB=$(EQUIVALENCE_NETLIST) EQUIVALENCE_OUT=$(EQUIVALENCE_DIR)/in/netlist.v EQUIVALENCE_DROP='$(EQUIVALENCE_DROP)' \
+	  EQUIVALENCE_MOVED='$(EQUIVALENCE_MOVED)' \
 	  $(RUN_PNR) tools/equivalence_netlist.tcl > $(EQUIVALENCE_DIR)/netlist.log 2>&1
 	@cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
 	@sed -e 's|@TOP@|$(DESIGN)|g; s|@CELL_LIB@|$(EQUIVALENCE_CELL_LIB)|; s|@MACRO_LIB@|$(EQUIVALENCE_MACRO_LIB)|' \
-	  tools/equivalence.yaml > $(EQUIVALENCE_DIR)/job.yaml
+	  $(if $(EQUIVALENCE_THREADS),-e 's|^threads: .*|threads: $(EQUIVALENCE_THREADS)|') tools/equivalence.yaml > $(EQUIVALENCE_DIR)/job.yaml
 	@echo "equivalence: proving, log in $(EQUIVALENCE_DIR)/eqcheck.log"
 endef
 
@@ -68,3 +76,6 @@ endef
 # Run the testbench in the simulator: sources, simulator seed, plusargs
 SIM_TOOL ?= poppy
 run_bench = $(SIM_TOOL) sim -DFUNCTIONAL --timescale 1ns/1ps $(1) --top sterna_csc_tb --seed $(2) $(3)
+# The same on a routed netlist, whose cells switch without delay
+run_gate_bench = $(SIM_TOOL) sim -nospecify --threads 4 --build-threads 4 -DFUNCTIONAL --timescale 1ns/1ps $(1) \
+  --top sterna_csc_tb --seed $(2) $(3)
