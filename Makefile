@@ -358,6 +358,9 @@ doc/layout_compact.png: FORCE
 # Metal-only ECOs on the base layout
 include eco.mk
 
+# A trial patch on a gated spare flop of the compact derivative, not released
+include trial.mk
+
 # Verification, sign-off and the project's own checks
 include verify.mk
 -include checks.mk

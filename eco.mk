@@ -18,6 +18,8 @@ BASE_SRC := build/base/src
 BASE_DESIGN := build/base/design.json
 BASE_FLOW_DIR := build/flow
 BASE_FINAL_DEF := $(BASE_FLOW_DIR)/final/$(DESIGN).def
+# Checksum of the base's final DEF, which a scratch trial on another base leaves empty
+ECO_BASE_SUM := eco/base_layout.sha256
 # Checksums of the base's RTL, bench and model, those of release 1.2 (commit
 # 5f96c1d), written by make base-sources-sum from a copy of that commit
 BASE_SOURCES_SUM := eco/base_sources.sha256
@@ -73,13 +75,13 @@ eco-layout: $(ECO_SYNTH_DIR)/$(DESIGN).v
 ifdef ECO_LAYOUT
 # The final stage of an ECO layout is the metal-only ECO on the base's final DEF
 $(FLOW_DIR)/12_finish.inputs: $(BASE_FINAL_DEF) $(ECO_GATE_PATCH) flow/metal_eco.tcl flow/eco_wires.tcl flow/eco_settings.tcl flow/eco_splice.py \
-  flow/eco_finish.tcl eco/base_layout.sha256 \
+  flow/eco_finish.tcl $(ECO_BASE_SUM) \
   $(FLOW_COMMON) FORCE
 	$(call stamp)
 $(FLOW_DIR)/12_finish.odb: $(FLOW_DIR)/12_finish.inputs
 	@echo "eco: metal-only ECO $(ECO_NAME), logs in $(FLOW_DIR)/11_eco*.log"
-	@sha256sum --quiet -c eco/base_layout.sha256 \
-	  || { echo "eco: the rebuilt base is not the layout that the ECO was made on"; exit 1; }
+	$(if $(ECO_BASE_SUM),@sha256sum --quiet -c $(ECO_BASE_SUM) \
+	  || { echo "eco: the rebuilt base is not the layout that the ECO was made on"; exit 1; })
 	@mkdir -p $(FLOW_DIR)
 	@awk '/^FILLS /{skip = 1} !skip {print} /^END FILLS/{skip = 0}' $(BASE_FINAL_DEF) > $(FLOW_DIR)/11_eco_base.def
 	@rm -f $(FLOW_DIR)/11_eco_route.excluded
@@ -94,7 +96,7 @@ $(FLOW_DIR)/12_finish.odb: $(FLOW_DIR)/12_finish.inputs
 	done; echo "eco: no routable choice of spares after 8 tries"; exit 1
 	@grep -h "^eco:" $(FLOW_DIR)/11_eco_route.log
 	@$(PYTHON) flow/eco_splice.py --base $(BASE_FINAL_DEF) --routed $(FLOW_DIR)/11_eco_route.def \
-	  --nets $(FLOW_DIR)/11_eco_route.nets --shapes $(FLOW_DIR)/11_eco_route.shapes \
+	  --nets $(FLOW_DIR)/11_eco_route.nets --shapes $(FLOW_DIR)/11_eco_route.shapes --cut $(FLOW_DIR)/11_eco_route.cut \
 	  --fill-layers Metal2 Metal3 --keepout 2.0 --out $(FLOW_DIR)/11_eco.def > $(FLOW_DIR)/11_eco_splice.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/11_eco_splice.log; exit 1; }
 	@cat $(FLOW_DIR)/11_eco_splice.log

@@ -13,6 +13,7 @@ def parse_args():
     parser.add_argument("--routed", required=True, help="DEF of the scratch session with the changed nets routed")
     parser.add_argument("--nets", required=True, help="list of the changed nets")
     parser.add_argument("--shapes", required=True, help="new wire shapes: net, layer and box in database units")
+    parser.add_argument("--cut", required=True, help="pins taken off held nets, and the shapes cut with them")
     parser.add_argument("--fill-layers", nargs="+", required=True, help="layers whose fill may be cut back")
     parser.add_argument("--keepout", type=float, required=True, help="distance from a new wire to fill, in microns")
     parser.add_argument("--out", required=True, help="patched DEF")
@@ -70,8 +71,15 @@ def main():
             replaced += 1
         base_nets[name] = routed_nets[name]
     added = len(changed) - replaced
+    cuts = read_cuts(args.cut)
+    for name, (pins, shapes) in cuts.items():
+        if name not in base_nets:
+            raise SystemExit(f"eco splice: net {name} to cut is not in the base")
+        base_nets[name] = cut_net(name, base_nets[name], pins, shapes)
     nets = [f"NETS {len(base_nets)} ;"] + [line for entry in base_nets.values() for line in entry]
     print(f"eco splice: {replaced} nets rewired, {added} nets added, {len(base_nets)} nets in all")
+    for name, (pins, shapes) in cuts.items():
+        print(f"eco splice: {name} cut, {len(pins)} pins and {len(shapes)} wire elements taken off")
 
     # Cut the fill back from the new wires on their own layer
     keepout = round(args.keepout * units(base))
@@ -115,6 +123,82 @@ def main():
     with open(args.out, "w") as file:
         file.write("\n".join(out))
     print(f"eco splice: wrote {args.out}")
+
+
+def read_cuts(path):
+    """Pins and shapes to take off each held net, by net."""
+    cuts = collections.OrderedDict()
+    for line in open(path):
+        fields = line.split()
+        if not fields:
+            continue
+        pins, shapes = cuts.setdefault(fields[1], ([], []))
+        if fields[0] == "pin":
+            pins.append((fields[2], fields[3]))
+        elif fields[0] == "shape" and fields[2] == "via":
+            shapes.append(("via", fields[3], int(fields[4]), int(fields[5])))
+        elif fields[0] == "shape" and fields[2] == "box":
+            shapes.append(("box", fields[3]) + tuple(int(value) for value in fields[4:8]))
+        else:
+            raise SystemExit(f"eco splice: unreadable cut line: {line.strip()}")
+    return cuts
+
+
+ELEMENT = re.compile(r"^(\s*)(\+ ROUTED|NEW) (\S+) \( (-?\d+) (-?\d+) \)(.*?)( ;)?$")
+SEGMENT_END = re.compile(r"^ \( (\*|-?\d+) (\*|-?\d+) \)$")
+PATCH = re.compile(r"^ RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)$")
+VIA = re.compile(r"^ (\S+)$")
+
+
+def matches(shape, layer, x, y, rest):
+    """Tell whether a wire element of the DEF is the given shape."""
+    if shape[0] == "via":
+        found = VIA.match(rest)
+        return bool(found) and (found.group(1), x, y) == shape[1:]
+    if layer != shape[1]:
+        return False
+    x0, y0, x1, y1 = shape[2:]
+    found = PATCH.match(rest)
+    if found:
+        dx0, dy0, dx1, dy1 = (int(value) for value in found.groups())
+        return (x + dx0, y + dy0, x + dx1, y + dy1) == (x0, y0, x1, y1)
+    found = SEGMENT_END.match(rest)
+    if not found:
+        return False
+    end_x = x if found.group(1) == "*" else int(found.group(1))
+    end_y = y if found.group(2) == "*" else int(found.group(2))
+    inside = all(x0 <= px <= x1 and y0 <= py <= y1 for px, py in ((x, y), (end_x, end_y)))
+    return inside and abs((x0 + x1) - (x + end_x)) <= 1 and abs((y0 + y1) - (y + end_y)) <= 1
+
+
+def cut_net(name, entry, pins, shapes):
+    """The base's lines of a held net, less the pins taken off and the shapes cut."""
+    lines = list(entry)
+    for inst, pin in pins:
+        token = f" ( {inst} {pin} )"
+        found = [i for i, line in enumerate(lines) if token in line and not ELEMENT.match(line)]
+        if len(found) != 1:
+            raise SystemExit(f"eco splice: pin {inst}/{pin} not found once on net {name}")
+        lines[found[0]] = lines[found[0]].replace(token, "", 1)
+    for shape in shapes:
+        found = []
+        for i, line in enumerate(lines):
+            element = ELEMENT.match(line)
+            if element and matches(shape, element.group(3), int(element.group(4)), int(element.group(5)),
+                                   element.group(6)):
+                found.append(i)
+        if len(found) != 1:
+            raise SystemExit(f"eco splice: {len(found)} wire elements of net {name} match the cut shape {shape}")
+        del lines[found[0]]
+    elements = [i for i, line in enumerate(lines) if ELEMENT.match(line)]
+    if not elements:
+        raise SystemExit(f"eco splice: net {name} has no wire left after the cut")
+    first = ELEMENT.match(lines[elements[0]])
+    if first.group(2) == "NEW":
+        lines[elements[0]] = lines[elements[0]].replace("NEW ", "+ ROUTED ", 1)
+    if not lines[-1].endswith(";"):
+        lines[-1] += " ;"
+    return lines
 
 
 def units(lines):

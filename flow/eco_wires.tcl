@@ -22,10 +22,16 @@ proc wire_shapes {wire} {
 }
 
 # Turn a net's wire into fixed special shapes, so the router can neither move nor route it again
-proc freeze_wire {net} {
+# The shapes whose indices are given to leave out are dropped.
+proc freeze_wire {net {leave_out {}}} {
   set wire [$net getWire]
   set swire [odb::dbSWire_create $net ROUTED]
+  set index -1
   foreach shape [wire_shapes $wire] {
+    incr index
+    if {$index in $leave_out} {
+      continue
+    }
     lassign $shape kind object layers place box
     if {$kind eq "via"} {
       odb::dbSBox_create $swire $object {*}$place NONE

@@ -16,6 +16,8 @@ read_lef $macro_lef
 read_def $base_def
 set block [ord::get_db_block]
 set changed [dict create]
+set removed [dict create]
+set added [dict create]
 set used [dict create]
 
 # Leave out the spares whose pins an earlier try could not reach
@@ -67,6 +69,111 @@ proc eco_held {name} {
   return 0
 }
 
+# Find the shapes of a net's wire that served only the given pins
+# Each is {index via NAME X Y} or {index box LAYER X0 Y0 X1 Y1}, the index
+# counting the shapes of wire_shapes. The Via1 shapes on the pins go first,
+# then, step by step from them, each shape up to the top layer given that
+# touches no remaining pin and meets at most one remaining shape. A shape
+# that meets one above the top layer stays, since it may be that via's only
+# landing and would leave it short of the minimum area.
+proc pin_stub {net pins top_level} {
+  set shapes [wire_shapes [$net getWire]]
+  set count [llength $shapes]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $shapes $i] kind object layers place box
+    set names($i) [lmap layer $layers {$layer getName}]
+    set level($i) [tcl::mathfunc::max {*}[lmap layer $layers {$layer getRoutingLevel}]]
+    set rect($i) $box
+    set point($i) $place
+  }
+  set pin_boxes [lmap iterm $pins {rect_of [$iterm getBBox]}]
+  set other_pins {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ni $pins} {
+      lappend other_pins [rect_of [$iterm getBBox]]
+    }
+  }
+
+  # Take the vias that land on the pins
+  set gone {}
+  for {set i 0} {$i < $count} {incr i} {
+    if {[lindex $names($i) 0] ne "Metal1" || $point($i) eq ""} {
+      continue
+    }
+    lassign $point($i) x y
+    foreach box $pin_boxes {
+      if {[touches [list $x $y $x $y] $box]} {
+        lappend gone $i
+      }
+    }
+  }
+
+  # Follow what then leads nowhere
+  set frontier $gone
+  while {[llength $frontier]} {
+    set next {}
+    foreach i $frontier {
+      for {set j 0} {$j < $count} {incr j} {
+        if {$j in $gone || $level($j) > $top_level || ![joined $names($i) $rect($i) $names($j) $rect($j)]} {
+          continue
+        }
+        set meets 0
+        set held 0
+        for {set k 0} {$k < $count} {incr k} {
+          if {$k != $j && $k ni $gone && [joined $names($j) $rect($j) $names($k) $rect($k)]} {
+            incr meets
+            incr held [expr {$level($k) > $top_level}]
+          }
+        }
+        set at_pin 0
+        if {[lindex $names($j) 0] eq "Metal1"} {
+          foreach box $other_pins {
+            if {[touches $rect($j) $box]} {
+              set at_pin 1
+            }
+          }
+        }
+        if {!$at_pin && !$held && $meets <= 1} {
+          lappend gone $j
+          lappend next $j
+        }
+      }
+    }
+    set frontier $next
+  }
+
+  set stub {}
+  foreach i [lsort -integer $gone] {
+    lassign [lindex $shapes $i] kind object layers place box
+    if {$kind eq "via"} {
+      lappend stub [list $i via [$object getName] {*}$place]
+    } else {
+      lappend stub [list $i box [lindex $names($i) 0] {*}$box]
+    }
+  }
+  return $stub
+}
+
+proc rect_of {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc touches {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}
+}
+
+# Tell whether two shapes share a layer and touch
+proc joined {layers_a rect_a layers_b rect_b} {
+  foreach layer $layers_a {
+    if {$layer in $layers_b} {
+      return [touches $rect_a $rect_b]
+    }
+  }
+  return 0
+}
+
 # Find the instance that drives a net
 proc eco_driver {name} {
   global block
@@ -80,7 +187,7 @@ proc eco_driver {name} {
 
 # Move a pin to another net, and mark both nets for routing
 proc eco_connect {inst pin net_name} {
-  global block changed
+  global block changed removed added
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
     error "eco: no net $net_name"
@@ -93,10 +200,12 @@ proc eco_connect {inst pin net_name} {
   if {$old ne "NULL"} {
     $old setDoNotTouch 0
     dict set changed [$old getName] 1
+    dict lappend removed [$old getName] $iterm
     $iterm disconnect
   }
   $iterm connect $net
   dict set changed $net_name 1
+  dict lappend added $net_name $iterm
   puts "eco: [$inst getName]/$pin from [expr {$old eq "NULL" ? "nothing" : [$old getName]}] to $net_name"
 }
 
@@ -174,12 +283,39 @@ proc eco_gate {name near choices} {
 
 source $patch
 set cells [llength [$block getInsts]]
+
+# Take input pins off held nets without routing them again
+# A held net that only lost input pins keeps its wires, less the Via1 on each
+# such pin and what then leads nowhere on the ECO's layers. The rest stays
+# frozen with the other nets, and the splice trims the base's copy alike.
+set eco_top [[[ord::get_db] getTech] findLayer [lindex [split $eco_layers -] 1]]
+set cut [dict create]
+foreach name [lsort [dict keys $changed]] {
+  if {![eco_held $name] || [dict exists $added $name] || ![dict exists $removed $name]} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {[llength [$net getBTerms]]} {
+    continue
+  }
+  set pins [dict get $removed $name]
+  if {[lsearch -exact -not [lmap iterm $pins {$iterm isInputSignal}] 1] >= 0} {
+    continue
+  }
+  set stub [pin_stub $net $pins [$eco_top getRoutingLevel]]
+  if {![llength $stub]} {
+    error "eco: no via found on the pins taken off $name"
+  }
+  dict set cut $name $stub
+  dict unset changed $name
+  puts "eco: [join [lmap iterm $pins {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}] {, }]\
+    taken off $name, [llength $stub] of its shapes cut"
+}
 puts "eco: [dict size $used] spares used, [dict size $changed] nets to route"
 
 # Refuse to route again a net with wires above the ECO's layers
 # Routing it again would change a held layer, so a patch must leave such nets
 # as they are and make its change elsewhere (eco_held tells them apart).
-set eco_top [[[ord::get_db] getTech] findLayer [lindex [split $eco_layers -] 1]]
 set held {}
 foreach name [lsort [dict keys $changed]] {
   if {[eco_held $name]} {
@@ -206,7 +342,11 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || $wire eq "NULL"} {
     continue
   }
-  lappend frozen_wires [freeze_wire $net]
+  if {[dict exists $cut [$net getName]]} {
+    lappend frozen_wires [freeze_wire $net [lmap shape [dict get $cut [$net getName]] {lindex $shape 0}]]
+  } else {
+    lappend frozen_wires [freeze_wire $net]
+  }
   incr frozen
 }
 puts "eco: $frozen nets frozen as fixed shapes"
@@ -263,6 +403,16 @@ foreach swire $frozen_wires {
 }
 set file [open $out.nets w]
 puts $file [join [lsort [dict keys $changed]] \n]
+close $file
+set file [open $out.cut w]
+dict for {name stub} $cut {
+  foreach iterm [dict get $removed $name] {
+    puts $file [list pin $name [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+  }
+  foreach shape $stub {
+    puts $file [list shape $name {*}[lrange $shape 1 end]]
+  }
+}
 close $file
 write_def $out.def
 if {$violations || $antennas} {
