@@ -68,8 +68,10 @@ trial-bench-runs:
 	if [ $$failed -ne 0 ]; then echo "trial bench: FAIL, $$failed runs failed"; exit 1; fi; echo "trial bench: PASS"
 
 # Sign off the patched layout against its base
+# TRIAL_SIGNOFF_ONLY names checks for a partial run, and TRIAL_RECORD=1
+# writes the run's figures to runs/signoff.csv.
 TRIAL_SIGNOFF_OUT := $(TRIAL_DIR)/signoff
 trial-signoff:
 	@test -f $(TRIAL_FLOW_DIR)/final/$(DESIGN).gds || { echo "trial: no patched layout, run make trial-layout"; exit 1; }
 	$(SIGNOFF) run $(TRIAL_SIGNOFF_CONFIG) -j $(TRIAL_THREADS) -D trial=$(TRIAL_DIR) -D base=build/$(TRIAL_BASE) \
-	  $(if $(TRIAL_SIGNOFF_ONLY),--only $(TRIAL_SIGNOFF_ONLY)) --out $(TRIAL_SIGNOFF_OUT)
+	  $(if $(TRIAL_SIGNOFF_ONLY),--only $(TRIAL_SIGNOFF_ONLY)) $(if $(TRIAL_RECORD),--record) --out $(TRIAL_SIGNOFF_OUT)

@@ -37,6 +37,25 @@ sterna_csc_compact,setup_slack_ns,0.168878
 sterna_csc_compact,synth_cells,29134
 sterna_csc_compact,timed_endpoints,21302
 sterna_csc_compact,wire_length_um,1.98866e+06
+sterna_csc_compact_trial,bench_latency_cycles,28
+sterna_csc_compact_trial,bench_pixels_per_kcycle,1000
+sterna_csc_compact_trial,bench_request_duty_permille,349
+sterna_csc_compact_trial,bench_window_from_ns,5741.1
+sterna_csc_compact_trial,bench_window_to_ns,67173.6
+sterna_csc_compact_trial,cell_area_um2,560428
+sterna_csc_compact_trial,core_area_um2,1.62312e+06
+sterna_csc_compact_trial,die_area_um2,1.67994e+06
+sterna_csc_compact_trial,excepted_endpoints,1254
+sterna_csc_compact_trial,exceptions,9
+sterna_csc_compact_trial,hold_slack_ns,0.068313
+sterna_csc_compact_trial,latency_spread_cycles,0
+sterna_csc_compact_trial,max_delays_ns,7.5
+sterna_csc_compact_trial,period_ns,7.5
+sterna_csc_compact_trial,power_mw,45.473
+sterna_csc_compact_trial,setup_slack_ns,0.168878
+sterna_csc_compact_trial,synth_cells,29134
+sterna_csc_compact_trial,timed_endpoints,21305
+sterna_csc_compact_trial,wire_length_um,1.98922e+06
 sterna_csc_eco,bench_latency_cycles,28
 sterna_csc_eco,bench_pixels_per_kcycle,1000
 sterna_csc_eco,bench_request_duty_permille,349
