@@ -674,3 +674,192 @@ with larger cells, the 1.3 base rebuilt from the wrong sources, and CI and
      - minor
      - ``make signoff`` runs it on the final layout of the 150 MHz grade.
      - run 25
+
+Release 1.4 review
+------------------
+
+Release 1.4 was read after its release: the timing plan and its per-macro
+table, the two-cycle paths from ``mbist_en``, the grade's flow settings, the
+trial and sign-off records, the lock files, the README and the layout
+picture. No flow was run for that reading. Its three findings are answered
+in release 1.5 on the compact derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 65
+     - A patch on a gated spare flop, which moves its gate's GATE from
+       ``scan_en`` to the tie-high net, had been tried only in the timer,
+       so the first real one could break the frozen check, a scan chain,
+       the scan check or the flop's clocking.
+     - serious
+     - One trial patch on a scratch copy of the compact layout: bit 2 of
+       the APB start-up count moved onto ``spare_c40``'s gated spare flop
+       and spare gates, its gate's GATE re-tied from ``scan_en`` to the
+       tie-high net, the old flop left with its scan load alone. It found
+       four faults, each mended: the GATE net runs above Metal3 at 38 of
+       41 clusters (the ECO stage now takes an input pin off a held net
+       without routing it again), the flop's Q carries its chain above
+       Metal3 (the bit is taken from Q_N through an inverter), the
+       equivalence checker gave no answer with a register moved (the
+       spare flop is named as the register), and the reset net gained a
+       ninth load (the reset is taken before its buffer). The integration
+       notes' ECO how-to says all four. The nearest cluster's GATE pin
+       could not be reached, though ``make spare-reach`` passes (open).
+     - run 30: ``make trial-equivalence``, ``trial-scan``,
+       ``trial-bench``, and a whole sign-off frozen against the base
+       (SIGNOFF PASS, 30 checks)
+   * - 66
+     - Holding Metal2 over the open spare pins brought 57 antenna
+       violations on nets far from the spares, repaired by diodes, with no
+       known cause; at a higher density the same cause would bring more.
+     - serious
+     - Traced on the 150 MHz grade's detailed route: the holds left three
+       Metal2 wires too short beside held pins of spare tie nets, so the
+       route never closed and the router skipped its own antenna repair at
+       the end of a route. The flow's repair then bridged every net within
+       30 % of the limit, 128 nets, 57 of them over it, with metal jumpers
+       (no diode: the 247 diodes are those of the input ports). Released
+       and mended first, the same route closed in 2 s and the router
+       bridged the 57 nets itself. The compact derivative releases the pins
+       before the antenna check (``spare_pins_mend_first``); release 1.4
+       keeps its order so that it rebuilds byte for byte.
+     - run 29: 0 antenna violations left by the router, no repair
+   * - 67
+     - The SRAM wrappers of banks 0, 2, 4 and 6 lay 265 to 291 um from the
+       nearest cluster.
+     - serious
+     - Kept the 60 um keep-out and given each wrapper's distance: the
+       lower channels' wrappers (banks 0, 2, 4 and 6), with macros above
+       and below, lie 348 to 385 um from the nearest cluster, beyond the
+       mouth, and the upper ones 178 to 249 um, against 122 um for the
+       farthest row outside the channels. A cluster in a channel would
+       stand on its read and write buses, and the compact mouths already
+       carry 204 to 350 nets. The integration notes give the figures and
+       the cost of a patch there.
+     - ``make spare-report`` (run 29)
+
+Compact derivative review
+-------------------------
+
+The floorplan plan of the compact derivative was read before its first
+layout against the commonest faults of such a plan: a macro arrangement
+that crosses the data flow, channels too narrow for the read buses, pin
+pitch on the shorter north edge, straps and IR drop over a denser core,
+hold at the macro inputs with shorter wires, spares in the channels, three
+layouts sharing build folders or make targets, and ``make signoff`` and CI
+over three layouts. The reading also took in the first placements (run 28).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 68
+     - The channels were sized for the 251 nets of the 150 MHz grade, but
+       up to 367 crossed a mouth, Metal3 was over its adjusted share at
+       every mouth, and global route overflowed by 401 to 1,180 tracks,
+       against the plan's bar of 40. The floorplan's guard of half the
+       mouth's tracks was raised to let the plan through.
+     - serious
+     - The channels were kept clear of the centre column's cells (40 %
+       blockage), and taller channels were tried and dropped, since they
+       drew more cells in (run 28). The layout's overflow, 478 tracks, all
+       with free tracks, is read from the congestion report: 302 at the
+       lower west mouth, on the read data of banks 0 and 4. The guard
+       stands at 65 %, the share at which the 150 MHz grade's mouths
+       routed clean. Open: the bar of 40 tracks is not met.
+     - runs 28 and 29, detailed route with no violation
+   * - 69
+     - All the width taken from the core comes out of the centre column,
+       which every upright bus between the upper and lower mouths crosses;
+       584 of 720 overflow tracks were upright there.
+     - serious
+     - A 40 % blockage over the centre column beside the back-to-back
+       macros during global placement. The upright overflow there fell to
+       16 to 36 tracks.
+     - run 28 (trial D), run 29
+   * - 70
+     - ``make GRADE=compact signoff`` ran the 150 MHz grade's sign-off on
+       the compact layout and passed, since a GRADE on the command line
+       outranks the one that each step sets in the environment.
+     - serious
+     - Each step's GRADE goes on its own make command line.
+     - ``make -n GRADE=compact signoff`` names each layout's configuration
+   * - 71
+     - The TopMetal1 straps kept the offset of both grades: 20 VDD straps
+       and the east 73.6 um of the core without one. The placement
+       stage's estimate of the VDD drop was 2.4 %, of 3 % allowed.
+     - serious
+     - Straps centred on the core, 21 of each supply.
+     - placement estimate 0.66 %; sign-off ``ir`` (run 29)
+   * - 72
+     - The plan's spare grid left row points 182 to 185 um from a cluster,
+       over the 180 um bar, and later grids passed by under 3 um.
+     - serious
+     - A grid of 170 by 140 um, whose farthest row point lies 122 um from
+       a cluster.
+     - ``make spare-report`` (run 29)
+   * - 73
+     - The compact outline followed every mainline netlist, so 1 % less
+       cell area would move every pin, macro and spare.
+     - serious
+     - Frozen at 3,253 sites by 275 rows; the floorplan check holds it, and
+       the utilization check holds the netlist to at least 65 %.
+     - ``make check-utilization``, floorplan check
+   * - 74
+     - The mouth clusters' cells stood inside the 60 um keep-out, since the
+       spare check tested grid points only.
+     - minor
+     - The spare check tests every spare cell. Legalization moved cells of
+       the mouth clusters up to 12 um, so their blocks stand 20 um clear.
+     - floorplan and spare checks of every placed stage
+   * - 75
+     - The plan expected fewer hold cells at the macros with shorter wires,
+       while the trials needed 1,264 to 1,573, more than the 150 MHz
+       grade's 1,196.
+     - minor
+     - The plan gives the trials' count and no longer expects fewer.
+     - ``make sram-paths`` (run 29)
+   * - 76
+     - The path from ``mbist_en`` to the ready outputs, the worst after
+       repair, had no row in the plan.
+     - minor
+     - The plan gives its budget, 0.65 ns after uncertainty, one cycle at
+       7.5 ns.
+     - sign-off ``slack`` (run 29)
+   * - 77
+     - Targets and folders were shared: the base's and the ECO's own checks
+       wrote ``build/checks``, the function run one folder for every
+       grade, the stage alias ``eco`` built the default grade's repair,
+       and ``config_compact.tcl`` reads ``config_f150.tcl``.
+     - minor
+     - The ECO's checks write ``build/eco/checks``, the function run
+       ``build/signoff/function_GRADE``, the stage alias is ``repair``.
+       The compact derivative keeps reading the 150 MHz grade's spare
+       settings, which the flow guide says.
+     - clean clone (run 31)
+   * - 78
+     - CI proved no compact netlist, and a failed placement check skipped
+       its early sign-off.
+     - minor
+     - The compact derivative's flow, equivalence and early sign-off are
+       CI steps of their own.
+     - CI
+   * - 79
+     - Plan figures were contradicted by the files: strap count, tracks
+       per pin, the run cited for the mouth counts, the track count of a
+       90 um channel, the blockage and the spare grid.
+     - minor
+     - The plan was written again from the layout of run 29.
+     - documents

@@ -7,11 +7,14 @@ TopMetal1 and its signal pins on Metal3 and Metal4. It comes in two speed
 grades with the same function, ports, pin order, outline, macros and
 latency, so either takes the same place on the chip: the 133 MHz grade of
 release 1.3 and the 150 MHz grade of release 1.4 (see The 150 MHz grade).
+The compact derivative of release 1.5 runs at 133 MHz on a die of 1,581.60
+by 1,062.18 um, with the same pins in the same order on the same edges
+(see The compact derivative).
 This page tells you how to place the block, supply it, clock it, time it and
 test it in the chip. Figures name the run that measured them. Run 20 is the
 sign-off of the 133 MHz layout of release 1.3, the metal-only ECO on the
-base of run 19, and run 25 that of the 150 MHz layout, recorded in the runs
-folder. Figures that name a make target or the flow's reports were measured
+base of run 19, run 25 that of the 150 MHz layout and run 29 that of the
+compact derivative, recorded in the runs folder. Figures that name a make target or the flow's reports were measured
 on the layout of the grade they name, or of release 1.3 where none is named.
 
 Views
@@ -21,7 +24,8 @@ Views
 base, then the ECO on it. The base takes about 15 minutes with its fill, and
 the ECO about 4. ``make GRADE=f150 gds views`` builds the 150 MHz grade's,
 in about 20 minutes, into ``build/f150/flow/views`` and
-``build/f150/flow/final``, under the same file names.
+``build/f150/flow/final``, under the same file names, and ``make
+GRADE=compact gds views`` the compact derivative's into ``build/compact``.
 
 All files lie in ``build/eco/flow/views`` but the GDS, which is
 ``build/eco/flow/final/sterna_csc.gds``. The base's own views, in
@@ -303,15 +307,182 @@ tie cells              6         222       222
 =====================  ========  ========  ==========================
 
 A patch on this grade is made as in Making the next metal-only ECO below,
-with two differences. A patch that uses a spare flop also moves its gate's
-GATE from ``scan_en`` to the cluster's tie-high net (``spare_cNN_high_0``),
-in metal, so that the flop takes the clock in both modes; sign-off's timer
-clocks it then (tried on a copy of a trial layout of the grade), while a
-gate with SCE tied high and GATE still on ``scan_en`` stays unclocked to that
-timer in function mode. And the ECO targets are set up for the 133 MHz base
-(``build/flow``, ``eco/base_layout.sha256``): a patch on this grade needs
-them pointed at ``build/f150/flow`` and its own checksum, which has not been
-tried.
+with these differences. The compact derivative has the same spares, and
+each point was tried there with a whole sign-off on a scratch layout that
+moves one register bit onto a gated spare flop (run 30, ``trial.mk``).
+
+- A patch that uses a spare flop moves the flop's RESET_B from the cluster's
+  tie-high net (``spare_cNN_high_0``) to the reset net of the register that
+  it replaces, or to the net before that net's buffer where the net already
+  drives eight loads (the cells' limit, which sign-off's electrical check
+  holds). It moves its gate's GATE from ``scan_en`` to that tie-high net, so
+  that the flop takes the clock in both modes. Sign-off's timer then clocks
+  it in function mode and times its data, reset and scan inputs. A gate
+  whose GATE stays on ``scan_en`` leaves the flop unclocked to that timer in
+  function mode, even with SCE tied high.
+- The net on GATE is a leaf of the ``scan_en`` tree, and at most clusters it
+  runs above Metal3 (25 of 37 in the 150 MHz layout, 38 of 41 in the
+  compact one). The ECO stage takes an input pin off such a net without
+  routing the net again: it cuts the Via1 on the pin and the wires that then
+  lead nowhere, up to Metal3, keeps every other wire of the net, and prints
+  ``eco: PIN taken off NET, N of its shapes cut``. A patch may not add a pin
+  to a held net.
+- The spare flop's Q drives the next spare flop of its chain or the chain's
+  output gate, and that net runs above Metal3 at almost every cluster (33 of
+  37 in the 150 MHz layout, 38 of 41 in the compact one). Take the
+  register's value from Q_N, which is open, through a spare inverter, and
+  leave Q on the chain.
+- Move every functional load of the old flop to the new net, and leave its
+  scan data load (SCD of the next flop in its chain), so that the chain stays
+  whole. The old flop then holds a copy that only the chain reads, and the
+  chains keep their lengths.
+- The equivalence checker pairs registers through the names of the
+  synthesis stages, and with a register moved it ends without an answer
+  (exit 2, "no relation between the registers was found"). The patch writes
+  each moved register and its spare flop to ``11_eco_route.moved``, and
+  ``EQUIVALENCE_MOVED`` gives that file to ``make equivalence-netlist``,
+  which names the spare flop as the register and leaves the old flop out of
+  the netlist that it proves.
+- The ECO targets of ``eco.mk`` are set up for the 133 MHz base
+  (``build/flow``, ``eco/base_layout.sha256``). ``make trial-layout`` runs the
+  same stage on the final DEF of the compact derivative, or of this grade
+  with ``TRIAL_BASE=f150``, without a checksum of the base (``ECO_BASE_SUM``
+  empty). A patch that is to be released needs the checksum of its base and
+  targets of its own.
+
+The compact derivative
+----------------------
+
+The compact derivative runs ``clk`` at 7.5 ns with the mainline function,
+the ports, pin order, edges, macros and latency of both grades, on a
+smaller outline: 1,581.60 by 1,062.18 um (1,679,944 um2, 17.9% less die
+than the grades' 1,746.72 by 1,171.80 um). It takes a slot of its own on
+the chip, with its pins in the same order on the same edges at other
+places. Everything else in these notes holds for it unless a figure names
+a grade; its figures are from run 29.
+
+=====================================  ======================  ======================
+                                       133 MHz (release 1.3)   compact (release 1.5)
+=====================================  ======================  ======================
+die                                    1,746.72 x 1,171.80 um  1,581.60 x 1,062.18 um
+``clk`` in function                    7.5 ns                  7.5 ns
+views                                  ``build/eco/flow``      ``build/compact/flow``
+result latency                         28 cycles               28 cycles
+``clk`` insertion delay, slow corner   1.47 to 1.65 ns         1.31 to 1.54 ns
+``clk`` skew, all sinks / port         0.181 / 0.108 ns        0.230 / 0.083 ns
+registers, slow corner
+macro ``A_CLK`` arrival, slow corner   1.46 to 1.54 ns         1.31 to 1.43 ns
+capture register after its macro       +0.07 to +0.14 ns       +0.03 to +0.15 ns
+read path slack, slow, with the fill   +1.35 to +1.45 ns       +1.35 to +1.46 ns
+hold into the macros, fast, with fill  at least +0.082 ns      at least +0.063 ns
+reset and crossing bound               7.5 ns                  7.5 ns
+=====================================  ======================  ======================
+
+Pins keep their edges and order. The die's corners are the origin and
+(1,581.60, 1,062.18) um. The north edge carries 162 pins from x = 30.1 to
+1,551.5 um, the patch port over the west half, ``clk`` and ``rst_n`` in the
+middle, and the request and result ports over the east half. The west
+edge carries the 83 APB pins from y = 692.3 to 1,030.8 um, above the west
+macro column, and the south edge the 129 scan and SRAM test pins from x =
+626.6 to 955.0 um, between the columns. ``make GRADE=compact views``
+writes the pin places into the LEF. The supply pins are 21 TopMetal1 straps
+of each supply, 2.2 um wide every 75.6 um, from x = 14.80 um (VSS) and
+52.60 um (VDD).
+
+The worst register path is +0.169 ns of setup at the slow corner (+0.155
+ns in the flow with the fill at its worst), the port to port path from
+``mbist_en`` to ``req_ready`` +0.296 ns, one cycle as in the 133 MHz grade,
+and the worst hold +0.068 ns at the fast corner (+0.063 ns with the fill
+bound). The timing models pass ``make view-accuracy`` (no port optimistic
+by more than 0.020 ns, ``presetn`` 12.5 ns pessimistic) and ``make
+view-load``.
+
+Power, measured as for the 133 MHz grade at 7.5 ns (``make check-power``):
+
+===================================  ========  ========  =========================
+Load                                 Cells     Macros    Activity
+===================================  ========  ========  =========================
+Full load                            27.26 mW  13.16 mW  back-to-back tiles
+Partial load, 42.6% of full          11.62 mW  1.82 mW   requests at 35% duty
+Idle, 9.3% of full                   2.54 mW   0.00 mW   clocks running, no traffic
+===================================  ========  ========  =========================
+
+Sign-off reads 45.47 mW in all at full load, against 46.0 mW for the 133
+MHz grade. The static IR drop is 0.128% on VDD and 0.069% on VSS, fed at
+every TopMetal1 pin, so the chip's grid above the smaller core carries the
+same current as for either grade.
+
+The fill meets every window rule (Metal2 26.2% in its lowest 800 um window,
+Metal3 27.2%), but Metal2 and Metal3 reach only 30.2% and 31.6% of the
+outline, under the kit's global minimum of 35%, which the chip judges over
+its whole area. The block's nofill markers keep the chip's fill out of its
+outline, so the chip's other area must carry the difference, about 4.8
+points of Metal2 and 3.4 of Metal3 over 1.68 mm2.
+
+Spare cells of the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps the spares of the 150 MHz grade: the same cluster,
+each spare flop behind its own clock gate, no cluster cell within 60 um of
+a macro channel, and Metal2 held free over every open spare pin while the
+base was routed. The clusters stand on a grid of 170 by 140 um from (18.6,
+17) um: two in the centre column on each row of the grid, beside the
+channels' mouths, ten on each row over the north band, and one more at the
+APB registers, 41 in all.
+
+=====================  ========  ========  ==========================
+Cell                   Per       Total     Reachable by a trial wire
+                       cluster
+=====================  ========  ========  ==========================
+spare gates            17        697       697
+``sg13g2_sdfrbp_1``    1         41        41
+``sg13g2_slgcp_1``     1         41        41 (the spare flop's gate)
+tie cells              6         246       246
+=====================  ========  ========  ==========================
+
+The 738 spare cells are 2.5% of the 29,142 synthesized cells. ``make
+GRADE=compact spare-reach`` reached all 2,829 pins. No point of a row
+outside the channels lies more than 122 um from a cluster. The SRAM
+wrappers stand in the channels, where no cluster may stand, and their
+median cells lie farther from a cluster:
+
+=========  =================  ================  ==========
+Wrapper    Median cell (um)   Nearest cluster   Distance
+=========  =================  ================  ==========
+u_sram_0   (317, 146)         c02               382 um
+u_sram_4   (317, 210)         c02               385 um
+u_sram_2   (1218, 142)        c03               348 um
+u_sram_6   (1217, 206)        c03               351 um
+u_sram_1   (321, 471)         c12               249 um
+u_sram_5   (302, 542)         c12               183 um
+u_sram_3   (1208, 471)        c17               246 um
+u_sram_7   (1201, 539)        c17               178 um
+=========  =================  ================  ==========
+
+The lower channels' wrappers have macros above and below them, so their
+nearest place outside the 60 um keep-out is the centre column beyond the
+mouth, and the upper ones reach the first rows above the columns. A patch
+in a wrapper therefore runs up to about 400 um of Metal2 and Metal3,
+through a mouth that already carries 204 to 350 nets. The keep-out is kept,
+since a cluster in a channel stands on its read and write buses, as the
+release 1.3 review found.
+
+Metal-only patches on the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A patch on the derivative is made as on the 150 MHz grade (Spare cells of
+the 150 MHz grade). Run 30 tried one on a scratch copy of the layout: bit 2
+of the APB start-up count moved onto the flop of ``spare_c40``, 119 um from
+the old flop, with an inverter and an XNOR2 of that cluster and a NAND2 of
+``spare_c12``. The nearest cluster, ``spare_c12``, was left out, since no
+new wire could reach its gate's GATE pin, and the flop's reset came from the
+net before the old flop's reset buffer, which already drove eight loads.
+``make spare-reach`` tries each pin with its base net in place, so it does
+not show whether a GATE pin taken off ``scan_en`` can be reached; the ECO
+stage then leaves that cluster out and takes the next.
+The patched layout signed off against the base with its ``[frozen]`` table
+(``make trial-signoff``): nothing changed from Via3 up, no cell was added or
+moved, and the timing, power and scan chains were those of the base.
 
 Display-pipeline port
 ---------------------
@@ -673,8 +844,9 @@ Making the next metal-only ECO
    ``eco_gate`` takes the nearest free spare of the kinds it names and wires
    its inputs, ``@high`` and ``@low`` standing for the cluster's tie nets,
    ``eco_connect`` moves a pin to another net, and ``eco_held`` tells
-   whether a net runs above Metal3, in which case the patch must make its
-   change elsewhere. Take the spares' counts from the table above, less the
+   whether a net runs above Metal3. The patch may take input pins off such a
+   net, which the stage then cuts off it, but must make any other change to
+   it elsewhere. Take the spares' counts from the table above, less the
    ones used.
 4. Run ``make eco``. It builds the base, checks its final DEF against
    ``eco/base_layout.sha256``, maps and routes the patch, and writes the ECO
