@@ -795,7 +795,8 @@ over three layouts. The reading also took in the first placements (run 28).
        outranks the one that each step sets in the environment.
      - serious
      - Each step's GRADE goes on its own make command line.
-     - ``make -n GRADE=compact signoff`` names each layout's configuration
+     - a make of the same shape run with another GRADE on its command
+       line: the step's own GRADE wins
    * - 71
      - The TopMetal1 straps kept the offset of both grades: 20 VDD straps
        and the east 73.6 um of the core without one. The placement
@@ -848,7 +849,7 @@ over three layouts. The reading also took in the first placements (run 28).
        ``build/signoff/function_GRADE``, the stage alias is ``repair``.
        The compact derivative keeps reading the 150 MHz grade's spare
        settings, which the flow guide says.
-     - clean clone (run 31)
+     - clean clone (run 32)
    * - 78
      - CI proved no compact netlist, and a failed placement check skipped
        its early sign-off.
