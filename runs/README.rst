@@ -73,6 +73,19 @@ Run  Inputs                     Stage       WNS slow  TNS    Hold      Overflow 
      release run
 27   commit 8550fbc, clean      sign-off    +0.267    0      +0.059    40        0    570,466
      clone, both grades
+28   mainline at 7.5 ns,        trials to   +0.161    0      +0.068    1,180 to  0    n/a
+     compact outline, nine      global                                 471
+     floorplan trials           route, GDS
+29   commit e4477dd, compact    sign-off    +0.161    0      +0.068    471       0    560,428
+     derivative, whole
+     sign-off
+30   layout of run 29, trial    ECO,        +0.161    0      +0.068    n/a       0    560,428
+     patch on a gated spare     sign-off
+     flop
+31   layout of run 29,          release     +0.161    0      +0.068    471       0    560,428
+     release run
+32   commit 73bd11a, clean      sign-off    +0.161    0      +0.068    471       0    560,428
+     clone, three layouts
 ===  =========================  ==========  ========  =====  ========  ========  ===  ========
 
 =====  ==============================
@@ -105,6 +118,11 @@ Run    Record
 25     ``25_f150_signoff.rst``
 26     ``26_release.rst``
 27     ``26_release.rst``
+28     ``28_compact_trials.rst``
+29     ``29_compact_signoff.rst``
+30     ``30_trial_patch.rst``
+31     ``31_release.rst``
+32     ``31_release.rst``
 =====  ==============================
 
 Slacks up to run 06 come from the flow's own extraction at nominal RC.
@@ -133,3 +151,11 @@ out the mainline at 6.666 ns in trial folders, and run 25 signed off the
 ECO from this tree. ``signoff.csv`` holds run 25's figures under
 ``sterna_csc_f150``. Runs 26 and 27 released the 150 MHz grade and rebuilt
 both grades from a clean clone beside the locked limits.
+
+Run 28 tried nine floorplans of the compact derivative at 7.5 ns to global
+route, and run 29 signed off its layout in ``build/compact/flow/final``,
+whose figures ``signoff.csv`` holds under ``sterna_csc_compact``. Run 30
+laid out a trial metal-only patch on a gated spare flop of that layout, in
+a scratch configuration that is not released. Run 31 released the compact
+derivative, and run 32 rebuilt all three released layouts from a clean
+clone beside the locked limits.
