@@ -20,7 +20,7 @@ ifeq ($(GRADE),f150)
 GRADE_DIR := build/f150
 GRADE_SDC_FILES := func flow/constraints/func_f150.sdc shift flow/constraints/shift_f150.sdc
 GRADE_RTL_FILES := $(MAINLINE_RTL_FILES)
-GRADE_FLOW_FILES := flow/config_f150.tcl
+GRADE_FLOW_FILES := flow/config_spares.tcl flow/config_f150.tcl
 SIGNOFF_CONFIG := signoff/sterna_csc_f150.toml
 GRADE_PERIOD_NS := 6.666
 else ifeq ($(GRADE),133)
@@ -34,7 +34,7 @@ else ifeq ($(GRADE),compact)
 GRADE_DIR := build/compact
 GRADE_SDC_FILES := func flow/constraints/func.sdc shift flow/constraints/shift.sdc
 GRADE_RTL_FILES := $(MAINLINE_RTL_FILES)
-GRADE_FLOW_FILES := flow/config_f150.tcl flow/config_compact.tcl
+GRADE_FLOW_FILES := flow/config_spares.tcl flow/config_compact.tcl
 SIGNOFF_CONFIG := signoff/sterna_csc_compact.toml
 GRADE_PERIOD_NS := 7.5
 GRADE_UTILIZATION := 0.65

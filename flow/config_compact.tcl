@@ -4,11 +4,12 @@
 # macros. Its floorplan plan and the figures it assumes are in the flow
 # guide (Compact derivative).
 
-# Spare cells, scan chains, routing holds and constraint reading as in the
-# 150 MHz grade: gated spare flops at the chains' tails, the channel
-# keep-out, Metal2 held over open spare pins, and each mode's constraints
-# read with that mode current
-source $flow_dir/config_f150.tcl
+# Shared with the 150 MHz grade: gated spare flops at the chains' tails, the
+# channel keep-out, Metal2 held over open spare pins, and each mode's
+# constraints read with that mode current. Nothing of the 150 MHz grade's own
+# file is read here, so a change made for that grade alone leaves this
+# layout as it is.
+source $flow_dir/config_spares.tcl
 
 # Outline
 # At least 65 % starting utilization at aspect 1.5 from the mainline
