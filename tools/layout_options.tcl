@@ -12,3 +12,9 @@ set repair_case_port_options [list -case_ports]
 # Hold repair otherwise also pads ends that meet the margin narrowly, and each
 # of those cells reroutes nets that meet every check.
 set eco_hold_options [list -hold_missed_only]
+
+# Keep nets on a range of routing layers
+# The database keeps the range, so later stages and new buffers' nets keep to it.
+proc keep_nets_on_layers {nets layers} {
+  set_net_routing -layers $layers $nets
+}
