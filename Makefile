@@ -23,6 +23,10 @@ GRADE_RTL_FILES := $(MAINLINE_RTL_FILES)
 GRADE_FLOW_FILES := flow/config_spares.tcl flow/config_f150.tcl
 SIGNOFF_CONFIG := signoff/sterna_csc_f150.toml
 GRADE_PERIOD_NS := 6.666
+# Release 1.4 rebuilds byte for byte, and at these clusters a patch that takes
+# GATE off scan_en leaves Metal2 on or beside the pin or under minimum area
+REACH_GATES_LISTED := spare_c01_slgcp_0 spare_c03_slgcp_0 spare_c11_slgcp_0 spare_c12_slgcp_0 spare_c19_slgcp_0 \
+  spare_c20_slgcp_0 spare_c25_slgcp_0 spare_c26_slgcp_0 spare_c27_slgcp_0 spare_c28_slgcp_0
 else ifeq ($(GRADE),133)
 GRADE_DIR := build
 GRADE_SDC_FILES := func flow/constraints/func.sdc shift flow/constraints/shift.sdc
@@ -308,12 +312,13 @@ spare-report: $(FINAL_DIR)/$(DESIGN).gds
 
 # Try a new wire on every pin of every spare cell in the final layout
 # Every other net keeps its wires, as in a metal-only ECO, and the check fails
-# on a pin that no wire on the ECO's layers can reach.
+# on a pin that no wire on the ECO's layers can reach, or on a spare clock
+# gate whose GATE cannot be taken off scan_en and tied high.
 REACH_DIR := $(FLOW_DIR)/reach
 spare-reach: $(FLOW_DIR)/12_finish.odb flow/checks/spare_reach.tcl flow/eco_wires.tcl
 	@mkdir -p $(REACH_DIR)
 	@echo "reach: trial routes on the spare pins of $(FLOW_DIR)/final/$(DESIGN).def, log in $(REACH_DIR)/spare_reach.log"
-	@REACH_DEF=$(FLOW_DIR)/final/$(DESIGN).def REACH_OUT=$(REACH_DIR) $(RUN_PNR) flow/checks/spare_reach.tcl \
+	@REACH_DEF=$(FLOW_DIR)/final/$(DESIGN).def REACH_OUT=$(REACH_DIR) REACH_GATES_LISTED='$(REACH_GATES_LISTED)' $(RUN_PNR) flow/checks/spare_reach.tcl \
 	  > $(REACH_DIR)/spare_reach.log 2>&1; status=$$?; grep -h "^reach:" $(REACH_DIR)/spare_reach.log; \
 	  if [ $$status -ne 0 ]; then tail -1 $(REACH_DIR)/spare_reach.log; echo "reach: FAIL (exit $$status)"; exit 1; fi
 

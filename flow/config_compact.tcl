@@ -76,3 +76,9 @@ set top_strap_offset 4.72
 # Here the pins are released and the route mended before antennas are
 # checked.
 set spare_pins_mend_first 1
+# The nets into the spare clock gates' GATE stay on Metal2 and Metal3, the
+# layers of a metal-only patch, so that a patch which takes GATE off its net
+# routes that net again. A net that reaches higher keeps its wires less a
+# cut stub, and on the layout of release 1.5 the cut left Metal2 on or
+# beside the pin, or a piece under the minimum area, at 12 of 41 gates.
+set spare_gate_layers Metal2-Metal3

@@ -32,6 +32,23 @@ global_connect
 detailed_placement
 puts "route: $diodes diodes at input ports"
 
+# Keep the nets into the spare clock gates' GATE on the layers given, where the layout asks
+if {[info exists spare_gate_layers]} {
+  lassign $spare_clock_gate gate_master gate_tied gate_scan
+  set gate_nets {}
+  foreach inst [$block getInsts] {
+    if {![string match spare_c* [$inst getName]] || [[$inst getMaster] getName] ne $gate_master} {
+      continue
+    }
+    set net [[$inst findITerm $gate_scan] getNet]
+    if {$net ne "NULL" && [$net getName] ni $gate_nets} {
+      lappend gate_nets [$net getName]
+    }
+  }
+  keep_nets_on_layers $gate_nets $spare_gate_layers
+  puts "route: [llength $gate_nets] nets into the spare clock gates' $gate_scan kept on $spare_gate_layers"
+}
+
 # Route with capacity kept back on each layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
