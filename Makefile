@@ -65,7 +65,7 @@ export FLOW_HOME PDK_ROOT RTL_FILES FLOW_SDC_FILES FLOW_DIR SYNTH_DIR FLOW_GRADE
 
 .SECONDARY:
 .PHONY: all synth floorplan place cts route repair fill fill-timing timing-without-fill gds views ci-flow equivalence \
-  equivalence-netlist equivalence-difference spare-report spare-reach picture clean-flow FORCE
+  equivalence-netlist equivalence-difference spare-report spare-reach mouth-nets picture clean-flow FORCE
 all: gds
 
 # Flow, from synthesis to GDS
@@ -315,6 +315,15 @@ spare-report: $(FINAL_DIR)/$(DESIGN).gds
 # on a pin that no wire on the ECO's layers can reach, or on a spare clock
 # gate whose GATE cannot be taken off scan_en and tied high.
 REACH_DIR := $(FLOW_DIR)/reach
+# Sort the nets through each channel mouth at global route, against a before list if MOUTH_BEFORE names one
+MOUTH_NETS := $(FLOW_DIR)/reports/8_mouth_nets.tsv
+mouth-nets: $(FLOW_DIR)/8_global_route.odb flow/mouth_nets.tcl scripts/mouth_nets.py
+	@mkdir -p $(FLOW_DIR)/reports
+	@MOUTH_STAGE=8_global_route MOUTH_OUT=$(MOUTH_NETS) $(RUN_PNR) flow/mouth_nets.tcl > $(FLOW_DIR)/mouth_nets.log 2>&1 \
+	  || { tail -5 $(FLOW_DIR)/mouth_nets.log; exit 1; }
+	@grep -h "^mouth:" $(FLOW_DIR)/mouth_nets.log
+	@$(PYTHON) scripts/mouth_nets.py $(MOUTH_BEFORE) $(MOUTH_NETS)
+
 spare-reach: $(FLOW_DIR)/12_finish.odb flow/checks/spare_reach.tcl flow/eco_wires.tcl
 	@mkdir -p $(REACH_DIR)
 	@echo "reach: trial routes on the spare pins of $(FLOW_DIR)/final/$(DESIGN).def, log in $(REACH_DIR)/spare_reach.log"

@@ -265,6 +265,68 @@ proc channel_mouths {} {
   return $mouths
 }
 
+# Put each read data capture register in front of its macro pin
+# The read path has slack, so the placer pulls these registers toward the select
+# logic and leaves A_DOUT wires beyond the load range of the macro's tables.
+# Returns the registers moved.
+proc place_capture_registers {} {
+  global macro_read_pins macro_halo_y row_height
+  set moved {}
+  foreach macro [macro_instances] {
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![string match $macro_read_pins [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      if {[$pin yMin] > ([$box yMin] + [$box yMax]) / 2} {
+        set y [expr {[$box yMax] + [dbu $macro_halo_y]}]
+      } else {
+        set y [expr {[$box yMin] - [dbu $macro_halo_y] - [dbu $row_height]}]
+      }
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [$load getInst] ne $macro} {
+          [$load getInst] setLocation $x $y
+          lappend moved [$load getInst]
+        }
+      }
+    }
+  }
+  return $moved
+}
+
+# Channels between the macros of a column, in database units
+# Each item is the channel's name, its box and the x of its mouth. The box
+# reaches margin um beyond the macros' edges, where global placement can
+# leave a channel's cells before they are legalized.
+proc channel_boxes {{margin 0}} {
+  set core [[ord::get_db_block] getCoreArea]
+  set boxes {}
+  foreach mouth [channel_mouths] {
+    lassign $mouth name x bottom top
+    if {[string match west* $name]} {
+      set box [list [$core xMin] [dbu [expr {$bottom - $margin}]] [dbu $x] [dbu [expr {$top + $margin}]]]
+    } else {
+      set box [list [dbu $x] [dbu [expr {$bottom - $margin}]] [$core xMax] [dbu [expr {$top + $margin}]]]
+    }
+    lappend boxes [list $name {*}$box [dbu $x]]
+  }
+  return $boxes
+}
+
+# Find the channel that holds a point, or return an empty string
+proc channel_of {boxes x y} {
+  foreach channel $boxes {
+    lassign $channel name x0 y0 x1 y1
+    if {$x0 <= $x && $x <= $x1 && $y0 <= $y && $y <= $y1} {
+      return $channel
+    }
+  }
+  return ""
+}
+
 # Check that each clock has a tree and no clock net drives more than the limit
 # Antenna diodes are left out, as the fanout limit leaves them out.
 proc check_clock_nets {tag} {

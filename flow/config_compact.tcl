@@ -42,9 +42,11 @@ set channel_planned_share 0.65
 # of a channel, and at the 60 % of both grades the first placement put 61
 # cells of the patch writer and 94 other cells of the centre column into the
 # upper west channel, whose mouth then carried 367 nets, and global route
-# overflowed by 1,180 tracks around it.
+# overflowed by 1,180 tracks around it. At 40 % the patch writer's write
+# data registers and other logic of the centre column still came into the
+# lower channels, and 28 % keeps them out (run 33, trials 4 and 8a).
 set place_density 0.70
-set channel_max_density 40
+set channel_max_density 28
 # With the channels kept clear, global route still overflowed by 708 tracks,
 # 415 of its congested edges upright in the centre column beside the
 # back-to-back macros, one or two tracks over on most, where the upper
@@ -82,3 +84,21 @@ set spare_pins_mend_first 1
 # cut stub, and on the layout of release 1.5 the cut left Metal2 on or
 # beside the pin, or a piece under the minimum area, at 12 of 41 gates.
 set spare_gate_layers Metal2-Metal3
+
+# Channel mouths
+# On the global routes of release 1.5 the lower west mouth carried 327 nets,
+# 98 of them the read data of its two macros and 74 their write data,
+# addresses and controls. Most of the rest were leaf nets of the tie, scan
+# enable and reset trees, chain links and logic, built around the read data
+# capture registers while global placement had them in the centre column,
+# before the trees stage moved them to their macro pins (run 33). The
+# capture registers now stand at their pins from the start, the wide nets
+# stay unbuffered until placement, each tie cell stands beside its pin, and
+# each chain takes a channel's flops in one loop.
+set capture_registers_first 1
+set channel_wide_loads 64
+set tie_beside_pin 1
+set scan_channel_loops 1
+# Global placement leaves some of a channel's cells up to a few um over the
+# macros' halos before they are legalized into the channel.
+set channel_margin 8.0

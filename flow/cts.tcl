@@ -12,32 +12,7 @@ file mkdir $reports
 buffer_ports -inputs -outputs -max_utilization $max_utilization
 
 # Put each read data capture register in front of its macro pin
-# The read path has slack, so the placer pulls these registers toward the select
-# logic and leaves A_DOUT wires beyond the load range of the macro's tables.
-set block [ord::get_db_block]
-set moved 0
-foreach macro [macro_instances] {
-  set box [$macro getBBox]
-  foreach iterm [$macro getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![string match $macro_read_pins [[$iterm getMTerm] getName]]} {
-      continue
-    }
-    set pin [$iterm getBBox]
-    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    if {[$pin yMin] > ([$box yMin] + [$box yMax]) / 2} {
-      set y [expr {[$box yMax] + [dbu $macro_halo_y]}]
-    } else {
-      set y [expr {[$box yMin] - [dbu $macro_halo_y] - [dbu $row_height]}]
-    }
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal] && [$load getInst] ne $macro} {
-        [$load getInst] setLocation $x $y
-        incr moved
-      }
-    }
-  }
-}
+set moved [llength [place_capture_registers]]
 detailed_placement
 puts "cts: $moved capture registers moved to their macro pins"
 

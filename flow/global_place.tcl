@@ -5,7 +5,51 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage 3_pdn
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Keep wide nets out of the placer's own repair
+# Timing-driven placement buffers the tie nets, the scan enable and the
+# resets before the wrappers' cells settle, and its trees then cross the
+# channels' mouths. These nets stay unbuffered until placement gives each
+# tied pin its own tie cell and repair builds the trees.
+set wide_nets {}
+if {[info exists channel_wide_loads]} {
+  set clock_net_names [lmap net [clock_nets] {$net getName}]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getName] in $clock_net_names} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    if {$loads >= $channel_wide_loads} {
+      $net setDoNotTouch 1
+      lappend wide_nets $net
+    }
+  }
+  puts "global place: [llength $wide_nets] wide nets left unbuffered, [join [lmap net $wide_nets {$net getName}] {, }]"
+}
+
+# Hold the read data capture registers at their macro pins
+# The trees stage puts them there in any case. Placed there first, the
+# wrappers' other cells, and the ties, chains and trees built around them,
+# stay in the channels with them instead of following them in from the
+# centre column.
+set captures {}
+if {[info exists capture_registers_first]} {
+  set captures [place_capture_registers]
+  foreach inst $captures {
+    $inst setPlacementStatus FIRM
+  }
+  puts "global place: [llength $captures] capture registers held at their macro pins"
+}
+
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+foreach net $wide_nets {
+  $net setDoNotTouch 0
+}
+foreach inst $captures {
+  $inst setPlacementStatus PLACED
+}
 
 estimate_parasitics -placement
 report_design_area

@@ -12,6 +12,37 @@ foreach tie [list $tie_high $tie_low] {
   repair_tie_fanout -separation 2 [join $tie /]
 }
 
+# Put each tie cell beside the pin that it ties
+# The new tie cells stand where the old one stood, often far from their pin
+# and across a channel's mouth. The spare clusters keep their own tie cells.
+if {[info exists tie_beside_pin]} {
+  set tie_outputs [dict create {*}$tie_high {*}$tie_low]
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $tie_outputs $master] || [string match spare_c* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm [dict get $tie_outputs $master]] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set box [[lindex $loads 0] getBBox]
+    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr moved
+  }
+  puts "place: $moved tie cells moved beside their pins"
+}
+
 # Remove the channel blockages, which steered global placement only
 # The legalizer takes a partial blockage for a full one and would push the wrappers' registers out of the channels.
 foreach blockage [[ord::get_db_block] getBlockages] {

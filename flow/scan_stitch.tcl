@@ -140,21 +140,43 @@ puts "scan: [llength $flops] flops, $first_stages synchronizer first stages,\
   $other_crossings other flops with data from another clock"
 
 # Order each clock's flops along stripes of the core, west to east and back
+# With scan_channel_loops set, the flops of a macro channel form one loop
+# that enters at the mouth, runs inward along the lower half and back along
+# the upper half, so that a chain crosses the mouth twice, not once for
+# every stripe and cut that meets the channel.
 proc serpentine {units} {
-  global scan_stripe_height core
+  global scan_stripe_height core scan_channel_loops channels
   set keyed {}
   foreach unit $units {
     set inst [lindex $unit 0]
     lassign [$inst getLocation] x y
-    set stripe [expr {int(($y - [$core yMin]) / [dbu $scan_stripe_height])}]
-    set key [expr {$stripe % 2 ? -$x : $x}]
-    lappend keyed [list $stripe $key $unit]
+    set channel ""
+    if {[info exists scan_channel_loops]} {
+      set channel [channel_of $channels $x $y]
+    }
+    if {$channel eq ""} {
+      set stripe [expr {int(($y - [$core yMin]) / [dbu $scan_stripe_height])}]
+      set key [expr {$stripe % 2 ? -$x : $x}]
+      set step 0
+    } else {
+      lassign $channel name x0 y0 x1 y1 mouth
+      set stripe [expr {int((($y0 + $y1) / 2 - [$core yMin]) / [dbu $scan_stripe_height])}]
+      set key [expr {$stripe % 2 ? -$mouth : $mouth}]
+      set step [expr {abs($x - $mouth)}]
+      if {2 * $y > $y0 + $y1} {
+        set step [expr {2 * ($x1 - $x0) - $step}]
+      }
+    }
+    lappend keyed [list $stripe $key $step $unit]
   }
   set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $item 2]
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
+    lappend ordered [lindex $item 3]
   }
   return $ordered
+}
+if {[info exists scan_channel_loops]} {
+  set channels [channel_boxes $channel_margin]
 }
 
 set clocks [lsort -unique $scan_clock_of_chain]
