@@ -53,7 +53,11 @@ set channel_max_density 28
 # macros' read data, the MBIST and write data buses and the select stage's
 # outputs pass. The cells there are thinned out during global placement like
 # those of a channel, so that their own nets leave those tracks to the buses.
-set neck_max_density 40
+# With the mouths cleared, most of what global route left over ran upright
+# beside the west column there, the upper west macros' read data on its way
+# down to the select stage and the MBIST read register, and 30 % gave it room
+# (run 33, trials 11 and 12).
+set neck_max_density 30
 
 # Spare cells
 # A grid of 170 by 140 um from (18.6, 17) um puts two points in the centre

@@ -67,6 +67,11 @@ Trial  Change                           Placed  Global  Mouths           Overflo
        settings
 10a    as 10, no scan loops             +0.064  +0.037  264 203 254 201  60 / 32
 10b    as 10, centre column at 30 %     +0.015  +0.096  254 222 236 197  30 / 43
+11     as 10, the scan enable leaves    +0.065  +0.087  252 201 244 202  67 / 46
+       into the spare clock gates on
+       Metal2 and Metal3
+12     as 11, centre column at 30 %     +0.015  +0.080  254 219 236 196  32 / 37
+12a    as 12, channels at 25 %          +0.051  +0.078  262 222 241 184  33 / 42
 =====  ===============================  ======  ======  ===============  ===========
 
 - 1 to 3: the trees that global placement builds are of buffers and
@@ -89,6 +94,19 @@ Trial  Change                           Placed  Global  Mouths           Overflo
 - 9: holding the 464 input registers at their pins as well spread the
   write data over more tracks. Dropped.
 - 10b: thinning the centre column beside the back-to-back macros lowered
-  the first route's overflow but raised the repaired one's. Dropped.
+  the first route's overflow but raised the repaired one's. Dropped then.
+- 11: the leaves of ``scan_en`` into the spare clock gates' GATE kept on
+  Metal2 and Metal3, so that a patch can take GATE off them (design review
+  row 83), put the lower west mouth's Metal3 2 tracks over its share, and
+  the overflow at 46 tracks after the repair. By the congestion report 29
+  of them ran upright in the centre column beside the west column, on
+  Gcell edges of 11 to 17 tracks, carrying the upper west macros' read data
+  down to the select stage and the MBIST read register.
+- 12: the centre column beside the back-to-back macros thinned to 30 %, as
+  in trial 10b, for those upright tracks: 32 tracks over after the first
+  route and 37 after the repair. The lower west mouth's Metal3 stays 1
+  track over its share (111 of 110). Kept.
+- 12a: the channels at 25 % took more of the write data into the lower
+  west mouth (116 of 110 on Metal3). Dropped.
 
-Trial 10 is the layout of run 34.
+Trial 12 is the layout of run 34.
