@@ -201,9 +201,10 @@ $(FLOW_DIR)/11_fill.odb: $(FLOW_DIR)/11_fill.inputs
 	  -rd output_file=$(abspath $(FLOW_DIR))/11_fill_output.gds $(FLOW_DIR)/11_fill_input.gds > $(FLOW_DIR)/11_fill_generator.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/11_fill_generator.log; exit 1; } &  generator=$$!; \
 	  $(KLAYOUT_PYTHON) flow/metal_fill.py --gds $(FLOW_DIR)/11_fill_base.gds --plan $(FLOW_DIR)/11_fill.plan --top $(DESIGN) \
-	  --kit $(PDK_ROOT)/ihp-sg13g2 --threads $(FILL_THREADS) --rects $(FLOW_DIR)/11_fill_metal.rects > $(FLOW_DIR)/11_fill_metal.log 2>&1 \
+	  --kit $(PDK_ROOT)/ihp-sg13g2 --threads $(FILL_THREADS) --rects $(FLOW_DIR)/11_fill_metal.rects \
+	  --map $(FLOW_DIR)/11_fill_density.png > $(FLOW_DIR)/11_fill_metal.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/11_fill_metal.log; kill $$generator; exit 1; }; \
-	  grep -h "^fill:.*squares" $(FLOW_DIR)/11_fill_metal.log; \
+	  grep -h "^fill:.*fill shapes," $(FLOW_DIR)/11_fill_metal.log; \
 	  wait $$generator
 	@$(KLAYOUT_PYTHON) flow/fill.py collect --filled $(FLOW_DIR)/11_fill_output.gds --plan $(FLOW_DIR)/11_fill.plan --top $(DESIGN) \
 	  --metal $(FLOW_DIR)/11_fill_metal.rects --rects $(FLOW_DIR)/11_fill.rects --feol $(FLOW_DIR)/11_fill_feol.gds \

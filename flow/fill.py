@@ -95,14 +95,57 @@ def neighbours(layer, include=False):
     return found if include else [name for name in found if name != layer]
 
 
+KEEPOUT_CAUSES = ("macros", "outline", "pins", "clock nets", "critical nets")
+
+
+def metal_keepouts(plan):
+    """Keep-outs of Metal1 to TopMetal1 by cause, each merged on its own."""
+    die = plan["die"]
+    parts = {layer: {cause: db.Region() for cause in KEEPOUT_CAUSES} for layer in METAL_STACK}
+
+    # Keep the fill spacing from the outline
+    for layer, width in plan["edge"].items():
+        if layer in parts:
+            parts[layer]["outline"] += db.Region(die) - db.Region(die.enlarged(-width, -width))
+
+    # Keep metal fill out of the macros' own layers
+    macros = db.Region()
+    for box in plan["macro"]:
+        macros.insert(box)
+    macros = macros.sized(plan["macro_halo"])
+    for layer in plan["macro_layers"]:
+        parts[layer]["macros"] += macros
+
+    # Keep the pins open for the chip's wires and vias
+    for layer, box in plan["pin"]:
+        for neighbour in neighbours(layer, include=True):
+            parts[neighbour]["pins"].insert(box.enlarged(plan["pin_halo"], plan["pin_halo"]))
+
+    # Keep fill farther from the timing-critical and clock wires
+    for kind, cause, space, cover in (("wire", "critical nets", "net_space", "net_cover"),
+                                      ("clock", "clock nets", "clock_space", "clock_cover")):
+        for layer, box in plan[kind]:
+            if layer not in METAL_STACK:
+                continue
+            parts[layer][cause].insert(box.enlarged(plan[space], plan[space]))
+            if plan[cover] > 0:
+                for neighbour in neighbours(layer):
+                    parts[neighbour][cause].insert(box.enlarged(plan[cover], plan[cover]))
+    return {layer: {cause: region.merged() for cause, region in causes.items()} for layer, causes in parts.items()}
+
+
 def nofill_regions(plan):
     """Keep-out of each layer: what the generator must leave empty."""
     die = plan["die"]
     regions = {layer: db.Region() for layer in LAYERS}
+    for layer, causes in metal_keepouts(plan).items():
+        for region in causes.values():
+            regions[layer] += region
 
-    # Keep the fill spacing from the outline
+    # Keep the fill spacing from the outline of Activ and GatPoly
     for layer, width in plan["edge"].items():
-        regions[layer] += db.Region(die) - db.Region(die.enlarged(-width, -width))
+        if layer not in METAL_STACK:
+            regions[layer] += db.Region(die) - db.Region(die.enlarged(-width, -width))
 
     # Leave the chip's layer empty
     regions["TopMetal2"] += db.Region(die)
@@ -114,29 +157,6 @@ def nofill_regions(plan):
     cells = cells.merged().sized(plan["cell_halo"])
     for layer in FEOL:
         regions[layer] += cells
-
-    # Keep metal fill out of the macros' own layers
-    macros = db.Region()
-    for box in plan["macro"]:
-        macros.insert(box)
-    macros = macros.sized(plan["macro_halo"])
-    for layer in plan["macro_layers"]:
-        regions[layer] += macros
-
-    # Keep the pins open for the chip's wires and vias
-    for layer, box in plan["pin"]:
-        for neighbour in neighbours(layer, include=True):
-            regions[neighbour].insert(box.enlarged(plan["pin_halo"], plan["pin_halo"]))
-
-    # Keep fill farther from the timing-critical and clock wires
-    for kind, space, cover in (("wire", "net_space", "net_cover"), ("clock", "clock_space", "clock_cover")):
-        for layer, box in plan[kind]:
-            if layer not in METAL_STACK:
-                continue
-            regions[layer].insert(box.enlarged(plan[space], plan[space]))
-            if plan[cover] > 0:
-                for neighbour in neighbours(layer):
-                    regions[neighbour].insert(box.enlarged(plan[cover], plan[cover]))
     return {layer: region.merged() for layer, region in regions.items()}
 
 

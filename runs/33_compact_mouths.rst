@@ -109,4 +109,4 @@ Trial  Change                           Placed  Global  Mouths           Overflo
 - 12a: the channels at 25 % took more of the write data into the lower
   west mouth (116 of 110 on Metal3). Dropped.
 
-Trial 12 is the layout of run 34.
+Trial 12 is the layout of run 35.

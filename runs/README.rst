@@ -86,6 +86,13 @@ Run  Inputs                     Stage       WNS slow  TNS    Hold      Overflow 
      release run
 32   commit 73bd11a, clean      sign-off    +0.161    0      +0.068    471       0    560,428
      clone, three layouts
+33   mainline at 7.5 ns,        trials to   n/a       n/a    n/a       478 to    n/a  n/a
+     compact outline, channel   global                                 37
+     mouths, 21 trials          route
+34   layout of run 29, fitted   GDS         +0.161    0      +0.068    471       0    560,428
+     fill on Metal2 to Metal4,
+     keep-outs at 0.45 ns,
+     +0.152 with the fill
 ===  =========================  ==========  ========  =====  ========  ========  ===  ========
 
 =====  ==============================
@@ -123,6 +130,8 @@ Run    Record
 30     ``30_trial_patch.rst``
 31     ``31_release.rst``
 32     ``31_release.rst``
+33     ``33_compact_mouths.rst``
+34     ``34_compact_density.rst``
 =====  ==============================
 
 Slacks up to run 06 come from the flow's own extraction at nominal RC.
@@ -158,4 +167,7 @@ whose figures ``signoff.csv`` holds under ``sterna_csc_compact``. Run 30
 laid out a trial metal-only patch on a gated spare flop of that layout, in
 a scratch configuration that is not released. Run 31 released the compact
 derivative, and run 32 rebuilt all three released layouts from a clean
-clone beside the locked limits.
+clone beside the locked limits. Run 33 tried the compact derivative's
+placement to global route until its channel mouths carried what the
+function needs, and run 34 filled the routed layout of run 29 again, so
+that Metal2 and Metal3 meet the kit's global density.
