@@ -61,12 +61,12 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 5 -endpoin
 }
 close $file
 
-# Stop on a miss, and note the result only when timing is met
+# Stop on a miss of the repair margins, and note the result only when they are kept
 if {!$bound} {
   exit
 }
-if {$state eq "missed"} {
-  error "fill timing: $scene misses timing with the fill"
+if {$state ne "met"} {
+  error "fill timing: $scene is $state with the fill"
 }
 set file [open $build_dir/12_finish_fill_$scene.timing w]
 puts $file $summary

@@ -9,19 +9,27 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Timing-driven placement buffers the tie nets, the scan enable and the
 # resets before the wrappers' cells settle, and its trees then cross the
 # channels' mouths. These nets stay unbuffered until placement gives each
-# tied pin its own tie cell and repair builds the trees.
+# tied pin its own tie cell and repair builds the trees. A net counts when it
+# reaches more loads than two levels of the fanout limit of 8, and is driven
+# by a tie cell or reaches nothing but scan enable or reset pins.
 set wide_nets {}
 if {[info exists channel_wide_loads]} {
-  set clock_net_names [lmap net [clock_nets] {$net getName}]
+  set ties [list [lindex $tie_high 0] [lindex $tie_low 0]]
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getName] in $clock_net_names} {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
       continue
     }
     set loads 0
+    set pins {}
     foreach iterm [$net getITerms] {
-      incr loads [$iterm isInputSignal]
+      if {[$iterm isInputSignal]} {
+        incr loads
+        dict set pins [[$iterm getMTerm] getName] 1
+      }
     }
-    if {$loads >= $channel_wide_loads} {
+    set driver [driver_of $net]
+    set tied [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] in $ties}]
+    if {$loads >= $channel_wide_loads && ($tied || [dict keys $pins] in {SCE RESET_B})} {
       $net setDoNotTouch 1
       lappend wide_nets $net
     }
