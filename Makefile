@@ -370,6 +370,11 @@ doc/layout_compact.png: FORCE
 	@$(MAKE) --no-print-directory GRADE=compact picture
 	$(CONVERT) build/compact/flow/12_finish.png -resize 540x -colors 64 -define png:exclude-chunks=date,time $@
 
+# The compact derivative's density map of each metal layer, from its fill stage
+doc/density_compact.png: FORCE
+	@$(MAKE) --no-print-directory GRADE=compact fill
+	$(CONVERT) build/compact/flow/11_fill_density.png -resize 900x -colors 64 -define png:exclude-chunks=date,time $@
+
 # Metal-only ECOs on the base layout
 include eco.mk
 

@@ -711,7 +711,8 @@ in release 1.5 on the compact derivative.
        spare flop is named as the register), and the reset net gained a
        ninth load (the reset is taken before its buffer). The integration
        notes' ECO how-to says all four. The nearest cluster's GATE pin
-       could not be reached, though ``make spare-reach`` passes (open).
+       could not be reached, though ``make spare-reach`` passed; the check
+       now tries it (row 83).
      - run 30: ``make trial-equivalence``, ``trial-scan``,
        ``trial-bench``, and a whole sign-off frozen against the base
        (SIGNOFF PASS, 30 checks)
@@ -778,7 +779,7 @@ over three layouts. The reading also took in the first placements (run 28).
        with free tracks, is read from the congestion report: 302 at the
        lower west mouth, on the read data of banks 0 and 4. The guard
        stands at 65 %, the share at which the 150 MHz grade's mouths
-       routed clean. Open: the bar of 40 tracks is not met.
+       routed clean. The bar of 40 tracks was met in release 1.6 (row 81).
      - runs 28 and 29, detailed route with no violation
    * - 69
      - All the width taken from the core comes out of the centre column,
@@ -863,4 +864,153 @@ over three layouts. The reading also took in the first placements (run 28).
        90 um channel, the blockage and the spare grid.
      - minor
      - The plan was written again from the layout of run 29.
+     - documents
+
+Release 1.5 review
+------------------
+
+Release 1.5 was read after its release: the compact floorplan plan and its
+trials, the sign-off, release and clean-clone records, the trial patch on a
+gated spare flop, rows 65 to 79, the lock files, the README, the integration
+notes and the compact layout picture. No flow was run for that reading. Its
+four findings are answered in release 1.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 80
+     - ``make density`` fails on the compact derivative: Metal2 30.2 % and
+       Metal3 31.6 % of the outline against 35 % (M2.j, M3.j), and the
+       integration notes hand the shortfall to the chip.
+     - serious
+     - The fill stage now reports each layer by part of the outline and by
+       cause, and maps it. The macros hold 36.9 % and 40.6 %, so the rows
+       were short: squares on a fixed grid filled 40 % of their free area
+       on Metal2. Metal2 to Metal4 take rectangles fitted to what the 5 um
+       squares leave, and the nets of paths under 0.45 ns keep the fill
+       2 um away. Metal2 37.5 %, Metal3 38.1 %, every window within its
+       bars, every scene within the repair margins with the fill.
+       ``make signoff`` now runs ``make density`` on every layout.
+     - runs 34 and 35, ``make density``, ``make fill-timing``
+   * - 81
+     - Global route leaves 478 tracks over the adjusted capacity, 302 at
+       the lower west mouth, which carries 350 crossings of nets, Metal3
+       at 139 % of its share; a patch near the wrappers of banks 0 and 4
+       would pass through it.
+     - serious
+     - ``make mouth-nets`` sorted the mouth's 327 nets: 172 of the macros'
+       read data, write data and addresses, the rest leaf nets of trees,
+       scan links and logic, built around the read data capture registers
+       while placement had them in the centre column, before the trees
+       stage moved them to their pins. The registers now stand at their
+       pins through global placement, the wide nets stay unbuffered until
+       placement, each tie cell stands beside its pin, each channel's flops
+       form one scan loop, and the channels and the centre column beside
+       the back-to-back macros are thinned. Overflow 37 tracks; the lower
+       west mouth 244 nets, Metal3 111 of 110, 1 track over (pending in
+       the README). No RTL, macro or adjustment change.
+     - runs 33 and 35, ``make mouth-nets``, the route stage's mouth lines
+   * - 82
+     - ``config_compact.tcl`` reads ``config_f150.tcl``, so a change made
+       for one layout silently moves the other (row 77).
+     - minor
+     - The settings that both share stand in ``config_spares.tcl``, which
+       each reads, and the 150 MHz grade's file sets nothing of its own.
+       The 150 MHz grade rebuilt byte for byte (``89719a72...``).
+     - run 37, clean clone
+   * - 83
+     - ``make spare-reach`` passed 2,829 of 2,829 pins, yet run 30's patch
+       could not reach the GATE of ``spare_c12``'s clock gate once it was
+       to leave ``scan_en``.
+     - serious
+     - The check now moves each spare clock gate's GATE to its cluster's
+       tie-high net as a patch does, cutting or rerouting its leaf of
+       ``scan_en``. On release 1.5's layout it fails at 12 of 41 gates,
+       ``spare_c12`` among them: the cut leaves the Via2 of a via stack,
+       a piece of Metal2 under the minimum area, or the leaf itself on or
+       beside the pin. The compact derivative routes those leaves on
+       Metal2 and Metal3, so a patch reroutes them: 41 of 41 pass. Release
+       1.4, which must rebuild byte for byte, shuts in 10 of 37 gates,
+       which the make file lists and the integration notes name.
+     - ``make spare-reach`` (runs 35 and 37), ``make trial-layout``
+
+Release 1.6 plan review
+-----------------------
+
+The mouth plan and the density plan of release 1.6 were read before the
+release's sign-off run, against the commonest faults of such plans: fill
+that costs the hold margin at the fast corner or lands in the macros'
+halos against the kit's rules, a macro turned so that its pins face away
+from its wrapper, pins or views that move, and a release 1.4 DEF that no
+longer rebuilds byte for byte. The reading took in the layout of run 35
+and the final DEFs of releases 1.3 and 1.4. None of those faults was found:
+hold with the fill at least +0.068 ns, fill 1.00 um from the macros and 0
+markers of the kit's fill rules, every macro facing its wrapper, every pin
+and macro where release 1.5 had it, and the final DEFs of releases 1.3 and
+1.4 unchanged. These findings were made:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 84
+     - The global density bar that the density plan is for is judged by
+       no step of ``make signoff``, so a later change could lose it while
+       the sign-off still passes, as release 1.5 did.
+     - serious
+     - ``make signoff`` runs ``make density`` on release 1.3's ECO layout,
+       the 150 MHz grade and the compact derivative. It failed on release
+       1.5's compact GDS (run 34) and passes on all three layouts.
+     - ``make signoff`` (run 37)
+   * - 85
+     - The timing with the fill failed only on negative slack, and printed
+       a scene below the repair margins without stopping.
+     - minor
+     - A scene below the margins now stops the flow.
+     - ``make fill-timing``, its run on a margin above the layout's
+       slack (run 35)
+   * - 86
+     - The wide nets left to placement were any net of 64 loads or more,
+       with no reason for 64 and no guard against a functional net.
+     - minor
+     - Only tie nets and nets into scan enable or reset pins alone count,
+       beyond two levels of the fanout limit of 8; the log names them.
+     - the global placement stage's log (run 35)
+   * - 87
+     - The mouth plan's table and the floorplan plan's rows gave trial 10
+       of run 33 and release 1.5, not the layout that was kept; the plan
+       claimed every mouth within its share while the lower west one is 1
+       track over, and gave no cost.
+     - minor
+     - The tables and rows give release 1.6's layout, the 1-track excess,
+       the tie cells' area (3,793 against 434, 71 % of the core against
+       69 %) and the power ratios.
+     - flow guide, ``make mouth-nets``, ``make check-power``
+   * - 88
+     - The integration notes still gave release 1.5's density shortfall
+       for the chip, its spare reach and mouths, and did not name release
+       1.4's ten unreachable gates.
+     - minor
+     - The notes give release 1.6's density and spares, say that nothing
+       changes at the pins and views but the LEF's antenna figures, and
+       name the ten gates.
+     - integration notes
+   * - 89
+     - Records cited a design review row and a run that did not exist
+       yet, and one claim of the density plan was off (2 points where
+       Metal4 gained 4.5).
+     - minor
+     - The rows and run records were written; the claim names Metal2 and
+       Metal3.
      - documents

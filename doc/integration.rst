@@ -7,14 +7,14 @@ TopMetal1 and its signal pins on Metal3 and Metal4. It comes in two speed
 grades with the same function, ports, pin order, outline, macros and
 latency, so either takes the same place on the chip: the 133 MHz grade of
 release 1.3 and the 150 MHz grade of release 1.4 (see The 150 MHz grade).
-The compact derivative of release 1.5 runs at 133 MHz on a die of 1,581.60
-by 1,062.18 um, with the same pins in the same order on the same edges
-(see The compact derivative).
+The compact derivative of releases 1.5 and 1.6 runs at 133 MHz on a die of
+1,581.60 by 1,062.18 um, with the same pins in the same order on the same
+edges (see The compact derivative).
 This page tells you how to place the block, supply it, clock it, time it and
 test it in the chip. Figures name the run that measured them. Run 20 is the
 sign-off of the 133 MHz layout of release 1.3, the metal-only ECO on the
-base of run 19, run 25 that of the 150 MHz layout and run 29 that of the
-compact derivative, recorded in the runs folder. Figures that name a make target or the flow's reports were measured
+base of run 19, run 25 that of the 150 MHz layout and run 35 that of the
+compact derivative of release 1.6, recorded in the runs folder. Figures that name a make target or the flow's reports were measured
 on the layout of the grade they name, or of release 1.3 where none is named.
 
 Views
@@ -285,6 +285,14 @@ The grade keeps the cluster of release 1.3 (below), with three changes:
 - Metal2 was held free over every open spare pin while the base was routed,
   and ``make spare-reach`` reached every pin of every spare with a trial wire
   on Metal2 and Metal3, every other net frozen: 2,553 pins, all reachable.
+- A patch that uses a spare flop takes its gate's GATE off ``scan_en``.
+  At 10 of the 37 gates the leaf of ``scan_en`` reaches GATE through a via
+  stack from above Metal3 or runs on across the pin, and the ECO stage's
+  cut leaves Metal2 of the leaf on or beside the pin, or a piece under the
+  minimum area: ``spare_c01``, ``c03``, ``c11``, ``c12``, ``c19``, ``c20``,
+  ``c25``, ``c26``, ``c27`` and ``c28``. Their flops cannot take a patch;
+  use the flop of another cluster. ``make GRADE=f150 spare-reach`` tries
+  every gate and passes only with exactly these ten unreachable.
 
 =====================  ========  ========  ==========================
 Cell                   Per       Total     Reachable by a trial wire
@@ -359,22 +367,30 @@ smaller outline: 1,581.60 by 1,062.18 um (1,679,944 um2, 17.9% less die
 than the grades' 1,746.72 by 1,171.80 um). It takes a slot of its own on
 the chip, with its pins in the same order on the same edges at other
 places. Everything else in these notes holds for it unless a figure names
-a grade; its figures are from run 29.
+a grade; its figures are from run 35, on the layout of release 1.6.
+
+Release 1.6 changes nothing that the chip sees at the pins: the outline,
+every pin's name, layer, shape, place and order, and the macros' places and
+orientations are those of release 1.5, the LEF's pins and outline equal, and
+the timing models have the same ports. The LEF's antenna figures of the
+pins change with the routing inside, so run the chip's antenna check again.
+The timing and power figures below change a little, and the block now
+meets the kit's global density by itself.
 
 =====================================  ======================  ======================
-                                       133 MHz (release 1.3)   compact (release 1.5)
+                                       133 MHz (release 1.3)   compact (release 1.6)
 =====================================  ======================  ======================
 die                                    1,746.72 x 1,171.80 um  1,581.60 x 1,062.18 um
 ``clk`` in function                    7.5 ns                  7.5 ns
 views                                  ``build/eco/flow``      ``build/compact/flow``
 result latency                         28 cycles               28 cycles
-``clk`` insertion delay, slow corner   1.47 to 1.65 ns         1.31 to 1.54 ns
-``clk`` skew, all sinks / port         0.181 / 0.108 ns        0.230 / 0.083 ns
+``clk`` insertion delay, slow corner   1.47 to 1.65 ns         1.32 to 1.60 ns
+``clk`` skew, all sinks / port         0.181 / 0.108 ns        0.279 / 0.122 ns
 registers, slow corner
-macro ``A_CLK`` arrival, slow corner   1.46 to 1.54 ns         1.31 to 1.43 ns
-capture register after its macro       +0.07 to +0.14 ns       +0.03 to +0.15 ns
-read path slack, slow, with the fill   +1.35 to +1.45 ns       +1.35 to +1.46 ns
-hold into the macros, fast, with fill  at least +0.082 ns      at least +0.063 ns
+macro ``A_CLK`` arrival, slow corner   1.46 to 1.54 ns         1.32 to 1.53 ns
+capture register after its macro       +0.07 to +0.14 ns       +0.00 to +0.18 ns
+read path slack, slow, with the fill   +1.35 to +1.45 ns       +1.32 to +1.47 ns
+hold into the macros, fast, with fill  at least +0.082 ns      at least +0.068 ns
 reset and crossing bound               7.5 ns                  7.5 ns
 =====================================  ======================  ======================
 
@@ -402,9 +418,9 @@ Power, measured as for the 133 MHz grade at 7.5 ns (``make check-power``):
 ===================================  ========  ========  =========================
 Load                                 Cells     Macros    Activity
 ===================================  ========  ========  =========================
-Full load                            27.26 mW  13.16 mW  back-to-back tiles
-Partial load, 42.6% of full          11.62 mW  1.82 mW   requests at 35% duty
-Idle, 9.3% of full                   2.54 mW   0.00 mW   clocks running, no traffic
+Full load                            28.28 mW  13.16 mW  back-to-back tiles
+Partial load, 43.0% of full          12.16 mW  1.82 mW   requests at 35% duty
+Idle, 9.9% of full                   2.81 mW   0.00 mW   clocks running, no traffic
 ===================================  ========  ========  =========================
 
 Sign-off reads 45.47 mW in all at full load, against 46.0 mW for the 133
@@ -412,12 +428,28 @@ MHz grade. The static IR drop is 0.128% on VDD and 0.069% on VSS, fed at
 every TopMetal1 pin, so the chip's grid above the smaller core carries the
 same current as for either grade.
 
-The fill meets every window rule (Metal2 26.2% in its lowest 800 um window,
-Metal3 27.2%), but Metal2 and Metal3 reach only 30.2% and 31.6% of the
-outline, under the kit's global minimum of 35%, which the chip judges over
-its whole area. The block's nofill markers keep the chip's fill out of its
-outline, so the chip's other area must carry the difference, about 4.8
-points of Metal2 and 3.4 of Metal3 over 1.68 mm2.
+Release 1.6 uses about 1 mW more in the cells at full load than release
+1.5 (27.26 mW), mostly in the tie cells that now stand one beside each
+tied pin and in the clock tree. Every ratio stays within its bar.
+
+The block meets the kit's density rules by itself on every layer, globally
+and in every 800 um window (``make GRADE=compact density``, run 35):
+
+==========  ==============  ==============  ==============
+Layer       Outline         Lowest window   Release 1.5
+==========  ==============  ==============  ==============
+Metal1      40.3%           39.4%           40.6%
+Metal2      37.5%           33.6%           30.2%
+Metal3      38.1%           33.2%           31.6%
+Metal4      42.0%           35.0%           35.5%
+Metal5      44.8%           36.2%           44.1%
+TopMetal1   29.1%           26.7%           30.0%
+==========  ==============  ==============  ==============
+
+With release 1.5 the chip had to carry about 4.8 points of Metal2 and 3.4
+of Metal3 over the block's 1.68 mm2 in its own area, since the block's
+nofill markers keep the chip's fill out of its outline. With release 1.6
+it carries nothing for the block.
 
 Spare cells of the compact derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -436,12 +468,18 @@ Cell                   Per       Total     Reachable by a trial wire
 =====================  ========  ========  ==========================
 spare gates            17        697       697
 ``sg13g2_sdfrbp_1``    1         41        41
-``sg13g2_slgcp_1``     1         41        41 (the spare flop's gate)
+``sg13g2_slgcp_1``     1         41        41, and 41 with GATE taken
+                                           off ``scan_en`` and tied high
 tie cells              6         246       246
 =====================  ========  ========  ==========================
 
 The 738 spare cells are 2.5% of the 29,142 synthesized cells. ``make
-GRADE=compact spare-reach`` reached all 2,829 pins. No point of a row
+GRADE=compact spare-reach`` reached all 2,829 pins, and moved each spare
+clock gate's GATE off ``scan_en`` to its cluster's tie-high net as a patch
+does: all 41 reached. The leaves of ``scan_en`` into those gates run on
+Metal2 and Metal3 alone, so a patch routes the leaf again and cuts nothing.
+In release 1.5, whose leaves ran above Metal3 at 38 of 41 gates, the same
+check fails at 12 gates, ``spare_c12`` among them. No point of a row
 outside the channels lies more than 122 um from a cluster. The SRAM
 wrappers stand in the channels, where no cluster may stand, and their
 median cells lie farther from a cluster:
@@ -449,21 +487,23 @@ median cells lie farther from a cluster:
 =========  =================  ================  ==========
 Wrapper    Median cell (um)   Nearest cluster   Distance
 =========  =================  ================  ==========
-u_sram_0   (317, 146)         c02               382 um
-u_sram_4   (317, 210)         c02               385 um
-u_sram_2   (1218, 142)        c03               348 um
-u_sram_6   (1217, 206)        c03               351 um
-u_sram_1   (321, 471)         c12               249 um
-u_sram_5   (302, 542)         c12               183 um
-u_sram_3   (1208, 471)        c17               246 um
-u_sram_7   (1201, 539)        c17               178 um
+u_sram_0   (342, 146)         c02               358 um
+u_sram_4   (348, 208)         c02               356 um
+u_sram_2   (1218, 146)        c03               349 um
+u_sram_6   (1220, 206)        c03               355 um
+u_sram_1   (331, 474)         c12               244 um
+u_sram_5   (340, 539)         c12               179 um
+u_sram_3   (1212, 471)        c17               246 um
+u_sram_7   (1216, 539)        c17               178 um
 =========  =================  ================  ==========
 
 The lower channels' wrappers have macros above and below them, so their
 nearest place outside the 60 um keep-out is the centre column beyond the
 mouth, and the upper ones reach the first rows above the columns. A patch
 in a wrapper therefore runs up to about 400 um of Metal2 and Metal3,
-through a mouth that already carries 204 to 350 nets. The keep-out is kept,
+through a mouth that carries 191 to 244 nets (``make mouth-nets``, run 35).
+The lower west mouth leaves one track of Metal3 fewer than the global
+route's share for it (111 of 110). The keep-out is kept,
 since a cluster in a channel stands on its read and write buses, as the
 release 1.3 review found.
 
@@ -471,18 +511,22 @@ Metal-only patches on the compact derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A patch on the derivative is made as on the 150 MHz grade (Spare cells of
-the 150 MHz grade). Run 30 tried one on a scratch copy of the layout: bit 2
-of the APB start-up count moved onto the flop of ``spare_c40``, 119 um from
-the old flop, with an inverter and an XNOR2 of that cluster and a NAND2 of
+the 150 MHz grade), except that any cluster's gated spare flop may take it.
+Run 30 tried one on a scratch copy of the release 1.5 layout: bit 2 of the
+APB start-up count moved onto the flop of ``spare_c40``, 119 um from the
+old flop, with an inverter and an XNOR2 of that cluster and a NAND2 of
 ``spare_c12``. The nearest cluster, ``spare_c12``, was left out, since no
 new wire could reach its gate's GATE pin, and the flop's reset came from the
 net before the old flop's reset buffer, which already drove eight loads.
-``make spare-reach`` tries each pin with its base net in place, so it does
-not show whether a GATE pin taken off ``scan_en`` can be reached; the ECO
-stage then leaves that cluster out and takes the next.
 The patched layout signed off against the base with its ``[frozen]`` table
 (``make trial-signoff``): nothing changed from Via3 up, no cell was added or
 moved, and the timing, power and scan chains were those of the base.
+
+On release 1.6 the same patch (``make trial-layout``) took the flop of
+``spare_c40``, then 101.5 um from the old flop, routed its gate's GATE leaf
+again on Metal2 and Metal3 without a cut, and routed with no violation and
+no antenna violation. Its equivalence, bench and sign-off steps were not
+run again on this release.
 
 Display-pipeline port
 ---------------------

@@ -93,6 +93,10 @@ Run  Inputs                     Stage       WNS slow  TNS    Hold      Overflow 
      fill on Metal2 to Metal4,
      keep-outs at 0.45 ns,
      +0.152 with the fill
+35   commit 9c1cc9c, compact    sign-off    +0.204    0      +0.070    37        0    584,355
+     derivative of release
+     1.6, whole sign-off,
+     +0.173 with the fill
 ===  =========================  ==========  ========  =====  ========  ========  ===  ========
 
 =====  ==============================
@@ -132,6 +136,7 @@ Run    Record
 32     ``31_release.rst``
 33     ``33_compact_mouths.rst``
 34     ``34_compact_density.rst``
+35     ``35_compact_signoff.rst``
 =====  ==============================
 
 Slacks up to run 06 come from the flow's own extraction at nominal RC.
@@ -170,4 +175,7 @@ derivative, and run 32 rebuilt all three released layouts from a clean
 clone beside the locked limits. Run 33 tried the compact derivative's
 placement to global route until its channel mouths carried what the
 function needs, and run 34 filled the routed layout of run 29 again, so
-that Metal2 and Metal3 meet the kit's global density.
+that Metal2 and Metal3 meet the kit's global density. Run 35 signed off
+the compact derivative of release 1.6, built with both, in
+``build/compact/flow/final``, and its figures replace run 29's in
+``signoff.csv`` under ``sterna_csc_compact``.

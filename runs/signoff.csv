@@ -23,20 +23,20 @@ sterna_csc_compact,bench_pixels_per_kcycle,1000
 sterna_csc_compact,bench_request_duty_permille,349
 sterna_csc_compact,bench_window_from_ns,5741.1
 sterna_csc_compact,bench_window_to_ns,67173.6
-sterna_csc_compact,cell_area_um2,560428
+sterna_csc_compact,cell_area_um2,584355
 sterna_csc_compact,core_area_um2,1.62312e+06
 sterna_csc_compact,die_area_um2,1.67994e+06
 sterna_csc_compact,excepted_endpoints,1252
 sterna_csc_compact,exceptions,9
-sterna_csc_compact,hold_slack_ns,0.068308
+sterna_csc_compact,hold_slack_ns,0.070357
 sterna_csc_compact,latency_spread_cycles,0
 sterna_csc_compact,max_delays_ns,7.5
 sterna_csc_compact,period_ns,7.5
-sterna_csc_compact,power_mw,45.4698
-sterna_csc_compact,setup_slack_ns,0.168878
+sterna_csc_compact,power_mw,46.3895
+sterna_csc_compact,setup_slack_ns,0.204244
 sterna_csc_compact,synth_cells,29134
 sterna_csc_compact,timed_endpoints,21302
-sterna_csc_compact,wire_length_um,1.98866e+06
+sterna_csc_compact,wire_length_um,1.73977e+06
 sterna_csc_compact_trial,bench_latency_cycles,28
 sterna_csc_compact_trial,bench_pixels_per_kcycle,1000
 sterna_csc_compact_trial,bench_request_duty_permille,349
