@@ -943,8 +943,10 @@ four findings are answered in release 1.6.
 Release 1.6 plan review
 -----------------------
 
-The mouth plan and the density plan of release 1.6 were read before the
-release's sign-off run, against the commonest faults of such plans: fill
+The mouth plan and the density plan of release 1.6 were written once the
+trials of runs 33 and 34 had found the causes, not before the first run,
+and were read before the release's sign-off run, against the commonest
+faults of such plans: fill
 that costs the hold margin at the fast corner or lands in the macros'
 halos against the kit's rules, a macro turned so that its pins face away
 from its wrapper, pins or views that move, and a release 1.4 DEF that no

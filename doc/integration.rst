@@ -525,8 +525,9 @@ moved, and the timing, power and scan chains were those of the base.
 On release 1.6 the same patch (``make trial-layout``) took the flop of
 ``spare_c40``, then 101.5 um from the old flop, routed its gate's GATE leaf
 again on Metal2 and Metal3 without a cut, and routed with no violation and
-no antenna violation. Its equivalence, bench and sign-off steps were not
-run again on this release.
+no antenna violation. Its netlist passed ``make trial-equivalence``,
+``make trial-scan`` and ``make trial-bench`` (twelve runs); its sign-off
+against the base was not run again on this release.
 
 Display-pipeline port
 ---------------------

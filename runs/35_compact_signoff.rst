@@ -107,8 +107,9 @@ Checks and reports on the same layout
   (release 1.5: 327, 264, 279 and 201).
 - ``make trial-layout``: run 30's patch on this layout took ``spare_c40``,
   routed its gate's GATE leaf again, and routed with 0 violations and 0
-  antenna violations. Its equivalence, bench and sign-off steps were not
-  run.
+  antenna violations. ``make trial-equivalence`` (equivalent to ``rtl/``),
+  ``make trial-scan`` and ``make trial-bench`` (12 runs) passed on it; its
+  sign-off against the base was not run.
 
 What was not run here: the clean-clone rebuild and the release run, which
 are runs 37 and 36.
