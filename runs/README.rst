@@ -97,6 +97,10 @@ Run  Inputs                     Stage       WNS slow  TNS    Hold      Overflow 
      derivative of release
      1.6, whole sign-off,
      +0.173 with the fill
+36   layout of run 35,          release     +0.204    0      +0.070    37        0    584,355
+     release run
+37   commit 625a6b8, clean      sign-off    +0.204    0      +0.070    37        0    584,355
+     clone, three layouts
 ===  =========================  ==========  ========  =====  ========  ========  ===  ========
 
 =====  ==============================
@@ -137,6 +141,8 @@ Run    Record
 33     ``33_compact_mouths.rst``
 34     ``34_compact_density.rst``
 35     ``35_compact_signoff.rst``
+36     ``36_release.rst``
+37     ``36_release.rst``
 =====  ==============================
 
 Slacks up to run 06 come from the flow's own extraction at nominal RC.
@@ -178,4 +184,6 @@ function needs, and run 34 filled the routed layout of run 29 again, so
 that Metal2 and Metal3 meet the kit's global density. Run 35 signed off
 the compact derivative of release 1.6, built with both, in
 ``build/compact/flow/final``, and its figures replace run 29's in
-``signoff.csv`` under ``sterna_csc_compact``.
+``signoff.csv`` under ``sterna_csc_compact``. Run 36 released it, and run
+37 rebuilt all three released layouts from a clean clone beside the locked
+limits.

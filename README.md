@@ -28,103 +28,143 @@ centre column is 368 um wide instead of 534 um and thinned beside the
 back-to-back macros, where the buses between the upper and lower channels
 pass, and the north band is 379 um high instead of 511 um.
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 adds the compact derivative of STERNA-CSC: the mainline
-function at 133 MHz (`clk` 7.5 ns), with the ports, pin order, edges,
-macros and latency of both grades, on an outline 17.9% smaller, sized at
-65% starting utilization. Releases 1.3 and 1.4 stand as they were released
-and still rebuild byte for byte from this tree.
+Release 1.6 is the compact derivative at the kit's density, with room at
+its channel mouths, as a drop-in for release 1.5: the same outline, pins,
+pin order and edges, views' ports, macros, function and 28-cycle latency at
+133 MHz. `make density` now passes on it, its channel mouths carry little
+but what the function needs (global route 37 tracks over the adjusted
+capacity, against 478), each layout's settings stand on their own, and
+every spare clock gate's GATE can be taken off `scan_en` by a metal-only
+patch. Releases 1.3 and 1.4 stand as they were released and
+still rebuild byte for byte from this tree.
 
 | Layout | Release | Commit | Runs | Build |
 |---|---|---|---|---|
-| compact, 133 MHz | 1.5 | the commit of this README; layout of e4477dd | 28 (trials), 29 (sign-off), 30 (trial patch), 31 (release), 32 (clean clone) | `make GRADE=compact gds views`, `build/compact` |
-| 150 MHz | 1.4 | 21c5e53; layout of 465d7ff | 25, 26, 27; rebuilt in 32 | `make GRADE=f150 gds views`, `build/f150` |
-| 133 MHz | 1.3 | f45c787; base 5e4ca65, ECO 6d314a9 | 19, 20, 21, 22; rebuilt in 25, 27 and 32 | `make eco`, `build/flow` and `build/eco` |
+| compact, 133 MHz | 1.6 | the commit of this README; layout of 9c1cc9c | 33 (mouth trials), 34 (fill trials), 35 (sign-off), 36 (release), 37 (clean clone) | `make GRADE=compact gds views`, `build/compact` |
+| compact, 133 MHz | 1.5 | 86c142e; layout of e4477dd | 28 to 32 | in a clone at 86c142e: `make GRADE=compact gds views` |
+| 150 MHz | 1.4 | 21c5e53; layout of 465d7ff | 25, 26, 27; rebuilt in 32 and 37 | `make GRADE=f150 gds views`, `build/f150` |
+| 133 MHz | 1.3 | f45c787; base 5e4ca65, ECO 6d314a9 | 19 to 22; rebuilt in 25, 27, 32 and 37 | `make eco`, `build/flow` and `build/eco` |
 | 133 MHz | 1.2 | 5f96c1d, figures from 3969dad | 16 to 18 | |
 | 133 MHz | 1.1 | 0b36a8e (7918156) | 12 to 14 | |
 | 133 MHz | 1.0 | ba7f47a (4ed186a) | 09, 10 | |
 
-Area recovered, on the signed-off layouts (sign-off `placement`):
+This tree does not rebuild release 1.5's compact layout, since its
+settings changed. To rebuild it, clone the repository, check out 86c142e
+and run `make GRADE=compact gds views` there; its final DEF is
+`b7bfd7d9...` (run 32).
 
-| | 133 MHz and 150 MHz grades | Compact derivative | Recovered |
-|---|---|---|---|
-| Core | 1,726.56 x 1,149.12 um, 1,984,024 um2 | 1,561.44 x 1,039.50 um, 1,623,117 um2 | 360,907 um2, 18.2% |
-| Die | 1,746.72 x 1,171.80 um, 2,046,807 um2 | 1,581.60 x 1,062.18 um, 1,679,944 um2 | 366,863 um2, 17.9% |
-| Starting utilization | 53.28% (1.3), 53.62% (1.4) | 65.13% | |
-| Final utilization, cells and macros | 57% (1.4) | 69.4% | |
-
-- Run 29, the whole sign-off of the compact derivative with `--record`
-  (its own `--out`), on the layout of commit e4477dd: SIGNOFF PASS, 29
-  checks, die 1,679,944 um2 within the bound of 1,680,000 um2, with the
-  fill timed at its worst, the own checks, `make spare-reach`, `make
-  power-groups`, `make sram-paths`, `make view-accuracy` and `make
-  view-load` passing on the same layout, and `make density` failing on the
-  global Metal2 and Metal3 minimum (`runs/29_compact_signoff.rst`).
-- Run 30, a trial metal-only patch on a gated spare flop of that layout,
-  in a scratch configuration that is not released: its netlist passed the
-  equivalence check against `rtl/`, the scan check and the locked bench at
-  gate level (twelve runs), and the patched layout a whole sign-off with
-  `[frozen]` against run 29's (SIGNOFF PASS, 30 checks; nothing changed
-  from Via3 up, no cell added, removed or moved, 14 nets rerouted,
-  `runs/30_trial_patch.rst`).
-- Run 31, `signoff run --release` on that layout: SIGNOFF PASS as a
-  release, 30 checks, its record check comparing every figure with run 29's,
-  nothing pending.
-- Run 32, `make signoff` in a clean clone of commit 73bd11a placed beside
+- Run 35, the whole sign-off of the compact derivative with `--record`
+  (its own `--out`), on the layout of commit 9c1cc9c: SIGNOFF PASS, 29
+  checks, DRC with the kit's whole deck 0 markers, LVS clean, die
+  1,679,944 um2 within the bound. On the same layout the own checks,
+  `make density`, `make fill-timing`, `make spare-reach`, `make
+  sram-paths`, `make view-accuracy`, `make view-load` and the placement
+  checks pass (`runs/35_compact_signoff.rst`).
+- Run 36, `signoff run --release` on that layout: SIGNOFF PASS as a
+  release, 30 checks, its record check comparing every figure with run
+  35's, nothing pending (`runs/36_release.rst`).
+- Run 37, `make signoff` in a clean clone of commit 625a6b8 placed beside
   the locked limits: all three layouts rebuilt from the committed files in
-  129 minutes, SIGNOFF PASS for release 1.3's ECO layout (31 checks, lock,
+  143 minutes, SIGNOFF PASS for release 1.3's ECO layout (31 checks, lock,
   frozen and record compared), for the 150 MHz grade (30 checks) and for
   the compact derivative (30 checks, lock and record compared), the own
-  checks passing on each, and the reach, power-group and SRAM reports on
-  the 150 MHz grade and the compact derivative. Every final DEF came out
-  byte for byte that of runs 19, 20, 25 and 29, and every GDS equal on
-  every layer (`runs/31_release.rst`).
-- CI (`.ci/run`, empty `HOME`, fresh clone): 16 passed, 0 failed, in 5.9
-  minutes on commit 6178a7a. The commits after it change records and
-  documents only.
+  checks and `make density` passing on each, and the reach, power-group
+  and SRAM reports on the 150 MHz grade and the compact derivative. Every
+  final DEF came out byte for byte that of runs 19, 20, 25 and 35, and every
+  GDS equal on every layer (`runs/36_release.rst`).
+- CI (`.ci/run`, empty `HOME`, fresh clone): 16 passed, 0 failed, in 6.4
+  minutes on commit 625a6b8, the compact derivative's flow, equivalence
+  and early sign-off among them.
 
-What changed since 1.4:
+![Density of each metal layer, compact derivative](doc/density_compact.png)
 
-- The compact derivative (`GRADE=compact`): `flow/config_compact.tcl`,
-  `signoff/sterna_csc_compact.toml` with `design_compact.json`, and the
-  133 MHz grade's constraints. No RTL change. Its floorplan plan, the
-  figures it assumes and what the trials changed stand in the flow guide
-  (Compact derivative); the trials are run 28.
-- Outline from the 65% rule at aspect 1.5 on the mainline netlist, held to
-  the specification's die bound and then frozen at 3,253 sites by 275 rows.
-- Channels of 92.90 um, and 40% blockages over the channels and over the
-  centre column beside the back-to-back macros during global placement:
-  global route overflow fell from 1,180 tracks on the first trial to 478,
-  all on gcell edges with free tracks, and the detailed route closes
-  clean.
-- TopMetal1 straps centred on the narrower core (21 of each supply).
-- A clock port that the tree builder leaves driving several buffers gets
-  one root buffer.
-- Spares as in the 150 MHz grade, on a grid of 170 by 140 um that keeps
-  every cluster cell at least 60 um from a channel, which the spare check
-  now tests cell by cell, and every row point outside the channels within
-  122 um of a cluster.
-- The antenna violations that the Metal2 holds over spare pins brought in
-  the 150 MHz grade were traced: the holds left three Metal2 wires too
-  short beside held pins, so the route never closed and the router skipped
-  its own antenna repair, and the flow's repair then bridged 128 nets with
-  metal. The compact derivative releases the pins and mends the route
-  before the antenna check: no antenna violation is left to repair.
-- A trial metal-only patch on a gated spare flop of the compact layout, in a
-  scratch configuration (`trial.mk`, `signoff/sterna_csc_compact_trial.toml`),
-  not released: bit 2 of the APB start-up count moved onto the
-  gated spare flop of `spare_c40` and spare gates, the gate's GATE re-tied
-  from `scan_en` to the tie-high net. Moving GATE needed a new step of the
-  ECO stage, which takes an input pin off a held net without routing it
-  again (the net runs above Metal3 at 38 of 41 clusters); release 1.3's ECO
-  comes out byte for byte as before. The integration notes' ECO how-to now
-  gives what the trial showed.
-- `make signoff` signs off release 1.3's ECO, the 150 MHz grade and the
-  compact derivative, each with its own checks; CI adds the compact
-  derivative's flow through placement, its equivalence and its early
-  sign-off. A `GRADE` given to `make signoff` no longer reaches the steps
-  of another layout. The flow stage alias `eco` is now `repair`.
+The map (`make doc/density_compact.png`, from the fill stage of run 35)
+shows each metal layer's density, drawn and filled, from dark red (under
+25%) through yellow (35%) to blue (75%), with the macros outlined.
+
+Release 1.5 and release 1.6 of the compact derivative, side by side:
+
+| Figure | Release 1.5 (runs 29, 34) | Release 1.6 (run 35) | Source |
+|---|---|---|---|
+| Metal1 over the outline (lowest 800 um window) | 40.57% (39.66%) | 40.28% (39.36%) | `make density` |
+| Metal2 | 30.23% (26.22%), under M2.j 35% | 37.53% (33.55%) | `make density` |
+| Metal3 | 31.58% (27.20%), under M3.j 35% | 38.10% (33.17%) | `make density` |
+| Metal4 | 35.50% (29.74%) | 42.04% (34.96%) | `make density` |
+| Metal5 | 44.07% (37.00%) | 44.78% (36.21%) | `make density` |
+| TopMetal1 | 29.99% (28.23%) | 29.11% (26.71%) | `make density` |
+| Activ, GatPoly | 37.83%, 22.33% | 37.90%, 21.94% | `make density` |
+| Global route overflow, first route / after repair | 471 / 478 tracks | 32 / 37 tracks | flow, global route |
+| West lower mouth, Metal3 / Metal5 of 110 / 187 | 153 / 197 (327 nets) | 111 / 143 (244 nets) | flow, global route; `make mouth-nets` |
+| West upper mouth | 120 / 157 (264 nets) | 96 / 123 (214 nets) | the same |
+| East lower mouth | 117 / 167 (279 nets) | 100 / 136 (228 nets) | the same |
+| East upper mouth | 82 / 122 (201 nets) | 80 / 116 (191 nets) | the same |
+| func slow, setup / hold, without / with the fill | +0.169 / +0.202, +0.155 / +0.200 | +0.204 / +0.131, +0.173 / +0.126 | `make timing-without-fill`, `make fill-timing` |
+| func fast | +0.612 / +0.068, +0.611 / +0.063 | +0.584 / +0.070, +0.583 / +0.068 | the same |
+| shift slow | +3.286 / +0.363, +3.212 / +0.356 | +4.385 / +0.350, +4.258 / +0.342 | the same |
+| shift fast | +5.884 / +0.099, +5.862 / +0.095 | +6.293 / +0.105, +6.254 / +0.101 | the same |
+| Sign-off, setup / hold | +0.169 / +0.068 ns | +0.204 / +0.070 ns | sign-off `slack` |
+| Full load at 7.5 ns, cells / macros | 27.26 / 13.16 mW | 28.28 / 13.16 mW | `make check-power`, typical, grounded fill |
+| Idle, share of full load | 2.54 mW, 9.3% (bar 15%) | 2.81 mW, 9.9% | `make check-power` |
+| 35% request duty, share of full load | 11.62 mW, 42.6% (bar 45%) | 12.16 mW, 43.0% | `make check-power` |
+| Flops behind clock gates | 95.3% (bar 90%) | 95.3% | `make check-power` |
+| Sign-off power, IR drop on VDD / VSS | 45.47 mW, 0.128% / 0.069% | 46.39 mW, 0.113% / 0.080% | sign-off `power`, `ir` |
+| Spare pins reachable | 2,829 of 2,829 | 2,829 of 2,829 | `make spare-reach` |
+| Spare clock gates whose GATE a patch can tie high | 29 of 41 (the check of this release, run on release 1.5's layout) | 41 of 41 | `make spare-reach` |
+| SRAM wrappers from the nearest cluster | 178 to 385 um | 178 to 358 um | `make spare-report` |
+
+The slacks come from the flow's own timing sessions, one mode and corner
+each, with the fill grounded for late paths and left out for early ones.
+The figures of release 1.5 come from its layout of run 29, its density
+from run 34's reading of the released GDS (run 29 gave 30.2% and 31.6%),
+and its gate count from this release's reach check run on that layout.
+
+What changed since 1.5:
+
+- Mouths (flow guide, Mouth plan; run 33). The read data capture registers
+  stand at their macro pins from the start of global placement, where the
+  clock tree stage had moved them only after the placer's timing repair,
+  the tie cells, the scan chains and the scan enable tree had been built
+  around them in the centre column. Wide nets (ties, scan enable, resets)
+  stay unbuffered until placement, each tie cell stands beside its pin,
+  each channel's flops form one loop of a scan chain, the channels are held
+  to 28% and the centre column beside the back-to-back macros to 30% during
+  global placement. No RTL, macro order or orientation, or layer
+  adjustment changed.
+- Density (flow guide, Density plan; run 34). The fill stage reports each
+  layer by part of the outline and by cause and maps it
+  (`11_fill_density.png`). Metal2 to Metal4 take rectangles fitted to what
+  the 5 um squares leave, and the fill keeps 2 um from the nets of paths
+  under 0.45 ns of setup slack, in the compact derivative only.
+- Settings. `flow/config_compact.tcl` no longer reads
+  `flow/config_f150.tcl`. What the two layouts share (spare cells and their
+  clock gates, the chains' tails, the Metal2 holds over open spare pins,
+  the reading of each mode's constraints) stands in `flow/config_spares.tcl`,
+  which both read.
+- Spare clock gates. `make spare-reach` also moves each spare clock gate's
+  GATE off `scan_en` to its cluster's tie-high net as a patch does, cutting
+  or rerouting the leaf, and fails where it cannot. On release 1.5's layout
+  it fails at 12 of 41 gates, `spare_c12` among them. In release 1.6 the
+  leaves of `scan_en` into those gates stay on Metal2 and Metal3, so a
+  patch routes the leaf again, and all 41 pass. On release 1.4, which
+  rebuilds byte for byte, 10 of 37 gates fail and are listed by name in the
+  make file, so that the check passes only with exactly those ten.
+- `make mouth-nets` sorts the nets through each channel mouth by what drives
+  them and what they reach.
+- `make signoff` runs `make density` on every released layout, since the
+  sign-off command leaves the global density rules out; it failed on
+  release 1.5's compact GDS and passes on all three layouts. The timing
+  with the fill now stops the flow below the repair margins (0.10 ns
+  setup, 0.05 ns hold), not only below zero.
+- The plans were read in review before the sign-off run (design review,
+  rows 84 to 89).
+
+Pending, each with its best figure and what limits it:
+
+| Item | Bar | Best figure | What limits it |
+|---|---|---|---|
+| Lower west mouth, Metal3 | within the 110 tracks that the layer adjustments leave | 111 of 110 at global route (run 35), from 153; Metal5 143 of 187 | After the mouths were cleared, 96 of the mouth's 244 nets are the read data of banks 0 and 4 and 79 their write data and addresses. Trial 10 of run 33 had it at 109; the scan enable leaves into the spare clock gates, kept on Metal2 and Metal3 so that a patch can take GATE off them, took it to 112, and thinning the centre column to 111. The channels at 25% took it to 116 and the wrappers' input registers at their pins to 141. The detailed route closes with no violation. |
 
 What is signed off for the compact derivative: the mainline RTL against its
 locked testbench at 7.5 ns, coverage and mutants, the synthesized and
@@ -136,39 +176,41 @@ the same of their layouts as released.
 
 What remains open or weak:
 
-- The compact derivative's global route leaves 478 tracks over the
-  capacity that the layer adjustments keep back, against release 1.4's
-  40. The congestion report puts 302 of them at the lower west mouth, on
-  the read data of banks 0 and 4, which cross that mouth whatever the
-  channel's height (taller channels drew more cells in and did worse). All
-  lie on gcell edges with free tracks, and the detailed route closes with
-  no violation.
-- `make density` fails on the compact derivative: Metal2 and Metal3 reach
-  30.2% and 31.6% of the outline, under the kit's global minimum of 35%,
-  though every 800 um window meets its rule. The macros cover 33.8% of the
-  smaller outline and the fill keeps off them below Metal5, so the chip's
-  own area must make up the difference, as the integration notes say.
-- The compact derivative's SRAM wrappers lie 178 to 385 um from the nearest
-  spare cluster (the lower channels' 348 to 385 um), since no cluster
-  stands in a channel; a patch there runs through mouths that carry 204 to
-  350 nets.
+- The lower west mouth's Metal3 stays 1 track over its share (above).
+- The mouth and density plans were written once the trials of runs 33 and
+  34 had found the causes, not before the first run; they were read in
+  review before the sign-off run (design review, rows 84 to 89).
+- `flow/mouth_nets.tcl` repeats the route stage's six-line test of a global
+  route crossing a mouth. Sharing it would change the route stage of all
+  three released layouts, which were rebuilt and compared without that
+  change, so it was left.
+- The fill keeps 2 um from the nets of paths under 0.45 ns of setup slack,
+  a threshold judged from the fitted fill's cost on this layout (0.233 ns
+  on a path outside the keep-outs). A later floorplan must judge it again.
+- The compact derivative's SRAM wrappers lie 178 to 358 um from the nearest
+  spare cluster, since no cluster stands in a channel; a patch there runs
+  through mouths that now carry 191 to 244 nets.
 - The floorplan stage's guard on the nets across a channel mouth stands at
   65% of its tracks for the compact derivative, where both grades keep
-  half, since the 150 MHz grade routed clean at 63 to 65%.
-- The compact derivative reads the 150 MHz grade's spare and routing
-  settings (`flow/config_f150.tcl`), so a change there changes both.
+  half.
+- Release 1.4 cannot change: at 10 of its 37 spare clock gates a patch that
+  takes GATE off `scan_en` leaves Metal2 of the cut leaf on or beside the
+  pin, or a piece under the minimum area. `make spare-reach` lists them,
+  and a patch on that grade must use another cluster. The ECO stage's cut
+  keeps every shape that touches a via above Metal3, so it leaves the
+  Via2 of such a stack; the compact derivative avoids the cut by keeping
+  those leaves on Metal2 and Metal3.
 - Release 1.4 keeps the antenna order that gave 57 violations, bridged by
-  the flow's repair on 128 nets, so that it rebuilds byte for byte; only
-  the compact derivative releases the spare pins first.
-- `make spare-reach` reaches every spare pin, yet the trial patch found no
-  way into the GATE pin of `spare_c12`'s clock gate once it was to leave
-  `scan_en`, and took the next cluster: the reach check routes a trial wire
-  to each pin with its base net in place, not to a pin taken off a held net.
-- The trial patch ran on a scratch copy only. A released patch on the
-  compact derivative or the 150 MHz grade needs its base's checksum and
-  targets of its own; on the 150 MHz grade the same patch passed the
-  equivalence, scan and bench checks and a partial sign-off (frozen,
-  equivalence, RTL, LVS), not a whole one.
+  the flow's repair on 128 nets, so that it rebuilds byte for byte.
+- The trial patch of run 30 ran on a scratch copy of release 1.5. On release
+  1.6 the same stage moved the start-up count bit onto `spare_c40` with 0
+  routing and 0 antenna violations, GATE's leaf routed again
+  (`make trial-layout`), and its netlist passed the equivalence check
+  against `rtl/`, the scan check and the locked bench at gate level (twelve
+  runs); its sign-off against the base was not run again. On the 150 MHz
+  grade the same patch passed only a partial sign-off.
+- `make mouth-nets` sorts a net that reaches only buffer inputs by its
+  driver, so its groups are close, not exact.
 - The 150 MHz grade's two-cycle paths from `mbist_en` rest on a rule that
   the chip's DMA and compositor must keep (no beat or request, and no
   registered ready, at the edge where `mbist_en` first reads high). The
@@ -193,13 +235,37 @@ What remains open or weak:
 - The chip's TopMetal2 grid and fill are not in the extraction, and the IR
   drop is fed at every TopMetal1 pin.
 - Sign-off's RTL comparison rests on random simulation for 208 of 13,425
-  compare points of the interpolator's products (runs 25 and 29); the
-  project's own equivalence check proves the netlists equal.
+  compare points of the interpolator's products; the project's own
+  equivalence check proves the netlists equal.
 - The timing models carry the reset bound as setup arcs, 12.5 ns
   pessimistic at `presetn` in the compact derivative and the 133 MHz grade,
   13.3 ns in the 150 MHz grade.
 - An event counted in the last 80 ns before `rst_n` can be lost, as the
   interface description says.
+
+## Release 1.5
+
+Release 1.5 (commit 86c142e, layout of e4477dd) added the compact
+derivative: the mainline function at 133 MHz on an outline 17.9% smaller,
+sized at 65% starting utilization and frozen at 3,253 sites by 275 rows,
+with the ports, pin order, edges, macros and latency of both grades. Run 29
+signed it off (SIGNOFF PASS, 29 checks), run 31 released it (30 checks) and
+run 32 rebuilt all three layouts from a clean clone
+(`runs/29_compact_signoff.rst`, `runs/31_release.rst`). Run 30 tried a
+metal-only patch on a gated spare flop of it in a scratch configuration
+(`runs/30_trial_patch.rst`). Its floorplan plan and trials stand in the
+flow guide (Compact derivative) and in run 28. It left `make density`
+failing on Metal2 and Metal3 and 478 tracks of global route overflow, which
+release 1.6 mends.
+
+Area recovered against both grades, on the signed-off layouts (sign-off
+`placement`), unchanged in release 1.6:
+
+| | 133 MHz and 150 MHz grades | Compact derivative | Recovered |
+|---|---|---|---|
+| Core | 1,726.56 x 1,149.12 um, 1,984,024 um2 | 1,561.44 x 1,039.50 um, 1,623,117 um2 | 360,907 um2, 18.2% |
+| Die | 1,746.72 x 1,171.80 um, 2,046,807 um2 | 1,581.60 x 1,062.18 um, 1,679,944 um2 | 366,863 um2, 17.9% |
+| Starting utilization | 53.28% (1.3), 53.62% (1.4) | 65.13% | |
 
 ## Release 1.4
 
@@ -228,32 +294,32 @@ equal on every layer (runs 25 and 27).
 
 ## Targets and results
 
-Figures of the compact derivative are from run 29 on the layout of commit
-e4477dd or from the make targets named on the same layout; those of the
+Figures of the compact derivative are from run 35 on the layout of commit
+9c1cc9c or from the make targets named on the same layout; those of the
 150 MHz grade from run 25 on the layout of commit 465d7ff; those of the
 133 MHz grade from runs 19 and 20 on the layouts of release 1.3. This tree
 rebuilds all three byte for byte.
 
-| Target | Specification | Compact derivative (release 1.5) | 150 MHz grade (release 1.4) | 133 MHz grade (release 1.3) | Source |
+| Target | Specification | Compact derivative (release 1.6) | 150 MHz grade (release 1.4) | 133 MHz grade (release 1.3) | Source |
 |---|---|---|---|---|---|
-| Core clock at the slow corner (1.08 V, 125 C) | 7.5 ns, or 6.666 ns in the 150 MHz grade | setup +0.169 ns, hold +0.068 ns over both modes and all corners; with the fill at its worst +0.155 ns and +0.063 ns | setup +0.269 ns, hold +0.068 ns; with the fill +0.221 ns and +0.064 ns | setup +0.147 ns, hold +0.083 ns; with the fill +0.101 ns and +0.081 ns | sign-off `slack`; `make fill-timing` |
-| APB and shift clocks | 20 ns, 40 ns | shift setup +3.29 ns, hold +0.090 ns; with the fill +3.21 ns and +0.095 ns (flow) | shift setup +2.86 ns, hold +0.059 ns; with the fill +2.80 ns and +0.064 ns | shift setup +3.45 ns, hold +0.084 ns; with the fill +3.33 ns and +0.081 ns | sign-off `slack`; `make fill-timing` |
-| SRAM read path | capture registers at the pins, no logic between | +1.35 to +1.46 ns at the slow corner with the fill, capture registers 0.03 to 0.15 ns after their macro | +0.55 to +0.64 ns, 0.09 to 0.21 ns after | +1.35 to +1.45 ns | `make sram-paths` |
+| Core clock at the slow corner (1.08 V, 125 C) | 7.5 ns, or 6.666 ns in the 150 MHz grade | setup +0.204 ns, hold +0.070 ns over both modes and all corners; with the fill at its worst +0.173 ns and +0.068 ns | setup +0.269 ns, hold +0.068 ns; with the fill +0.221 ns and +0.064 ns | setup +0.147 ns, hold +0.083 ns; with the fill +0.101 ns and +0.081 ns | sign-off `slack`; `make fill-timing` |
+| APB and shift clocks | 20 ns, 40 ns | shift setup +4.39 ns, hold +0.105 ns; with the fill +4.26 ns and +0.101 ns (flow) | shift setup +2.86 ns, hold +0.059 ns; with the fill +2.80 ns and +0.064 ns | shift setup +3.45 ns, hold +0.084 ns; with the fill +3.33 ns and +0.081 ns | sign-off `slack`; `make fill-timing` |
+| SRAM read path | capture registers at the pins, no logic between | +1.32 to +1.47 ns at the slow corner with the fill, capture registers 0.00 to 0.18 ns after their macro | +0.55 to +0.64 ns, 0.09 to 0.21 ns after | +1.35 to +1.45 ns | `make sram-paths` |
 | Throughput | one pixel per cycle | 1000 pixels per 1000 cycles | the same | the same | bench, full-load run |
 | Result latency | constant, at most 30 cycles | 28 cycles in every run, spread 0 | the same | the same | bench, all runs |
-| Size | about 31,000 placed cells, ceiling 62,000 | 36,187 placed (738 spares, 41 gates of spare flops and 246 tie cells of spares among them), 29,134 synthesized, 3,854 flops and 41 spare flops | 36,890 placed, 29,874 synthesized | 36,049 placed, 29,134 synthesized | sign-off `placement`, `size` |
+| Size | about 31,000 placed cells, ceiling 62,000 | 38,899 placed (738 spares, 41 gates of spare flops and 246 tie cells of spares among them, and a tie cell beside each tied pin), 29,134 synthesized, 3,854 flops and 41 spare flops | 36,890 placed, 29,874 synthesized | 36,049 placed, 29,134 synthesized | sign-off `placement`, `size` |
 | Starting utilization, outline | 53% at aspect 1.5; the compact derivative at least 65% and a die of at most 1,680,000 um2 | 65.13% on the frozen core of 1,561.44 x 1,039.50 um (1.50), die 1,679,944 um2 | 53.62% on the core of 1,726.56 x 1,149.12 um, die 2,046,806 um2 | 53.28% | `make check-utilization`, sign-off `goals` |
 | Flops behind clock gates | at least 90% | 95.3% of the design's flops, 95.4% with the spare flops (41 of 41 gated) | 95.3%, 95.4% (37 of 37) | 95.3%, 94.1% with the spare flops | `make check-power` |
-| Idle standard-cell power | at most 15% of full load | 9.3% (2.54 of 27.26 mW) | 10.1% (3.27 of 32.28 mW) | 11.5% (3.19 of 27.64 mW) | `make check-power`, typical corner, grounded fill |
-| Power at 35% request duty | at most 45% of full load | 42.6% (11.62 mW) | 43.2% (13.95 mW) | 44.0% (12.17 mW) | `make check-power` |
-| Total power, full load | | 45.5 mW, of it 13.2 mW in the macros, without the fill | 52.7 mW | 46.0 mW | sign-off `power`, typical corner |
-| Static IR drop per rail | at most 3% | 0.128% (1.54 mV), fed at the TopMetal1 pins | 0.117% | 0.087% | sign-off `ir` |
+| Idle standard-cell power | at most 15% of full load | 9.9% (2.81 of 28.28 mW) | 10.1% (3.27 of 32.28 mW) | 11.5% (3.19 of 27.64 mW) | `make check-power`, typical corner, grounded fill |
+| Power at 35% request duty | at most 45% of full load | 43.0% (12.16 mW) | 43.2% (13.95 mW) | 44.0% (12.17 mW) | `make check-power` |
+| Total power, full load | | 45.5 mW, of it 13.2 mW in the macros, without the fill | 46.4 mW, of it 13.2 mW in the macros, without the fill | 46.0 mW | sign-off `power`, typical corner |
+| Static IR drop per rail | at most 3% | 0.113% (1.36 mV), fed at the TopMetal1 pins | 0.117% | 0.087% | sign-off `ir` |
 | DRC, LVS, antennas | clean | 0 markers, LVS clean, no antenna violation, with the fill in the GDS | the same | 0 markers, LVS clean | sign-off `drc`, `lvs`, `antenna` |
-| Global route overflow | | 471 tracks (478 after repair), all with free tracks, 302 at the lower west mouth | 40 (29) | 446 (415) | flow, global route |
-| Fill | the kit's global and window density | every window within its bars, lowest Metal2 26.2%; Metal2 30.2% and Metal3 31.6% of the outline, under the global 35% (`make density` fails) | every layer within its bars | the same | `make density` |
+| Global route overflow | | 471 tracks (478 after repair), all with free tracks, 302 at the lower west mouth | 32 tracks (37 after repair), all with free tracks; the lower west mouth's Metal3 111 of 110 | 446 (415) | flow, global route |
+| Fill | the kit's global and window density | every layer within its global and window bars: Metal2 37.5% (lowest window 33.6%), Metal3 38.1% (33.2%) | every layer within its bars | the same | `make density` |
 | Timing models | never optimistic | no port optimistic by more than 0.020 ns, all eight sets load | the same | within 0.009 ns | `make view-accuracy`, `make view-load` |
-| Scan | 8 chains, chain 0 on pclk | 312 and 511 to 513 flops, spare flops at the ends, shifted clean | 312 and 511 or 512 | 312 and 513 | `make check-scan` |
-| Spare cells | 1 to 3% of the synthesized cells, every pin reachable | 738 (2.5%) in 41 clusters, 41 gated spare flops; 2,829 of 2,829 pins reachable | 666 (2.2%) in 37 clusters; 2,553 of 2,553 | 882 (3.0%) in 49 clusters; 32 outputs shut in | `make spare-report`, `make spare-reach` |
+| Scan | 8 chains, chain 0 on pclk | 312 and 511 to 513 flops, spare flops at the ends, each channel's flops in one loop, shifted clean | 312 and 511 or 512 | 312 and 513 | `make check-scan` |
+| Spare cells | 1 to 3% of the synthesized cells, every pin reachable | 738 (2.5%) in 41 clusters, 41 gated spare flops; 2,829 of 2,829 pins reachable, and 41 of 41 gates with GATE taken off scan_en | 666 (2.2%) in 37 clusters; 2,553 of 2,553 | 882 (3.0%) in 49 clusters; 32 outputs shut in | `make spare-report`, `make spare-reach` |
 | Coverage | 90% of lines and branches | 100% and 100% | the same | the same | sign-off `coverage` |
 | Mutants | 85% overall, 70% in control | 96.7% and 90% (survivors 7, 98, 105; 98 and 105 caught by `make activity-sim-fault`) | the same | the same | sign-off `mutants` |
 
@@ -297,7 +363,7 @@ ends with a line `N passed, N failed`.
 `make signoff` builds and signs off all three released layouts from a clean
 checkout, each with the project's own checks (scan shift through every
 chain, a four-state reset run, power ratios, clock latency and skew,
-TopMetal2, utilization) even after another fails:
+TopMetal2, utilization) and `make density` even after another fails:
 
 - `make signoff-133` builds the 133 MHz base of release 1.3 and its views,
   then the metal-only ECO on it and its views, and runs the ECO's whole
@@ -336,7 +402,7 @@ its inputs change by content.
 | `doc/interface.rst` | ports, port timing, registers, handshakes, resets, requests that meet, SRAM test access |
 | `doc/integration.rst` | views and how to load them, the two grades and the compact derivative, pin order, supplies, power, clocks, scan, SRAM test, fill and density, spare cells and metal-only ECOs |
 | `doc/design_review.rst` | review findings of the plan, the implementation, the fill, the spare and ECO plan, releases 1.3 and 1.4, the 150 MHz grade and the compact derivative, their fixes and the tests that cover them |
-| `flow/README.rst` | the layout flow, its stages, outline, macro columns, grid, spare cells, scan, fill, the metal-only ECO, the 150 MHz grade's timing plan and the compact derivative's floorplan plan |
+| `flow/README.rst` | the layout flow, its stages, outline, macro columns, grid, spare cells, scan, fill, the metal-only ECO, the 150 MHz grade's timing plan and the compact derivative's floorplan, mouth and density plans |
 | `flow/constraints/README.rst` | derivation of the constraints by mode |
 | `tb/README.rst` | testbench runs, the macro activity and `mbist_en` idle checks and what each covers |
 | `scripts/checks/README.rst` | the project's own checks |
