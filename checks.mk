@@ -61,3 +61,35 @@ power-groups:
 	  $(RUN_PNR) scripts/power_groups.tcl > $(CHECK_DIR)/power/groups.log 2>&1 \
 	  || { tail -20 $(CHECK_DIR)/power/groups.log; exit 1; }
 	@grep -h "^power_groups:" $(CHECK_DIR)/power/groups.log
+
+# Ready outputs against the valid inputs of the same cycle
+# The kit's Liberty is traced, and the flow's copy must give the same pins and arcs.
+CHECK_NETLIST ?= $(FLOW_DIR)/views/$(DESIGN).v
+CHECK_TIMING_MODELS ?= $(foreach model,$(VIEW_MODELS),$(FLOW_DIR)/views/$(model).lib $(FLOW_DIR)/views/$(model)_nofill.lib)
+READY_LIBRARIES := sg13g2_stdcell/lib/sg13g2_stdcell sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist
+READY_KIT_LIBERTY := $(foreach library,$(READY_LIBRARIES),--liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/$(library)_slow_1p08V_125C.lib)
+READY_FLOW_LIBERTY := $(foreach library,$(READY_LIBRARIES),--flow-liberty $(PLATFORM_DIR)/lib/$(notdir $(library))_slow_1p08V_125C.lib)
+READY_FAULT_DIR = $(CHECK_DIR)/ready_paths_fault
+
+.PHONY: check-ready-paths check-ready-paths-fault
+
+check-ready-paths:
+	@$(PYTHON) scripts/checks/ready_paths.py --netlist $(CHECK_NETLIST) $(READY_KIT_LIBERTY) $(READY_FLOW_LIBERTY) \
+	  $(addprefix --model ,$(CHECK_TIMING_MODELS)) --out $(CHECK_DIR)/ready_paths
+
+# Plant a path from req_valid to req_ready in copies of the netlist and the first timing model
+# The target passes only when the check fails, naming both planted paths and no other fault.
+check-ready-paths-fault:
+	@rm -rf $(READY_FAULT_DIR)
+	@$(PYTHON) scripts/checks/ready_fault.py --netlist $(CHECK_NETLIST) --model $(firstword $(CHECK_TIMING_MODELS)) \
+	  $(READY_KIT_LIBERTY) --out $(READY_FAULT_DIR)
+	@log=$(READY_FAULT_DIR)/check.log; \
+	  if $(PYTHON) scripts/checks/ready_paths.py --netlist $(READY_FAULT_DIR)/$(notdir $(CHECK_NETLIST)) $(READY_KIT_LIBERTY) $(READY_FLOW_LIBERTY) \
+	    --model $(READY_FAULT_DIR)/$(notdir $(firstword $(CHECK_TIMING_MODELS))) --out $(READY_FAULT_DIR)/check > $$log 2>&1; then \
+	    echo "ready fault: FAIL, the check passed with the planted path, log in $$log"; exit 1; fi; \
+	  grep "FAIL" $$log | sed 's/^/ready fault: /'; \
+	  if grep -q "^check-ready-paths: FAIL combinational path req_valid -> req_ready through ready_fault_and (sg13g2_and2_1 B to X)$$" $$log \
+	    && grep -q "^check-ready-paths: FAIL $(notdir $(firstword $(CHECK_TIMING_MODELS))): combinational arc from req_valid to req_ready$$" $$log \
+	    && grep -q "^check-ready-paths: FAIL, 2 faults$$" $$log; then \
+	    echo "ready fault: PASS, the check named the planted gate and the planted arc"; \
+	  else echo "ready fault: FAIL, the check did not name exactly the planted paths, log in $$log"; exit 1; fi

@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT := build/signoff
 
 .PHONY: model-accuracy cases-check function early signoff-slack signoff-full signoff-base signoff ci \
-  eco-function eco-signoff-full eco-signoff-slack eco-own-checks eco-density
+  eco-function eco-signoff-full eco-signoff-slack eco-own-checks eco-density eco-ready-paths
 
 # Check the reference model and the generated cases
 model-accuracy:
@@ -57,19 +57,24 @@ eco-own-checks:
 eco-density:
 	@$(MAKE) --no-print-directory density GRADE=133 FLOW_DIR=$(ECO_FLOW_DIR)
 
+eco-ready-paths:
+	@$(MAKE) --no-print-directory check-ready-paths check-ready-paths-fault $(ECO_CHECK_SETTINGS)
+
 # Every released layout: release 1.3 (the ECO on its base), the 150 MHz grade
 # and the compact derivative, each with its own checks, even after one fails
 .PHONY: signoff-133 signoff-f150 signoff-compact
 signoff-133: eco
-	@GRADE=133 scripts/ci_steps.sh eco-signoff-full eco-own-checks eco-density
+	@GRADE=133 scripts/ci_steps.sh eco-signoff-full eco-own-checks eco-density eco-ready-paths
 
 signoff-f150:
 	@$(MAKE) --no-print-directory GRADE=f150 gds views
-	@GRADE=f150 scripts/ci_steps.sh signoff-full own-checks density spare-reach power-groups sram-paths
+	@GRADE=f150 scripts/ci_steps.sh signoff-full own-checks density spare-reach power-groups sram-paths \
+	  check-ready-paths check-ready-paths-fault
 
 signoff-compact:
 	@$(MAKE) --no-print-directory GRADE=compact gds views
-	@GRADE=compact scripts/ci_steps.sh signoff-full own-checks density spare-reach power-groups sram-paths
+	@GRADE=compact scripts/ci_steps.sh signoff-full own-checks density spare-reach power-groups sram-paths \
+	  check-ready-paths check-ready-paths-fault
 
 signoff:
 	@scripts/ci_steps.sh signoff-133 signoff-f150 signoff-compact
