@@ -12,6 +12,10 @@ from checklib import Check, CheckError, design_name, need_file
 VALID_PORTS = ("req_valid", "patch_valid")
 READY_PORTS = ("req_ready", "patch_ready")
 
+# The SRAM test enable refuses transfers in the cycle that it rises, so both
+# readies have a combinational path from it, which the trace must find.
+KNOWN_PORT = "mbist_en"
+
 # Liberty timing types
 DELAY_TYPES = {
     "combinational", "combinational_rise", "combinational_fall",
@@ -624,6 +628,10 @@ def check_netlist(check, args, out):
         inputs = sorted({net[0] for net in seen if netlist.ports.get(net[0]) == "input"})
         check.say(f"{port}: fan-in cone traced, {len(seen)} nets, {len(passed)} cells, from the input ports "
                   f"{', '.join(inputs)}")
+
+        # Expect the known path from mbist_en, so that a blind trace cannot pass
+        if KNOWN_PORT not in inputs:
+            check.fail(f"{port}: the known combinational path from {KNOWN_PORT} was not found, so the trace is not trusted")
         for valid in VALID_PORTS:
             if (valid, None) in seen and (valid, port) not in found:
                 raise CheckError(f"{valid} reaches {port} backward but not forward")
@@ -661,6 +669,9 @@ def check_models(check, args):
             for related, kind in arcs[ready]:
                 if set(related.split()) & set(VALID_PORTS):
                     check.fail(f"{pathlib.Path(path).name}: {kind} arc from {related} to {ready}")
+            if not any(KNOWN_PORT in related.split() and kind == "combinational" for related, kind in arcs[ready]):
+                check.fail(f"{pathlib.Path(path).name}: no combinational arc from {KNOWN_PORT} to {ready}, "
+                           "the known path, so the model is not trusted")
         check.say(f"{pathlib.Path(path).name}: " + "; ".join(
             f"{ready} from " + ", ".join(f"{related} ({kind})" for related, kind in arcs[ready]) for ready in READY_PORTS))
     check.say(f"timing models read in {time.monotonic() - started:.1f} s")
