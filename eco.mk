@@ -53,6 +53,16 @@ base-sources-sum:
 	@cd build/base/release && sha256sum $(MAINLINE_RTL_FILES) tb/sterna_csc_tb.sv model/csc_model.py > $(CURDIR)/$(BASE_SOURCES_SUM)
 	@echo "eco: $(BASE_SOURCES_SUM) written from commit $(BASE_SOURCES_COMMIT)"
 
+# Write the bench's part of the ECO's source patch again after a change of the bench
+# The base keeps the bench of release 1.2, so the patch must reverse the
+# mainline's bench onto it exactly, whatever was added to the bench since.
+.PHONY: base-bench-patch
+base-bench-patch:
+	@sed -n '1,/^diff --git a\/tb\/sterna_csc_tb.sv/p' $(ECO_SOURCE_PATCH) | sed '$$d' > $(ECO_SOURCE_PATCH).new
+	@git diff $(BASE_SOURCES_COMMIT) -- tb/sterna_csc_tb.sv >> $(ECO_SOURCE_PATCH).new
+	@mv $(ECO_SOURCE_PATCH).new $(ECO_SOURCE_PATCH)
+	@echo "eco: the bench's part of $(ECO_SOURCE_PATCH) written from commit $(BASE_SOURCES_COMMIT) to the working tree"
+
 # Synthesize the mainline RTL at the 133 MHz grade's constraints
 eco-synth: $(ECO_SYNTH_DIR)/$(DESIGN).v
 $(ECO_SYNTH_DIR)/synth.inputs: $(ECO_RTL_FILES) tools/synth.tcl flow/config.tcl $(wildcard flow/constraints/*.sdc) FORCE

@@ -82,7 +82,7 @@ signoff:
 # Continuous integration
 ci:
 	@scripts/ci_steps.sh model-accuracy cases-check function eco-function skew-sim skew-sim-fault activity-sim activity-sim-fault \
-	  mbist-idle-sim mbist-idle-sim-fault \
+	  mbist-idle-sim mbist-idle-sim-fault mbist-read-fault \
 	  ci-flow equivalence early ci-compact-flow ci-compact-equivalence ci-compact-early
 
 # The compact derivative through placement, with its checks, equivalence and early sign-off
@@ -239,3 +239,38 @@ mbist-idle-sim-fault:
 	    echo "mbist idle fault: FAIL, the run failed for another reason: $$first"; exit 1; fi; \
 	  echo "mbist idle fault: PASS, caught: $${first#BENCH FAIL mbist idle: }"; \
 	  echo "mbist idle fault: the checker ends with: $$summary"
+
+# Show that the SRAM test run fails a test read whose data never arrive
+# The copy of the RTL keeps the registered copy of mbist_en at 0, so no test
+# access reaches a macro and mbist_dout stays unknown. The target passes only
+# when the run ends and its first failure is the bench's mbist_dout check at
+# the first checked read, so a copy that does not build, crashes or times out
+# fails it.
+MBIST_READ_DIR := build/mbist_read
+MBIST_READ_PATCH := tests/faults/mbist_en_stuck.patch
+MBIST_READ_TIMEOUT := 300
+
+.PHONY: mbist-read-fault
+mbist-read-fault:
+	@rm -rf $(MBIST_READ_DIR)
+	@mkdir -p $(MBIST_READ_DIR)
+	@cp -r rtl $(MBIST_READ_DIR)/
+	@patch -p1 -s --batch --forward --no-backup-if-mismatch -d $(MBIST_READ_DIR) < $(MBIST_READ_PATCH) \
+	  || { echo "mbist read fault: FAIL, $(MBIST_READ_PATCH) does not apply"; exit 1; }
+	@echo "mbist read fault: RTL copied to $(MBIST_READ_DIR) with $(MBIST_READ_PATCH) applied"
+	@log=$(MBIST_READ_DIR)/mbist.log; \
+	  timeout $(MBIST_READ_TIMEOUT) $(call run_bench,$(SIM_KIT_MODELS) $(patsubst rtl/%,$(MBIST_READ_DIR)/rtl/%,$(MAINLINE_RTL_FILES)) tb/sterna_csc_tb.sv,1,+test=mbist +period_ns=$(GRADE_PERIOD_NS)) > $$log 2>&1; \
+	  status=$$?; \
+	  first=$$(grep -m 1 "^BENCH FAIL" $$log); \
+	  if [ $$status -eq 124 ]; then \
+	    echo "mbist read fault: FAIL, the run timed out after $(MBIST_READ_TIMEOUT) s, see $$log"; exit 1; \
+	  elif ! tail -1 $$log | grep -q "^BENCH \(PASS\|FAIL [0-9]* checks failed\)$$"; then \
+	    echo "mbist read fault: FAIL, the run did not build or did not reach its end (exit $$status), see $$log"; exit 1; \
+	  elif [ $$status -eq 0 ] || [ -z "$$first" ]; then \
+	    echo "mbist read fault: FAIL, the test reads were NOT caught, see $$log"; exit 1; \
+	  elif [ $$status -ne 1 ]; then \
+	    echo "mbist read fault: FAIL, the simulator ended with exit $$status, see $$log"; exit 1; \
+	  elif ! echo "$$first" | grep -q "^BENCH FAIL mbist_dout [0-9a-fxz]* at edge [0-9]*, [0-9a-f]* expected from test read 1 "; then \
+	    echo "mbist read fault: FAIL, the first failure is not the first checked test read: $$first"; exit 1; fi; \
+	  echo "mbist read fault: PASS, caught: $${first#BENCH FAIL }"; \
+	  echo "mbist read fault: the run ends with: $$(tail -1 $$log)"

@@ -11,6 +11,7 @@ module sterna_csc_tb;
   localparam int TEST_READ_LATENCY = 5;
   localparam real PCLK_NS = 20.0;
   localparam real RESET_NS = 80.0;
+  localparam real EVENT_LOSS_NS = 80.0;
 
   // Bench sizes and timing
   localparam int MAX_TILES = 64;
@@ -152,6 +153,8 @@ module sterna_csc_tb;
   bit clocks_running = 1'b0;
   bit core_armed = 1'b0;
   bit apb_armed = 1'b0;
+  bit core_reset_acted = 1'b0;
+  bit apb_reset_acted = 1'b0;
   int failures = 0;
 
   function automatic void fail(string reason);
@@ -651,13 +654,14 @@ module sterna_csc_tb;
   endtask
 
   task automatic sample_core();
-    bit patch_fire = patch_valid && patch_ready;
-    bit request_fire = req_valid && req_ready;
+    bit patch_fire = patch_valid && patch_ready === 1'b1;
+    bit request_fire = req_valid && req_ready === 1'b1;
     edge_index++;
     if (!core_armed) return;
 
     // Core reset clears the pipeline and both buffers
     if (!rst_n) begin
+      core_reset_acted = 1'b1;
       scoreboard.delete();
       restart_pairing();
       core_up_samples = 0;
@@ -671,17 +675,17 @@ module sterna_csc_tb;
     if (mbist_en) restart_pairing();
 
     // Ready stays high inside a patch and inside a tile
-    if (!mbist_en && parser_in_patch && !patch_ready)
+    if (!mbist_en && parser_in_patch && patch_ready !== 1'b1)
       fail($sformatf("patch_ready low at edge %0d inside a patch after %0d data beats", edge_index,
                      parser_data_beats));
-    if (!mbist_en && tile_position != 0 && !req_ready)
+    if (!mbist_en && tile_position != 0 && req_ready !== 1'b1)
       fail($sformatf("req_ready low at edge %0d inside a tile after %0d requests", edge_index, tile_position));
 
     dma_fired = patch_fire;
     compositor_fired = request_fire;
     if (patch_fire) take_beat();
     if (request_fire) take_request();
-    if (res_valid) take_result();
+    if (res_valid !== 1'b0) take_result();
     sample_test_port();
   endtask
 
@@ -746,6 +750,7 @@ module sterna_csc_tb;
     accepted_t entry;
     int latency;
     int choice;
+    if (res_valid !== 1'b1) fail($sformatf("res_valid %b at edge %0d", res_valid, edge_index));
     if (scoreboard.size() == 0) begin
       fail($sformatf("result %09h at edge %0d without an accepted request", result, edge_index));
       return;
@@ -765,8 +770,8 @@ module sterna_csc_tb;
     last_result_ns = $realtime;
     results_seen++;
 
-    if (result == entry.pixel.expected) choice = 1;
-    else if (entry.pixel.either && result == entry.pixel.alternative) choice = 2;
+    if (result === entry.pixel.expected) choice = 1;
+    else if (entry.pixel.either && result === entry.pixel.alternative) choice = 2;
     else choice = 0;
     if (choice == 0) begin
       fail($sformatf("pixel %0d,%0d of tile group %0d: result %09h (velocity %0d, variance %0d, power %0d), %09h expected%s",
@@ -799,8 +804,9 @@ module sterna_csc_tb;
       test_expected_valid = 1'b1;
       if (test_checking) test_reads_checked++;
     end
-    if (test_checking && test_expected_valid && mbist_dout != test_expected)
-      fail($sformatf("mbist_dout %012h at edge %0d, %012h expected", mbist_dout, edge_index, test_expected));
+    if (test_checking && test_expected_valid && mbist_dout !== test_expected)
+      fail($sformatf("mbist_dout %012h at edge %0d, %012h expected from test read %0d", mbist_dout, edge_index,
+                     test_expected, test_reads_checked));
   endtask
 
   // ---------------------------------------------------------------------
@@ -813,6 +819,7 @@ module sterna_csc_tb;
     apb_sample_clk = 1'b0;
     #(PCLK_NS / 2.0 - SAMPLE_LEAD_NS);
     apb_sample_clk = 1'b1;
+    if (apb_armed && !presetn) apb_reset_acted = 1'b1;
     if (presetn) apb_up_samples++;
     else apb_up_samples = 0;
   end
@@ -825,39 +832,55 @@ module sterna_csc_tb;
 
   // Nothing is taken in reset or at the two edges after its release
   assert property (@(posedge sample_clk) disable iff (!core_armed)
-                   !rst_n || !$past(rst_n, 1) || !$past(rst_n, 2) |-> !patch_ready && !req_ready)
+                   !rst_n || !$past(rst_n, 1) || !$past(rst_n, 2) |-> patch_ready === 1'b0 && req_ready === 1'b0)
     else fail($sformatf("patch_ready %0d, req_ready %0d at edge %0d, during rst_n or before its synchronizer released the core",
                         patch_ready, req_ready, edge_index));
 
-  assert property (@(posedge sample_clk) disable iff (!core_armed) !rst_n |-> !res_valid)
+  assert property (@(posedge sample_clk) disable iff (!core_armed) !rst_n |-> res_valid === 1'b0)
     else fail("res_valid high during rst_n");
 
   // Nothing is taken while mbist_en is high or at the first edge after it falls
   assert property (@(posedge sample_clk) disable iff (!core_armed)
-                   mbist_en || $past(mbist_en) |-> !patch_ready && !req_ready)
+                   mbist_en || $past(mbist_en) |-> patch_ready === 1'b0 && req_ready === 1'b0)
     else fail($sformatf("patch_ready %0d, req_ready %0d at edge %0d while mbist_en is high or just after it fell",
                         patch_ready, req_ready, edge_index));
 
   assert property (@(posedge sample_clk) disable iff (!core_armed)
-                   !res_valid |-> res_velocity == '0 && res_variance == '0 && res_power == '0)
+                   res_valid !== 1'b1 |-> res_velocity === '0 && res_variance === '0 && res_power === '0)
     else fail("result fields not zero while res_valid is low");
 
   // A result exactly LATENCY edges after each accepted request, and no other
   assert property (@(posedge sample_clk) disable iff (!core_armed)
-                   res_valid |-> $past(request_fire, LATENCY))
+                   res_valid !== 1'b0 |-> $past(request_fire, LATENCY) === 1'b1)
     else fail($sformatf("res_valid at edge %0d without a request accepted %0d edges before", edge_index, LATENCY));
 
   assert property (@(posedge sample_clk) disable iff (!core_armed)
-                   $past(request_fire, LATENCY) && rst_n && core_up_samples >= LATENCY |-> res_valid)
+                   $past(request_fire !== 1'b0, LATENCY) && rst_n && core_up_samples >= LATENCY |-> res_valid === 1'b1)
     else fail($sformatf("no result at edge %0d for the request accepted %0d edges before", edge_index, LATENCY));
 
   assert property (@(posedge apb_sample_clk) disable iff (!apb_armed)
-                   !apb_ready |-> apb_rdata == '0 && !apb_slverr)
+                   apb_ready !== 1'b1 |-> apb_rdata === '0 && apb_slverr === 1'b0)
     else fail("apb_rdata or apb_slverr not zero while apb_ready is low");
 
   assert property (@(posedge apb_sample_clk) disable iff (!apb_armed)
-                   !presetn || !$past(presetn, 1) || !$past(presetn, 2) |-> !apb_ready)
+                   !presetn || !$past(presetn, 1) || !$past(presetn, 2) |-> apb_ready === 1'b0)
     else fail("apb_ready high during presetn or before its synchronizer released the APB side");
+
+  // Every output but mbist_dout is known at each edge of its clock, from the
+  // sample after the one that first saw the reset of its side low. The scan
+  // outputs are judged only while scan_mode is low, because they show a chain's
+  // last flop in scan mode.
+  assert property (@(posedge sample_clk) core_reset_acted
+                   |-> !$isunknown({patch_ready, req_ready, res_valid, res_velocity, res_variance, res_power})
+                       && (scan_mode || !$isunknown(scan_out[7:1])))
+    else fail($sformatf("unknown output at edge %0d: patch_ready %b, req_ready %b, res_valid %b, result %h, %s %b",
+                        edge_index, patch_ready, req_ready, res_valid, {res_velocity, res_variance, res_power},
+                        "scan_out[7:1]", scan_out[7:1]));
+
+  assert property (@(posedge apb_sample_clk) apb_reset_acted
+                   |-> !$isunknown({apb_ready, apb_rdata, apb_slverr}) && (scan_mode || !$isunknown(scan_out[0])))
+    else fail($sformatf("unknown output at a pclk edge: apb_ready %b, apb_rdata %h, apb_slverr %b, scan_out[0] %b",
+                        apb_ready, apb_rdata, apb_slverr, scan_out[0]));
 
   // ---------------------------------------------------------------------
   // APB master
@@ -868,7 +891,7 @@ module sterna_csc_tb;
   // Drive a transfer from the next falling pclk edge, or at once when the
   // caller stands just after one; hold it until apb_ready
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
-                              output logic [31:0] rdata, output bit error, input bit now = 1'b0);
+                              output logic [31:0] rdata, output logic error, input bit now = 1'b0);
     int access = 0;
     bit timed;
     if (apb_busy) fail("bench: two APB transfers at once");
@@ -890,7 +913,11 @@ module sterna_csc_tb;
       #(PCLK_NS / 2.0 - DRIVE_NS - SAMPLE_LEAD_NS);
       access++;
       if (!presetn) timed = 1'b0;
-      if (apb_ready) break;
+      if (apb_ready === 1'b1) break;
+      if (apb_ready !== 1'b0) begin
+        fail($sformatf("APB %s of 0x%03h: apb_ready %b", write ? "write" : "read", address, apb_ready));
+        break;
+      end
       if (access > 500) begin
         fail($sformatf("APB %s of 0x%03h never completes", write ? "write" : "read", address));
         break;
@@ -900,6 +927,9 @@ module sterna_csc_tb;
     end
     rdata = apb_rdata;
     error = apb_slverr;
+    if ($isunknown({rdata, error}))
+      fail($sformatf("APB %s of 0x%03h ends with apb_rdata %h, apb_slverr %b", write ? "write" : "read", address,
+                     rdata, error));
     if (timed && access != 2)
       fail($sformatf("APB %s of 0x%03h took %0d access cycles, 2 expected", write ? "write" : "read", address,
                      access));
@@ -914,24 +944,24 @@ module sterna_csc_tb;
 
   task automatic reg_write(logic [11:0] address, logic [31:0] data, bit error_expected = 1'b0, bit now = 1'b0);
     logic [31:0] unused;
-    bit error;
+    logic error;
     apb_transfer(1'b1, address, data, unused, error, now);
-    if (error != error_expected)
+    if (error !== error_expected)
       fail($sformatf("write of %08h to 0x%03h: apb_slverr %0d, %0d expected", data, address, error, error_expected));
   endtask
 
   task automatic reg_read(logic [11:0] address, output logic [31:0] data, input bit error_expected = 1'b0,
                           input bit now = 1'b0);
-    bit error;
+    logic error;
     apb_transfer(1'b0, address, '0, data, error, now);
-    if (error != error_expected)
+    if (error !== error_expected)
       fail($sformatf("read of 0x%03h: apb_slverr %0d, %0d expected", address, error, error_expected));
   endtask
 
   task automatic reg_expect(logic [11:0] address, logic [31:0] expected, string label);
     logic [31:0] value;
     reg_read(address, value);
-    if (value != expected)
+    if (value !== expected)
       fail($sformatf("%s: 0x%03h reads %08h, %08h expected", label, address, value, expected));
   endtask
 
@@ -964,7 +994,7 @@ module sterna_csc_tb;
 
   task automatic read_status(output logic [31:0] status);
     reg_read(REG_STATUS, status);
-    if (status[31:3] != '0) fail($sformatf("STATUS reads %08h, unused bits set", status));
+    if (status[31:3] !== '0) fail($sformatf("STATUS reads %08h, unused bits set", status));
   endtask
 
   // Poll STATUS until no apply is pending, and optionally until configured;
@@ -976,7 +1006,7 @@ module sterna_csc_tb;
     real limit = $realtime + timeout_pclk * PCLK_NS;
     while (settled < 2) begin
       read_status(status);
-      if (!status[APPLY_PENDING] && (!need_configured || status[CONFIGURED])) settled++;
+      if (status[APPLY_PENDING] === 1'b0 && (!need_configured || status[CONFIGURED] === 1'b1)) settled++;
       else settled = 0;
       if (settled < 2 && $realtime > limit) begin
         fail($sformatf("%s: STATUS still %08h after %0d pclk cycles", label, status, timeout_pclk));
@@ -1027,7 +1057,7 @@ module sterna_csc_tb;
       if (at <= apb_release_ns + 12.0 * PCLK_NS) unsure = 1'b1;
       if (at + slack > read_ns - 10.0 * PCLK_NS) unsure = 1'b1;
       foreach (core_reset_falls[j])
-        if (at + slack > core_reset_falls[j] - 8.0 * PCLK_NS && at <= core_reset_falls[j]) unsure = 1'b1;
+        if (at + SAMPLE_LEAD_NS > core_reset_falls[j] - EVENT_LOSS_NS && at <= core_reset_falls[j]) unsure = 1'b1;
       high++;
       if (!unsure) low++;
     end
@@ -1052,7 +1082,7 @@ module sterna_csc_tb;
     reg_read(address, data, 1'b0, now);
     counter_range(kind, apb_done_ns - PCLK_NS, low, high);
     value = int'(data);
-    if (data[31:16] != '0 || !counter_allows(kind, value, low, high))
+    if ($isunknown(data) || data[31:16] !== '0 || !counter_allows(kind, value, low, high))
       fail($sformatf("%s: %s reads %0d, %0d to %0d expected after %0d to %0d events", label, counter_name(kind),
                      value, counter_total(kind, low), counter_total(kind, high), low, high));
   endtask
@@ -1334,10 +1364,10 @@ module sterna_csc_tb;
     clk_cycles(4000);
     $display("FIGURE window_to_ns %0.1f", $realtime);
     if (results_seen != 0) fail($sformatf("%0d results without traffic", results_seen));
-    if (!patch_ready) fail("patch_ready low while the writer waits for a descriptor");
-    if (req_ready) fail("req_ready high with both buffers empty");
+    if (patch_ready !== 1'b1) fail("patch_ready low while the writer waits for a descriptor");
+    if (req_ready !== 1'b0) fail("req_ready high with both buffers empty");
     read_status(status);
-    if (status != 32'h2) fail($sformatf("STATUS reads %08h when configured and idle", status));
+    if (status !== 32'h2) fail($sformatf("STATUS reads %08h when configured and idle", status));
     check_counters("idle");
   endtask
 
@@ -1358,7 +1388,7 @@ module sterna_csc_tb;
     core_reset_pulse();
     wait_apply_done(300, 1'b1, "automatic resend");
     read_status(status);
-    if (!status[CORE_RESET]) fail("STATUS.CORE_RESET clear after rst_n alone");
+    if (status[CORE_RESET] !== 1'b1) fail("STATUS.CORE_RESET clear after rst_n alone");
     reg_write(REG_STATUS, 32'h4);
     note($sformatf("phase: %0d tiles of the edges set back to back", set_tiles));
     run_set_tiles(0, set_tiles - 1, 1'b1);
@@ -1432,7 +1462,7 @@ module sterna_csc_tb;
         return;
       end
     end
-    if (count == 2 && patch_ready) fail("patch_ready high while both buffers hold a patch");
+    if (count == 2 && patch_ready !== 1'b0) fail("patch_ready high while both buffers hold a patch");
     mbist_en = 1'b1;
     @(negedge clk);
     mbist_en = 1'b0;
@@ -1534,13 +1564,13 @@ module sterna_csc_tb;
     note("rst_n released; the DMA offers patch 1 and the compositor tile 1 again");
     check_counters("first read after rst_n");
     read_status(status);
-    if (!status[CORE_RESET]) fail($sformatf("STATUS reads %08h after rst_n alone, CORE_RESET clear", status));
+    if (status[CORE_RESET] !== 1'b1) fail($sformatf("STATUS reads %08h after rst_n alone, CORE_RESET clear", status));
     wait_traffic(6000, "traffic after rst_n");
     note("tiles 1 to 3 done with the geometry resent without software");
     check_counters("after the restarted tiles");
     reg_write(REG_STATUS, 32'h4);
     read_status(status);
-    if (status[CORE_RESET]) fail("STATUS.CORE_RESET still set after writing 1");
+    if (status[CORE_RESET] !== 1'b0) fail("STATUS.CORE_RESET still set after writing 1");
 
     // Mid-patch with no tile running, the first request offered at once
     note("phase: rst_n alone while patch 4 is written, no tile running");
@@ -1568,7 +1598,8 @@ module sterna_csc_tb;
     wait_patches_ended(1, 2000, "patch after rst_n");
     expect_no_requests(300, "requests before software applies");
     read_status(status);
-    if (status != 32'h4) fail($sformatf("STATUS reads %08h with the core waiting for software, 00000004 expected", status));
+    if (status !== 32'h4)
+      fail($sformatf("STATUS reads %08h with the core waiting for software, 00000004 expected", status));
     write_geometry(pair_moved, 1, 4);
     reg_write(REG_CTRL, 32'h1);
     wait_apply_done(300, 1'b1, "apply after rst_n");
@@ -1620,7 +1651,7 @@ module sterna_csc_tb;
           fork
             begin
               logic [31:0] unused;
-              bit error;
+              logic error;
               apb_transfer(1'b1, REG_CTRL, 32'h1, unused, error, 1'b1);
             end
             begin
@@ -1639,8 +1670,10 @@ module sterna_csc_tb;
       end
       wait_apply_done(600, 1'b0, "APPLY_PENDING after presetn");
       read_status(status);
-      if (status[CORE_RESET]) fail($sformatf("STATUS reads %08h after presetn alone, CORE_RESET set", status));
-      if (!status[CONFIGURED]) fail($sformatf("STATUS reads %08h after presetn alone, CONFIGURED clear", status));
+      if (status[CORE_RESET] !== 1'b0)
+        fail($sformatf("STATUS reads %08h after presetn alone, CORE_RESET set", status));
+      if (status[CONFIGURED] !== 1'b1)
+        fail($sformatf("STATUS reads %08h after presetn alone, CONFIGURED clear", status));
       check_shadows(pair_geometry(offsets[k] < 0 ? current : next), "shadows after presetn");
       tiles++;
       wait_accepted(longint'(tiles) * TILE_PIXELS + 200, 6000, "tile after the point");
@@ -1669,7 +1702,7 @@ module sterna_csc_tb;
     core_reset_pulse();
     wait_apply_done(100, 1'b0, "no resend after presetn");
     read_status(status);
-    if (status != 32'h4) fail($sformatf("STATUS reads %08h after rst_n with no apply since presetn", status));
+    if (status !== 32'h4) fail($sformatf("STATUS reads %08h after rst_n with no apply since presetn", status));
     queue_made_patch(make_descriptor(2, 2, 0, 0), 2, 1'b0);
     queue_made_patch(make_descriptor(2, 2, 1, 1), 2, 1'b0);
     wait_traffic(100, "minimum patches");
@@ -1697,9 +1730,10 @@ module sterna_csc_tb;
       check_counters("first read after both resets");
       wait_apply_done(100, 1'b0, "APPLY_PENDING after both resets");
       read_status(status);
-      if (status[CONFIGURED]) fail($sformatf("STATUS reads %08h after both resets, CONFIGURED set", status));
-      if (order == 1 && status[CORE_RESET]) fail("STATUS.CORE_RESET set though rst_n was released first");
-      if (order == 2 && !status[CORE_RESET]) fail("STATUS.CORE_RESET clear though presetn was released first");
+      if (status[CONFIGURED] !== 1'b0)
+        fail($sformatf("STATUS reads %08h after both resets, CONFIGURED set", status));
+      if (order == 1 && status[CORE_RESET] !== 1'b0) fail("STATUS.CORE_RESET set though rst_n was released first");
+      if (order == 2 && status[CORE_RESET] !== 1'b1) fail("STATUS.CORE_RESET clear though presetn was released first");
       queue_made_patch(make_descriptor(2, 2, 0, 0), 2, 1'b0);
       group = queue_zero_tile(64);
       wait_patches_ended(1, 200, "patch after both resets");
@@ -1720,9 +1754,9 @@ module sterna_csc_tb;
       fork
         begin
           logic [31:0] unused;
-          bit error;
+          logic error;
           apb_transfer(1'b1, REG_CTRL, 32'h1, unused, error, 1'b1);
-          if (error) fail("APPLY refused with no apply pending");
+          if (error !== 1'b0) fail("APPLY refused with no apply pending");
         end
         begin
           #(real'(offset) * PCLK_NS);
@@ -1755,9 +1789,9 @@ module sterna_csc_tb;
       fork
         begin
           logic [31:0] unused;
-          bit error;
+          logic error;
           apb_transfer(1'b1, REG_CTRL, 32'h1, unused, error, 1'b1);
-          applied_after = !error && apb_done_ns > release_ns;
+          applied_after = error === 1'b0 && apb_done_ns > release_ns;
         end
         begin
           #(real'(offset) * PCLK_NS);
@@ -1773,10 +1807,11 @@ module sterna_csc_tb;
       wait_patches_ended(1, 200, "patch after both resets");
       read_status(status);
       if (applied_after) begin
-        if (!status[CONFIGURED]) wait_apply_done(100, 1'b1, "APPLY completed after both resets");
+        if (status[CONFIGURED] !== 1'b1) wait_apply_done(100, 1'b1, "APPLY completed after both resets");
       end
       else begin
-        if (status[CONFIGURED]) fail($sformatf("STATUS reads %08h after both resets, CONFIGURED set", status));
+        if (status[CONFIGURED] !== 1'b0)
+          fail($sformatf("STATUS reads %08h after both resets, CONFIGURED set", status));
         expect_no_requests(40, "requests before the first apply");
         reg_write(REG_CTRL, 32'h1);
         wait_apply_done(100, 1'b1, "first apply after both resets");
@@ -2032,14 +2067,14 @@ module sterna_csc_tb;
     reg_write(REG_APEX_X + 12'h006, 32'h0000_0123);
     reg_expect(REG_APEX_X + 12'h004, 32'h0000_0123, "APEX_Y written at byte offset 2");
     reg_read(REG_APEX_X + 12'h007, value);
-    if (value != 32'h0000_0123) fail($sformatf("APEX_Y read at byte offset 3 gives %08h", value));
+    if (value !== 32'h0000_0123) fail($sformatf("APEX_Y read at byte offset 3 gives %08h", value));
     write_geometry(pair_base);
 
     // Unmapped offsets and read-only registers
     note("phase: unmapped offsets and read-only registers");
     foreach (unmapped[a]) begin
       reg_read(unmapped[a], value, 1'b1);
-      if (value != 32'h0) fail($sformatf("read of unmapped 0x%03h gives %08h", unmapped[a], value));
+      if (value !== 32'h0) fail($sformatf("read of unmapped 0x%03h gives %08h", unmapped[a], value));
       reg_write(unmapped[a], 32'hFFFF_FFFF, 1'b1);
     end
     for (int kind = 0; kind < 3; kind++) reg_write(REG_PATCH_COUNT + 12'(4 * kind), 32'h0000_00FF, 1'b1);
@@ -2068,7 +2103,7 @@ module sterna_csc_tb;
         write_geometry(pair_moved);
         reg_write(REG_CTRL, 32'h1);
         reg_read(REG_STATUS, value);
-        if (!value[APPLY_PENDING]) fail($sformatf("STATUS reads %08h during a held apply", value));
+        if (value[APPLY_PENDING] !== 1'b1) fail($sformatf("STATUS reads %08h during a held apply", value));
         reg_write(REG_APEX_X, 32'h0000_0555, 1'b1);
         reg_write(REG_THRESHOLD, 32'h0000_0001, 1'b1);
         reg_write(REG_CTRL, 32'h1, 1'b1);
@@ -2096,16 +2131,16 @@ module sterna_csc_tb;
     core_reset_falls.push_back($realtime);
     clk_cycles(20);
     reg_read(REG_STATUS, value);
-    if (!value[CORE_RESET] || value[CONFIGURED])
+    if (value[CORE_RESET] !== 1'b1 || value[CONFIGURED] !== 1'b0)
       fail($sformatf("STATUS reads %08h during rst_n", value));
     reg_write(REG_STATUS, 32'h4);
     reg_read(REG_STATUS, value);
-    if (!value[CORE_RESET]) fail("STATUS.CORE_RESET cleared while the core is in reset");
+    if (value[CORE_RESET] !== 1'b1) fail("STATUS.CORE_RESET cleared while the core is in reset");
     at_clk_drive();
     rst_n = 1'b1;
     wait_apply_done(300, 1'b1, "automatic resend");
     reg_read(REG_STATUS, value);
-    if (value != 32'h6) fail($sformatf("STATUS reads %08h after the resend, 00000006 expected", value));
+    if (value !== 32'h6) fail($sformatf("STATUS reads %08h after the resend, 00000006 expected", value));
     reg_write(REG_STATUS, 32'h4);
     reg_expect(REG_STATUS, 32'h2, "STATUS after clearing CORE_RESET");
     check_shadows(pair_base, "shadows after rst_n");

@@ -1,0 +1,7 @@
+# Faults that the sign-off bench must catch, in every configuration built from rtl/ and tb/
+# The base of release 1.3 keeps the sources of release 1.2 and does not read this file.
+
+# A test read whose data never arrive
+[[fault]]
+patch = "tests/faults/mbist_en_stuck.patch"
+fails = "bench:run/test=mbist"
