@@ -79,3 +79,9 @@ run_bench = $(SIM_TOOL) sim -DFUNCTIONAL --timescale 1ns/1ps $(1) --top sterna_c
 # The same on a routed netlist, whose cells switch without delay
 run_gate_bench = $(SIM_TOOL) sim -nospecify --threads 4 --build-threads 4 -DFUNCTIONAL --timescale 1ns/1ps $(1) \
   --top sterna_csc_tb --seed $(2) $(3)
+
+# Build a bench in the simulator's compiled, two-state mode: build folder, top, sources
+# The executable is sim in the build folder. The TILE_COUNT wrap bench, about
+# 67 million clk cycles, takes about 7 minutes in it and 10 in the four-state
+# run.
+build_compiled_bench = $(SIM_TOOL) verilate --binary --timing -Wno-fatal -DFUNCTIONAL --top-module $(2) -Mdir $(1) -o sim $(3)
