@@ -76,8 +76,9 @@ signoff-compact:
 	@GRADE=compact scripts/ci_steps.sh signoff-full own-checks density spare-reach power-groups sram-paths \
 	  check-ready-paths check-ready-paths-fault
 
+# Sign off every released layout, then run the TILE_COUNT wrap bench
 signoff:
-	@scripts/ci_steps.sh signoff-133 signoff-f150 signoff-compact
+	@scripts/ci_steps.sh signoff-133 signoff-f150 signoff-compact tile-count-sim
 
 # Continuous integration
 ci:
@@ -93,6 +94,46 @@ ci-compact-equivalence:
 	@$(MAKE) --no-print-directory GRADE=compact equivalence
 ci-compact-early:
 	@$(MAKE) --no-print-directory GRADE=compact early
+
+# TILE_COUNT past its wrap at 65,536 tiles
+# The bench runs 65,537 tiles, about 67 million clk cycles, so it runs in the
+# simulator's compiled mode and in make signoff, not in CI.
+TILE_COUNT_DIR := build/tile_count
+TILE_COUNT_RTL = $(MAINLINE_RTL_FILES)
+TILE_COUNT_FAULT_DIR := build/tile_count_fault
+TILE_COUNT_FAULT_LINE := BENCH FAIL TILE_COUNT reads 65535 after 65536 tiles, 0 expected
+
+.PHONY: tile-count-sim tile-count-sim-fault
+tile-count-sim:
+	@rm -rf $(TILE_COUNT_DIR)
+	@mkdir -p $(TILE_COUNT_DIR)
+	@echo "tile count: building the bench on the RTL in $(sort $(dir $(TILE_COUNT_RTL)))"
+	@if ! $(call build_compiled_bench,$(TILE_COUNT_DIR)/obj,tile_count_tb,$(SIM_KIT_MODELS) $(TILE_COUNT_RTL) tests/tile_count/tile_count_tb.sv) \
+	  > $(TILE_COUNT_DIR)/build.log 2>&1; then echo "tile count: FAIL, the bench did not build, see $(TILE_COUNT_DIR)/build.log"; exit 1; fi
+	@start=$$(date +%s); \
+	  { $(TILE_COUNT_DIR)/obj/sim; echo $$? > $(TILE_COUNT_DIR)/status; } 2>&1 | tee $(TILE_COUNT_DIR)/run.log | grep --line-buffered "^\[\|^BENCH"; \
+	  status=$$(cat $(TILE_COUNT_DIR)/status 2>/dev/null || echo 1); seconds=$$(($$(date +%s) - start)); \
+	  if [ "$$status" -ne 0 ] || ! grep -q "^BENCH PASS" $(TILE_COUNT_DIR)/run.log || grep -q "BENCH FAIL" $(TILE_COUNT_DIR)/run.log; then \
+	    echo "tile count: FAIL (exit $$status) after $$seconds s, see $(TILE_COUNT_DIR)/run.log"; exit 1; fi; \
+	  echo "tile count: PASS in $$seconds s"
+
+# Show that the bench catches a tile total that saturates instead of wrapping
+tile-count-sim-fault:
+	@rm -rf $(TILE_COUNT_FAULT_DIR)
+	@mkdir -p $(TILE_COUNT_FAULT_DIR)
+	@cp --parents $(MAINLINE_RTL_FILES) $(TILE_COUNT_FAULT_DIR)/
+	@if ! patch -p1 -d $(TILE_COUNT_FAULT_DIR) < tests/faults/tile_count_saturates.patch > $(TILE_COUNT_FAULT_DIR)/patch.log 2>&1; then \
+	  echo "tile count fault: FAIL, the patch no longer applies, see $(TILE_COUNT_FAULT_DIR)/patch.log"; exit 1; fi
+	@echo "tile count fault: tile total saturating in $(TILE_COUNT_FAULT_DIR)/rtl"
+	@start=$$(date +%s); \
+	  $(MAKE) --no-print-directory tile-count-sim TILE_COUNT_DIR=$(TILE_COUNT_FAULT_DIR)/run \
+	    TILE_COUNT_RTL="$(addprefix $(TILE_COUNT_FAULT_DIR)/,$(MAINLINE_RTL_FILES))" > $(TILE_COUNT_FAULT_DIR)/sim.log 2>&1; \
+	  status=$$?; seconds=$$(($$(date +%s) - start)); \
+	  first=$$(grep -m 1 "BENCH FAIL" $(TILE_COUNT_FAULT_DIR)/run/run.log 2>/dev/null); \
+	  if [ $$status -eq 0 ]; then echo "tile count fault: FAIL, the saturating total was NOT caught, see $(TILE_COUNT_FAULT_DIR)/sim.log"; exit 1; \
+	  elif [ "$$first" != "$(TILE_COUNT_FAULT_LINE)" ]; then \
+	    echo "tile count fault: FAIL, the run failed for another reason: $${first:-no BENCH FAIL line}, see $(TILE_COUNT_FAULT_DIR)/sim.log"; exit 1; fi; \
+	  echo "tile count fault: PASS in $$seconds s, caught at the wrap read: $${first#BENCH FAIL }"
 
 # Reset runs with synchronizers that settle a cycle late at random
 # The model of tests/skew stands in for the synchronizer, so separately

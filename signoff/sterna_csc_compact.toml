@@ -10,3 +10,13 @@ patience = 3
 synth = "build/compact/synth/sterna_csc.v"
 def = "build/compact/flow/final/sterna_csc.def"
 gds = "build/compact/flow/final/sterna_csc.gds"
+
+# A TILE_COUNT that saturates at 0xFFFF, read after the 65,536th tile
+# The wrap bench takes about 7 minutes and the fault runs it twice, so it is
+# tried in release runs of this configuration alone. All three configurations
+# share rtl/, and make signoff runs the bench itself.
+[[fault]]
+patch = "tests/faults/tile_count_saturates.patch"
+command = "make tile-count-sim"
+says = "BENCH FAIL TILE_COUNT reads 65535 after 65536 tiles, 0 expected"
+release = true

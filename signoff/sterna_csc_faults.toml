@@ -5,3 +5,8 @@
 [[fault]]
 patch = "tests/faults/mbist_en_stuck.patch"
 fails = "bench:run/test=mbist"
+
+# An ERROR_COUNT that wraps past 0xFFFF, read past it by the framing run
+[[fault]]
+patch = "tests/faults/error_count_wraps.patch"
+fails = "bench:run/test=framing"
