@@ -143,18 +143,19 @@ index 7103ccf..7861d23 100644
        end
      end
 diff --git a/tb/sterna_csc_tb.sv b/tb/sterna_csc_tb.sv
-index 8e2cbc9..ede04e9 100644
+index 8e2cbc9..280ed2f 100644
 --- a/tb/sterna_csc_tb.sv
 +++ b/tb/sterna_csc_tb.sv
-@@ -11,6 +11,7 @@ module sterna_csc_tb;
+@@ -11,6 +11,8 @@ module sterna_csc_tb;
    localparam int TEST_READ_LATENCY = 5;
    localparam real PCLK_NS = 20.0;
    localparam real RESET_NS = 80.0;
 +  localparam real EVENT_LOSS_NS = 80.0;
++  localparam real TESTER_NS = 40.0;
  
    // Bench sizes and timing
    localparam int MAX_TILES = 64;
-@@ -20,6 +21,7 @@ module sterna_csc_tb;
+@@ -20,6 +22,7 @@ module sterna_csc_tb;
    localparam real SAMPLE_LEAD_NS = 0.1;
    localparam real DRIVE_NS = 1.0;
    localparam real WATCHDOG_NS = 400000.0;
@@ -162,7 +163,7 @@ index 8e2cbc9..ede04e9 100644
  
    // Register map
    localparam logic [11:0] REG_CTRL = 12'h000;
-@@ -29,6 +31,7 @@ module sterna_csc_tb;
+@@ -29,6 +32,7 @@ module sterna_csc_tb;
    localparam logic [11:0] REG_PATCH_COUNT = 12'h020;
    localparam logic [11:0] REG_TILE_COUNT = 12'h024;
    localparam logic [11:0] REG_ERROR_COUNT = 12'h028;
@@ -170,8 +171,25 @@ index 8e2cbc9..ede04e9 100644
    localparam int APPLY_PENDING = 0;
    localparam int CONFIGURED = 1;
    localparam int CORE_RESET = 2;
-@@ -150,6 +153,8 @@ module sterna_csc_tb;
-   bit clocks_running = 1'b0;
+@@ -63,6 +67,8 @@ module sterna_csc_tb;
+     logic [47:0] data;
+   } test_read_t;
+ 
++  typedef enum logic [1:0] {CLOCKS_STOPPED, CLOCKS_FUNCTIONAL, CLOCKS_TESTER} clock_mode_t;
++
+   // Ports
+   logic clk;
+   logic rst_n;
+@@ -147,9 +153,15 @@ module sterna_csc_tb;
+   int seed = 1;
+   real clk_period_ns = 7.5;
+   real pclk_phase_ns = 3.3;
+-  bit clocks_running = 1'b0;
++  clock_mode_t clock_mode = CLOCKS_STOPPED;
++  bit clk_stopped = 1'b1;
++  bit pclk_stopped = 1'b1;
++  real clk_half_ns = 3.75;
++  real pclk_half_ns = PCLK_NS / 2.0;
    bit core_armed = 1'b0;
    bit apb_armed = 1'b0;
 +  bit core_reset_acted = 1'b0;
@@ -179,7 +197,123 @@ index 8e2cbc9..ede04e9 100644
    int failures = 0;
  
    function automatic void fail(string reason);
-@@ -649,13 +654,14 @@ module sterna_csc_tb;
+@@ -188,30 +200,63 @@ module sterna_csc_tb;
+ 
+   // ---------------------------------------------------------------------
+   // Clocks
++  //
++  // Each clock stops low at a falling edge once clock_mode leaves its mode,
++  // and starts again from there. In CLOCKS_TESTER both ports follow one
++  // 40 ns clock in phase, as the tester drives them in scan mode.
+ 
+-  initial begin
++  initial begin : clk_generator
++    clock_mode_t mode;
+     clk = 1'b0;
+-    wait (clocks_running);
+     forever begin
+-      #(clk_period_ns / 2.0);
+-      clk = 1'b1;
+-      #(clk_period_ns / 2.0);
+-      clk = 1'b0;
++      wait (clock_mode != CLOCKS_STOPPED);
++      mode = clock_mode;
++      clk_half_ns = mode == CLOCKS_TESTER ? TESTER_NS / 2.0 : clk_period_ns / 2.0;
++      clk_stopped = 1'b0;
++      while (clock_mode == mode) begin
++        #(clk_half_ns);
++        clk = 1'b1;
++        #(clk_half_ns);
++        clk = 1'b0;
++      end
++      clk_stopped = 1'b1;
+     end
+   end
+ 
+-  initial begin
++  initial begin : pclk_generator
++    clock_mode_t mode;
+     pclk = 1'b0;
+-    wait (clocks_running);
+-    #(pclk_phase_ns);
+     forever begin
+-      pclk = 1'b1;
+-      #(PCLK_NS / 2.0);
+-      pclk = 1'b0;
+-      #(PCLK_NS / 2.0);
++      wait (clock_mode != CLOCKS_STOPPED);
++      mode = clock_mode;
++      pclk_half_ns = mode == CLOCKS_TESTER ? TESTER_NS / 2.0 : PCLK_NS / 2.0;
++      pclk_stopped = 1'b0;
++      #(mode == CLOCKS_TESTER ? pclk_half_ns : pclk_phase_ns);
++      forever begin
++        pclk = 1'b1;
++        #(pclk_half_ns);
++        pclk = 1'b0;
++        if (clock_mode != mode) break;
++        #(pclk_half_ns);
++      end
++      pclk_stopped = 1'b1;
+     end
+   end
+ 
++  // Stop both clocks low at their next falling edges
++  task automatic stop_clocks();
++    clock_mode = CLOCKS_STOPPED;
++    wait (clk_stopped && pclk_stopped);
++  endtask
++
++  // Start both clocks from low, functional clocks with pclk at its chosen
++  // phase, as at the start of the run
++  task automatic start_clocks(clock_mode_t mode);
++    if (!clk_stopped || !pclk_stopped) fail("bench: clocks started while running");
++    clock_mode = mode;
++    wait (!clk_stopped && !pclk_stopped);
++  endtask
++
+   // Smallest distance between an edge or sample point of one clock and a
+   // reset change placed by the other clock, over a common period
+   function automatic real crossing_margin(real phase);
+@@ -606,6 +651,8 @@ module sterna_csc_tb;
+   int latency_min = 1000;
+   int latency_max = -1;
+   int core_up_samples = 0;
++  bit no_results = 1'b0;
++  longint no_results_from = 0;
+   accepted_t scoreboard [$];
+   byte group_choice [int];
+ 
+@@ -634,13 +681,28 @@ module sterna_csc_tb;
+   bit test_enable_before = 1'b0;
+   int test_reads_checked = 0;
+ 
++  // Sample before the first rising edge after a stop too, which follows no
++  // falling edge
+   always @(negedge clk) begin : core_sampler
+     sample_clk = 1'b0;
+-    #(clk_period_ns / 2.0 - SAMPLE_LEAD_NS);
++    #(clk_half_ns - SAMPLE_LEAD_NS);
++    if (clk_stopped) begin
++      wait (!clk_stopped);
++      #(clk_half_ns - SAMPLE_LEAD_NS);
++    end
+     sample_clk = 1'b1;
+     sample_core();
+   end
+ 
++  // Forget the transfers that a core reset cut off
++  task automatic forget_core_traffic();
++    scoreboard.delete();
++    restart_pairing();
++    core_up_samples = 0;
++    dma_fired = 1'b0;
++    compositor_fired = 1'b0;
++  endtask
++
+   task automatic restart_pairing();
+     parser_in_patch = 1'b0;
+     tile_position = 0;
+@@ -649,18 +711,15 @@ module sterna_csc_tb;
    endtask
  
    task automatic sample_core();
@@ -192,11 +326,17 @@ index 8e2cbc9..ede04e9 100644
  
      // Core reset clears the pipeline and both buffers
      if (!rst_n) begin
+-      scoreboard.delete();
+-      restart_pairing();
+-      core_up_samples = 0;
+-      dma_fired = 1'b0;
+-      compositor_fired = 1'b0;
 +      core_reset_acted = 1'b1;
-       scoreboard.delete();
-       restart_pairing();
-       core_up_samples = 0;
-@@ -669,17 +675,17 @@ module sterna_csc_tb;
++      forget_core_traffic();
+       return;
+     end
+     core_up_samples++;
+@@ -669,17 +728,20 @@ module sterna_csc_tb;
      if (mbist_en) restart_pairing();
  
      // Ready stays high inside a patch and inside a tile
@@ -213,11 +353,14 @@ index 8e2cbc9..ede04e9 100644
      if (patch_fire) take_beat();
      if (request_fire) take_request();
 -    if (res_valid) take_result();
-+    if (res_valid !== 1'b0) take_result();
++    if (no_results && res_valid !== 1'b0)
++      fail($sformatf("res_valid %b at edge %0d, %0d edges after rst_n in scan mode, which returns no result", res_valid,
++                     edge_index, edge_index - no_results_from));
++    else if (res_valid !== 1'b0) take_result();
      sample_test_port();
    endtask
  
-@@ -744,6 +750,7 @@ module sterna_csc_tb;
+@@ -744,6 +806,7 @@ module sterna_csc_tb;
      accepted_t entry;
      int latency;
      int choice;
@@ -225,7 +368,7 @@ index 8e2cbc9..ede04e9 100644
      if (scoreboard.size() == 0) begin
        fail($sformatf("result %09h at edge %0d without an accepted request", result, edge_index));
        return;
-@@ -763,8 +770,8 @@ module sterna_csc_tb;
+@@ -763,8 +826,8 @@ module sterna_csc_tb;
      last_result_ns = $realtime;
      results_seen++;
  
@@ -236,7 +379,7 @@ index 8e2cbc9..ede04e9 100644
      else choice = 0;
      if (choice == 0) begin
        fail($sformatf("pixel %0d,%0d of tile group %0d: result %09h (velocity %0d, variance %0d, power %0d), %09h expected%s",
-@@ -797,8 +804,9 @@ module sterna_csc_tb;
+@@ -797,8 +860,9 @@ module sterna_csc_tb;
        test_expected_valid = 1'b1;
        if (test_checking) test_reads_checked++;
      end
@@ -248,20 +391,32 @@ index 8e2cbc9..ede04e9 100644
    endtask
  
    // ---------------------------------------------------------------------
-@@ -811,6 +819,7 @@ module sterna_csc_tb;
+@@ -809,8 +873,13 @@ module sterna_csc_tb;
+ 
+   always @(negedge pclk) begin : apb_sampler
      apb_sample_clk = 1'b0;
-     #(PCLK_NS / 2.0 - SAMPLE_LEAD_NS);
+-    #(PCLK_NS / 2.0 - SAMPLE_LEAD_NS);
++    #(pclk_half_ns - SAMPLE_LEAD_NS);
++    if (pclk_stopped) begin
++      wait (!pclk_stopped);
++      #((clock_mode == CLOCKS_TESTER ? pclk_half_ns : pclk_phase_ns) - SAMPLE_LEAD_NS);
++    end
      apb_sample_clk = 1'b1;
 +    if (apb_armed && !presetn) apb_reset_acted = 1'b1;
      if (presetn) apb_up_samples++;
      else apb_up_samples = 0;
    end
-@@ -823,40 +832,56 @@ module sterna_csc_tb;
+@@ -821,42 +890,60 @@ module sterna_csc_tb;
+   wire patch_fire = patch_valid && patch_ready;
+   wire request_fire = req_valid && req_ready;
  
-   // Nothing is taken in reset or at the two edges after its release
+-  // Nothing is taken in reset or at the two edges after its release
++  // Nothing is taken in reset or at the two edges after its release. In
++  // scan mode the synchronizer is bypassed, so only the reset itself holds.
    assert property (@(posedge sample_clk) disable iff (!core_armed)
 -                   !rst_n || !$past(rst_n, 1) || !$past(rst_n, 2) |-> !patch_ready && !req_ready)
-+                   !rst_n || !$past(rst_n, 1) || !$past(rst_n, 2) |-> patch_ready === 1'b0 && req_ready === 1'b0)
++                   !rst_n || !scan_mode && (!$past(rst_n, 1) || !$past(rst_n, 2))
++                   |-> patch_ready === 1'b0 && req_ready === 1'b0)
      else fail($sformatf("patch_ready %0d, req_ready %0d at edge %0d, during rst_n or before its synchronizer released the core",
                          patch_ready, req_ready, edge_index));
  
@@ -321,7 +476,7 @@ index 8e2cbc9..ede04e9 100644
    // ---------------------------------------------------------------------
    // APB master
  
-@@ -866,7 +891,7 @@ module sterna_csc_tb;
+@@ -866,7 +953,7 @@ module sterna_csc_tb;
    // Drive a transfer from the next falling pclk edge, or at once when the
    // caller stands just after one; hold it until apb_ready
    task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
@@ -330,7 +485,7 @@ index 8e2cbc9..ede04e9 100644
      int access = 0;
      bit timed;
      if (apb_busy) fail("bench: two APB transfers at once");
-@@ -888,7 +913,11 @@ module sterna_csc_tb;
+@@ -888,7 +975,11 @@ module sterna_csc_tb;
        #(PCLK_NS / 2.0 - DRIVE_NS - SAMPLE_LEAD_NS);
        access++;
        if (!presetn) timed = 1'b0;
@@ -343,7 +498,7 @@ index 8e2cbc9..ede04e9 100644
        if (access > 500) begin
          fail($sformatf("APB %s of 0x%03h never completes", write ? "write" : "read", address));
          break;
-@@ -898,6 +927,9 @@ module sterna_csc_tb;
+@@ -898,6 +989,9 @@ module sterna_csc_tb;
      end
      rdata = apb_rdata;
      error = apb_slverr;
@@ -353,7 +508,7 @@ index 8e2cbc9..ede04e9 100644
      if (timed && access != 2)
        fail($sformatf("APB %s of 0x%03h took %0d access cycles, 2 expected", write ? "write" : "read", address,
                       access));
-@@ -912,24 +944,24 @@ module sterna_csc_tb;
+@@ -912,24 +1006,24 @@ module sterna_csc_tb;
  
    task automatic reg_write(logic [11:0] address, logic [31:0] data, bit error_expected = 1'b0, bit now = 1'b0);
      logic [31:0] unused;
@@ -383,7 +538,7 @@ index 8e2cbc9..ede04e9 100644
        fail($sformatf("%s: 0x%03h reads %08h, %08h expected", label, address, value, expected));
    endtask
  
-@@ -962,7 +994,7 @@ module sterna_csc_tb;
+@@ -962,7 +1056,7 @@ module sterna_csc_tb;
  
    task automatic read_status(output logic [31:0] status);
      reg_read(REG_STATUS, status);
@@ -392,7 +547,7 @@ index 8e2cbc9..ede04e9 100644
    endtask
  
    // Poll STATUS until no apply is pending, and optionally until configured;
-@@ -974,7 +1006,7 @@ module sterna_csc_tb;
+@@ -974,7 +1068,7 @@ module sterna_csc_tb;
      real limit = $realtime + timeout_pclk * PCLK_NS;
      while (settled < 2) begin
        read_status(status);
@@ -401,7 +556,7 @@ index 8e2cbc9..ede04e9 100644
        else settled = 0;
        if (settled < 2 && $realtime > limit) begin
          fail($sformatf("%s: STATUS still %08h after %0d pclk cycles", label, status, timeout_pclk));
-@@ -1025,12 +1057,23 @@ module sterna_csc_tb;
+@@ -1025,12 +1119,23 @@ module sterna_csc_tb;
        if (at <= apb_release_ns + 12.0 * PCLK_NS) unsure = 1'b1;
        if (at + slack > read_ns - 10.0 * PCLK_NS) unsure = 1'b1;
        foreach (core_reset_falls[j])
@@ -426,7 +581,7 @@ index 8e2cbc9..ede04e9 100644
    task automatic check_counter(int kind, string label, output int value, input bit now = 1'b0);
      logic [11:0] address = kind == 0 ? REG_PATCH_COUNT : kind == 1 ? REG_TILE_COUNT : REG_ERROR_COUNT;
      logic [31:0] data;
-@@ -1039,8 +1082,9 @@ module sterna_csc_tb;
+@@ -1039,8 +1144,9 @@ module sterna_csc_tb;
      reg_read(address, data, 1'b0, now);
      counter_range(kind, apb_done_ns - PCLK_NS, low, high);
      value = int'(data);
@@ -438,7 +593,7 @@ index 8e2cbc9..ede04e9 100644
    endtask
  
    task automatic check_counters(string label, bit now = 1'b0);
-@@ -1320,10 +1364,10 @@ module sterna_csc_tb;
+@@ -1320,10 +1426,10 @@ module sterna_csc_tb;
      clk_cycles(4000);
      $display("FIGURE window_to_ns %0.1f", $realtime);
      if (results_seen != 0) fail($sformatf("%0d results without traffic", results_seen));
@@ -452,7 +607,7 @@ index 8e2cbc9..ede04e9 100644
      check_counters("idle");
    endtask
  
-@@ -1344,7 +1388,7 @@ module sterna_csc_tb;
+@@ -1344,7 +1450,7 @@ module sterna_csc_tb;
      core_reset_pulse();
      wait_apply_done(300, 1'b1, "automatic resend");
      read_status(status);
@@ -461,7 +616,7 @@ index 8e2cbc9..ede04e9 100644
      reg_write(REG_STATUS, 32'h4);
      note($sformatf("phase: %0d tiles of the edges set back to back", set_tiles));
      run_set_tiles(0, set_tiles - 1, 1'b1);
-@@ -1395,6 +1439,105 @@ module sterna_csc_tb;
+@@ -1395,6 +1501,105 @@ module sterna_csc_tb;
      if (counts[0] != set_tiles || counts[1] != set_tiles || counts[2] != invalid)
        fail($sformatf("counters %0d, %0d, %0d for %0d patches, %0d tiles and %0d framing errors", counts[0],
                       counts[1], counts[2], set_tiles, set_tiles, invalid));
@@ -567,7 +722,7 @@ index 8e2cbc9..ede04e9 100644
    endtask
  
    // rst_n alone while traffic runs
-@@ -1421,13 +1564,13 @@ module sterna_csc_tb;
+@@ -1421,13 +1626,13 @@ module sterna_csc_tb;
      note("rst_n released; the DMA offers patch 1 and the compositor tile 1 again");
      check_counters("first read after rst_n");
      read_status(status);
@@ -583,7 +738,7 @@ index 8e2cbc9..ede04e9 100644
  
      // Mid-patch with no tile running, the first request offered at once
      note("phase: rst_n alone while patch 4 is written, no tile running");
-@@ -1455,7 +1598,8 @@ module sterna_csc_tb;
+@@ -1455,13 +1660,81 @@ module sterna_csc_tb;
      wait_patches_ended(1, 2000, "patch after rst_n");
      expect_no_requests(300, "requests before software applies");
      read_status(status);
@@ -593,7 +748,80 @@ index 8e2cbc9..ede04e9 100644
      write_geometry(pair_moved, 1, 4);
      reg_write(REG_CTRL, 32'h1);
      wait_apply_done(300, 1'b1, "apply after rst_n");
-@@ -1507,7 +1651,7 @@ module sterna_csc_tb;
+     wait_traffic(3000, "tile with the new geometry");
+     note($sformatf("tile group %0d done with the new geometry", group));
+     check_counters("after the new geometry");
++    scan_mode_reset();
++  endtask
++
++  // rst_n pulsed in scan mode with both clocks stopped, while a tile runs.
++  // The samplers see no edge during the pulse, so the bench forgets the
++  // requests in flight itself. The DMA and the compositor offer nothing while
++  // scan_mode is high.
++  task automatic scan_mode_reset();
++    localparam int TESTER_EDGES = 40;
++    logic [31:0] status;
++    int group;
++    note("phase: tile in flight, clocks stopped, rst_n pulsed in scan mode");
++    queue_patch(pair_tile);
++    group = queue_pair_tile(1'b1, 1'b0, TILE_PIXELS);
++    wait_accepted(requests_accepted + 300, 3000, "tile before the stop");
++    at_clk_drive();
++    stop_clocks();
++    note($sformatf("clocks stopped after %0d requests of tile group %0d, %0d results in flight", tile_position, group,
++                   scoreboard.size()));
++    clear_traffic();
++    patch_valid = 1'b0;
++    req_valid = 1'b0;
++    forget_core_traffic();
++
++    // Pulse rst_n in scan mode, scan_en low
++    #(DRIVE_NS);
++    scan_mode = 1'b1;
++    #(DRIVE_NS);
++    core_reset_pulse();
++    #(DRIVE_NS);
++
++    // Run the tester clock with nothing offered, so any result is stale.
++    // The stop lets the last cycle end, which adds one edge.
++    note($sformatf("rst_n pulsed, one %0.0f ns clock on both ports, scan_mode high", TESTER_NS));
++    start_clocks(CLOCKS_TESTER);
++    no_results = 1'b1;
++    no_results_from = edge_index;
++    clk_cycles(TESTER_EDGES - 1);
++    stop_clocks();
++    no_results = 1'b0;
++    note($sformatf("%0d edges in scan mode, clocks stopped again", edge_index - no_results_from));
++    #(DRIVE_NS);
++    scan_mode = 1'b0;
++    #(DRIVE_NS);
++    start_clocks(CLOCKS_FUNCTIONAL);
++
++    // rst_n alone at its specified length brings back the geometry
++    note("phase: functional clocks again, rst_n alone");
++    clk_cycles(8);
++    at_clk_drive();
++    core_reset_pulse();
++    wait_apply_done(600, 1'b1, "resend after rst_n");
++    read_status(status);
++    if (status !== 32'h6) fail($sformatf("STATUS reads %08h after the resend, 00000006 expected", status));
++
++    // Clear the totals before the next read. The reset in scan mode reached
++    // the APB side for one pclk cycle, shorter than the path of the cleared
++    // counts, so the totals are not defined after it.
++    note("phase: presetn alone, then a patch and a tile");
++    at_pclk_drive();
++    apb_reset_pulse();
++    check_counters("first read after presetn", 1'b1);
++    queue_patch(pair_tile);
++    group = queue_pair_tile(1'b1, 1'b0, TILE_PIXELS);
++    wait_traffic(3000, "tile after scan mode");
++    note($sformatf("tile group %0d done after scan mode", group));
++    check_counters("after scan mode");
+   endtask
+ 
+   // presetn alone while tiles run, then swept over the apply handshake
+@@ -1507,7 +1780,7 @@ module sterna_csc_tb;
            fork
              begin
                logic [31:0] unused;
@@ -602,7 +830,7 @@ index 8e2cbc9..ede04e9 100644
                apb_transfer(1'b1, REG_CTRL, 32'h1, unused, error, 1'b1);
              end
              begin
-@@ -1526,8 +1670,10 @@ module sterna_csc_tb;
+@@ -1526,8 +1799,10 @@ module sterna_csc_tb;
        end
        wait_apply_done(600, 1'b0, "APPLY_PENDING after presetn");
        read_status(status);
@@ -615,7 +843,7 @@ index 8e2cbc9..ede04e9 100644
        check_shadows(pair_geometry(offsets[k] < 0 ? current : next), "shadows after presetn");
        tiles++;
        wait_accepted(longint'(tiles) * TILE_PIXELS + 200, 6000, "tile after the point");
-@@ -1556,7 +1702,7 @@ module sterna_csc_tb;
+@@ -1556,7 +1831,7 @@ module sterna_csc_tb;
      core_reset_pulse();
      wait_apply_done(100, 1'b0, "no resend after presetn");
      read_status(status);
@@ -624,7 +852,7 @@ index 8e2cbc9..ede04e9 100644
      queue_made_patch(make_descriptor(2, 2, 0, 0), 2, 1'b0);
      queue_made_patch(make_descriptor(2, 2, 1, 1), 2, 1'b0);
      wait_traffic(100, "minimum patches");
-@@ -1584,9 +1730,10 @@ module sterna_csc_tb;
+@@ -1584,9 +1859,10 @@ module sterna_csc_tb;
        check_counters("first read after both resets");
        wait_apply_done(100, 1'b0, "APPLY_PENDING after both resets");
        read_status(status);
@@ -638,7 +866,7 @@ index 8e2cbc9..ede04e9 100644
        queue_made_patch(make_descriptor(2, 2, 0, 0), 2, 1'b0);
        group = queue_zero_tile(64);
        wait_patches_ended(1, 200, "patch after both resets");
-@@ -1607,9 +1754,9 @@ module sterna_csc_tb;
+@@ -1607,9 +1883,9 @@ module sterna_csc_tb;
        fork
          begin
            logic [31:0] unused;
@@ -650,7 +878,7 @@ index 8e2cbc9..ede04e9 100644
          end
          begin
            #(real'(offset) * PCLK_NS);
-@@ -1642,9 +1789,9 @@ module sterna_csc_tb;
+@@ -1642,9 +1918,9 @@ module sterna_csc_tb;
        fork
          begin
            logic [31:0] unused;
@@ -662,7 +890,7 @@ index 8e2cbc9..ede04e9 100644
          end
          begin
            #(real'(offset) * PCLK_NS);
-@@ -1660,10 +1807,11 @@ module sterna_csc_tb;
+@@ -1660,10 +1936,11 @@ module sterna_csc_tb;
        wait_patches_ended(1, 200, "patch after both resets");
        read_status(status);
        if (applied_after) begin
@@ -676,7 +904,7 @@ index 8e2cbc9..ede04e9 100644
          expect_no_requests(40, "requests before the first apply");
          reg_write(REG_CTRL, 32'h1);
          wait_apply_done(100, 1'b1, "first apply after both resets");
-@@ -1919,14 +2067,14 @@ module sterna_csc_tb;
+@@ -1919,14 +2196,14 @@ module sterna_csc_tb;
      reg_write(REG_APEX_X + 12'h006, 32'h0000_0123);
      reg_expect(REG_APEX_X + 12'h004, 32'h0000_0123, "APEX_Y written at byte offset 2");
      reg_read(REG_APEX_X + 12'h007, value);
@@ -693,7 +921,7 @@ index 8e2cbc9..ede04e9 100644
        reg_write(unmapped[a], 32'hFFFF_FFFF, 1'b1);
      end
      for (int kind = 0; kind < 3; kind++) reg_write(REG_PATCH_COUNT + 12'(4 * kind), 32'h0000_00FF, 1'b1);
-@@ -1955,7 +2103,7 @@ module sterna_csc_tb;
+@@ -1955,7 +2232,7 @@ module sterna_csc_tb;
          write_geometry(pair_moved);
          reg_write(REG_CTRL, 32'h1);
          reg_read(REG_STATUS, value);
@@ -702,7 +930,7 @@ index 8e2cbc9..ede04e9 100644
          reg_write(REG_APEX_X, 32'h0000_0555, 1'b1);
          reg_write(REG_THRESHOLD, 32'h0000_0001, 1'b1);
          reg_write(REG_CTRL, 32'h1, 1'b1);
-@@ -1983,16 +2131,16 @@ module sterna_csc_tb;
+@@ -1983,16 +2260,16 @@ module sterna_csc_tb;
      core_reset_falls.push_back($realtime);
      clk_cycles(20);
      reg_read(REG_STATUS, value);
@@ -722,7 +950,7 @@ index 8e2cbc9..ede04e9 100644
      reg_write(REG_STATUS, 32'h4);
      reg_expect(REG_STATUS, 32'h2, "STATUS after clearing CORE_RESET");
      check_shadows(pair_base, "shadows after rst_n");
-@@ -2034,6 +2182,7 @@ module sterna_csc_tb;
+@@ -2034,10 +2311,11 @@ module sterna_csc_tb;
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 7.5;
      void'($urandom(seed));
@@ -730,3 +958,8 @@ index 8e2cbc9..ede04e9 100644
      choose_pclk_phase();
      note($sformatf("run %s, seed %0d, clk %0.3f ns, pclk %0.1f ns at phase %0.2f ns", test_name, seed,
                     clk_period_ns, PCLK_NS, pclk_phase_ns));
+-    clocks_running = 1'b1;
++    clock_mode = CLOCKS_FUNCTIONAL;
+ 
+     fork
+       begin

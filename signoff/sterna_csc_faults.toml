@@ -10,3 +10,8 @@ fails = "bench:run/test=mbist"
 [[fault]]
 patch = "tests/faults/error_count_wraps.patch"
 fails = "bench:run/test=framing"
+
+# index_valid without its reset (mutant 7), shown by a core reset in scan mode
+[[fault]]
+patch = "tests/faults/index_valid_no_reset.patch"
+fails = "bench:run/test=core_reset,seed=5"

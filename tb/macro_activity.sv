@@ -141,6 +141,7 @@ module macro_activity (
   int core_up_edges = 0;
   bit test_seen_before = 1'b0;
   bit [7:0] read_before = '0;
+  bit reset_between = 1'b0;
 
   // Stream and tile position since the last core reset or test access
   bit parser_in_patch = 1'b0;
@@ -453,6 +454,10 @@ module macro_activity (
       end
   endfunction
 
+  // Note every fall of rst_n, because a pulse with the clocks stopped falls
+  // and ends between two edges
+  always @(negedge rst_n) reset_between = 1'b1;
+
   always @(posedge clk) begin : sampler
     bit core_up;
     bit test_access;
@@ -467,8 +472,16 @@ module macro_activity (
       if (scan_en) scan_edges++;
 
       // Restart on a core reset or a test access
-      if (!rst_n) restart(1'b1);
-      else if (mbist_en) restart(1'b0);
+      // A reset since the last edge has cleared the read marks of the macros.
+      if (!rst_n || reset_between) begin
+        restart(1'b1);
+        read_before = '0;
+        core_up_edges = 0;
+      end
+      else if (mbist_en) begin
+        restart(1'b0);
+      end
+      reset_between = 1'b0;
       core_up_edges = rst_n ? core_up_edges + 1 : 0;
       core_up = core_up_edges > 2;
 

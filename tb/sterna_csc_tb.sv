@@ -12,6 +12,7 @@ module sterna_csc_tb;
   localparam real PCLK_NS = 20.0;
   localparam real RESET_NS = 80.0;
   localparam real EVENT_LOSS_NS = 80.0;
+  localparam real TESTER_NS = 40.0;
 
   // Bench sizes and timing
   localparam int MAX_TILES = 64;
@@ -65,6 +66,8 @@ module sterna_csc_tb;
     longint edge_index;
     logic [47:0] data;
   } test_read_t;
+
+  typedef enum logic [1:0] {CLOCKS_STOPPED, CLOCKS_FUNCTIONAL, CLOCKS_TESTER} clock_mode_t;
 
   // Ports
   logic clk;
@@ -150,7 +153,11 @@ module sterna_csc_tb;
   int seed = 1;
   real clk_period_ns = 7.5;
   real pclk_phase_ns = 3.3;
-  bit clocks_running = 1'b0;
+  clock_mode_t clock_mode = CLOCKS_STOPPED;
+  bit clk_stopped = 1'b1;
+  bit pclk_stopped = 1'b1;
+  real clk_half_ns = 3.75;
+  real pclk_half_ns = PCLK_NS / 2.0;
   bit core_armed = 1'b0;
   bit apb_armed = 1'b0;
   bit core_reset_acted = 1'b0;
@@ -193,29 +200,62 @@ module sterna_csc_tb;
 
   // ---------------------------------------------------------------------
   // Clocks
+  //
+  // Each clock stops low at a falling edge once clock_mode leaves its mode,
+  // and starts again from there. In CLOCKS_TESTER both ports follow one
+  // 40 ns clock in phase, as the tester drives them in scan mode.
 
-  initial begin
+  initial begin : clk_generator
+    clock_mode_t mode;
     clk = 1'b0;
-    wait (clocks_running);
     forever begin
-      #(clk_period_ns / 2.0);
-      clk = 1'b1;
-      #(clk_period_ns / 2.0);
-      clk = 1'b0;
+      wait (clock_mode != CLOCKS_STOPPED);
+      mode = clock_mode;
+      clk_half_ns = mode == CLOCKS_TESTER ? TESTER_NS / 2.0 : clk_period_ns / 2.0;
+      clk_stopped = 1'b0;
+      while (clock_mode == mode) begin
+        #(clk_half_ns);
+        clk = 1'b1;
+        #(clk_half_ns);
+        clk = 1'b0;
+      end
+      clk_stopped = 1'b1;
     end
   end
 
-  initial begin
+  initial begin : pclk_generator
+    clock_mode_t mode;
     pclk = 1'b0;
-    wait (clocks_running);
-    #(pclk_phase_ns);
     forever begin
-      pclk = 1'b1;
-      #(PCLK_NS / 2.0);
-      pclk = 1'b0;
-      #(PCLK_NS / 2.0);
+      wait (clock_mode != CLOCKS_STOPPED);
+      mode = clock_mode;
+      pclk_half_ns = mode == CLOCKS_TESTER ? TESTER_NS / 2.0 : PCLK_NS / 2.0;
+      pclk_stopped = 1'b0;
+      #(mode == CLOCKS_TESTER ? pclk_half_ns : pclk_phase_ns);
+      forever begin
+        pclk = 1'b1;
+        #(pclk_half_ns);
+        pclk = 1'b0;
+        if (clock_mode != mode) break;
+        #(pclk_half_ns);
+      end
+      pclk_stopped = 1'b1;
     end
   end
+
+  // Stop both clocks low at their next falling edges
+  task automatic stop_clocks();
+    clock_mode = CLOCKS_STOPPED;
+    wait (clk_stopped && pclk_stopped);
+  endtask
+
+  // Start both clocks from low, functional clocks with pclk at its chosen
+  // phase, as at the start of the run
+  task automatic start_clocks(clock_mode_t mode);
+    if (!clk_stopped || !pclk_stopped) fail("bench: clocks started while running");
+    clock_mode = mode;
+    wait (!clk_stopped && !pclk_stopped);
+  endtask
 
   // Smallest distance between an edge or sample point of one clock and a
   // reset change placed by the other clock, over a common period
@@ -611,6 +651,8 @@ module sterna_csc_tb;
   int latency_min = 1000;
   int latency_max = -1;
   int core_up_samples = 0;
+  bit no_results = 1'b0;
+  longint no_results_from = 0;
   accepted_t scoreboard [$];
   byte group_choice [int];
 
@@ -639,12 +681,27 @@ module sterna_csc_tb;
   bit test_enable_before = 1'b0;
   int test_reads_checked = 0;
 
+  // Sample before the first rising edge after a stop too, which follows no
+  // falling edge
   always @(negedge clk) begin : core_sampler
     sample_clk = 1'b0;
-    #(clk_period_ns / 2.0 - SAMPLE_LEAD_NS);
+    #(clk_half_ns - SAMPLE_LEAD_NS);
+    if (clk_stopped) begin
+      wait (!clk_stopped);
+      #(clk_half_ns - SAMPLE_LEAD_NS);
+    end
     sample_clk = 1'b1;
     sample_core();
   end
+
+  // Forget the transfers that a core reset cut off
+  task automatic forget_core_traffic();
+    scoreboard.delete();
+    restart_pairing();
+    core_up_samples = 0;
+    dma_fired = 1'b0;
+    compositor_fired = 1'b0;
+  endtask
 
   task automatic restart_pairing();
     parser_in_patch = 1'b0;
@@ -662,11 +719,7 @@ module sterna_csc_tb;
     // Core reset clears the pipeline and both buffers
     if (!rst_n) begin
       core_reset_acted = 1'b1;
-      scoreboard.delete();
-      restart_pairing();
-      core_up_samples = 0;
-      dma_fired = 1'b0;
-      compositor_fired = 1'b0;
+      forget_core_traffic();
       return;
     end
     core_up_samples++;
@@ -685,7 +738,10 @@ module sterna_csc_tb;
     compositor_fired = request_fire;
     if (patch_fire) take_beat();
     if (request_fire) take_request();
-    if (res_valid !== 1'b0) take_result();
+    if (no_results && res_valid !== 1'b0)
+      fail($sformatf("res_valid %b at edge %0d, %0d edges after rst_n in scan mode, which returns no result", res_valid,
+                     edge_index, edge_index - no_results_from));
+    else if (res_valid !== 1'b0) take_result();
     sample_test_port();
   endtask
 
@@ -817,7 +873,11 @@ module sterna_csc_tb;
 
   always @(negedge pclk) begin : apb_sampler
     apb_sample_clk = 1'b0;
-    #(PCLK_NS / 2.0 - SAMPLE_LEAD_NS);
+    #(pclk_half_ns - SAMPLE_LEAD_NS);
+    if (pclk_stopped) begin
+      wait (!pclk_stopped);
+      #((clock_mode == CLOCKS_TESTER ? pclk_half_ns : pclk_phase_ns) - SAMPLE_LEAD_NS);
+    end
     apb_sample_clk = 1'b1;
     if (apb_armed && !presetn) apb_reset_acted = 1'b1;
     if (presetn) apb_up_samples++;
@@ -830,9 +890,11 @@ module sterna_csc_tb;
   wire patch_fire = patch_valid && patch_ready;
   wire request_fire = req_valid && req_ready;
 
-  // Nothing is taken in reset or at the two edges after its release
+  // Nothing is taken in reset or at the two edges after its release. In
+  // scan mode the synchronizer is bypassed, so only the reset itself holds.
   assert property (@(posedge sample_clk) disable iff (!core_armed)
-                   !rst_n || !$past(rst_n, 1) || !$past(rst_n, 2) |-> patch_ready === 1'b0 && req_ready === 1'b0)
+                   !rst_n || !scan_mode && (!$past(rst_n, 1) || !$past(rst_n, 2))
+                   |-> patch_ready === 1'b0 && req_ready === 1'b0)
     else fail($sformatf("patch_ready %0d, req_ready %0d at edge %0d, during rst_n or before its synchronizer released the core",
                         patch_ready, req_ready, edge_index));
 
@@ -1606,6 +1668,73 @@ module sterna_csc_tb;
     wait_traffic(3000, "tile with the new geometry");
     note($sformatf("tile group %0d done with the new geometry", group));
     check_counters("after the new geometry");
+    scan_mode_reset();
+  endtask
+
+  // rst_n pulsed in scan mode with both clocks stopped, while a tile runs.
+  // The samplers see no edge during the pulse, so the bench forgets the
+  // requests in flight itself. The DMA and the compositor offer nothing while
+  // scan_mode is high.
+  task automatic scan_mode_reset();
+    localparam int TESTER_EDGES = 40;
+    logic [31:0] status;
+    int group;
+    note("phase: tile in flight, clocks stopped, rst_n pulsed in scan mode");
+    queue_patch(pair_tile);
+    group = queue_pair_tile(1'b1, 1'b0, TILE_PIXELS);
+    wait_accepted(requests_accepted + 300, 3000, "tile before the stop");
+    at_clk_drive();
+    stop_clocks();
+    note($sformatf("clocks stopped after %0d requests of tile group %0d, %0d results in flight", tile_position, group,
+                   scoreboard.size()));
+    clear_traffic();
+    patch_valid = 1'b0;
+    req_valid = 1'b0;
+    forget_core_traffic();
+
+    // Pulse rst_n in scan mode, scan_en low
+    #(DRIVE_NS);
+    scan_mode = 1'b1;
+    #(DRIVE_NS);
+    core_reset_pulse();
+    #(DRIVE_NS);
+
+    // Run the tester clock with nothing offered, so any result is stale.
+    // The stop lets the last cycle end, which adds one edge.
+    note($sformatf("rst_n pulsed, one %0.0f ns clock on both ports, scan_mode high", TESTER_NS));
+    start_clocks(CLOCKS_TESTER);
+    no_results = 1'b1;
+    no_results_from = edge_index;
+    clk_cycles(TESTER_EDGES - 1);
+    stop_clocks();
+    no_results = 1'b0;
+    note($sformatf("%0d edges in scan mode, clocks stopped again", edge_index - no_results_from));
+    #(DRIVE_NS);
+    scan_mode = 1'b0;
+    #(DRIVE_NS);
+    start_clocks(CLOCKS_FUNCTIONAL);
+
+    // rst_n alone at its specified length brings back the geometry
+    note("phase: functional clocks again, rst_n alone");
+    clk_cycles(8);
+    at_clk_drive();
+    core_reset_pulse();
+    wait_apply_done(600, 1'b1, "resend after rst_n");
+    read_status(status);
+    if (status !== 32'h6) fail($sformatf("STATUS reads %08h after the resend, 00000006 expected", status));
+
+    // Clear the totals before the next read. The reset in scan mode reached
+    // the APB side for one pclk cycle, shorter than the path of the cleared
+    // counts, so the totals are not defined after it.
+    note("phase: presetn alone, then a patch and a tile");
+    at_pclk_drive();
+    apb_reset_pulse();
+    check_counters("first read after presetn", 1'b1);
+    queue_patch(pair_tile);
+    group = queue_pair_tile(1'b1, 1'b0, TILE_PIXELS);
+    wait_traffic(3000, "tile after scan mode");
+    note($sformatf("tile group %0d done after scan mode", group));
+    check_counters("after scan mode");
   endtask
 
   // presetn alone while tiles run, then swept over the apply handshake
@@ -2186,7 +2315,7 @@ module sterna_csc_tb;
     choose_pclk_phase();
     note($sformatf("run %s, seed %0d, clk %0.3f ns, pclk %0.1f ns at phase %0.2f ns", test_name, seed,
                    clk_period_ns, PCLK_NS, pclk_phase_ns));
-    clocks_running = 1'b1;
+    clock_mode = CLOCKS_FUNCTIONAL;
 
     fork
       begin
