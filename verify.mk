@@ -169,6 +169,85 @@ skew-sim-fault:
 	  echo "skew fault: FAIL, the runs passed without the extra count stages"; exit 1; fi
 	@grep -c "FAILED" $(SKEW_DIR)/fault.log | sed 's/^/skew fault: PASS, runs that caught the missing stages: /'
 
+# Mutant 7 against the reset rule
+# Two copies of the top, the original and the mutant, take the same inputs
+# and the same macro read data. The SBY file names build/proof, so the
+# folder is fixed.
+YOSYS ?= yosys
+SBY ?= sby
+PROOF_DIR := build/proof
+PROOF_MUTANT_RTL := $(patsubst rtl/%,$(PROOF_DIR)/mutant/rtl/%,$(MAINLINE_RTL_FILES))
+PROOF_RELAX := --relax u_coord.index_valid=index_valid_free --relax u_core_regs.u_gate_active.u_cell.enable=gate_active_free
+PROOF_TIMEOUT := 1500
+PROOF_CUTS := cut_one cut_zero bypass_one bypass_zero scan_free
+
+# Run one task of the SBY file and print its status, exit code and seconds
+define proof_task
+timeout $(PROOF_TIMEOUT) $(SBY) -f -d $(PROOF_DIR)/$(1) tests/proof/mutant7.sby $(1) > $(PROOF_DIR)/$(1).log 2>&1; \
+  cat $(PROOF_DIR)/$(1)/status 2>/dev/null || echo "ERROR none"
+endef
+
+.PHONY: mutant7-proof mutant7-proof-model mutant7-proof-cut
+mutant7-proof-model:
+	@rm -rf $(PROOF_DIR)
+	@mkdir -p $(PROOF_DIR)/mutant/rtl
+	@cp $(MAINLINE_RTL_FILES) $(PROOF_DIR)/mutant/rtl/
+	@sed -i -f tests/proof/mutant7.sed $(PROOF_DIR)/mutant/rtl/csc_coord.sv
+	@changed=$$(for file in $(MAINLINE_RTL_FILES); do diff $$file $(PROOF_DIR)/mutant/$$file; done); \
+	  removed=$$(echo "$$changed" | grep -c "^< *index_valid <= "); \
+	  added=$$(echo "$$changed" | grep -c "^>"); \
+	  if [ $$removed -ne 2 ] || [ $$added -ne 4 ] || [ $$(echo "$$changed" | grep -c "^[<>]") -ne 6 ]; then \
+	    echo "mutant 7 proof: the sed script no longer applies ($$removed of 2 lines removed, $$added of 4 added)"; exit 1; fi; \
+	  echo "mutant 7 proof: mutant copied, index_valid of csc_coord without its reset"
+	@PROOF_DIR=$(PROOF_DIR) ORIGINAL_RTL="$(MAINLINE_RTL_FILES)" MUTANT_RTL="$(PROOF_MUTANT_RTL)" \
+	  $(YOSYS) -q -l $(PROOF_DIR)/pair.log -c tests/proof/pair.tcl
+	@$(PYTHON) tests/proof/pair_top.py --pair $(PROOF_DIR)/pair.json --interface $(PROOF_DIR)/interface.json \
+	  $(PROOF_RELAX) --out $(PROOF_DIR)/mutant7_proof.sv
+	@$(PYTHON) tests/proof/pair_top.py --pair $(PROOF_DIR)/pair.json --interface $(PROOF_DIR)/interface.json \
+	  $(PROOF_RELAX) --own-state --start-free u_coord.index_valid --out $(PROOF_DIR)/mutant7_miter.sv
+
+# Prove the claim, show a request after a reset under its rules, then cut the rule
+# An undecided proof, an error or a time-out fails like a counterexample.
+mutant7-proof: mutant7-proof-model
+	@echo "mutant 7 proof: proving with z3 and with yices, rst_n low for two clk edges, scan_mode 0"
+	@for task in proof proof_yices; do \
+	  result=$$($(call proof_task,$$task)); set -- $$result; \
+	  log=$(PROOF_DIR)/$$task.log; \
+	  solver=$$(sed -n 's/.*engine_0 (smtbmc \([a-z0-9]*\)).*/\1/p' $$log | head -1); \
+	  if [ "$$1" != PASS ] || ! grep -q "successful proof by k-induction" $$log; then \
+	    failed=$$(grep -m 1 "failed assertion" $$log | sed 's/.*failed assertion //'); \
+	    echo "mutant 7 proof: FAIL, $$task $$1 after $${3:-?} s $${failed:+at $$failed}, see $$log"; exit 1; fi; \
+	  echo "mutant 7 proof: $$task: proved by induction with $$solver in $$3 s"; \
+	done
+	@echo "mutant 7 proof: looking for a request taken after a reset under the same rules"
+	@result=$$($(call proof_task,witness)); set -- $$result; \
+	  step=$$(grep -m 1 "Reached cover statement in step" $(PROOF_DIR)/witness.log | sed 's/.*in step \([0-9]*\).*/\1/'); \
+	  if [ "$$1" != PASS ] || [ -z "$$step" ]; then \
+	    echo "mutant 7 proof: FAIL, no witness ($$1 after $${3:-?} s), see $(PROOF_DIR)/witness.log"; exit 1; fi; \
+	  echo "mutant 7 proof: witness reached at step $$step in $$3 s, $(PROOF_DIR)/witness/engine_0/trace0.vcd"
+	@$(MAKE) --no-print-directory mutant7-proof-cut PROOF_MODEL_READY=1
+
+# Each cut of the rule either proves or gives a trace in which an output
+# or a macro pin differs. bypass_zero must give one.
+mutant7-proof-cut: $(if $(PROOF_MODEL_READY),,mutant7-proof-model)
+	@failed=0; for task in $(PROOF_CUTS); do \
+	  result=$$($(call proof_task,$$task)); set -- $$result; \
+	  log=$(PROOF_DIR)/$$task.log; \
+	  claim=$$(grep -m 1 "failed assertion mutant7_proof.claim_" $$log | sed 's/.*failed assertion mutant7_proof\.claim_\([^ ]*\) .* step \([0-9]*\).*/\1 at step \2/'); \
+	  if [ "$$1" = PASS ] && grep -q "successful proof by k-induction" $$log; then \
+	    outcome=proved; echo "mutant 7 cut: $$task proved, no counterexample, $$3 s"; \
+	  elif [ "$$1" = FAIL ] && [ -n "$$claim" ]; then \
+	    outcome=counterexample; echo "mutant 7 cut: $$task gave a counterexample, $$claim differs, $$3 s, $(PROOF_DIR)/$$task/engine_0/trace.vcd"; \
+	  elif [ "$$1" = PASS ]; then \
+	    outcome=bounded; echo "mutant 7 cut: $$task found no counterexample within its depth, $$3 s"; \
+	  else \
+	    outcome=undecided; echo "mutant 7 cut: $$task FAILED, $$1 and neither proof nor counterexample, see $$log"; failed=$$((failed + 1)); fi; \
+	  if [ $$task = bypass_zero ] && [ $$outcome != counterexample ]; then \
+	    echo "mutant 7 cut: FAIL, no counterexample with the synchronizer bypassed and no edge in reset"; failed=$$((failed + 1)); fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "mutant 7 cut: FAIL, $$failed runs"; exit 1; fi; \
+	echo "mutant 7 cut: PASS, every cut decided and the bypassed synchronizer shows the mutant"
+
 # Macro activity against the specification
 # The checker binds itself to the SRAM wrappers and the top level, so the
 # bench runs unchanged and never names it.

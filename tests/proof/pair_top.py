@@ -1,0 +1,200 @@
+#!/usr/bin/env python3
+# Top of the mutant 7 proof
+
+import argparse
+import json
+import re
+import sys
+
+STATE_CELLS = {"$dff", "$adff", "$aldff", "$dffe", "$adffe", "$aldffe", "$sdff", "$sdffe", "$sdffce",
+               "$dffsr", "$dffsre", "$dlatch", "$adlatch", "$dlatchsr", "$ff"}
+MACRO_PORT = re.compile(r"^u_sram_\d+\.u_macro\.A_[A-Z_]+$")
+MACRO_OUTPUT = "A_DOUT"
+STATE_INPUT = ".i"
+
+
+def escaped(name):
+    return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", name) else "\\" + name + " "
+
+
+def label(prefix, name):
+    return prefix + "_" + re.sub(r"[^A-Za-z0-9_]", "_", name)
+
+
+def width_of(port):
+    return len(port["bits"])
+
+
+def declaration(direction, name, width):
+    packed = f"[{width - 1}:0] " if width > 1 else ""
+    return f"  {direction} logic {packed}{escaped(name)}"
+
+
+def state_bits(module):
+    bits = set()
+    for cell in module["cells"].values():
+        if cell["type"] in STATE_CELLS:
+            bits.update(bit for bit in cell["connections"]["Q"] if isinstance(bit, int))
+    return bits
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--pair", required=True)
+    parser.add_argument("--interface", required=True)
+    parser.add_argument("--relax", action="append", default=[], metavar="REGISTER=CONDITION")
+    parser.add_argument("--own-state", action="store_true")
+    parser.add_argument("--start-free", action="append", default=[], metavar="REGISTER")
+    parser.add_argument("--out", required=True)
+    options = parser.parse_args()
+
+    pair = json.load(open(options.pair))["modules"]
+    interface = json.load(open(options.interface))["modules"]["sterna_csc"]["ports"]
+    original = pair["proof_original"]
+    mutant = pair["proof_mutant"]
+
+    # Check that the copies have the same ports, besides the mutant's state inputs
+    ports = original["ports"]
+    for name, port in ports.items():
+        other = mutant["ports"].get(name)
+        if other is None or other["direction"] != port["direction"] or width_of(other) != width_of(port):
+            sys.exit(f"pair top: port {name} differs between the copies")
+    state_inputs = [name for name in mutant["ports"] if name not in ports]
+    for name in state_inputs:
+        base = name[:-len(STATE_INPUT)]
+        if not name.endswith(STATE_INPUT) or base not in ports or ports[base]["direction"] != "output" \
+                or width_of(mutant["ports"][name]) != width_of(ports[base]):
+            sys.exit(f"pair top: the mutant copy has a port {name} that is not the input of a flop or latch")
+
+    # Sort the ports into shared inputs, compared outputs and state
+    shared = [name for name, port in ports.items() if port["direction"] == "input"]
+    compared = [name for name in ports if name in interface and ports[name]["direction"] == "output"]
+    compared += [name for name in ports if MACRO_PORT.match(name) and not name.endswith(MACRO_OUTPUT)]
+    state = [name for name in ports
+             if ports[name]["direction"] == "output" and name not in compared and name != "core_rst_n"]
+    for name in shared:
+        if name not in interface and not (MACRO_PORT.match(name) and name.endswith(MACRO_OUTPUT)):
+            sys.exit(f"pair top: input {name} is neither a port of the block nor macro read data")
+    if "core_rst_n" not in ports:
+        sys.exit("pair top: core_rst_n is not exposed")
+
+    # Check that every flop and latch of each copy is exposed
+    for copy, module in (("original", original), ("mutant", mutant)):
+        exposed = set()
+        for name in state + compared:
+            exposed.update(bit for bit in module["ports"][name]["bits"] if isinstance(bit, int))
+        missing = state_bits(module) - exposed
+        if missing:
+            sys.exit(f"pair top: {len(missing)} state bits of the {copy} copy are not exposed")
+
+    relaxed = {}
+    for item in options.relax:
+        register, condition = item.split("=")
+        if register not in state:
+            sys.exit(f"pair top: {register} is not a register of the copies")
+        relaxed[register] = condition
+    for name in state:
+        if name + STATE_INPUT not in state_inputs:
+            sys.exit(f"pair top: the mutant copy reads {name} without an input of its own")
+    for name in options.start_free:
+        if name not in state:
+            sys.exit(f"pair top: {name} is not a register of the copies")
+    conditions = sorted(set(relaxed.values()))
+    labels = [label("claim", name) for name in compared] + [label("pair", name) for name in state]
+    if len(set(labels)) != len(labels):
+        sys.exit("pair top: two ports give the same assertion label")
+
+    reading = "its own state" if options.own_state else "the original's state outside the relaxed pairs"
+    print(f"pair top: {len(shared)} shared inputs, {len(compared)} compared outputs, "
+          f"{len(state)} state pairs ({len(relaxed)} relaxed), the mutant reading {reading}")
+
+    lines = ["// Original and mutant side by side, generated by tests/proof/pair_top.py", ""]
+    lines.append("module mutant7_proof #(")
+    lines.append("  parameter int RESET_EDGES = 2,")
+    lines.append("  parameter int SCAN_MODE = 0,")
+    lines.append("  parameter bit CHECK_STATE = 1,")
+    lines.append("  parameter bit ZERO_START = 0")
+    lines.append(") (")
+    lines.append(",\n".join(declaration("input", name, width_of(ports[name])) for name in shared))
+    lines.append(");")
+    lines.append("")
+
+    # Declare the outputs of both copies
+    for copy in ("original", "mutant"):
+        for name in compared + state + ["core_rst_n"]:
+            lines.append(f"  logic {f'[{width_of(ports[name]) - 1}:0] ' if width_of(ports[name]) > 1 else ''}"
+                         f"{escaped(copy + '.' + name)};")
+    lines.append("  logic first_step;")
+    for condition in conditions:
+        lines.append(f"  logic {condition};")
+    lines.append("")
+
+    # Instantiate the copies on shared inputs
+    # The mutant reads the original's flops and latches wherever their pair is
+    # asserted equal, so that the solver sees one datapath. Up to the first step
+    # at which a pair differs this changes nothing, and that pair still fails.
+    for copy in ("original", "mutant"):
+        connections = [f"    .{escaped(name)}({escaped(name)})" for name in shared]
+        connections += [f"    .{escaped(name)}({escaped(copy + '.' + name)})"
+                        for name in compared + state + ["core_rst_n"]]
+        if copy == "mutant":
+            for name in state_inputs:
+                base = name[:-len(STATE_INPUT)]
+                source = "mutant." + base if base in relaxed or options.own_state else "original." + base
+                connections.append(f"    .{escaped(name)}({escaped(source)})")
+        lines.append(f"  proof_{copy} u_{copy} (")
+        lines.append(",\n".join(connections))
+        lines.append("  );")
+        lines.append("")
+
+    # Apply the rules of use
+    rule_ports = ["clk", "rst_n", "scan_mode", "scan_en", "req_valid", "req_ready"]
+    lines.append("  mutant7_rules #(")
+    lines.append("    .RESET_EDGES (RESET_EDGES),")
+    lines.append("    .SCAN_MODE   (SCAN_MODE)")
+    lines.append("  ) u_rules (")
+    connections = [f"    .{name}({escaped('original.' + name) if name == 'req_ready' else name})"
+                   for name in rule_ports]
+    connections.append(f"    .core_rst_n({escaped('original.core_rst_n')})")
+    connections.append("    .first_step(first_step)")
+    connections += [f"    .{condition}({condition})" for condition in conditions]
+    lines.append(",\n".join(connections))
+    lines.append("  );")
+    lines.append("")
+
+    # Compare every output and macro pin
+    lines.append("  always @* begin")
+    for name in compared:
+        lines.append(f"    {label('claim', name)}: assert ({escaped('original.' + name)} == {escaped('mutant.' + name)});")
+    lines.append("  end")
+    lines.append("")
+
+    # Relate the state pairs, taken as given at the first step
+    def relation(name):
+        equal = f"{escaped('original.' + name)} == {escaped('mutant.' + name)}"
+        return f"{relaxed[name]} || {equal}" if name in relaxed else equal
+
+    lines.append("  always @* begin")
+    lines.append("    if (first_step) begin")
+    for name in state:
+        lines.append(f"      assume ({relation(name)});")
+    lines.append("      if (ZERO_START) begin")
+    for name in state:
+        if name not in options.start_free:
+            lines.append(f"        assume ({escaped('original.' + name)} == '0);")
+    lines.append("      end")
+    lines.append("    end else if (CHECK_STATE) begin")
+    for name in state:
+        lines.append(f"      {label('pair', name)}: assert ({relation(name)});")
+    lines.append("    end")
+    lines.append("  end")
+    lines.append("")
+    lines.append("endmodule")
+
+    with open(options.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"pair top: wrote {options.out}")
+
+
+if __name__ == "__main__":
+    main()
