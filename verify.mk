@@ -64,21 +64,21 @@ eco-ready-paths:
 # and the compact derivative, each with its own checks, even after one fails
 .PHONY: signoff-133 signoff-f150 signoff-compact
 signoff-133: eco
-	@GRADE=133 scripts/ci_steps.sh eco-signoff-full eco-own-checks eco-density eco-ready-paths
+	@GRADE=133 scripts/ci_steps.sh eco-signoff-full eco-own-checks eco-density eco-ready-paths eco-gate-bench
 
 signoff-f150:
 	@$(MAKE) --no-print-directory GRADE=f150 gds views
 	@GRADE=f150 scripts/ci_steps.sh signoff-full own-checks density spare-reach power-groups sram-paths \
-	  check-ready-paths check-ready-paths-fault
+	  check-ready-paths check-ready-paths-fault gate-bench
 
 signoff-compact:
 	@$(MAKE) --no-print-directory GRADE=compact gds views
 	@GRADE=compact scripts/ci_steps.sh signoff-full own-checks density spare-reach power-groups sram-paths \
-	  check-ready-paths check-ready-paths-fault
+	  check-ready-paths check-ready-paths-fault gate-bench
 
-# Sign off every released layout, then run the TILE_COUNT wrap bench
+# Sign off every released layout, then run the TILE_COUNT wrap bench and the mutant 7 proof
 signoff:
-	@scripts/ci_steps.sh signoff-133 signoff-f150 signoff-compact tile-count-sim
+	@scripts/ci_steps.sh signoff-133 signoff-f150 signoff-compact tile-count-sim mutant7-proof
 
 # Continuous integration
 ci:
@@ -228,7 +228,8 @@ mutant7-proof: mutant7-proof-model
 	@$(MAKE) --no-print-directory mutant7-proof-cut PROOF_MODEL_READY=1
 
 # Each cut of the rule either proves or gives a trace in which an output
-# or a macro pin differs. bypass_zero must give one.
+# or a macro pin differs. bypass_zero and scan_free must give one, and a
+# trace search that ends without one fails, since it decides nothing.
 mutant7-proof-cut: $(if $(PROOF_MODEL_READY),,mutant7-proof-model)
 	@failed=0; for task in $(PROOF_CUTS); do \
 	  result=$$($(call proof_task,$$task)); set -- $$result; \
@@ -239,11 +240,14 @@ mutant7-proof-cut: $(if $(PROOF_MODEL_READY),,mutant7-proof-model)
 	  elif [ "$$1" = FAIL ] && [ -n "$$claim" ]; then \
 	    outcome=counterexample; echo "mutant 7 cut: $$task gave a counterexample, $$claim differs, $$3 s, $(PROOF_DIR)/$$task/engine_0/trace.vcd"; \
 	  elif [ "$$1" = PASS ]; then \
-	    outcome=bounded; echo "mutant 7 cut: $$task found no counterexample within its depth, $$3 s"; \
+	    outcome=bounded; echo "mutant 7 cut: $$task FAILED, no counterexample within its depth, which decides nothing, $$3 s"; \
+	    failed=$$((failed + 1)); \
 	  else \
 	    outcome=undecided; echo "mutant 7 cut: $$task FAILED, $$1 and neither proof nor counterexample, see $$log"; failed=$$((failed + 1)); fi; \
 	  if [ $$task = bypass_zero ] && [ $$outcome != counterexample ]; then \
 	    echo "mutant 7 cut: FAIL, no counterexample with the synchronizer bypassed and no edge in reset"; failed=$$((failed + 1)); fi; \
+	  if [ $$task = scan_free ] && [ $$outcome != counterexample ]; then \
+	    echo "mutant 7 cut: FAIL, no counterexample with scan_mode free"; failed=$$((failed + 1)); fi; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "mutant 7 cut: FAIL, $$failed runs"; exit 1; fi; \
 	echo "mutant 7 cut: PASS, every cut decided and the bypassed synchronizer shows the mutant"
@@ -394,3 +398,30 @@ mbist-read-fault:
 	    echo "mbist read fault: FAIL, the first failure is not the first checked test read: $$first"; exit 1; fi; \
 	  echo "mbist read fault: PASS, caught: $${first#BENCH FAIL }"; \
 	  echo "mbist read fault: the run ends with: $$(tail -1 $$log)"
+
+# The twelve runs four-state on a layout's final netlist, with the kit's cell models
+# Sign-off runs them two-state, so this is the run in which an unknown output
+# of the netlist fails.
+GATE_BENCH_RUNS := $(ACTIVITY_RUNS)
+GATE_BENCH_NETLIST ?= $(FLOW_DIR)/views/$(DESIGN).v
+GATE_BENCH_DIR = $(CHECK_DIR)/gate_bench
+GATE_BENCH_TIMEOUT := 900
+
+.PHONY: gate-bench eco-gate-bench
+gate-bench:
+	@test -f $(GATE_BENCH_NETLIST) || { echo "gate bench: FAIL, no netlist $(GATE_BENCH_NETLIST)"; exit 1; }
+	@mkdir -p $(GATE_BENCH_DIR)
+	@echo "gate bench: $(GATE_BENCH_NETLIST) at $(GRADE_PERIOD_NS) ns, four-state from X"
+	@failed=0; for run in $(GATE_BENCH_RUNS); do \
+	  plusargs="+test=$$(echo $$run | sed 's/+/ +/')"; \
+	  log=$(GATE_BENCH_DIR)/$$run.log; \
+	  if timeout $(GATE_BENCH_TIMEOUT) $(call run_gate_bench,$(SIM_KIT_MODELS) $(GATE_BENCH_NETLIST) tb/sterna_csc_tb.sv,1,$$plusargs +period_ns=$(GRADE_PERIOD_NS)) \
+	    > $$log 2>&1 && tail -1 $$log | grep -q "^BENCH PASS" && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "gate bench: $$run passed"; \
+	  else echo "gate bench: $$run FAILED, $$(grep -m 1 "BENCH FAIL" $$log || echo "no BENCH line"), see $$log"; failed=$$((failed + 1)); fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "gate bench: FAIL, $$failed runs failed"; exit 1; fi; \
+	echo "gate bench: PASS, $(words $(GATE_BENCH_RUNS)) runs"
+
+eco-gate-bench:
+	@$(MAKE) --no-print-directory gate-bench $(ECO_CHECK_SETTINGS)
