@@ -255,6 +255,14 @@ has applied them since the last ``presetn`` and has not written a shadow
 register since. After both resets, the core waits for software's first
 apply.
 
+In scan mode both reset synchronizers are bypassed (see the specification,
+Resets), and the tester changes the resets only while the clocks are
+stopped. ``rst_n`` then clears the pipeline and both buffers at once, so
+that, as in functional use, no result is returned for a request taken
+before it. The event totals are not defined after such a reset, because the
+APB side sees it for a shorter time than the cleared counts take to reach
+it, so ``presetn`` must follow before they are read.
+
 Requests that meet
 ------------------
 
