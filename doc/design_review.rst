@@ -1016,3 +1016,204 @@ and macro where release 1.5 had it, and the final DEFs of releases 1.3 and
      - The rows and run records were written; the claim names Metal2 and
        Metal3.
      - documents
+
+Release 1.6 review
+------------------
+
+Release 1.6 was read after its release, with its records, the lock files,
+the README and the integration notes, and without a flow run. Its layouts
+stand. The bench that signs them off had gaps that its guide listed since
+release 1.3, and these findings are answered in release 1.7 in the bench and
+the project's own checks, with no change of RTL, constraint, flow setting or
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 90
+     - A test read that returns an unknown word passes: the bench compared
+       mbist_dout with ``!=``, and a copy of the RTL whose registered
+       mbist_en stays 0 passed the mbist run in the four-state simulator
+       with 6,379 test reads checked.
+     - serious
+     - Every compare of an output is four-state, each listed in the bench
+       guide's compare audit, and a run fails on any unknown output once
+       its side's reset has acted. The copy fails at test read 1 in both
+       simulators.
+     - mbist; ``make mbist-read-fault`` (CI); the ``[[fault]]``
+       ``mbist_en_stuck`` of each configuration (runs 38 and 39)
+   * - 91
+     - Mutant 7, ``u_coord.index_valid`` without its reset, survived every
+       run on an argument that the reset rule hides it.
+     - serious
+     - In scan mode the reset synchronizer is bypassed and the tester may
+       change ``rst_n`` with the clocks stopped, so the core_reset run now
+       pulses ``rst_n`` that way with a tile in flight and lets one tester
+       clock run 40 edges, with no result allowed. The mutant returns a
+       result at the 18th edge. All 30 mutants of the draw are caught.
+     - core_reset; the ``[[fault]]`` ``index_valid_no_reset``; sign-off
+       ``mutants`` (runs 38 and 39)
+   * - 92
+     - TILE_COUNT's wrap past 65,535 had never run.
+     - minor
+     - A bench of its own runs 65,537 tiles through the ports and reads
+       65,535, 0 and 1. It takes about 6.5 minutes, so ``make signoff``
+       runs it. A total that saturates fails it at the wrap read.
+     - ``make tile-count-sim``, ``make tile-count-sim-fault``; the
+       ``[[fault]]`` ``tile_count_saturates`` of the compact derivative's
+       release run (run 39)
+   * - 93
+     - No fault in ERROR_COUNT's saturation was shown to be caught by what
+       signs the block off.
+     - serious
+     - A ``[[fault]]`` that takes the saturation out, in every
+       configuration built from ``rtl/``: the framing run reads 1 past the
+       limit where 0xFFFF is expected.
+     - framing; the ``[[fault]]`` ``error_count_wraps`` (runs 38 and 39)
+   * - 94
+     - The bench guide listed what it did not cover without a reason for
+       each, among them that the ready outputs do not depend on the valid
+       of the same cycle.
+     - minor
+     - Each item is either covered or kept with the reason that no allowed
+       stimulus reaches it. ``make check-ready-paths`` traces each released
+       netlist and its timing models, must find the known path from
+       mbist_en, and fails on a copy with req_valid ANDed into req_ready.
+       The window in which the bench lets an event be lost before ``rst_n``
+       is the interface's 80 ns, not eight pclk cycles.
+     - ``make check-ready-paths``, ``make check-ready-paths-fault`` (run
+       38); both_resets
+
+Release 1.7 plan review
+-----------------------
+
+The plan for the bench's gaps, in the bench guide, was read before the bench
+was changed, against the commonest faults of such work: a check loosened
+elsewhere or a compare that fails on unknown values before the reset has
+acted, a proof whose assumptions no trace satisfies, a fault that passes
+because its build breaks, and a run that overruns its share of the 40 s at
+gate level. These findings were made, and the changed bench was read again
+before the sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 95
+     - Any change of the bench stops ``make GRADE=133 base-sources``: the
+       ECO's source patch no longer reverses onto release 1.2's bench, and
+       the ECO build stops with it.
+     - serious
+     - ``make base-bench-patch`` writes the bench's part of the patch again
+       from release 1.2's commit, so the base keeps that bench byte for
+       byte.
+     - ``make GRADE=133 base-sources``; ``make signoff-133`` (run 38)
+   * - 96
+     - The plan held that no allowed run shows mutant 7, but the interface
+       lets the tester pulse ``rst_n`` in scan mode with the clocks stopped,
+       and the synchronizer is bypassed there.
+     - serious
+     - Answered by that run (row 91).
+     - core_reset
+   * - 97
+     - A proof under the functional rules would not fail with the reset rule
+       cut to one edge, since the synchronizer gives two edges whatever the
+       pulse, so the planned sensitivity test could not fail.
+     - serious
+     - The run of row 91 answers mutant 7. The proof for functional use
+       was kept beside it: the cuts to one edge and to no edge prove, and
+       the cut with no edge and the synchronizer bypassed gives the
+       counterexample, which the target requires, as it requires a
+       witness of a reset followed by a request.
+     - ``make mutant7-proof``
+   * - 98
+     - Delaying every judgement until a reset has acted would drop the
+       existing checks during reset (readies, res_valid and apb_ready low).
+     - serious
+     - Only the new check for unknown outputs waits for the reset. Every
+       other check keeps its start.
+     - every run; the compare audit
+   * - 99
+     - The check for unknown outputs would fail on the scan outputs of a
+       netlist, whose chains end on flops without reset, in scan mode.
+     - minor
+     - scan_out is judged while scan_mode is low only. The twelve runs
+       passed four-state on the compact derivative's final netlist.
+     - the gate-level four-state runs of the bench
+   * - 100
+     - The TILE_COUNT bench was planned for CI, but 67 million cycles take
+       minutes, and a fault that runs it twice in every configuration
+       would add about 40 minutes to ``make signoff``.
+     - minor
+     - The bench runs in ``make signoff``, and its fault in the compact
+       derivative's release runs only, since all three configurations read
+       the same ``rtl/``.
+     - run 39
+   * - 101
+     - The ready-path check could pass with a blind trace.
+     - minor
+     - It must find the known combinational path from mbist_en to both
+       readies, and was seen to fail on copies with that path cut.
+     - ``make check-ready-paths``
+   * - 102
+     - Fault entries named only the bench, so a failure in any run would
+       count as the catch.
+     - minor
+     - Each names its run (``bench:run/test=mbist``, ``test=framing``,
+       ``test=core_reset,seed=5``).
+     - sign-off ``faults``
+   * - 103
+     - The changed bench was read before the sign-off runs. The core_reset
+       run's scan-mode phase expects no result after ``rst_n``, but the
+       interface description stated that outcome only for a reset held
+       with both clocks running.
+     - serious
+     - The interface description now states what ``rst_n`` does in scan
+       mode: it clears the pipeline and both buffers at once, so no result
+       is returned for an earlier request, and the event totals are not
+       defined until ``presetn``. The specification's asynchronous reset
+       of the whole color path gives that outcome, and the RTL was not
+       changed.
+     - core_reset; interface description, Each reset alone
+   * - 104
+     - A cut of the mutant 7 proof whose trace search ended without a
+       counterexample passed as "bounded", so the counterexample with
+       scan_mode free was not enforced.
+     - minor
+     - Such a search now fails, and scan_free must give a counterexample
+       as bypass_zero must. Seen to fail with the search cut to four steps.
+     - ``make mutant7-proof-cut``
+   * - 105
+     - The check for unknown outputs never ran four-state on a netlist in
+       any make target, since sign-off's gate-level runs are two-state.
+     - minor
+     - ``make gate-bench`` runs the twelve runs four-state from X on each
+       released layout's final netlist, in ``make signoff``. It passed on
+       all three (about 20 s each) and failed on a copy whose res_valid
+       buffer had no input.
+     - ``make gate-bench``, ``make eco-gate-bench``
+   * - 106
+     - ``make mutant7-proof`` ran from no other target.
+     - minor
+     - ``make signoff`` runs it last.
+     - ``make signoff``
+   * - 107
+     - The TILE_COUNT fault is tried only by release runs, which no make
+       target starts, and ``make tile-count-sim-fault`` runs from no other
+       target.
+     - minor
+     - Kept so: each takes about 13 minutes, and the release runs are made
+       by hand for each release, as run 39 was. The bench itself runs in
+       ``make signoff``.
+     - run 39

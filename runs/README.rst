@@ -186,4 +186,6 @@ the compact derivative of release 1.6, built with both, in
 ``build/compact/flow/final``, and its figures replace run 29's in
 ``signoff.csv`` under ``sterna_csc_compact``. Run 36 released it, and run
 37 rebuilt all three released layouts from a clean clone beside the locked
-limits.
+limits. Run 38 rebuilt them again from a clean clone and signed each off
+with the bench of release 1.7, and run 39 released each with it; neither
+changed a layout or a figure of ``signoff.csv``.

@@ -28,6 +28,107 @@ centre column is 368 um wide instead of 534 um and thinned beside the
 back-to-back macros, where the buses between the upper and lower channels
 pass, and the north band is 379 um high instead of 511 um.
 
+## Release 1.7
+
+Release 1.7 is the bench that signs off every released layout, without the
+gaps that its guide had listed since release 1.3. The RTL, the constraints,
+every flow setting and the layouts of releases 1.3, 1.4 and 1.6 are those
+of release 1.6, and their final DEFs rebuild byte for byte. The bench keeps
+its twelve runs, its FIGURE lines and the stimulus of the power windows.
+The figures of each layout stay those of its release and the runs named
+below; runs 38 and 39 judged the same layouts again with the new bench.
+
+| Layouts | Release | Commit | Runs | Build |
+|---|---|---|---|---|
+| all three below, unchanged | 1.7 | the commit of this README; bench, faults and checks of 5cf4cfa to 2ce8041 | 38 (clean clone, `make signoff`), 39 (release runs) | as for each layout below |
+
+| Gap up to release 1.6 | What the bench and the own checks do now | Shown to fail on |
+|---|---|---|
+| A test read that returns an unknown word passed, since mbist_dout was compared with `!=` | every compare of an output is four-state (the compare audit in `tb/README.rst`), and a run fails on any unknown output once its side's reset has acted | a copy whose registered mbist_en stays 0: test read 1 fails in the four-state simulator (`make mbist-read-fault`, CI) and in sign-off's bench (fault `mbist_en_stuck`) |
+| Mutant 7, `u_coord.index_valid` without its reset, survived | the core_reset run pulses `rst_n` in scan mode with the clocks stopped and a tile in flight, as the tester may, then runs 40 edges of one tester clock with no result allowed | the mutant, whose stale valid returns a result at the 18th edge (fault `index_valid_no_reset`, and the sign-off mutant check) |
+| TILE_COUNT's wrap had never run | `make tile-count-sim` runs 65,537 tiles through the ports and reads 65,535, 0 and 1 (383 s, in `make signoff`) | a tile total that saturates (`make tile-count-sim-fault`, fault `tile_count_saturates` in the compact derivative's release run) |
+| No fault in ERROR_COUNT's saturation was shown caught | the framing run reads the count past 0xFFFF | a count that wraps (fault `error_count_wraps`) |
+| That the readies do not follow the valids of the same cycle was not checked | `make check-ready-paths` traces each released netlist and its eight timing models, and must find the known path from mbist_en | a copy with req_valid ANDed into req_ready (`make check-ready-paths-fault`, in `make signoff`) |
+| An event lost within eight pclk cycles before `rst_n` passed | within the interface's 80 ns only | |
+
+The sign-off mutant check draws the same 30 mutants and 20 in control
+logic in each configuration, since all three read the same `rtl/`:
+
+| Configuration | All mutants, release 1.6 / 1.7 | Control mutants, release 1.6 / 1.7 | Survivors, 1.7 |
+|---|---|---|---|
+| release 1.3's ECO (`sterna_csc_eco`) | 29 / 30 of 30 (run 20) | 18 / 18 of 20 | 98, 105 |
+| 150 MHz grade (`sterna_csc_f150`) | 29 / 30 of 30 (run 25) | 18 / 18 of 20 | 98, 105 |
+| compact derivative (`sterna_csc_compact`) | 29 / 30 of 30 (run 35) | 18 / 18 of 20 | 98, 105 |
+
+Mutants 98 and 105 change only when a macro or its capture register is
+clocked, which no port shows, and the macro activity check fails both
+(`make activity-sim-fault`, CI). Mutant 7 is caught by the core_reset run,
+and `make mutant7-proof` proves that in functional use it changes no output
+and no macro pin; cut to one edge of reset, or to none, the proof still
+holds, and it fails only once the reset synchronizer is bypassed as well.
+
+Each fault is planted by the sign-off command in a copy of the project:
+
+| Fault (`tests/faults`) | Configurations | Caught by | Seen caught in |
+|---|---|---|---|
+| `mbist_en_stuck` | ECO, 150 MHz, compact | `bench:run/test=mbist`, at test read 1 | run 38 (all three), run 39 |
+| `error_count_wraps` | ECO, 150 MHz, compact | `bench:run/test=framing`, ERROR_COUNT reads 1 past 0xFFFF | run 38 (all three), run 39 |
+| `index_valid_no_reset` | ECO, 150 MHz, compact | `bench:run/test=core_reset,seed=5`, a result 18 edges after the reset in scan mode | run 38 (all three), run 39 |
+| `tile_count_saturates` | compact, release runs only | `make tile-count-sim`, TILE_COUNT reads 65535 after 65,536 tiles | run 39 |
+
+- Run 38, `make signoff` in a clean clone beside the locked limits: the
+  layouts built from an empty `build` at commit 89dec84, then the clone
+  brought forward to commit 5cf4cfa (bench, faults and checks only) and
+  `make signoff` run, in 106 minutes. SIGNOFF PASS for release 1.3's ECO
+  layout (32 checks, lock, frozen, faults and record compared), the 150 MHz
+  grade (31 checks) and the compact derivative (31 checks), the own checks,
+  `make density` and `make check-ready-paths` with its fault passing on
+  each, and `make tile-count-sim` passing in 383 s. Every final DEF came out
+  byte for byte that of runs 19, 20, 25 and 35, every GDS equal on every
+  layer, every recorded figure and the power ratios unchanged
+  (`runs/38_bench.rst`).
+- Run 39, `signoff run --release` on each of the three layouts: SIGNOFF
+  PASS as a release for `sterna_csc_eco` (32 checks), `sterna_csc_f150` (31)
+  and `sterna_csc_compact` (31, with the TILE_COUNT fault caught), nothing
+  pending (`runs/38_bench.rst`).
+- `make gate-bench` and `make mutant7-proof`, which `make signoff` runs
+  since commits after run 38's, passed in the working tree on the same
+  layouts: the twelve runs four-state on each final netlist in about 20 s,
+  the proof in 8 minutes.
+- CI (`.ci/run`, empty `HOME`, fresh clone): 17 passed, 0 failed, in 7.1
+  minutes on commit b25a904.
+
+Open in release 1.7:
+
+- The twelve runs take about 5 s on the RTL and 14 s per start on the
+  synthesized netlist, but about 135 s per start on the final netlist of
+  each layout in sign-off's gate-level check (70 s of it in the framing
+  run), over the 40 s that the RTL runs are held to. This was so in
+  release 1.6 too (137 s in run 20), and the bench changes of this release
+  add no measurable time (a side-by-side run of the framing run).
+- After a core reset in scan mode with the clocks stopped, each event
+  total gains (256 - count) mod 256, because with one tester clock the APB
+  side sees the reset for one pclk cycle, shorter than the path of the
+  cleared counts. The specification gives the totals only for a reset held
+  with both clocks running, so the core_reset run gives `presetn` before it
+  reads them again. This is an RTL matter and is left for a later release.
+- The TILE_COUNT bench is two-state in `make tile-count-sim`; its four-state
+  run passed once (604 s) and has no make target.
+- The base of release 1.3 keeps the bench of release 1.2 byte for byte, so
+  the gaps above stay open for `signoff/sterna_csc.toml`, which no
+  released layout signs off with.
+- `make mutant7-proof` covers the RTL in `rtl/`, not the netlists. It
+  takes about eight minutes, so `make signoff` runs it and CI does not.
+- Scan capture is run only for the core reset in scan mode; an SRAM test
+  access near a change of scan_mode, a test read in scan mode, and
+  req_ready at the first edge after mbist_en falls stay unrun, each with the
+  reason in `tb/README.rst`.
+- The register map constants stand in both benches and the reset check
+  (`duplicates` lists them).
+- Everything listed open for release 1.6 below stays open, but the
+  mbist_dout compare, the saturation logic without a fault, TILE_COUNT's
+  wrap and mutant 7, which this release closes.
+
 ## Release 1.6
 
 Release 1.6 is the compact derivative at the kit's density, with room at
@@ -42,7 +143,7 @@ still rebuild byte for byte from this tree.
 
 | Layout | Release | Commit | Runs | Build |
 |---|---|---|---|---|
-| compact, 133 MHz | 1.6 | the commit of this README; layout of 9c1cc9c | 33 (mouth trials), 34 (fill trials), 35 (sign-off), 36 (release), 37 (clean clone) | `make GRADE=compact gds views`, `build/compact` |
+| compact, 133 MHz | 1.6 | 89dec84; layout of 9c1cc9c | 33 (mouth trials), 34 (fill trials), 35 (sign-off), 36 (release), 37 (clean clone) | `make GRADE=compact gds views`, `build/compact` |
 | compact, 133 MHz | 1.5 | 86c142e; layout of e4477dd | 28 to 32 | in a clone at 86c142e: `make GRADE=compact gds views` |
 | 150 MHz | 1.4 | 21c5e53; layout of 465d7ff | 25, 26, 27; rebuilt in 32 and 37 | `make GRADE=f150 gds views`, `build/f150` |
 | 133 MHz | 1.3 | f45c787; base 5e4ca65, ECO 6d314a9 | 19 to 22; rebuilt in 25, 27, 32 and 37 | `make eco`, `build/flow` and `build/eco` |
@@ -315,13 +416,13 @@ rebuilds all three byte for byte.
 | Total power, full load | | 45.5 mW, of it 13.2 mW in the macros, without the fill | 46.4 mW, of it 13.2 mW in the macros, without the fill | 46.0 mW | sign-off `power`, typical corner |
 | Static IR drop per rail | at most 3% | 0.113% (1.36 mV), fed at the TopMetal1 pins | 0.117% | 0.087% | sign-off `ir` |
 | DRC, LVS, antennas | clean | 0 markers, LVS clean, no antenna violation, with the fill in the GDS | the same | 0 markers, LVS clean | sign-off `drc`, `lvs`, `antenna` |
-| Global route overflow | | 471 tracks (478 after repair), all with free tracks, 302 at the lower west mouth | 32 tracks (37 after repair), all with free tracks; the lower west mouth's Metal3 111 of 110 | 446 (415) | flow, global route |
+| Global route overflow | | 32 tracks (37 after repair), all with free tracks; the lower west mouth's Metal3 111 of 110 | 40 (29) | 446 (415) | flow, global route |
 | Fill | the kit's global and window density | every layer within its global and window bars: Metal2 37.5% (lowest window 33.6%), Metal3 38.1% (33.2%) | every layer within its bars | the same | `make density` |
 | Timing models | never optimistic | no port optimistic by more than 0.020 ns, all eight sets load | the same | within 0.009 ns | `make view-accuracy`, `make view-load` |
 | Scan | 8 chains, chain 0 on pclk | 312 and 511 to 513 flops, spare flops at the ends, each channel's flops in one loop, shifted clean | 312 and 511 or 512 | 312 and 513 | `make check-scan` |
 | Spare cells | 1 to 3% of the synthesized cells, every pin reachable | 738 (2.5%) in 41 clusters, 41 gated spare flops; 2,829 of 2,829 pins reachable, and 41 of 41 gates with GATE taken off scan_en | 666 (2.2%) in 37 clusters; 2,553 of 2,553 | 882 (3.0%) in 49 clusters; 32 outputs shut in | `make spare-report`, `make spare-reach` |
 | Coverage | 90% of lines and branches | 100% and 100% | the same | the same | sign-off `coverage` |
-| Mutants | 85% overall, 70% in control | 96.7% and 90% (survivors 7, 98, 105; 98 and 105 caught by `make activity-sim-fault`) | the same | the same | sign-off `mutants` |
+| Mutants | 85% overall, 70% in control | 100% and 90% with the bench of release 1.7 (survivors 98 and 105, caught by `make activity-sim-fault`); 96.7% and 90% with that of release 1.6 | the same | the same | sign-off `mutants` (run 38) |
 
 ## Hand-off views
 
@@ -352,7 +453,8 @@ It checks the reference model and the generated test cases, runs the
 testbench with its coverage and mutants through the sign-off command on the
 mainline sources at 6.666 ns and at 7.5 ns, runs the reset tests with
 skewed synchronizers, the macro activity check and the `mbist_en` idle
-check, each with its faults, runs the 150 MHz grade's flow through global
+check, each with its faults, and the SRAM test run on a copy whose test
+reads never arrive (`make mbist-read-fault`), runs the 150 MHz grade's flow through global
 placement, spares and scan stitching with its floorplan, spare, scan and
 constraint checks, proves the stitched netlist equal to the mainline RTL,
 and holds the placed design's constraints to their limits
@@ -363,7 +465,13 @@ ends with a line `N passed, N failed`.
 `make signoff` builds and signs off all three released layouts from a clean
 checkout, each with the project's own checks (scan shift through every
 chain, a four-state reset run, power ratios, clock latency and skew,
-TopMetal2, utilization) and `make density` even after another fails:
+TopMetal2, utilization), `make density`, the check that the readies do
+not follow the valids (`make check-ready-paths` and its fault) and the
+twelve runs four-state on the final netlist (`make gate-bench`) even after
+another fails, and then runs the TILE_COUNT wrap bench (`make
+tile-count-sim`, about 6.5 minutes) and the mutant 7 proof (`make
+mutant7-proof`, about 8 minutes). Each sign-off configuration plants the
+faults of `signoff/sterna_csc_faults.toml` in copies of the project:
 
 - `make signoff-133` builds the 133 MHz base of release 1.3 and its views,
   then the metal-only ECO on it and its views, and runs the ECO's whole
@@ -378,6 +486,9 @@ TopMetal2, utilization) and `make density` even after another fails:
 - `make signoff-compact` does the same for the compact derivative
   (`signoff/sterna_csc_compact.toml`).
 
+`make mutant7-proof` (Yosys and SBY) proves that mutant 7 changes nothing
+at the ports in functional use, and runs its witness and its cuts.
+
 You need:
 
 - the `signoff` command, which is the project's sign-off; only its verdict
@@ -385,8 +496,9 @@ You need:
 - the synthesis, layout, simulation and equivalence tools named in
   `tools/README.rst`, which also gives their versions and the step each runs,
 - OpenROAD, KLayout (with its Python module in `$PYTHON_EXE`), Verilator,
-  Python 3, ngspice (for `make decap-capacitance` only) and ImageMagick
-  (for the README picture only),
+  Python 3, ngspice (for `make decap-capacitance` only), ImageMagick
+  (for the README picture only), and Yosys with SBY, yices and z3 (for
+  `make mutant7-proof` only),
 - the IHP SG13G2 kit in `$PDK_ROOT` and OpenROAD-flow-scripts' IHP platform
   in `$FLOW_HOME`.
 
@@ -404,7 +516,7 @@ its inputs change by content.
 | `doc/design_review.rst` | review findings of the plan, the implementation, the fill, the spare and ECO plan, releases 1.3 and 1.4, the 150 MHz grade and the compact derivative, their fixes and the tests that cover them |
 | `flow/README.rst` | the layout flow, its stages, outline, macro columns, grid, spare cells, scan, fill, the metal-only ECO, the 150 MHz grade's timing plan and the compact derivative's floorplan, mouth and density plans |
 | `flow/constraints/README.rst` | derivation of the constraints by mode |
-| `tb/README.rst` | testbench runs, the macro activity and `mbist_en` idle checks and what each covers |
+| `tb/README.rst` | testbench runs, the compare audit, the macro activity and `mbist_en` idle checks, the TILE_COUNT wrap bench, the mutant 7 proof and what each covers |
 | `scripts/checks/README.rst` | the project's own checks |
 | `runs/README.rst` | every layout run that decided something, with its record |
 | `tools/README.rst` | the tools, their versions and what each one runs |
