@@ -652,9 +652,11 @@ on ``clk``, with 312 and 513 flops in the 133 MHz grade and 312 and 511 or
 chain ends with its run of spare flops. Drive scan_mode to 1 and
 scan_en to 1 for shift, and scan_en to 0 for capture. The tester drives
 scan_in and scan_en and strobes scan_out within 10 ns of each 40 ns cycle.
-Stop the clocks before you change a reset in scan mode. In scan_mode the
-SRAM macros are disabled, so the capture registers at their outputs load
-unknown data and must be masked after a capture cycle.
+Stop the clocks before you change a reset in scan mode. A ``rst_n`` given
+so clears the pipeline and both buffers at once, but leaves the event
+totals undefined, so give ``presetn`` before software reads them again. In
+scan_mode the SRAM macros are disabled, so the capture registers at their
+outputs load unknown data and must be masked after a capture cycle.
 
 Drive ``clk`` and ``pclk`` from the one scan clock in shift and in capture.
 The block times the two as one clock in the shift mode, with hold checked
