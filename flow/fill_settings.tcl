@@ -26,15 +26,15 @@ set fill_net_cover 2.0
 set fill_clock_space 2.0
 set fill_clock_cover 2.0
 
-# Compact derivative
-# Its macros cover a third of the outline and keep fill off Metal1 to
-# Metal4, and between its denser wires the free area on Metal2 to Metal4
+# Compact derivative and its low-power revision
+# Their macros cover a third of the outline and keep fill off Metal1 to
+# Metal4, and between their denser wires the free area on Metal2 to Metal4
 # lies in strips and pockets that take few squares. Below the largest squares
 # these layers take rectangles of 1 to 5 um a side cut to fit what is left.
 # That fill comes nearer to more wires. Grounded, it cost a path at +0.334 ns
 # outside the keep-outs 0.233 ns, so here the nets of paths under 0.45 ns
 # keep it away.
-if {$grade eq "compact"} {
+if {$grade in {compact lowpower}} {
   set fill_timing_slack 0.45
   foreach layer {Metal2 Metal3 Metal4} {
     dict set fill_metal_stages $layer {5.0/0.6 1.0-5.0/0.42}
