@@ -73,9 +73,10 @@ define run_equivalence_difference
 	@$(PYTHON) scripts/equivalence_differences.py --report $(EQUIVALENCE_DIR)/report.json --expected '$(EQUIVALENCE_CHANGED)'
 endef
 
-# Run the testbench in the simulator: sources, simulator seed, plusargs
+# Run the testbench in the simulator: sources, simulator seed, plusargs and
+# the top, sterna_csc_tb where none is given
 SIM_TOOL ?= poppy
-run_bench = $(SIM_TOOL) sim -DFUNCTIONAL --timescale 1ns/1ps $(1) --top sterna_csc_tb --seed $(2) $(3)
+run_bench = $(SIM_TOOL) sim -DFUNCTIONAL --timescale 1ns/1ps $(1) --top $(or $(4),sterna_csc_tb) --seed $(2) $(3)
 # The same on a routed netlist, whose cells switch without delay
 run_gate_bench = $(SIM_TOOL) sim -nospecify --threads 4 --build-threads 4 -DFUNCTIONAL --timescale 1ns/1ps $(1) \
   --top sterna_csc_tb --seed $(2) $(3)
