@@ -263,6 +263,11 @@ before it. The event totals are not defined after such a reset, because the
 APB side sees it for a shorter time than the cleared counts take to reach
 it, so ``presetn`` must follow before they are read.
 
+Scan test leaves every register as the tester loaded it, the pipeline's
+valid bits included, so ``rst_n`` must be applied with scan_mode low before
+functional use. In the low-power revision that includes the mark of each
+SRAM wrapper's capture register (see the specification, Read reuse).
+
 Requests that meet
 ------------------
 

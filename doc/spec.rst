@@ -400,6 +400,90 @@ Their test enable is scan_en, so every gate is open during shift. At least
 buffer state, the synchronizers, the reset logic and the handshake flops run
 ungated.
 
+Low-power revision
+------------------
+
+The low-power revision is a drop-in for the compact derivative: the same
+outline, pins, edges, port budgets, function and latency at 7.5 ns. It
+differs in the SRAM wrapper alone, which serves a fetch read that repeats
+the macro's last address from the capture register instead of the macro.
+The releases built from the mainline keep their own wrapper unchanged.
+
+Read reuse
+~~~~~~~~~~
+
+At each macro, a fetch read is skipped when the macro's last access read
+alone (a fetch read, or a test read without a write) at the same address,
+with scan_mode low, and no core reset has come since. The macro is then not
+enabled and its capture register is not loaded, so the select stage takes
+the data of that access, which the macro still holds. Every other fetch
+read enables the macro as before. A skipped read is no access, so a run of
+reads at one address costs one.
+
+Each wrapper keeps the mark in a flop with an asynchronous reset and the
+address of its last access in the address register, both behind the clock
+gate of its control registers and loaded only at an access. The comparison
+of the fetch address with that register decides the macro enable of the
+same cycle, so the pipeline and its latency do not change. The macros are
+off in scan mode, so an access taken there clears the mark. A shift loads
+the mark and the capture registers like every other flop, so after scan
+test the core must be reset before functional use, as for the rest of the
+pipeline.
+
+Power plan
+~~~~~~~~~~
+
+The plan was written from the compact derivative of release 1.6 as measured
+in run 40. At full load the sign-off gives 46.39 mW: 13.16 mW in the
+macros, 16.64 mW in the flops, 7.70 mW in the clock trees and gates and
+8.88 mW in the logic. The power check gives 28.28 mW of standard cells at
+full load, 12.16 mW (43.0 %) at 35 % request duty and 2.81 mW (9.9 %) idle.
+72.6 to 73.6 % of the fetch reads of each macro repeat the address of its
+last access, and 53 % of the select stage's loads repeat the last pixel's
+four cells.
+
+The macro figures rest on the kit's typical-corner macro model, and are
+estimates. The sign-off takes the duties of A_MEN, A_WEN and A_REN as
+independent, which gives 9.41 mW of reads. Counted access by access at the
+model's energies, the macros would draw about 24.9 mW, and read reuse
+would save about 13.5 mW of it rather than the 10.7 mW below.
+
+============================  =========  ===========  =====================  ==========
+Saving                        Sign-off   Standard     Cost                   In this
+                              estimate   cells (own                          revision
+                                         check)
+============================  =========  ===========  =====================  ==========
+Read reuse in the SRAM        -11.5 mW   -0.8 mW      8 comparators and 8    yes (RTL)
+wrapper (macros -10.7,                                flops; about 0.85 ns
+capture flops -0.7, their                             on the macro enable
+clock leaves -0.1)                                    path, which has 2.2 ns
+Select stage held where its   -0.6 mW    -0.4 mW      a flag through stages  no
+four cells repeat                                     13 and 14, RTL
+Finer clock enables in the    -0.2 mW    -0.1 mW      RTL                    no
+patch writer
+Smaller buffers at the        -0.8 mW    -0.8 mW      clock skew and slew,   no
+clock tree's leaves                                   hold repair
+Glitch power behind the       0          0            neither power figure   no
+operand isolation                                     counts glitches
+Downsizing on paths with      -0.4 mW    -0.4 mW      setup slack toward     no
+slack                                                 the ECO margins
+============================  =========  ===========  =====================  ==========
+
+The figures for the savings not taken are rough, from the group split
+alone. Read reuse alone brings the estimate to about 34.9 mW, 6.8 mW under
+the goal of 41.75 mW, so the revision takes it alone and leaves the timing
+and cell sizes of the compact derivative as they are.
+
+Both power ratios are taken over the new full load, which read reuse lowers
+more than it lowers the partial load, since it saves in proportion to the
+reads and the partial load has about half of them. The partial load keeps
+the whole tree ahead of the gates (2.13 mW), and the eight marks and the
+address registers add to the idle load. The plan therefore expects about
+11 % idle (bar 15 %) and about 44 % at 35 % request duty (bar 45 %), which
+leaves the partial ratio the closest target. A saving that takes power out
+of the tree ahead of the gates lowers both ratios, and one that takes it
+out of the gated trees raises them.
+
 Floorplan
 ---------
 

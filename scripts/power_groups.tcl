@@ -27,7 +27,15 @@ read_liberty [need_file $platform_dir/lib/${macro_master}_typ_1p20V_25C.lib Libe
 set block [read_layout [need_env POWER_LAYOUT]]
 set clock_tree_built 1
 read_sdc [lindex $sdc_files 1]
-read_spef [need_file [need_env POWER_SPEF] SPEF]
+
+# Read the parasitics, or estimate them from placement for a stage before routing
+if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
+  read_spef [need_file $::env(POWER_SPEF) SPEF]
+} else {
+  puts "power_groups: no parasitics given, estimated from placement"
+  source $rc_script
+  estimate_parasitics -placement
+}
 
 # Sort the cells into groups
 # A clock tree cell is one that drives a clock net. It lies behind the gates
@@ -83,6 +91,44 @@ foreach {group label} $groups {
   puts [format "power_groups: %-30s %6d cells" $label [llength $members($group)]]
 }
 
+# Sort the clock tree cells and the clock gates by level and cell
+# A cell's level counts the tree cells and gates between the port and its
+# input, so the root buffer is level 0.
+set tree_keys {}
+foreach group {tree_ungated clock_gates tree_gated} {
+  foreach inst $members($group) {
+    set db_inst [sta::sta_to_db_inst $inst]
+    set iterm [expr {[is_clock_gate $db_inst] ? [$db_inst findITerm CLK] : [$db_inst findITerm A]}]
+    set level 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [input_port_of $net] ne ""} {
+        break
+      }
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set source [$driver getInst]
+      if {[is_clock_gate $source]} {
+        set iterm [$source findITerm CLK]
+      } elseif {[repeater_kind $source] != 0} {
+        set iterm [$source findITerm A]
+      } else {
+        break
+      }
+      incr level
+    }
+    set key [format "%-12s level %2d %-16s" $group $level [master_of $db_inst]]
+    if {![info exists tree_members($key)]} {
+      set tree_members($key) {}
+      lappend tree_keys $key
+    }
+    lappend tree_members($key) $inst
+  }
+}
+set tree_keys [lsort $tree_keys]
+
 # Sum the power of each group in each run
 # Run this in the router that the power check uses. The timer of OpenROAD's
 # own build gives a flop twice the internal power per clock edge that its
@@ -121,6 +167,15 @@ foreach {run vcd} $runs {
     if {$group ne "macros"} {
       set cells_total [expr {$cells_total + $total}]
     }
+  }
+
+  # Split the clock trees and gates
+  foreach key $tree_keys {
+    set total 0.0
+    foreach inst $tree_members($key) {
+      set total [expr {$total + 1e3 * [lindex [sta::instance_power $inst $scene] 3]}]
+    }
+    puts [format "power_groups: %s: tree %s %5d cells %9.4f mW" $run $key [llength $tree_members($key)] $total]
   }
 
   # Hold the sum to the design's own figure
