@@ -1217,3 +1217,107 @@ before the sign-off runs.
        by hand for each release, as run 39 was. The bench itself runs in
        ``make signoff``.
      - run 39
+
+Low-power plan review
+---------------------
+
+The power plan and the first draft of the low-power wrapper were read
+against the requirements before the wrapper was committed, for the hazards
+of held data: a buffer swap, a tile's first pixel after another tile, the
+writer filling the other buffer, a test access and the first edge after it,
+a core reset, a reset in scan mode with the clocks stopped, scan capture and
+shift, and pixels outside the patch. Each was run in lockstep against the
+mainline design on the twelve runs of the bench and on a wrapper-level run
+of 400,000 random cycles. All but the scan cases gave equal outputs. The
+rows below are the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 108
+     - A fetch read, then one scan capture edge while the same read is
+       offered, then function again with no reset: the draft reuses the
+       word that the disabled macro never read (``222222222222``), the
+       mainline reads ``111111111111``. After a shift, the mark is a scan
+       flop and returns the shifted word. No document required a reset
+       after scan test.
+     - serious
+     - The interface description now requires ``rst_n`` with scan_mode low
+       before functional use after scan test, for every release: a capture
+       edge also drops the macro read of the pixel in flight in the
+       mainline, and a shift leaves the pipeline's valid bits as loaded. The
+       mark is loaded only at an access, and one taken with scan_mode high
+       clears it. Gating the reuse with scan_mode was not added, since it
+       closes case A alone and the rule covers every case.
+     - interface description, Each reset alone; ``make
+       reuse-lockstep-sim`` scenarios f, g and j
+   * - 109
+     - The plan gave 10.2 % idle and 42.8 % at 35 % request duty. It left
+       out its own +0.25 mW of idle growth and took the partial load as
+       saving half of the full load's saving; at global route the ratios
+       were 11.5 % and 44.1 %.
+     - serious
+     - The plan now gives about 11 % and 44 %, with the reason, and names
+       the partial ratio as the closest target. The wrapper's mark and
+       address register moved behind the control gate, which took the
+       eight new gates and free-running marks off the tree ahead of the
+       gates.
+     - run 41; ``make check-power``
+   * - 110
+     - The macro saving of 10.7 mW is the sign-off's figure on duties taken
+       as independent; 1.7 mW of it lies in write terms that the revision
+       does not change. Counted by access, the saving is 13.5 mW.
+     - minor
+     - The plan gives both, marked as estimates, and the README gives both.
+     - run 40; ``make read-reuse-probe``
+   * - 111
+     - The macro activity check fails on the draft (22,134 violations in
+       the workload run), a reuse that never fires passes every bench run,
+       and no CI or sign-off target builds the revision.
+     - serious
+     - The checker has a mode for the reuse rule (``+read_reuse``) that
+       expects a skip exactly where the rule allows one, and the revision
+       runs it with three mutants of its own. CI and ``make signoff`` run
+       the revision.
+     - ``make GRADE=lowpower activity-sim activity-sim-fault``; ``make
+       ci``; ``make signoff``
+   * - 112
+     - The planted fault (no clear of the mark at a write) changes nothing,
+       because a write loads the mark with its own read flag of 0. The
+       clears at hold and test_mode can never change an output either.
+     - minor
+     - The clears were dropped. A write that keeps the mark is the fault of
+       the configuration, caught by the bench's edges run, and the
+       lockstep run catches it too.
+     - sign-off ``faults``; ``make reuse-lockstep-sim-fault``
+   * - 113
+     - The timing cost of the address compare was given as one more level.
+       It takes about 0.85 ns on the macro enable path, +2.20 ns to
+       +1.36 ns at the trees stage.
+     - minor
+     - Given in the plan. The path meets timing with room, and the design's
+       worst path is elsewhere.
+     - run 41
+   * - 114
+     - The upper west channel mouth carries 255 nets at global route,
+       against 219 in the compact derivative.
+     - note
+     - Recorded with the mouths of the final layout.
+     - run 41; ``make mouth-nets``
+   * - 115
+     - Run 40 had no record, the probe no make target, a flow comment
+       pointed to the wrong guide, and the wrapper began with a summary.
+     - note
+     - Record and target added, the pointer and the header mended.
+     - run 40; ``make read-reuse-probe``
+   * - 116
+     - The specification's rule no longer matched the changed wrapper.
+     - note
+     - The rule was written again for it.
+     - specification, Read reuse
