@@ -14,8 +14,12 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 # source patch reversed (eco.mk), and its ECO layout carries the mainline's.
 # compact, the compact derivative, is built from the mainline sources at the
 # 133 MHz grade's constraints on a smaller outline, in build/compact.
+# lowpower, the low-power revision of the compact derivative, is built on the
+# same outline from the mainline sources with its own SRAM wrapper, in
+# build/lowpower.
 GRADE ?= f150
 MAINLINE_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+LOWPOWER_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design_lowpower.json"))["files"]))')
 ifeq ($(GRADE),f150)
 GRADE_DIR := build/f150
 GRADE_SDC_FILES := func flow/constraints/func_f150.sdc shift flow/constraints/shift_f150.sdc
@@ -43,8 +47,17 @@ SIGNOFF_CONFIG := signoff/sterna_csc_compact.toml
 GRADE_PERIOD_NS := 7.5
 GRADE_UTILIZATION := 0.65
 CHECK_UTILIZATION_OPTIONS := --planned-pct 65 --at-least
+else ifeq ($(GRADE),lowpower)
+GRADE_DIR := build/lowpower
+GRADE_SDC_FILES := func flow/constraints/func.sdc shift flow/constraints/shift.sdc
+GRADE_RTL_FILES := $(LOWPOWER_RTL_FILES)
+GRADE_FLOW_FILES := flow/config_spares.tcl flow/config_compact.tcl flow/config_lowpower.tcl
+SIGNOFF_CONFIG := signoff/sterna_csc_lowpower.toml
+GRADE_PERIOD_NS := 7.5
+GRADE_UTILIZATION := 0.65
+CHECK_UTILIZATION_OPTIONS := --planned-pct 65 --at-least
 else
-$(error GRADE is f150, 133 or compact, not $(GRADE))
+$(error GRADE is f150, 133, compact or lowpower, not $(GRADE))
 endif
 GRADE_UTILIZATION ?= 0.53
 FLOW_GRADE := $(GRADE)
