@@ -261,16 +261,31 @@ ACTIVITY_MUTANTS := fetch_read_enable_stuck sram_6_read_done_stuck
 ACTIVITY_DIR := build/activity
 ACTIVITY_TIMEOUT := 120
 
+# The low-power revision serves a repeated fetch read from the capture
+# register, which the checker judges only with +read_reuse. Its own run
+# read_reuse starts every tile of a buffer at the address that each macro
+# was last written at and last read at two tiles before.
+ifeq ($(GRADE),lowpower)
+ACTIVITY_PLUSARGS := +read_reuse
+ACTIVITY_OWN_RUNS := read_reuse
+ACTIVITY_MUTANTS += reuse_never_taken held_kept_by_write address_on_control_gate
+ACTIVITY_DIR := $(GRADE_DIR)/activity
+endif
+ACTIVITY_RUN_COUNT := $(words $(ACTIVITY_RUNS) $(ACTIVITY_OWN_RUNS))
+
 .PHONY: activity-sim activity-sim-fault
 activity-sim:
 	@mkdir -p $(ACTIVITY_DIR)
-	@failed=0; for run in $(ACTIVITY_RUNS); do \
-	  plusargs="+test=$$(echo $$run | sed 's/+/ +/')"; \
-	  log=$(ACTIVITY_DIR)/$$run.log; \
-	  if timeout $(ACTIVITY_TIMEOUT) $(call run_bench,$(SIM_KIT_MODELS) $(RTL_FILES) tb/sterna_csc_tb.sv tb/macro_activity.sv,1,$$plusargs +period_ns=$(GRADE_PERIOD_NS)) > $$log 2>&1 \
+	@failed=0; for run in $(ACTIVITY_RUNS) $(ACTIVITY_OWN_RUNS:%=own:%); do \
+	  case $$run in \
+	    own:*) name=$${run#own:}; top=$${name}_tb; bench=tests/activity/$$top.sv; plusargs=""; ;; \
+	    *) name=$$run; top=sterna_csc_tb; bench=tb/sterna_csc_tb.sv; plusargs="+test=$$(echo $$run | sed 's/+/ +/')"; ;; \
+	  esac; \
+	  log=$(ACTIVITY_DIR)/$$name.log; \
+	  if timeout $(ACTIVITY_TIMEOUT) $(call run_bench,$(SIM_KIT_MODELS) $(RTL_FILES) $$bench tb/macro_activity.sv,1,$$plusargs $(ACTIVITY_PLUSARGS) +period_ns=$(GRADE_PERIOD_NS),$$top) > $$log 2>&1 \
 	    && grep -q "^BENCH PASS" $$log && grep -q "^macro activity: PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
-	    echo "activity: $$run passed"; \
-	  else echo "activity: $$run FAILED, see $$log"; failed=$$((failed + 1)); fi; \
+	    echo "activity: $$name passed"; \
+	  else echo "activity: $$name FAILED, see $$log"; failed=$$((failed + 1)); fi; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "activity: FAIL, $$failed runs failed"; exit 1; fi; echo "activity: PASS"
 
@@ -281,8 +296,8 @@ activity-sim:
 activity-sim-fault:
 	@failed=0; for mutant in $(ACTIVITY_MUTANTS); do \
 	  dir=$(ACTIVITY_DIR)/fault/$$mutant; \
-	  rm -rf $$dir; mkdir -p $$dir/rtl; cp $(RTL_FILES) $$dir/rtl/; \
-	  if ! sed -i -f tests/activity/$$mutant.sed $(patsubst rtl/%,$$dir/rtl/%,$(RTL_FILES)); then \
+	  rm -rf $$dir; mkdir -p $$dir; cp --parents $(RTL_FILES) $$dir/; \
+	  if ! sed -i -f tests/activity/$$mutant.sed $(addprefix $$dir/,$(RTL_FILES)); then \
 	    echo "activity fault: $$mutant: the sed script did not run"; failed=$$((failed + 1)); continue; fi; \
 	  changed=$$(for file in $(RTL_FILES); do diff $$file $$dir/$$file; done | grep -c "^>"); \
 	  expected=$$(grep -c "^s" tests/activity/$$mutant.sed); \
@@ -291,12 +306,12 @@ activity-sim-fault:
 	    failed=$$((failed + 1)); continue; fi; \
 	  echo "activity fault: $$mutant applied, $$changed lines changed"; \
 	  $(MAKE) --no-print-directory activity-sim ACTIVITY_DIR=$$dir/runs \
-	    RTL_FILES="$(patsubst rtl/%,$$dir/rtl/%,$(RTL_FILES))" > $$dir/activity.log 2>&1; \
+	    RTL_FILES="$(addprefix $$dir/,$(RTL_FILES))" > $$dir/activity.log 2>&1; \
 	  status=$$?; \
 	  finished=$$(grep -l "^macro activity: \(PASS\|FAIL\)" $$dir/runs/*.log | wc -l); \
 	  caught=$$(grep -l "^macro activity: FAIL" $$dir/runs/*.log | wc -l); \
-	  if [ $$finished -ne $(words $(ACTIVITY_RUNS)) ]; then \
-	    echo "activity fault: $$mutant: only $$finished of $(words $(ACTIVITY_RUNS)) runs finished, see $$dir/runs"; failed=$$((failed + 1)); \
+	  if [ $$finished -ne $(ACTIVITY_RUN_COUNT) ]; then \
+	    echo "activity fault: $$mutant: only $$finished of $(ACTIVITY_RUN_COUNT) runs finished, see $$dir/runs"; failed=$$((failed + 1)); \
 	  elif [ $$status -eq 0 ] || [ $$caught -eq 0 ]; then \
 	    echo "activity fault: $$mutant NOT caught, see $$dir/activity.log"; failed=$$((failed + 1)); \
 	  else echo "activity fault: $$mutant caught by $$caught of $$finished runs"; fi; \
@@ -398,6 +413,80 @@ mbist-read-fault:
 	    echo "mbist read fault: FAIL, the first failure is not the first checked test read: $$first"; exit 1; fi; \
 	  echo "mbist read fault: PASS, caught: $${first#BENCH FAIL }"; \
 	  echo "mbist read fault: the run ends with: $$(tail -1 $$log)"
+
+# Count the repeats of each macro's read address and capture data on the RTL
+# The probe binds itself to the SRAM wrappers and the fetch unit, and prints
+# figures for the power plan without judging them.
+REUSE_PROBE_DIR := $(GRADE_DIR)/reuse_probe
+.PHONY: read-reuse-probe
+read-reuse-probe:
+	@mkdir -p $(REUSE_PROBE_DIR)
+	@for run in workload partial; do \
+	  log=$(REUSE_PROBE_DIR)/$$run.log; \
+	  if ! $(call run_bench,$(SIM_KIT_MODELS) $(RTL_FILES) tb/sterna_csc_tb.sv tests/power/read_reuse.sv,1,+test=$$run +period_ns=$(GRADE_PERIOD_NS)) \
+	    > $$log 2>&1 || ! grep -q "^BENCH PASS" $$log; then echo "read reuse probe: the $$run run failed, see $$log"; exit 1; fi; \
+	  count=$$(grep -c "^read reuse: " $$log); \
+	  if [ $$count -ne 9 ]; then echo "read reuse probe: $$count figures in $$log, 9 expected"; exit 1; fi; \
+	  grep "^read reuse: " $$log | sed "s/^read reuse: sterna_csc_tb.dut./read reuse: $$run: /"; \
+	done
+
+# Lockstep run of the low-power revision against the mainline
+# Both designs declare the same modules, so the bench takes the mainline from
+# a copy in which every module and package name ends in _ref.
+REUSE_DIR := build/reuse
+REUSE_RTL = $(LOWPOWER_RTL_FILES)
+REUSE_MAINLINE_DIR = $(REUSE_DIR)/mainline
+REUSE_TIMEOUT := 300
+REUSE_FAULTS := reuse_held_after_write reuse_held_in_scan reuse_address_range_bit
+REUSE_FAULT_DIR := build/reuse_fault
+
+.PHONY: reuse-lockstep-sim reuse-lockstep-sim-fault
+reuse-lockstep-sim:
+	@rm -rf $(REUSE_DIR)
+	@mkdir -p $(REUSE_DIR)
+	@if ! $(PYTHON) tests/reuse/rename_modules.py --suffix _ref --out $(REUSE_MAINLINE_DIR) $(MAINLINE_RTL_FILES) \
+	  > $(REUSE_DIR)/rename.log 2>&1; then cat $(REUSE_DIR)/rename.log; echo "reuse lockstep: FAIL, the mainline copy is not renamed"; exit 1; fi
+	@echo "reuse lockstep: mainline copied to $(REUSE_MAINLINE_DIR), $$(sed -n 's/^rename: \([0-9]* modules and packages renamed\).*/\1/p' $(REUSE_DIR)/rename.log)"
+	@echo "reuse lockstep: low-power revision with $(filter %/csc_sram.sv,$(REUSE_RTL))"
+	@start=$$(date +%s); log=$(REUSE_DIR)/run.log; \
+	  { timeout $(REUSE_TIMEOUT) $(call run_bench,$(SIM_KIT_MODELS) $(REUSE_RTL) \
+	      $(addprefix $(REUSE_MAINLINE_DIR)/,$(notdir $(MAINLINE_RTL_FILES))) tests/reuse/reuse_tb.sv,1,,reuse_tb); \
+	    echo $$? > $(REUSE_DIR)/status; } 2>&1 | tee $$log | grep --line-buffered "^\[\|^reuse:\|^BENCH"; \
+	  status=$$(cat $(REUSE_DIR)/status 2>/dev/null || echo 1); seconds=$$(($$(date +%s) - start)); \
+	  if [ "$$status" -eq 124 ]; then echo "reuse lockstep: FAIL, timed out after $(REUSE_TIMEOUT) s, see $$log"; exit 1; fi; \
+	  if grep -q "^BENCH FAIL" $$log; then echo "reuse lockstep: FAIL (exit $$status) after $$seconds s, see $$log"; exit 1; fi; \
+	  if [ "$$status" -ne 0 ] || ! grep -q "^BENCH PASS$$" $$log; then \
+	    echo "reuse lockstep: FAIL, the run ended without BENCH PASS (exit $$status) after $$seconds s, see $$log"; exit 1; fi; \
+	  echo "reuse lockstep: PASS in $$seconds s"
+
+# Show that the lockstep run catches each fault of the read reuse
+# A fault counts as caught only where the run reaches its end and fails on a
+# mismatch of the outputs, so a copy that does not build, crashes or times
+# out fails the target.
+reuse-lockstep-sim-fault:
+	@failed=0; for fault in $(REUSE_FAULTS); do \
+	  dir=$(REUSE_FAULT_DIR)/$$fault; \
+	  rm -rf $$dir; mkdir -p $$dir; cp --parents $(LOWPOWER_RTL_FILES) $$dir/; \
+	  if ! patch -p1 -s --batch --forward --no-backup-if-mismatch -d $$dir < tests/faults/$$fault.patch > $$dir/patch.log 2>&1; then \
+	    echo "reuse fault: $$fault: the patch does not apply, see $$dir/patch.log"; failed=$$((failed + 1)); continue; fi; \
+	  echo "reuse fault: $$fault applied to $$dir/rtl"; \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory reuse-lockstep-sim REUSE_DIR=$$dir/run REUSE_RTL="$(addprefix $$dir/,$(LOWPOWER_RTL_FILES))" \
+	    > $$dir/sim.log 2>&1; \
+	  status=$$?; seconds=$$(($$(date +%s) - start)); log=$$dir/run/run.log; \
+	  last=$$(grep "^BENCH \(PASS\|FAIL [0-9]* mismatches\|FAIL run stopped\|FAIL no mismatch\)" $$log 2>/dev/null | tail -1); \
+	  caught=$$(sed -n 's/^reuse: scenario \([a-j]\), .*, mismatches \([1-9][0-9]*\), .*/\1 (\2)/p' $$log 2>/dev/null | paste -sd ' ' -); \
+	  if [ $$status -eq 0 ]; then \
+	    echo "reuse fault: $$fault NOT caught, see $$dir/sim.log"; failed=$$((failed + 1)); \
+	  elif ! echo "$$last" | grep -q "^BENCH FAIL [0-9]* mismatches, in scenarios "; then \
+	    echo "reuse fault: $$fault: the run failed without a mismatch: $${last:-no BENCH line}, see $$dir/sim.log"; \
+	    failed=$$((failed + 1)); \
+	  else \
+	    echo "reuse fault: $$fault caught in $$seconds s, mismatches by scenario: $$caught"; \
+	    echo "reuse fault: $$fault first: $$(grep -m 1 '^BENCH FAIL mismatch' $$log | sed 's/^BENCH FAIL mismatch //')"; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "reuse fault: FAIL, $$failed faults not shown caught"; exit 1; fi; \
+	echo "reuse fault: PASS, every fault caught by a mismatch of the outputs"
 
 # The twelve runs four-state on a layout's final netlist, with the kit's cell models
 # Sign-off runs them two-state, so this is the run in which an unknown output

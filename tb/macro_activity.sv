@@ -11,6 +11,7 @@ package macro_activity_pkg;
   logic [7:0][7:0]  address;
   logic [7:0][47:0] data;
   logic [7:0]       capture_enable;
+  logic [7:0]       access_taken;
   logic [7:0]       found = '0;
 
   // Find m in a path that holds u_sram_<m>.<unit>, or -1
@@ -30,7 +31,8 @@ module sram_pin_probe (
   input logic        A_REN,
   input logic [7:0]  A_ADDR,
   input logic [47:0] A_DIN,
-  input logic        GATE
+  input logic        GATE,
+  input logic        ACCESS
 );
 
   int index = -1;
@@ -49,12 +51,15 @@ module sram_pin_probe (
       macro_activity_pkg::found[index] = 1'b1;
       copy_pins();
       macro_activity_pkg::capture_enable[index] = GATE;
+      macro_activity_pkg::access_taken[index] = ACCESS;
     end
   end
 
   always @(A_MEN or A_WEN or A_REN or A_ADDR or A_DIN) if (index >= 0) copy_pins();
 
   always @(GATE) if (index >= 0) macro_activity_pkg::capture_enable[index] = GATE;
+
+  always @(ACCESS) if (index >= 0) macro_activity_pkg::access_taken[index] = ACCESS;
 
 endmodule
 
@@ -143,6 +148,14 @@ module macro_activity (
   bit [7:0] read_before = '0;
   bit reset_between = 1'b0;
 
+  // Read reuse of the low-power wrapper, judged only with +read_reuse
+  // A macro's mark says that its capture register holds the word of its
+  // last access, a read alone at reuse_address.
+  bit read_reuse = 1'b0;
+  bit [7:0] reuse_mark = '0;
+  logic [7:0][7:0] reuse_address = '0;
+  bit [7:0] mark_clear = '0;
+
   // Stream and tile position since the last core reset or test access
   bit parser_in_patch = 1'b0;
   logic [95:0] parser_descriptor = '0;
@@ -171,6 +184,7 @@ module macro_activity (
   int test_accesses = 0;
   int test_accesses_disabled = 0;
   int capture_loads = 0;
+  int pixel_reads_reused = 0;
   longint scan_edges = 0;
   int write_delay_max = 0;
   longint release_margin_min = -1;
@@ -258,7 +272,10 @@ module macro_activity (
     tile_position = 0;
     waiting_pixels.delete();
     foreach (pending_writes[bank]) pending_writes[bank].delete();
-    if (core_reset) foreach (planned_edge[m, slot]) planned_edge[m][slot] = -1;
+    if (core_reset) begin
+      foreach (planned_edge[m, slot]) planned_edge[m][slot] = -1;
+      reuse_mark = '0;
+    end
   endfunction
 
   // Plan the four reads of a pixel at its stage 13
@@ -370,6 +387,15 @@ module macro_activity (
     if (edge_index - beat.beat_edge > write_delay_max) write_delay_max = int'(edge_index - beat.beat_edge);
   endfunction
 
+  // Follow the mark of a macro through the access at its pins
+  // An access at edge n was decided at edge n - 1, so a clear seen at that
+  // edge wins over the mark that the access would set, as in the wrapper.
+  function automatic void follow_mark(int macro, bit access, bit read_alone, logic [7:0] access_address);
+    if (mark_clear[macro]) reuse_mark[macro] = 1'b0;
+    else if (access) reuse_mark[macro] = read_alone;
+    if (access) reuse_address[macro] = access_address;
+  endfunction
+
   // Check the capture gate and the pins of each macro
   function automatic void check_macros();
     for (int m = 0; m < 8; m++) begin
@@ -382,6 +408,11 @@ module macro_activity (
       int slot = int'(edge_index % SLOTS);
       bit due = planned_edge[m][slot] == edge_index;
       planned_t access = planned[m][slot];
+      bit reused = read_reuse && due && access.kind == PIXEL_READ && reuse_mark[m]
+                   && reuse_address[m] === access.address;
+
+      if (read_reuse)
+        follow_mark(m, enabled, read && !write, pin_address);
 
       // Load the capture register only in the cycle after a read
       // A read that rst_n cuts off need not be captured.
@@ -417,7 +448,9 @@ module macro_activity (
           test_accesses++;
       end
       else if (!enabled) begin
-        if (due && access.kind == PIXEL_READ)
+        if (reused)
+          pixel_reads_reused++;
+        else if (due && access.kind == PIXEL_READ)
           violation($sformatf("macro %0d not read at edge %0d for a pixel at 0x%02h", m, edge_index,
                               access.address));
         else if (due)
@@ -427,6 +460,9 @@ module macro_activity (
         if (write || !read || (access.kind == PIXEL_READ && pin_address !== access.address))
           violation($sformatf("macro %0d at edge %0d: A_WEN %b, A_REN %b at 0x%02h; pixel read at 0x%02h expected", m,
                               edge_index, write, read, pin_address, access.address));
+        else if (reused)
+          violation($sformatf("macro %0d read at edge %0d for a pixel at 0x%02h, whose word its capture register holds",
+                              m, edge_index, access.address));
         else if (access.kind == PIXEL_READ)
           pixel_reads++;
         else
@@ -490,6 +526,14 @@ module macro_activity (
 
       check_macros();
 
+      // Note the clears of the marks at this edge
+      // An access that the wrapper takes with scan_mode high never reaches
+      // its disabled macro, so the wrapper's own enable shows it. scan_mode
+      // and rst_n come from the top as for the other rules, and the other
+      // accesses that set or clear a mark from the macro pins.
+      for (int m = 0; m < 8; m++)
+        mark_clear[m] = scan_mode !== 1'b0 && macro_activity_pkg::access_taken[m] !== 1'b0;
+
       // Take the transfers of this edge
       if (patch_valid && patch_ready) take_beat();
       if (req_valid && req_ready) begin
@@ -509,6 +553,8 @@ module macro_activity (
     end
   end
 
+  initial read_reuse = $test$plusargs("read_reuse");
+
   final begin
     if (!armed) violation("rst_n never seen low, nothing checked");
     $display("macro activity: %0d edges, %0d pixel reads, %0d pixels outside, %0d beat writes (at most %0d edges after the beat), %0d test accesses, %0d capture loads",
@@ -517,6 +563,9 @@ module macro_activity (
              edge_reads_taken, edge_reads_skipped, optional_writes_skipped, test_accesses_disabled, scan_edges);
     if (release_margin_min >= 0)
       $display("macro activity: smallest margin of a write after the release of its buffer %0d edges", release_margin_min);
+    if (read_reuse)
+      $display("macro activity: read reuse, %0d pixel reads served from the capture register, %0d from the macro",
+               pixel_reads_reused, pixel_reads);
     if (violations == 0) $display("macro activity: PASS");
     else $display("macro activity: FAIL, %0d violations, %0d printed", violations,
                   violations < PRINT_LIMIT ? violations : PRINT_LIMIT);
@@ -524,14 +573,15 @@ module macro_activity (
 
 endmodule
 
-// Take the pins of the macro and of the capture gate cell in each wrapper
+// Take the pins of the macro, of the capture gate cell and the access enable in each wrapper
 bind csc_sram sram_pin_probe u_pin_probe (
   .A_MEN  (u_macro.A_MEN),
   .A_WEN  (u_macro.A_WEN),
   .A_REN  (u_macro.A_REN),
   .A_ADDR (u_macro.A_ADDR),
   .A_DIN  (u_macro.A_DIN),
-  .GATE   (u_gate_capture.u_cell.GATE)
+  .GATE   (u_gate_capture.u_cell.GATE),
+  .ACCESS (enable_d)
 );
 
 bind sterna_csc macro_activity u_macro_activity (
