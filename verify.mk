@@ -60,9 +60,10 @@ eco-density:
 eco-ready-paths:
 	@$(MAKE) --no-print-directory check-ready-paths check-ready-paths-fault $(ECO_CHECK_SETTINGS)
 
-# Every released layout: release 1.3 (the ECO on its base), the 150 MHz grade
-# and the compact derivative, each with its own checks, even after one fails
-.PHONY: signoff-133 signoff-f150 signoff-compact
+# Every released layout: release 1.3 (the ECO on its base), the 150 MHz grade,
+# the compact derivative and its low-power revision, each with its own
+# checks, even after one fails
+.PHONY: signoff-133 signoff-f150 signoff-compact signoff-lowpower
 signoff-133: eco
 	@GRADE=133 scripts/ci_steps.sh eco-signoff-full eco-own-checks eco-density eco-ready-paths eco-gate-bench
 
@@ -76,15 +77,21 @@ signoff-compact:
 	@GRADE=compact scripts/ci_steps.sh signoff-full own-checks density spare-reach power-groups sram-paths \
 	  check-ready-paths check-ready-paths-fault gate-bench
 
+signoff-lowpower:
+	@$(MAKE) --no-print-directory GRADE=lowpower gds views
+	@GRADE=lowpower scripts/ci_steps.sh signoff-full own-checks density spare-reach power-groups sram-paths \
+	  check-ready-paths check-ready-paths-fault gate-bench read-reuse-probe mouth-nets
+
 # Sign off every released layout, then run the TILE_COUNT wrap bench and the mutant 7 proof
 signoff:
-	@scripts/ci_steps.sh signoff-133 signoff-f150 signoff-compact tile-count-sim mutant7-proof
+	@scripts/ci_steps.sh signoff-133 signoff-f150 signoff-compact signoff-lowpower tile-count-sim mutant7-proof
 
 # Continuous integration
 ci:
 	@scripts/ci_steps.sh model-accuracy cases-check function eco-function skew-sim skew-sim-fault activity-sim activity-sim-fault \
 	  mbist-idle-sim mbist-idle-sim-fault mbist-read-fault \
-	  ci-flow equivalence early ci-compact-flow ci-compact-equivalence ci-compact-early
+	  ci-flow equivalence early ci-compact-flow ci-compact-equivalence ci-compact-early \
+	  ci-lowpower-activity reuse-lockstep-sim reuse-lockstep-sim-fault ci-lowpower-flow ci-lowpower-equivalence ci-lowpower-early
 
 # The compact derivative through placement, with its checks, equivalence and early sign-off
 .PHONY: ci-compact-flow ci-compact-equivalence ci-compact-early
@@ -94,6 +101,17 @@ ci-compact-equivalence:
 	@$(MAKE) --no-print-directory GRADE=compact equivalence
 ci-compact-early:
 	@$(MAKE) --no-print-directory GRADE=compact early
+
+# The low-power revision through placement, with the activity check of its read reuse
+.PHONY: ci-lowpower-activity ci-lowpower-flow ci-lowpower-equivalence ci-lowpower-early
+ci-lowpower-activity:
+	@$(MAKE) --no-print-directory GRADE=lowpower activity-sim activity-sim-fault
+ci-lowpower-flow:
+	@$(MAKE) --no-print-directory GRADE=lowpower ci-flow
+ci-lowpower-equivalence:
+	@$(MAKE) --no-print-directory GRADE=lowpower equivalence
+ci-lowpower-early:
+	@$(MAKE) --no-print-directory GRADE=lowpower early
 
 # TILE_COUNT past its wrap at 65,536 tiles
 # The bench runs 65,537 tiles, about 67 million clk cycles, so it runs in the
@@ -268,7 +286,7 @@ ACTIVITY_TIMEOUT := 120
 ifeq ($(GRADE),lowpower)
 ACTIVITY_PLUSARGS := +read_reuse
 ACTIVITY_OWN_RUNS := read_reuse
-ACTIVITY_MUTANTS += reuse_never_taken held_kept_by_write address_on_control_gate
+ACTIVITY_MUTANTS += reuse_never_taken held_kept_by_write address_on_control_gate enable_without_access
 ACTIVITY_DIR := $(GRADE_DIR)/activity
 endif
 ACTIVITY_RUN_COUNT := $(words $(ACTIVITY_RUNS) $(ACTIVITY_OWN_RUNS))
