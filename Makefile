@@ -383,6 +383,11 @@ doc/layout_compact.png: FORCE
 	@$(MAKE) --no-print-directory GRADE=compact picture
 	$(CONVERT) build/compact/flow/12_finish.png -resize 540x -colors 64 -define png:exclude-chunks=date,time $@
 
+# The same of the low-power revision, at the same scale
+doc/layout_lowpower.png: FORCE
+	@$(MAKE) --no-print-directory GRADE=lowpower picture
+	$(CONVERT) build/lowpower/flow/12_finish.png -resize 540x -colors 64 -define png:exclude-chunks=date,time $@
+
 # The compact derivative's density map of each metal layer, from its fill stage
 doc/density_compact.png: FORCE
 	@$(MAKE) --no-print-directory GRADE=compact fill

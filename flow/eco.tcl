@@ -31,9 +31,14 @@ foreach line [split [read $file] \n] {
 }
 close $file
 set setup_target [expr {$eco_setup_margin + $eco_fill_allowance}]
-set repair [expr {$worst_setup < $setup_target || $worst_hold < $eco_hold_margin || $limit_violations > 0}]
+# A layout whose fill costs hold may aim its hold repair above the margin too
+if {![info exists eco_hold_fill_allowance]} {
+  set eco_hold_fill_allowance 0.0
+}
+set hold_target [expr {$eco_hold_margin + $eco_hold_fill_allowance}]
+set repair [expr {$worst_setup < $setup_target || $worst_hold < $hold_target || $limit_violations > 0}]
 puts [format "eco: setup slack %.3f ns against a margin of %.3f, hold slack %.3f ns against %.3f, %d limit violations" \
-  $worst_setup $setup_target $worst_hold $eco_hold_margin $limit_violations]
+  $worst_setup $setup_target $worst_hold $hold_target $limit_violations]
 
 # Save the layout as it is when nothing needs repair
 if {!$repair} {
@@ -68,7 +73,7 @@ global_route -start_incremental
 repair_design {*}$repair_case_port_options -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin \
   -max_utilization $max_utilization
 repair_timing -setup -setup_margin $setup_target -max_utilization $max_utilization
-repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization {*}$eco_hold_options
+repair_timing -hold -hold_margin $hold_target -max_utilization $max_utilization {*}$eco_hold_options
 
 # Find the new, resized and moved cells
 proc changed_cells {block cells_before} {
