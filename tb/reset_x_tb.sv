@@ -4,64 +4,15 @@
 
 module reset_x_tb;
 
-  localparam real CLK_NS = 7.5;
-  localparam real PCLK_NS = 20.0;
-  localparam real PCLK_PHASE_NS = 3.3;
-  localparam real RESET_NS = 80.0;
   localparam real RESET_START_NS = 61.7;
   localparam int CYCLES = 400;
 
-  logic clk = 1'b0;
-  logic rst_n = 1'b1;
-  logic patch_valid = 1'b0;
-  logic patch_ready;
-  logic patch_last = 1'b0;
-  logic [95:0] patch_data = '0;
-  logic req_valid = 1'b0;
-  logic req_ready;
-  logic [11:0] req_x = '0;
-  logic [11:0] req_y = '0;
-  logic res_valid;
-  logic [9:0] res_velocity;
-  logic [7:0] res_variance;
-  logic [15:0] res_power;
-  logic pclk = 1'b0;
-  logic presetn = 1'b1;
-  logic apb_sel = 1'b0;
-  logic apb_enable = 1'b0;
-  logic apb_write = 1'b0;
-  logic [11:0] apb_addr = '0;
-  logic [31:0] apb_wdata = '0;
-  logic [31:0] apb_rdata;
-  logic apb_ready;
-  logic apb_slverr;
-  logic scan_en = 1'b0;
-  logic scan_mode = 1'b0;
-  logic [7:0] scan_in = '0;
-  logic [7:0] scan_out;
-  logic mbist_en = 1'b0;
-  logic [2:0] mbist_sel = '0;
-  logic mbist_men = 1'b0;
-  logic mbist_wen = 1'b0;
-  logic mbist_ren = 1'b0;
-  logic [7:0] mbist_addr = '0;
-  logic [47:0] mbist_din = '0;
-  logic [47:0] mbist_dout;
-
-  sterna_csc dut (.*);
+  `include "tb/csc_bench.svh"
 
   // Clocks, asynchronous to each other
-  always #(CLK_NS / 2.0) clk = ~clk;
+  initial run_clk();
 
-  initial begin
-    #(PCLK_PHASE_NS);
-    forever begin
-      pclk = 1'b1;
-      #(PCLK_NS / 2.0);
-      pclk = 1'b0;
-      #(PCLK_NS / 2.0);
-    end
-  end
+  initial run_pclk();
 
   // Outputs of each clock, as one word
   wire [35:0] core_outputs = {patch_ready, req_ready, res_valid, res_velocity, res_variance, res_power};

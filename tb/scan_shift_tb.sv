@@ -5,57 +5,19 @@
 module scan_shift_tb;
 
   localparam int CHAINS = 8;
-  localparam real SHIFT_NS = 40.0;
 
-  logic clk = 1'b0;
-  logic rst_n = 1'b1;
-  logic patch_valid = 1'b0;
-  logic patch_ready;
-  logic patch_last = 1'b0;
-  logic [95:0] patch_data = '0;
-  logic req_valid = 1'b0;
-  logic req_ready;
-  logic [11:0] req_x = '0;
-  logic [11:0] req_y = '0;
-  logic res_valid;
-  logic [9:0] res_velocity;
-  logic [7:0] res_variance;
-  logic [15:0] res_power;
-  logic pclk = 1'b0;
-  logic presetn = 1'b1;
-  logic apb_sel = 1'b0;
-  logic apb_enable = 1'b0;
-  logic apb_write = 1'b0;
-  logic [11:0] apb_addr = '0;
-  logic [31:0] apb_wdata = '0;
-  logic [31:0] apb_rdata;
-  logic apb_ready;
-  logic apb_slverr;
-  logic scan_en = 1'b1;
-  logic scan_mode = 1'b1;
-  logic [7:0] scan_in = '0;
-  logic [7:0] scan_out;
-  logic mbist_en = 1'b0;
-  logic [2:0] mbist_sel = '0;
-  logic mbist_men = 1'b0;
-  logic mbist_wen = 1'b0;
-  logic mbist_ren = 1'b0;
-  logic [7:0] mbist_addr = '0;
-  logic [47:0] mbist_din = '0;
-  logic [47:0] mbist_dout;
-
-  sterna_csc dut (.*);
+  `include "tb/csc_bench.svh"
 
   // Both clocks at the shift rate, rising in the middle of each cycle
   initial begin
-    #(SHIFT_NS / 2.0);
+    #(TESTER_NS / 2.0);
     forever begin
       clk = 1'b1;
       pclk = 1'b1;
-      #(SHIFT_NS / 2.0);
+      #(TESTER_NS / 2.0);
       clk = 1'b0;
       pclk = 1'b0;
-      #(SHIFT_NS / 2.0);
+      #(TESTER_NS / 2.0);
     end
   end
 
@@ -85,6 +47,10 @@ module scan_shift_tb;
     cycles = 0;
     faults = 0;
 
+    // Shift mode throughout
+    scan_en = 1'b1;
+    scan_mode = 1'b1;
+
     // Read the chains as traced in the netlist
     for (int c = 0; c < CHAINS; c++) begin
       int value;
@@ -100,7 +66,7 @@ module scan_shift_tb;
       if (bits_in(c) + length[c] > cycles) cycles = bits_in(c) + length[c];
       $display("scan: chain %0d, %0d flops%s", c, length[c], inverted[c] ? ", inverting" : "");
     end
-    $display("scan: scan_mode 1, scan_en 1, clk and pclk at %0.1f ns, %0d shift cycles", SHIFT_NS, cycles);
+    $display("scan: scan_mode 1, scan_en 1, clk and pclk at %0.1f ns, %0d shift cycles", TESTER_NS, cycles);
 
     // Compare what left each chain, then drive its next bit, while both clocks are low
     for (int m = 0; m < cycles; m++) begin
@@ -120,7 +86,7 @@ module scan_shift_tb;
         end
         scan_in[c] = m < bits_in(c) ? pattern(c, m) : 1'b0;
       end
-      #(SHIFT_NS);
+      #(TESTER_NS);
     end
 
     for (int c = 0; c < CHAINS; c++) begin

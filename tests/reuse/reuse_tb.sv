@@ -6,26 +6,22 @@
   (design.u_sram_``index.u_macro.A_MEN === 1'b1 && design.u_sram_``index.u_macro.A_REN === 1'b1 \
    && design.u_sram_``index.u_macro.A_WEN !== 1'b1)
 
+// Compare one output with the mainline's, four-state
+`define REUSE_COMPARE(port, format) \
+  if (port !== mainline_``port) mismatch(`"port`", $sformatf(format, port), $sformatf(format, mainline_``port), where);
+
 module reuse_tb;
 
-  // Clocks and resets
-  localparam real CLK_NS = 7.5;
-  localparam real PCLK_NS = 20.0;
-  localparam real PCLK_PHASE_NS = 3.3;
-  localparam real TESTER_NS = 40.0;
-  localparam real RESET_NS = 80.0;
-  localparam real DRIVE_NS = 1.0;
+  // Clocks
   localparam real SETTLE_NS = 0.05;
   localparam real WATCHDOG_NS = 4.0e6;
 
   // Block figures
-  localparam int TILE_PIXELS = 1024;
   localparam int ITERATIONS = 13;
   localparam int ANGLE_TABLE [ITERATIONS] = '{8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3};
 
   // Bench limits
   localparam int DRAIN_CYCLES = 20000;
-  localparam int STATUS_POLLS = 200;
   localparam int REPORTED_MISMATCHES = 3;
   localparam int TESTER_EDGES = 40;
   localparam int SHIFT_EDGES = 64;
@@ -35,35 +31,9 @@ module reuse_tb;
   localparam int SURVEY_NEAR = 32;
   localparam int SURVEY_FAR = 192;
 
-  // Register map
-  localparam logic [11:0] REG_CTRL = 12'h000;
-  localparam logic [11:0] REG_STATUS = 12'h004;
-  localparam logic [11:0] REG_APEX_X = 12'h008;
-  localparam logic [11:0] REG_PATCH_COUNT = 12'h020;
-  localparam logic [11:0] REG_TILE_COUNT = 12'h024;
-  localparam logic [11:0] REG_ERROR_COUNT = 12'h028;
-  localparam int APPLY_PENDING = 0;
-  localparam int CONFIGURED = 1;
-
   // Scenarios, and the setup between them
   localparam int SCENARIOS = 10;
   localparam int SETUP = SCENARIOS;
-
-  typedef struct {
-    int apex_x;
-    int apex_y;
-    int angle_start;
-    int beam_scale;
-    int range_scale;
-    int threshold;
-  } geometry_t;
-
-  typedef struct {
-    int beams;
-    int cells;
-    int first_beam;
-    int first_cell;
-  } descriptor_t;
 
   typedef struct {
     bit in_patch;
@@ -82,50 +52,13 @@ module reuse_tb;
 
   typedef enum {CLOCKS_FUNCTIONAL, CLOCKS_TESTER, CLOCKS_STOPPED} clock_mode_t;
 
+  // The low-power revision as the design under test
+  `include "tb/csc_bench.svh"
+
   // Apex above the display, beam 8 straight down at 256 angle units a beam,
   // one pixel a range cell, and the patch from frame cell 64
   localparam geometry_t BASE_GEOMETRY = '{2048, 100, 16'hF800, 4096, 9949, 16'h0400};
   localparam descriptor_t BASE_DESCRIPTOR = '{16, 64, 0, 64};
-
-  // Inputs, shared by both designs
-  logic clk;
-  logic rst_n;
-  logic pclk;
-  logic presetn;
-  logic patch_valid = 1'b0;
-  logic patch_last = 1'b0;
-  logic [95:0] patch_data = '0;
-  logic req_valid = 1'b0;
-  logic [11:0] req_x = '0;
-  logic [11:0] req_y = '0;
-  logic apb_sel = 1'b0;
-  logic apb_enable = 1'b0;
-  logic apb_write = 1'b0;
-  logic [11:0] apb_addr = '0;
-  logic [31:0] apb_wdata = '0;
-  logic scan_en = 1'b0;
-  logic scan_mode = 1'b0;
-  logic [7:0] scan_in = '0;
-  logic mbist_en = 1'b0;
-  logic [2:0] mbist_sel = '0;
-  logic mbist_men = 1'b0;
-  logic mbist_wen = 1'b0;
-  logic mbist_ren = 1'b0;
-  logic [7:0] mbist_addr = '0;
-  logic [47:0] mbist_din = '0;
-
-  // Outputs of the low-power revision
-  logic lowpower_patch_ready;
-  logic lowpower_req_ready;
-  logic lowpower_res_valid;
-  logic [9:0] lowpower_res_velocity;
-  logic [7:0] lowpower_res_variance;
-  logic [15:0] lowpower_res_power;
-  logic [31:0] lowpower_apb_rdata;
-  logic lowpower_apb_ready;
-  logic lowpower_apb_slverr;
-  logic [7:0] lowpower_scan_out;
-  logic [47:0] lowpower_mbist_dout;
 
   // Outputs of the mainline
   logic mainline_patch_ready;
@@ -140,81 +73,18 @@ module reuse_tb;
   logic [7:0] mainline_scan_out;
   logic [47:0] mainline_mbist_dout;
 
-  sterna_csc u_lowpower (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .patch_valid  (patch_valid),
-    .patch_ready  (lowpower_patch_ready),
-    .patch_last   (patch_last),
-    .patch_data   (patch_data),
-    .req_valid    (req_valid),
-    .req_ready    (lowpower_req_ready),
-    .req_x        (req_x),
-    .req_y        (req_y),
-    .res_valid    (lowpower_res_valid),
-    .res_velocity (lowpower_res_velocity),
-    .res_variance (lowpower_res_variance),
-    .res_power    (lowpower_res_power),
-    .pclk         (pclk),
-    .presetn      (presetn),
-    .apb_sel      (apb_sel),
-    .apb_enable   (apb_enable),
-    .apb_write    (apb_write),
-    .apb_addr     (apb_addr),
-    .apb_wdata    (apb_wdata),
-    .apb_rdata    (lowpower_apb_rdata),
-    .apb_ready    (lowpower_apb_ready),
-    .apb_slverr   (lowpower_apb_slverr),
-    .scan_en      (scan_en),
-    .scan_mode    (scan_mode),
-    .scan_in      (scan_in),
-    .scan_out     (lowpower_scan_out),
-    .mbist_en     (mbist_en),
-    .mbist_sel    (mbist_sel),
-    .mbist_men    (mbist_men),
-    .mbist_wen    (mbist_wen),
-    .mbist_ren    (mbist_ren),
-    .mbist_addr   (mbist_addr),
-    .mbist_din    (mbist_din),
-    .mbist_dout   (lowpower_mbist_dout)
-  );
-
   sterna_csc_ref u_mainline (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .patch_valid  (patch_valid),
+    .*,
     .patch_ready  (mainline_patch_ready),
-    .patch_last   (patch_last),
-    .patch_data   (patch_data),
-    .req_valid    (req_valid),
     .req_ready    (mainline_req_ready),
-    .req_x        (req_x),
-    .req_y        (req_y),
     .res_valid    (mainline_res_valid),
     .res_velocity (mainline_res_velocity),
     .res_variance (mainline_res_variance),
     .res_power    (mainline_res_power),
-    .pclk         (pclk),
-    .presetn      (presetn),
-    .apb_sel      (apb_sel),
-    .apb_enable   (apb_enable),
-    .apb_write    (apb_write),
-    .apb_addr     (apb_addr),
-    .apb_wdata    (apb_wdata),
     .apb_rdata    (mainline_apb_rdata),
     .apb_ready    (mainline_apb_ready),
     .apb_slverr   (mainline_apb_slverr),
-    .scan_en      (scan_en),
-    .scan_mode    (scan_mode),
-    .scan_in      (scan_in),
     .scan_out     (mainline_scan_out),
-    .mbist_en     (mbist_en),
-    .mbist_sel    (mbist_sel),
-    .mbist_men    (mbist_men),
-    .mbist_wen    (mbist_wen),
-    .mbist_ren    (mbist_ren),
-    .mbist_addr   (mbist_addr),
-    .mbist_din    (mbist_din),
     .mbist_dout   (mainline_mbist_dout)
   );
 
@@ -237,7 +107,10 @@ module reuse_tb;
   bit outputs_compared = 1'b1;
   bit results_compared = 1'b1;
   bit totals_compared = 1'b1;
-  bit counter_read = 1'b0;
+
+  // A read of PATCH_COUNT, TILE_COUNT or ERROR_COUNT in progress
+  wire counter_read = apb_sel === 1'b1 && apb_write === 1'b0 && apb_addr >= REG_PATCH_COUNT
+                      && apb_addr <= REG_ERROR_COUNT;
 
   function automatic string scenario_letter(int index);
     return index == SETUP ? "setup" : $sformatf("%c", 8'h61 + 8'(index));
@@ -257,12 +130,6 @@ module reuse_tb;
       9: return "scan capture in a paused tile, no reset";
       default: return "setup between scenarios";
     endcase
-  endfunction
-
-  // Flush each line, so that progress shows while the run goes on
-  function automatic void note(string text);
-    $display("[%0.1f ns] %s", $realtime, text);
-    $fflush();
   endfunction
 
   // Draw from a fixed xorshift sequence, the same in every simulator
@@ -288,45 +155,39 @@ module reuse_tb;
   bit clk_stopped = 1'b1;
   bit pclk_stopped = 1'b1;
 
-  initial begin : clk_generator
-    clock_mode_t mode;
-    real half;
-    clk = 1'b0;
-    forever begin
-      wait (clock_mode != CLOCKS_STOPPED);
-      mode = clock_mode;
-      half = mode == CLOCKS_TESTER ? TESTER_NS / 2.0 : CLK_NS / 2.0;
-      clk_stopped = 1'b0;
-      while (clock_mode == mode) begin
-        #(half);
-        clk = 1'b1;
-        #(half);
-        clk = 1'b0;
-      end
-      clk_stopped = 1'b1;
-    end
-  end
+  // Drive pclk or clk
+  function automatic void set_clock(bit apb_side, logic value);
+    if (apb_side) pclk = value;
+    else clk = value;
+  endfunction
 
-  initial begin : pclk_generator
+  // Run clk or pclk from its first rise, a half period or its phase after
+  // it starts, until a falling edge that finds clock_mode changed
+  task automatic drive_clock(bit apb_side);
     clock_mode_t mode;
     real half;
-    pclk = 1'b0;
     forever begin
       wait (clock_mode != CLOCKS_STOPPED);
       mode = clock_mode;
-      half = mode == CLOCKS_TESTER ? TESTER_NS / 2.0 : PCLK_NS / 2.0;
-      pclk_stopped = 1'b0;
-      #(mode == CLOCKS_TESTER ? half : PCLK_PHASE_NS);
+      half = mode == CLOCKS_TESTER ? TESTER_NS / 2.0 : (apb_side ? PCLK_NS : CLK_NS) / 2.0;
+      if (apb_side) pclk_stopped = 1'b0;
+      else clk_stopped = 1'b0;
+      #(mode == CLOCKS_TESTER || !apb_side ? half : PCLK_PHASE_NS);
       forever begin
-        pclk = 1'b1;
+        set_clock(apb_side, 1'b1);
         #(half);
-        pclk = 1'b0;
+        set_clock(apb_side, 1'b0);
         if (clock_mode != mode) break;
         #(half);
       end
-      pclk_stopped = 1'b1;
+      if (apb_side) pclk_stopped = 1'b1;
+      else clk_stopped = 1'b1;
     end
-  end
+  endtask
+
+  initial drive_clock(1'b0);
+
+  initial drive_clock(1'b1);
 
   task automatic stop_clocks();
     clock_mode = CLOCKS_STOPPED;
@@ -338,13 +199,23 @@ module reuse_tb;
     wait (!clk_stopped && !pclk_stopped);
   endtask
 
-  task automatic at_clk_drive();
-    @(negedge clk);
+  // Stop both clocks low, then raise scan_mode while they are stopped
+  task automatic stop_in_scan_mode(string what);
+    stop_clocks();
+    note(what);
     #(DRIVE_NS);
+    scan_mode = 1'b1;
   endtask
 
-  task automatic at_pclk_drive();
-    @(negedge pclk);
+  // Run the tester clock for TESTER_EDGES edges in scan mode, then stop it
+  // and lower scan_mode
+  task automatic tester_edges();
+    #(DRIVE_NS);
+    start_clocks(CLOCKS_TESTER);
+    repeat (TESTER_EDGES) @(posedge clk);
+    stop_clocks();
+    #(DRIVE_NS);
+    scan_mode = 1'b0;
     #(DRIVE_NS);
   endtask
 
@@ -366,32 +237,19 @@ module reuse_tb;
 
   task automatic compare_outputs(string where);
     if (!outputs_compared) return;
-    if (lowpower_patch_ready !== mainline_patch_ready)
-      mismatch("patch_ready", $sformatf("%b", lowpower_patch_ready), $sformatf("%b", mainline_patch_ready), where);
-    if (lowpower_req_ready !== mainline_req_ready)
-      mismatch("req_ready", $sformatf("%b", lowpower_req_ready), $sformatf("%b", mainline_req_ready), where);
+    `REUSE_COMPARE(patch_ready, "%b")
+    `REUSE_COMPARE(req_ready, "%b")
     if (results_compared) begin
-      if (lowpower_res_valid !== mainline_res_valid)
-        mismatch("res_valid", $sformatf("%b", lowpower_res_valid), $sformatf("%b", mainline_res_valid), where);
-      if (lowpower_res_velocity !== mainline_res_velocity)
-        mismatch("res_velocity", $sformatf("%h", lowpower_res_velocity), $sformatf("%h", mainline_res_velocity),
-                 where);
-      if (lowpower_res_variance !== mainline_res_variance)
-        mismatch("res_variance", $sformatf("%h", lowpower_res_variance), $sformatf("%h", mainline_res_variance),
-                 where);
-      if (lowpower_res_power !== mainline_res_power)
-        mismatch("res_power", $sformatf("%h", lowpower_res_power), $sformatf("%h", mainline_res_power), where);
+      `REUSE_COMPARE(res_valid, "%b")
+      `REUSE_COMPARE(res_velocity, "%h")
+      `REUSE_COMPARE(res_variance, "%h")
+      `REUSE_COMPARE(res_power, "%h")
     end
-    if ((totals_compared || !counter_read) && lowpower_apb_rdata !== mainline_apb_rdata)
-      mismatch("apb_rdata", $sformatf("%h", lowpower_apb_rdata), $sformatf("%h", mainline_apb_rdata), where);
-    if (lowpower_apb_ready !== mainline_apb_ready)
-      mismatch("apb_ready", $sformatf("%b", lowpower_apb_ready), $sformatf("%b", mainline_apb_ready), where);
-    if (lowpower_apb_slverr !== mainline_apb_slverr)
-      mismatch("apb_slverr", $sformatf("%b", lowpower_apb_slverr), $sformatf("%b", mainline_apb_slverr), where);
-    if (scan_mode === 1'b0 && lowpower_scan_out !== mainline_scan_out)
-      mismatch("scan_out", $sformatf("%h", lowpower_scan_out), $sformatf("%h", mainline_scan_out), where);
-    if (lowpower_mbist_dout !== mainline_mbist_dout)
-      mismatch("mbist_dout", $sformatf("%h", lowpower_mbist_dout), $sformatf("%h", mainline_mbist_dout), where);
+    if (totals_compared || !counter_read) `REUSE_COMPARE(apb_rdata, "%h")
+    `REUSE_COMPARE(apb_ready, "%b")
+    `REUSE_COMPARE(apb_slverr, "%b")
+    if (scan_mode === 1'b0) `REUSE_COMPARE(scan_out, "%h")
+    `REUSE_COMPARE(mbist_dout, "%h")
   endtask
 
   always @(posedge clk) begin
@@ -429,14 +287,14 @@ module reuse_tb;
   logic [7:0] lowpower_read;
   logic [7:0] mainline_read;
 
-  assign lowpower_read[0] = `REUSE_MACRO_READ(u_lowpower, 0);
-  assign lowpower_read[1] = `REUSE_MACRO_READ(u_lowpower, 1);
-  assign lowpower_read[2] = `REUSE_MACRO_READ(u_lowpower, 2);
-  assign lowpower_read[3] = `REUSE_MACRO_READ(u_lowpower, 3);
-  assign lowpower_read[4] = `REUSE_MACRO_READ(u_lowpower, 4);
-  assign lowpower_read[5] = `REUSE_MACRO_READ(u_lowpower, 5);
-  assign lowpower_read[6] = `REUSE_MACRO_READ(u_lowpower, 6);
-  assign lowpower_read[7] = `REUSE_MACRO_READ(u_lowpower, 7);
+  assign lowpower_read[0] = `REUSE_MACRO_READ(dut, 0);
+  assign lowpower_read[1] = `REUSE_MACRO_READ(dut, 1);
+  assign lowpower_read[2] = `REUSE_MACRO_READ(dut, 2);
+  assign lowpower_read[3] = `REUSE_MACRO_READ(dut, 3);
+  assign lowpower_read[4] = `REUSE_MACRO_READ(dut, 4);
+  assign lowpower_read[5] = `REUSE_MACRO_READ(dut, 5);
+  assign lowpower_read[6] = `REUSE_MACRO_READ(dut, 6);
+  assign lowpower_read[7] = `REUSE_MACRO_READ(dut, 7);
   assign mainline_read[0] = `REUSE_MACRO_READ(u_mainline, 0);
   assign mainline_read[1] = `REUSE_MACRO_READ(u_mainline, 1);
   assign mainline_read[2] = `REUSE_MACRO_READ(u_mainline, 2);
@@ -448,8 +306,8 @@ module reuse_tb;
 
   always @(posedge clk) begin
     edge_count++;
-    if (req_valid === 1'b1 && lowpower_req_ready === 1'b1) requests_taken++;
-    if (lowpower_res_valid === 1'b1) results_seen++;
+    if (req_valid === 1'b1 && req_ready === 1'b1) requests_taken++;
+    if (res_valid === 1'b1) results_seen++;
     for (int m = 0; m < 8; m++) begin
       if (lowpower_read[m]) lowpower_reads[scenario][m]++;
       if (mainline_read[m]) mainline_reads[scenario][m]++;
@@ -481,9 +339,7 @@ module reuse_tb;
     int pixel;
 
     // Patch stream
-    patch_valid = 1'b0;
-    patch_last = 1'b0;
-    patch_data = '0;
+    {patch_valid, patch_last, patch_data} = '0;
     if (beat_queue.size() != 0) begin
       if (beat_queue[0][97]) begin
         void'(beat_queue.pop_front());
@@ -491,14 +347,12 @@ module reuse_tb;
         patch_valid = 1'b1;
         patch_last = beat_queue[0][96];
         patch_data = beat_queue[0][95:0];
-        if (lowpower_patch_ready === 1'b1) void'(beat_queue.pop_front());
+        if (patch_ready === 1'b1) void'(beat_queue.pop_front());
       end
     end
 
     // Request stream
-    req_valid = 1'b0;
-    req_x = '0;
-    req_y = '0;
+    {req_valid, req_x, req_y} = '0;
     if (request_queue.size() != 0) begin
       request = request_queue[0];
       if (request.pause) begin
@@ -507,7 +361,7 @@ module reuse_tb;
         req_valid = 1'b1;
         req_x = request.x;
         req_y = request.y;
-        if (lowpower_req_ready === 1'b1) begin
+        if (req_ready === 1'b1) begin
           void'(request_queue.pop_front());
           pixel = int'({request.x, request.y});
           credit_queue.push_back((tile_position != 0 && !credit_break && pixel == previous_pixel)
@@ -520,7 +374,7 @@ module reuse_tb;
     end
 
     // Results, one for each taken request, in order
-    if (lowpower_res_valid === 1'b1 && credit_queue.size() != 0)
+    if (res_valid === 1'b1 && credit_queue.size() != 0)
       skip_floor[scenario] += longint'(credit_queue.pop_front());
   end
 
@@ -530,12 +384,8 @@ module reuse_tb;
     beat_queue.delete();
     request_queue.delete();
     credit_queue.delete();
-    patch_valid = 1'b0;
-    patch_last = 1'b0;
-    patch_data = '0;
-    req_valid = 1'b0;
-    req_x = '0;
-    req_y = '0;
+    {patch_valid, patch_last, patch_data} = '0;
+    {req_valid, req_x, req_y} = '0;
     tile_position = 0;
     credit_break = 1'b1;
   endtask
@@ -608,83 +458,7 @@ module reuse_tb;
   endtask
 
   // ---------------------------------------------------------------------
-  // APB master
-  //
-  // Inputs change at the falling edge of pclk, and apb_ready is read there.
-
-  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
-                              output logic [31:0] rdata, output logic error);
-    int access = 0;
-
-    // Setup cycle
-    @(negedge pclk);
-    counter_read = !write && address >= REG_PATCH_COUNT && address <= REG_ERROR_COUNT;
-    apb_sel = 1'b1;
-    apb_enable = 1'b0;
-    apb_write = write;
-    apb_addr = address;
-    apb_wdata = write ? wdata : '0;
-
-    // Access cycles until apb_ready
-    @(negedge pclk);
-    apb_enable = 1'b1;
-    forever begin
-      access++;
-      if (lowpower_apb_ready === 1'b1 || access >= 50) break;
-      @(negedge pclk);
-    end
-    rdata = lowpower_apb_rdata;
-    error = lowpower_apb_slverr;
-
-    // Hold the transfer through the edge that ends it
-    @(negedge pclk);
-    apb_sel = 1'b0;
-    apb_enable = 1'b0;
-    apb_write = 1'b0;
-    apb_addr = '0;
-    apb_wdata = '0;
-    if (access >= 50) finish_run($sformatf("APB transfer at 0x%03h never ended", address));
-  endtask
-
-  task automatic reg_write(logic [11:0] address, logic [31:0] data);
-    logic [31:0] unused;
-    logic error;
-    apb_transfer(1'b1, address, data, unused, error);
-    if (error !== 1'b0) finish_run($sformatf("write of %08h to 0x%03h ended with apb_slverr %b", data, address, error));
-  endtask
-
-  task automatic reg_read(logic [11:0] address, output logic [31:0] data);
-    logic error;
-    apb_transfer(1'b0, address, '0, data, error);
-  endtask
-
-  // Poll STATUS until no apply is pending, and the core is configured where
-  // asked, in two reads in a row
-  task automatic wait_status(bit configured, string what);
-    logic [31:0] value;
-    int settled = 0;
-    int polls = 0;
-    while (settled < 2) begin
-      reg_read(REG_STATUS, value);
-      if (value[APPLY_PENDING] === 1'b0 && (!configured || value[CONFIGURED] === 1'b1)) settled++;
-      else settled = 0;
-      polls++;
-      if (polls > STATUS_POLLS) finish_run($sformatf("%s: STATUS still %08h after %0d reads", what, value, polls));
-    end
-  endtask
-
-  // Write the geometry and apply it while no tile runs
-  task automatic configure(geometry_t geometry);
-    wait_status(1'b0, "before the geometry");
-    reg_write(REG_APEX_X, 32'(geometry.apex_x) & 32'h1FFF);
-    reg_write(REG_APEX_X + 12'h4, 32'(geometry.apex_y) & 32'h1FFF);
-    reg_write(REG_APEX_X + 12'h8, 32'(geometry.angle_start) & 32'hFFFF);
-    reg_write(REG_APEX_X + 12'hC, 32'(geometry.beam_scale) & 32'hFFFF);
-    reg_write(REG_APEX_X + 12'h10, 32'(geometry.range_scale) & 32'hFFFF);
-    reg_write(REG_APEX_X + 12'h14, 32'(geometry.threshold) & 32'hFFFF);
-    reg_write(REG_CTRL, 32'h1);
-    wait_status(1'b1, "apply");
-  endtask
+  // Registers
 
   task automatic read_counters(string label);
     logic [31:0] patches;
@@ -694,26 +468,6 @@ module reuse_tb;
     reg_read(REG_TILE_COUNT, tiles);
     reg_read(REG_ERROR_COUNT, errors);
     note($sformatf("%s: PATCH_COUNT %0d, TILE_COUNT %0d, ERROR_COUNT %0d", label, patches, tiles, errors));
-  endtask
-
-  // ---------------------------------------------------------------------
-  // Resets
-
-  task automatic core_reset_pulse();
-    at_clk_drive();
-    forget_traffic();
-    rst_n = 1'b0;
-    #(RESET_NS);
-    at_clk_drive();
-    rst_n = 1'b1;
-  endtask
-
-  task automatic apb_reset_pulse();
-    at_pclk_drive();
-    presetn = 1'b0;
-    #(RESET_NS);
-    at_pclk_drive();
-    presetn = 1'b1;
   endtask
 
   // ---------------------------------------------------------------------
@@ -879,15 +633,6 @@ module reuse_tb;
   // ---------------------------------------------------------------------
   // Patches and tiles
 
-  function automatic logic [95:0] descriptor_word(descriptor_t descriptor);
-    logic [95:0] word = '0;
-    word[4:0] = 5'(descriptor.beams);
-    word[14:8] = 7'(descriptor.cells);
-    word[23:16] = 8'(descriptor.first_beam);
-    word[41:32] = 10'(descriptor.first_cell);
-    return word;
-  endfunction
-
   // Queue a patch of random cells, with a pause after a beat at the given rate
   task automatic queue_patch(descriptor_t descriptor, int pause_percent);
     int beats = descriptor.beams * descriptor.cells / 2;
@@ -934,6 +679,15 @@ module reuse_tb;
     while (tile_pixels.size() > TILE_PIXELS) void'(tile_pixels.pop_back());
   endtask
 
+  // Queue tiles that each read one pixel 1,024 times, each behind a new patch
+  task automatic queue_pixel_tiles(int pixel, int tiles);
+    repeat (tiles) begin
+      queue_patch(BASE_DESCRIPTOR, 0);
+      add_run(pixel, TILE_PIXELS);
+      void'(queue_requests(BASE_GEOMETRY, BASE_DESCRIPTOR, 1'b1, 0));
+    end
+  endtask
+
   // ---------------------------------------------------------------------
   // Scenarios
 
@@ -959,11 +713,7 @@ module reuse_tb;
     begin_scenario(0);
     survey(BASE_GEOMETRY, BASE_DESCRIPTOR);
     cell_pixel(14, 62, pixel);
-    for (int t = 0; t < 6; t++) begin
-      queue_patch(BASE_DESCRIPTOR, 0);
-      add_run(pixel, TILE_PIXELS);
-      void'(queue_requests(BASE_GEOMETRY, BASE_DESCRIPTOR, 1'b1, 0));
-    end
+    queue_pixel_tiles(pixel, 6);
     end_scenario();
   endtask
 
@@ -1013,6 +763,13 @@ module reuse_tb;
     at_clk_drive();
   endtask
 
+  // Raise mbist_en, after which no request counts as a repeat of one before
+  task automatic raise_mbist_en();
+    at_clk_drive();
+    credit_break = 1'b1;
+    mbist_en = 1'b1;
+  endtask
+
   // (d) Test writes and reads at the addresses that the macros hold, then
   // the first functional reads after mbist_en falls, then a one-cycle
   // mbist_en pulse with no access
@@ -1024,18 +781,12 @@ module reuse_tb;
     begin_scenario(3);
     survey(BASE_GEOMETRY, BASE_DESCRIPTOR);
     cell_pixel(beam, range_cell, pixel);
-    for (int t = 0; t < 2; t++) begin
-      queue_patch(BASE_DESCRIPTOR, 0);
-      add_run(pixel, TILE_PIXELS);
-      void'(queue_requests(BASE_GEOMETRY, BASE_DESCRIPTOR, 1'b1, 0));
-    end
+    queue_pixel_tiles(pixel, 2);
     wait_drained("two tiles before the test");
 
     // mbist_en rises with a write that the first edge drops
     note("SRAM test: writes and reads at the held addresses");
-    at_clk_drive();
-    credit_break = 1'b1;
-    mbist_en = 1'b1;
+    raise_mbist_en();
     test_access(0, 1'b1, 1'b0, bank_address(0, beam, range_cell), {16'hDEAD, 32'(next_random())});
 
     // Write, read back and read again at each held address, then elsewhere
@@ -1061,24 +812,16 @@ module reuse_tb;
     note("SRAM test: mbist_en low, tiles at the same pixel");
 
     // First functional reads after the test, which emptied both buffers
-    for (int t = 0; t < 2; t++) begin
-      queue_patch(BASE_DESCRIPTOR, 0);
-      add_run(pixel, TILE_PIXELS);
-      void'(queue_requests(BASE_GEOMETRY, BASE_DESCRIPTOR, 1'b1, 0));
-    end
+    queue_pixel_tiles(pixel, 2);
     wait_drained("two tiles after the test");
 
     // A one-cycle pulse, with no test access
     note("SRAM test: one-cycle mbist_en pulse");
-    at_clk_drive();
-    credit_break = 1'b1;
-    mbist_en = 1'b1;
+    raise_mbist_en();
     at_clk_drive();
     mbist_en = 1'b0;
     repeat (2) at_clk_drive();
-    queue_patch(BASE_DESCRIPTOR, 0);
-    add_run(pixel, TILE_PIXELS);
-    void'(queue_requests(BASE_GEOMETRY, BASE_DESCRIPTOR, 1'b1, 0));
+    queue_pixel_tiles(pixel, 1);
     end_scenario();
   endtask
 
@@ -1104,16 +847,19 @@ module reuse_tb;
     // No patch or tile ends within 80 ns of the reset, so no event is lost
     wait (tile_position >= 500);
     note($sformatf("rst_n at request %0d of the tile", tile_position));
-    core_reset_pulse();
+    at_clk_drive();
+    forget_traffic();
+    rst_n = 1'b0;
+    #(RESET_NS);
+    at_clk_drive();
+    rst_n = 1'b1;
     wait_status(1'b1, "resend after rst_n");
     reg_write(REG_STATUS, 32'h4);
     note("same patch and tile again");
     beat_queue = saved_beats;
     request_queue = saved_requests;
     wait_drained("the tile after rst_n");
-    queue_patch(BASE_DESCRIPTOR, 0);
-    add_run(first, TILE_PIXELS);
-    void'(queue_requests(BASE_GEOMETRY, BASE_DESCRIPTOR, 1'b1, 0));
+    queue_pixel_tiles(first, 1);
     end_scenario();
   endtask
 
@@ -1129,9 +875,7 @@ module reuse_tb;
     begin_scenario(5);
     survey(BASE_GEOMETRY, BASE_DESCRIPTOR);
     pixel = pick(survey_interior);
-    queue_patch(BASE_DESCRIPTOR, 0);
-    add_run(pixel, TILE_PIXELS);
-    void'(queue_requests(BASE_GEOMETRY, BASE_DESCRIPTOR, 1'b1, 0));
+    queue_pixel_tiles(pixel, 1);
     saved_beats = beat_queue;
     saved_requests = request_queue;
     wait (tile_position >= 300);
@@ -1139,28 +883,23 @@ module reuse_tb;
     // Stop offering and stop the clocks
     at_clk_drive();
     forget_traffic();
-    stop_clocks();
-    note("clocks stopped in mid-tile, scan_mode high, rst_n pulsed");
-    #(DRIVE_NS);
-    scan_mode = 1'b1;
+    stop_in_scan_mode("clocks stopped in mid-tile, scan_mode high, rst_n pulsed");
     #(DRIVE_NS);
     rst_n = 1'b0;
     totals_compared = 1'b0;
     #(DRIVE_NS);
     rst_n = 1'b1;
-    #(DRIVE_NS);
-    start_clocks(CLOCKS_TESTER);
-    repeat (TESTER_EDGES) @(posedge clk);
-    stop_clocks();
-    #(DRIVE_NS);
-    scan_mode = 1'b0;
-    #(DRIVE_NS);
+    tester_edges();
     start_clocks(CLOCKS_FUNCTIONAL);
     note($sformatf("%0d tester edges in scan mode, functional clocks again", TESTER_EDGES));
 
     // presetn before the totals are read again
     reg_read(REG_TILE_COUNT, tiles);
-    apb_reset_pulse();
+    at_pclk_drive();
+    presetn = 1'b0;
+    #(RESET_NS);
+    at_pclk_drive();
+    presetn = 1'b1;
     totals_compared = 1'b1;
     configure(BASE_GEOMETRY);
     note("presetn and apply, then the same patch and tile again");
@@ -1180,17 +919,12 @@ module reuse_tb;
     begin_scenario(6);
     survey(BASE_GEOMETRY, BASE_DESCRIPTOR);
     pixel = pick(survey_interior);
-    queue_patch(BASE_DESCRIPTOR, 0);
-    add_run(pixel, TILE_PIXELS);
-    void'(queue_requests(BASE_GEOMETRY, BASE_DESCRIPTOR, 1'b1, 0));
+    queue_pixel_tiles(pixel, 1);
     wait_drained("the tile before the shift");
 
     // Shift
     at_clk_drive();
-    stop_clocks();
-    note($sformatf("scan shift, %0d tester edges with scan_en high", SHIFT_EDGES));
-    #(DRIVE_NS);
-    scan_mode = 1'b1;
+    stop_in_scan_mode($sformatf("scan shift, %0d tester edges with scan_en high", SHIFT_EDGES));
     #(DRIVE_NS);
     outputs_compared = 1'b0;
     scan_en = 1'b1;
@@ -1216,17 +950,10 @@ module reuse_tb;
     forget_traffic();
     start_clocks(CLOCKS_FUNCTIONAL);
     #(RESET_NS);
-    at_clk_drive();
-    rst_n = 1'b1;
-    at_pclk_drive();
-    presetn = 1'b1;
+    release_resets();
     note("both resets released, geometry written again");
     configure(BASE_GEOMETRY);
-    for (int t = 0; t < 2; t++) begin
-      queue_patch(BASE_DESCRIPTOR, 0);
-      add_run(pixel, TILE_PIXELS);
-      void'(queue_requests(BASE_GEOMETRY, BASE_DESCRIPTOR, 1'b1, 0));
-    end
+    queue_pixel_tiles(pixel, 2);
     end_scenario();
   endtask
 
@@ -1408,20 +1135,12 @@ module reuse_tb;
       wait (request_queue.size() == 0);
 
       // Stop after the edge that takes the new pixel
-      stop_clocks();
-      note($sformatf("tile %0d paused after 601 requests, scan_mode high for %0d tester edges", t, TESTER_EDGES));
+      stop_in_scan_mode($sformatf("tile %0d paused after 601 requests, scan_mode high for %0d tester edges", t,
+                                  TESTER_EDGES));
       foreach (credit_queue[i]) credit_queue[i] = 0;
       credit_break = 1'b1;
-      #(DRIVE_NS);
-      scan_mode = 1'b1;
       results_compared = 1'b0;
-      #(DRIVE_NS);
-      start_clocks(CLOCKS_TESTER);
-      repeat (TESTER_EDGES) @(posedge clk);
-      stop_clocks();
-      #(DRIVE_NS);
-      scan_mode = 1'b0;
-      #(DRIVE_NS);
+      tester_edges();
       results_compared = 1'b1;
       start_clocks(CLOCKS_FUNCTIONAL);
 
@@ -1447,10 +1166,7 @@ module reuse_tb;
 
     // Both resets held with the clocks running, released at falling edges
     #(RESET_NS);
-    at_clk_drive();
-    rst_n = 1'b1;
-    at_pclk_drive();
-    presetn = 1'b1;
+    release_resets();
     note("resets released");
     configure(BASE_GEOMETRY);
 
@@ -1470,3 +1186,4 @@ module reuse_tb;
 endmodule
 
 `undef REUSE_MACRO_READ
+`undef REUSE_COMPARE

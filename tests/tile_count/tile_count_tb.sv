@@ -6,15 +6,8 @@ module tile_count_tb;
 
   // Block figures
   localparam int LATENCY = 28;
-  localparam int TILE_PIXELS = 1024;
   localparam int COUNT_MODULUS = 65536;
   localparam int ERROR_LIMIT = 65535;
-
-  // Clocks and resets
-  localparam real CLK_NS = 7.5;
-  localparam real PCLK_NS = 20.0;
-  localparam real PCLK_PHASE_NS = 3.3;
-  localparam real RESET_NS = 80.0;
 
   // Bench limits
   localparam int STALL_CYCLES = 4096;
@@ -22,88 +15,19 @@ module tile_count_tb;
   localparam int REPORT_TILES = 8192;
   localparam real WATCHDOG_NS = 560.0e6;
 
-  // Register map
-  localparam logic [11:0] REG_CTRL = 12'h000;
-  localparam logic [11:0] REG_STATUS = 12'h004;
-  localparam logic [11:0] REG_APEX_X = 12'h008;
-  localparam logic [11:0] REG_PATCH_COUNT = 12'h020;
-  localparam logic [11:0] REG_TILE_COUNT = 12'h024;
-  localparam logic [11:0] REG_ERROR_COUNT = 12'h028;
-  localparam int APPLY_PENDING = 0;
-  localparam int CONFIGURED = 1;
+  `include "tb/csc_bench.svh"
 
-  // First geometry of the workload set: apex, angle start, beam scale,
-  // range scale and threshold, in register order
-  localparam logic [15:0] GEOMETRY [6] = '{16'h01E0, 16'hFFD0, 16'hE25E, 16'h2249, 16'h33D2, 16'h0032};
-  localparam logic [31:0] GEOMETRY_MASK [6] = '{32'h1FFF, 32'h1FFF, 32'hFFFF, 32'hFFFF, 32'hFFFF, 32'hFFFF};
+  // First geometry of the workload set
+  localparam geometry_t GEOMETRY = '{'h01E0, 'hFFD0, 'hE25E, 'h2249, 'h33D2, 'h0032};
 
   // A legal descriptor (16 beams, 64 cells) sent alone with patch_last: a
   // patch with no data beats, which fills a buffer marked invalid
   localparam logic [95:0] BARE_DESCRIPTOR = 96'h0000_0000_0000_0000_0000_4010;
 
-  // Core side
-  logic clk, rst_n;
-  logic patch_valid, patch_ready, patch_last;
-  logic [95:0] patch_data;
-  logic req_valid, req_ready;
-  logic [11:0] req_x, req_y;
-  logic res_valid;
-  logic [9:0] res_velocity;
-  logic [7:0] res_variance;
-  logic [15:0] res_power;
-
-  // APB side
-  logic pclk, presetn;
-  logic apb_sel, apb_enable, apb_write, apb_ready, apb_slverr;
-  logic [11:0] apb_addr;
-  logic [31:0] apb_wdata, apb_rdata;
-
-  // Scan and SRAM test ports, idle in functional use
-  logic scan_en = 1'b0;
-  logic scan_mode = 1'b0;
-  logic [7:0] scan_in = '0;
-  logic [7:0] scan_out;
-  logic mbist_en = 1'b0;
-  logic mbist_men = 1'b0;
-  logic mbist_wen = 1'b0;
-  logic mbist_ren = 1'b0;
-  logic [2:0] mbist_sel = '0;
-  logic [7:0] mbist_addr = '0;
-  logic [47:0] mbist_din = '0;
-  logic [47:0] mbist_dout;
-
-  sterna_csc dut (.*);
-
-  // Flush each line, so that progress shows while the run goes on
-  function automatic void note(string text);
-    $display("[%0.1f ns] %s", $realtime, text);
-    $fflush();
-  endfunction
-
-  // Report the first failure and end the run there
-  task automatic fail(string reason);
-    $display("BENCH FAIL %s", reason);
-    $fflush();
-    $error("%s", reason);
-    $finish;
-  endtask
-
   // Clocks
-  initial begin
-    clk = 1'b0;
-    forever #(CLK_NS / 2.0) clk = ~clk;
-  end
+  initial run_clk();
 
-  initial begin
-    pclk = 1'b0;
-    #(PCLK_PHASE_NS);
-    forever begin
-      pclk = 1'b1;
-      #(PCLK_NS / 2.0);
-      pclk = 1'b0;
-      #(PCLK_NS / 2.0);
-    end
-  end
+  initial run_pclk();
 
   // ---------------------------------------------------------------------
   // DMA, compositor and result monitor
@@ -181,82 +105,15 @@ module tile_count_tb;
       fail($sformatf("apb_ready %b with apb_rdata %h and apb_slverr %b", apb_ready, apb_rdata, apb_slverr));
   end
 
-  // ---------------------------------------------------------------------
-  // APB master
-  //
-  // Inputs change at the falling edge of pclk, and apb_ready is read there
-  // too, where it shows what the next rising edge samples.
-
-  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
-                              output logic [31:0] rdata, output logic error);
-    int access = 0;
-
-    // Setup cycle
-    @(posedge pclk);
-    @(negedge pclk);
-    apb_sel = 1'b1;
-    apb_enable = 1'b0;
-    apb_write = write;
-    apb_addr = address;
-    apb_wdata = write ? wdata : '0;
-
-    // Access cycles until apb_ready
-    @(negedge pclk);
-    apb_enable = 1'b1;
-    forever begin
-      access++;
-      if (apb_ready === 1'b1 || access >= 50) break;
-      @(negedge pclk);
-    end
-    rdata = apb_rdata;
-    error = apb_slverr;
-
-    // Hold the transfer through the edge that ends it
-    @(negedge pclk);
-    apb_sel = 1'b0;
-    apb_enable = 1'b0;
-    apb_write = 1'b0;
-    apb_addr = '0;
-    apb_wdata = '0;
-    if (access != 2)
-      fail($sformatf("APB %s at 0x%03h ended after %0d access cycles instead of 2", write ? "write" : "read",
-                     address, access));
-  endtask
-
-  task automatic reg_write(logic [11:0] address, logic [31:0] data);
-    logic [31:0] unused;
-    logic error;
-    apb_transfer(1'b1, address, data, unused, error);
-    if (error !== 1'b0) fail($sformatf("write of %08h to 0x%03h: apb_slverr %b", data, address, error));
-  endtask
-
-  task automatic reg_read(logic [11:0] address, output logic [31:0] data);
-    logic error;
-    apb_transfer(1'b0, address, '0, data, error);
-    if (error !== 1'b0) fail($sformatf("read of 0x%03h: apb_slverr %b", address, error));
-  endtask
-
-  // Write and read back the geometry, apply it, and wait until the core
-  // is configured with no apply pending in two reads in a row
-  task automatic configure();
+  // Apply the geometry, then read its shadows back
+  task automatic configure_checked();
     logic [31:0] value;
-    int settled = 0;
-    int polls = 0;
-    for (int i = 0; i < 6; i++) reg_write(REG_APEX_X + 12'(4 * i), 32'(GEOMETRY[i]) & GEOMETRY_MASK[i]);
-    for (int i = 0; i < 6; i++) begin
-      reg_read(REG_APEX_X + 12'(4 * i), value);
-      if (value !== (32'(GEOMETRY[i]) & GEOMETRY_MASK[i]))
-        fail($sformatf("shadow 0x%03h reads %08h, %08h written", REG_APEX_X + 12'(4 * i), value,
-                       32'(GEOMETRY[i]) & GEOMETRY_MASK[i]));
-    end
-    reg_write(REG_CTRL, 32'h1);
-    while (settled < 2) begin
-      reg_read(REG_STATUS, value);
-      if (value[31:3] !== '0) fail($sformatf("STATUS reads %08h, unused bits set", value));
-      if (value[APPLY_PENDING] === 1'b0 && value[CONFIGURED] === 1'b1) settled++;
-      else settled = 0;
-      polls++;
-      if (polls > 100) fail($sformatf("STATUS still %08h after %0d reads", value, polls));
+    configure(GEOMETRY);
+    for (int field = 0; field < 6; field++) begin
+      reg_read(REG_APEX_X + 12'(4 * field), value);
+      if (value !== shadow_value(GEOMETRY, field))
+        fail($sformatf("shadow 0x%03h reads %08h, %08h written", REG_APEX_X + 12'(4 * field), value,
+                       shadow_value(GEOMETRY, field)));
     end
   endtask
 
@@ -314,17 +171,6 @@ module tile_count_tb;
     longint cycles;
     rst_n = 1'b0;
     presetn = 1'b0;
-    patch_valid = 1'b0;
-    patch_last = 1'b0;
-    patch_data = '0;
-    req_valid = 1'b0;
-    req_x = '0;
-    req_y = '0;
-    apb_sel = 1'b0;
-    apb_enable = 1'b0;
-    apb_write = 1'b0;
-    apb_addr = '0;
-    apb_wdata = '0;
     note($sformatf("TILE_COUNT wrap run, clk %0.1f ns, pclk %0.1f ns at phase %0.1f ns", CLK_NS, PCLK_NS,
                    PCLK_PHASE_NS));
 
@@ -349,7 +195,7 @@ module tile_count_tb;
     apb_judged = 1'b1;
     note("resets released");
 
-    configure();
+    configure_checked();
     expect_counters("after reset");
 
     note($sformatf("phase: %0d tiles back to back, each behind a bare descriptor", COUNT_MODULUS - 1));
