@@ -80,7 +80,13 @@ signoff-compact:
 signoff-lowpower:
 	@$(MAKE) --no-print-directory GRADE=lowpower gds views
 	@GRADE=lowpower scripts/ci_steps.sh signoff-full own-checks density spare-reach power-groups sram-paths \
-	  check-ready-paths check-ready-paths-fault gate-bench read-reuse-probe mouth-nets
+	  check-ready-paths check-ready-paths-fault gate-bench read-reuse-probe mouth-nets lef-pins
+
+# Hold the low-power revision's outline and pins to the compact derivative's
+# Both abstracts must be built; make signoff builds the compact one first.
+.PHONY: lef-pins
+lef-pins:
+	@$(PYTHON) scripts/lef_pins.py --reference build/compact/flow/views/$(DESIGN).lef --lef $(VIEW_DIR)/$(DESIGN).lef
 
 # Sign off every released layout, then run the TILE_COUNT wrap bench and the mutant 7 proof
 signoff:

@@ -656,7 +656,9 @@ Stop the clocks before you change a reset in scan mode. A ``rst_n`` given
 so clears the pipeline and both buffers at once, but leaves the event
 totals undefined, so give ``presetn`` before software reads them again. In
 scan_mode the SRAM macros are disabled, so the capture registers at their
-outputs load unknown data and must be masked after a capture cycle.
+outputs load unknown data and must be masked after a capture cycle. Scan
+test leaves every register as the tester loaded it, so give ``rst_n`` with
+scan_mode low before functional use.
 
 Drive ``clk`` and ``pclk`` from the one scan clock in shift and in capture.
 The block times the two as one clock in the shift mode, with hold checked
