@@ -95,3 +95,22 @@ sterna_csc_f150,setup_slack_ns,0.268904
 sterna_csc_f150,synth_cells,29874
 sterna_csc_f150,timed_endpoints,21290
 sterna_csc_f150,wire_length_um,1.91051e+06
+sterna_csc_lowpower,bench_latency_cycles,28
+sterna_csc_lowpower,bench_pixels_per_kcycle,1000
+sterna_csc_lowpower,bench_request_duty_permille,349
+sterna_csc_lowpower,bench_window_from_ns,5741.1
+sterna_csc_lowpower,bench_window_to_ns,67173.6
+sterna_csc_lowpower,cell_area_um2,584090
+sterna_csc_lowpower,core_area_um2,1.62312e+06
+sterna_csc_lowpower,die_area_um2,1.67994e+06
+sterna_csc_lowpower,excepted_endpoints,1268
+sterna_csc_lowpower,exceptions,9
+sterna_csc_lowpower,hold_slack_ns,0.090219
+sterna_csc_lowpower,latency_spread_cycles,0
+sterna_csc_lowpower,max_delays_ns,7.5
+sterna_csc_lowpower,period_ns,7.5
+sterna_csc_lowpower,power_mw,34.7907
+sterna_csc_lowpower,setup_slack_ns,0.223648
+sterna_csc_lowpower,synth_cells,29218
+sterna_csc_lowpower,timed_endpoints,21358
+sterna_csc_lowpower,wire_length_um,1.72047e+06
