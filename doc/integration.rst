@@ -9,7 +9,8 @@ latency, so either takes the same place on the chip: the 133 MHz grade of
 release 1.3 and the 150 MHz grade of release 1.4 (see The 150 MHz grade).
 The compact derivative of releases 1.5 and 1.6 runs at 133 MHz on a die of
 1,581.60 by 1,062.18 um, with the same pins in the same order on the same
-edges (see The compact derivative).
+edges (see The compact derivative), and its low-power revision of release
+1.8 takes its place with a quarter less power (see The low-power revision).
 This page tells you how to place the block, supply it, clock it, time it and
 test it in the chip. Figures name the run that measured them. Run 20 is the
 sign-off of the 133 MHz layout of release 1.3, the metal-only ECO on the
@@ -528,6 +529,46 @@ again on Metal2 and Metal3 without a cut, and routed with no violation and
 no antenna violation. Its netlist passed ``make trial-equivalence``,
 ``make trial-scan`` and ``make trial-bench`` (twelve runs); its sign-off
 against the base was not run again on this release.
+
+The low-power revision
+----------------------
+
+The low-power revision of release 1.8 is a drop-in for the compact
+derivative: the same outline, every pin's name, layer, shape, place and
+order, the same macros in the same places, the same port budgets and timing
+model ports, and the same function and 28-cycle latency at 7.5 ns. ``make
+lef-pins`` holds its abstract's outline and pins to the compact
+derivative's. It differs inside, in the SRAM wrappers, which serve a read
+that repeats a macro's last address from the capture register (see the
+specification, Read reuse), so the macros are read about a quarter as
+often. Build it with ``make GRADE=lowpower gds views`` into
+``build/lowpower``; the view files have the names of the table in Views.
+Its figures are from run 42.
+
+===================================  ======================  ======================
+                                     compact (release 1.6)   low-power (release 1.8)
+===================================  ======================  ======================
+views                                ``build/compact/flow``  ``build/lowpower/flow``
+``clk`` mean arrival, skew, slow     1.37 ns, 0.203 ns         1.55 ns, 0.170 ns
+worst setup, slow corner             +0.204 ns               +0.224 ns
+worst hold, fast corner              +0.070 ns               +0.090 ns
+with the fill at its worst           +0.173, +0.068 ns       +0.207, +0.083 ns
+read path slack, slow, with fill     +1.32 to +1.47 ns       +1.32 to +1.41 ns
+full-load power, sign-off            46.39 mW                34.79 mW
+full load, power check, cells        28.28 mW                27.42 mW
+35 % request duty, idle              43.0 %, 9.9 %           43.5 %, 10.7 %
+static IR drop, VDD                  0.113 %                 0.117 %
+===================================  ======================  ======================
+
+The macro figures in the power are estimates from the kit's typical-corner
+macro model. Counted access by access at that model's energies, the macros
+draw about 11.4 mW at full load in the revision against about 24.9 mW in
+the compact derivative, so budget the chip's supply and heat from the
+access counts, not from the sign-off figure. The power at 35 % duty and
+idle stays within the same bars as before. The timing models pass ``make
+view-accuracy`` and ``make view-load``. The reset after scan test (Scan)
+also clears each wrapper's mark of its capture register, which a shift
+loads like every other flop.
 
 Display-pipeline port
 ---------------------
