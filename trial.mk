@@ -1,7 +1,8 @@
 # Trial metal-only patch on a gated spare flop
 # A scratch layout, never released: the gate patch eco/spare_flop_trial.tcl on
 # the final DEF of the compact derivative, or of the 150 MHz grade with
-# TRIAL_BASE=f150, in build/TRIAL_BASE_trial.
+# TRIAL_BASE=f150 or the low-power revision with TRIAL_BASE=lowpower, in
+# build/TRIAL_BASE_trial.
 
 TRIAL_BASE ?= compact
 TRIAL_NAME := spare_flop_trial

@@ -111,7 +111,11 @@ full load
 Not checked
 -----------
 
-The trial patch on a gated spare flop (``make trial-layout``) was not run
-on this layout. The mutant count of the general draw, 29 of 30, is one
+The trial patch on a gated spare flop ran on this layout afterwards
+(``make trial TRIAL_BASE=lowpower``): it took the flop of ``spare_c12``,
+111.8 um from the old flop, and four more spares, routed 12 nets with no
+violation and no antenna violation, and passed equivalence, the scan shift
+and the twelve gate-level runs. Its sign-off against the base was not run.
+The mutant count of the general draw, 29 of 30, is one
 below release 1.7's 30 of 30 for the mainline's draw; the survivor changes
 no output.
