@@ -101,6 +101,22 @@ Run  Inputs                     Stage       WNS slow  TNS    Hold      Overflow 
      release run
 37   commit 625a6b8, clean      sign-off    +0.204    0      +0.070    37        0    584,355
      clone, three layouts
+38   commit 5cf4cfa, clean      sign-off    +0.204    0      +0.070    37        0    584,355
+     clone, bench of release
+     1.7, three layouts
+39   layouts of run 38,         release     +0.204    0      +0.070    37        0    584,355
+     release runs
+40   layout of run 35, power    power by    n/a       n/a    n/a       n/a       n/a  n/a
+     split and read repeats     cell group
+41   low-power revision, four   global      +0.089    0      +0.090    33        0    n/a
+     attempts                   route, GDS
+42   commit c592db8, low-power  sign-off    +0.089    0      +0.090    33        0    584,090
+     revision, whole sign-off,
+     +0.207 with the fill
+43   layout of run 42,          release     +0.089    0      +0.090    33        0    584,090
+     release run
+44   commit 07134bc, clean      sign-off    +0.089    0      +0.090    33        0    584,090
+     clone, four layouts
 ===  =========================  ==========  ========  =====  ========  ========  ===  ========
 
 =====  ==============================
@@ -143,6 +159,13 @@ Run    Record
 35     ``35_compact_signoff.rst``
 36     ``36_release.rst``
 37     ``36_release.rst``
+38     ``38_bench.rst``
+39     ``38_bench.rst``
+40     ``40_power_split.rst``
+41     ``41_lowpower_attempts.rst``
+42     ``42_lowpower_signoff.rst``
+43     ``43_release.rst``
+44     ``43_release.rst``
 =====  ==============================
 
 Slacks up to run 06 come from the flow's own extraction at nominal RC.

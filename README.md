@@ -7,7 +7,8 @@ compositor requests, and only then converts the result to velocity, variance
 and power, so velocity never smears across the aliasing wrap. It returns one
 pixel per cycle with a constant latency of 28 cycles, at 133 MHz or, in its
 150 MHz grade, at 150 MHz, and at 133 MHz on an outline 17.9% smaller in its
-compact derivative. The block is hardened as one flat level, `sterna_csc`,
+compact derivative, whose low-power revision draws a quarter less at full
+load. The block is hardened as one flat level, `sterna_csc`,
 on IHP SG13G2, with eight RM_IHPSG13_1P_256x48_c2_bm_bist macros as a
 double-buffered line store.
 
@@ -15,9 +16,12 @@ double-buffered line store.
 
 ![Layout of sterna_csc, compact derivative](doc/layout_compact.png)
 
-The pictures (`make doc/layout.png` and `make doc/layout_compact.png`,
-drawn from the final placements of the 150 MHz grade and of the compact
-derivative at the same scale) show the eight macros in grey in two columns
+![Layout of sterna_csc, low-power revision](doc/layout_lowpower.png)
+
+The pictures (`make doc/layout.png`, `make doc/layout_compact.png` and
+`make doc/layout_lowpower.png`, drawn from the final placements of the 150
+MHz grade, the compact derivative and its low-power revision at the same
+scale) show the eight macros in grey in two columns
 at the west and east edges, the density of the standard cells from pale to
 dark, and the pins. The wrappers' registers fill the channels between each
 facing pair of macros, the select stage and interpolator fill the centre
@@ -27,6 +31,144 @@ spare cells, none of them in the channels. In the compact derivative the
 centre column is 368 um wide instead of 534 um and thinned beside the
 back-to-back macros, where the buses between the upper and lower channels
 pass, and the north band is 379 um high instead of 511 um.
+
+## Release 1.8
+
+Release 1.8 is a low-power revision of the compact derivative, as a
+drop-in for it: the same outline, pins, pin order and edges, port budgets,
+function and 28-cycle latency at 133 MHz. Its SRAM wrapper serves a fetch
+read that repeats the macro's last address from the capture register
+instead of the macro (specification, Read reuse). At full load the
+sign-off reads 34.79 mW against the compact derivative's 46.39 mW, 25%
+less and under the goal of 41.75 mW. Releases 1.3, 1.4 and 1.6 keep their
+sources, settings and layouts, and rebuild byte for byte.
+
+| Layout | Release | Commit | Runs | Build |
+|---|---|---|---|---|
+| low-power, 133 MHz | 1.8 | the commit of this README; layout of c592db8 | 40 (power split), 41 (attempts), 42 (sign-off), 43 (release), 44 (clean clone) | `make GRADE=lowpower gds views`, `build/lowpower` |
+
+Targets of the revision, on the layout of run 42:
+
+| Target | Required | Measured | Source |
+|---|---|---|---|
+| Full-load power at 7.5 ns | at most 41.75 mW | 34.79 mW, of it 2.69 mW in the macros (an estimate, see below) | sign-off `power`, run 42 |
+| Idle standard-cell power | at most 15% of the new full load | 10.7% (2.93 of 27.42 mW) | `make check-power`, run 42 |
+| 35% request duty | at most 45% of the new full load | 43.5% (11.92 mW) | `make check-power`, run 42 |
+| Flops behind clock gates | at least 90% | 95.3% (3,682 of 3,862), 41 of 41 spare flops gated | `make check-power`, run 42 |
+| Setup and hold | SIGNOFF PASS, at least +0.10 ns setup (slow) and +0.05 ns hold (fast), with the fill too | +0.224 ns and +0.090 ns; with the fill at its worst +0.207 ns and +0.083 ns | sign-off `slack`, `make fill-timing`, run 42 |
+| Outline, pins, views | die at most 1,680,000 um2; LEF pins and outline those of release 1.6; models within the accuracy rules | die 1,679,944 um2; outline and all 376 pins equal (`make lef-pins`); no port optimistic by more than 0.020 ns, all eight models load | sign-off `goals`, `make lef-pins`, `make view-accuracy`, `make view-load`, run 42 |
+| Density, IR drop | the kit's density; at most 3% | every layer within its bars (Metal2 to Metal5 at least 33.95% in every window); 0.117% | `make density`, sign-off `ir`, run 42 |
+| Spare reach, ready and SRAM paths, scan, reset, gate bench | as the compact derivative | 2,829 of 2,829 spare pins and 41 of 41 gates reachable; no path from a valid to a ready; read paths +1.32 to +1.41 ns; chains shift clean; four-state reset and twelve gate-level runs pass | `make spare-reach`, `check-ready-paths`, `sram-paths`, `own-checks`, `gate-bench`, run 42 |
+| Mutants | not below release 1.7's 30 of 30 and 18 of 20 | 29 of 30 and 18 of 20 (the draw differs, see below) | sign-off `mutants`, run 42 |
+
+Power before and after, full load. The sign-off figures take the activity
+of the whole workload run; the power check's, of the standard cells alone,
+that of its full-load window at the typical corner with the fill grounded.
+The macro figures rest on the kit's typical-corner macro model with the
+duties of its enables taken as independent, so they are estimates: counted
+access by access at the same energies, the macros would draw about 24.9 mW
+in the compact derivative and about 11.4 mW here (run 40).
+
+| Group | Compact, sign-off (run 35) | Low-power, sign-off (run 42) | Compact, power check | Low-power, power check |
+|---|---|---|---|---|
+| Macros | 13.16 mW | 2.69 mW | 13.16 mW | 2.69 mW |
+| Flops | 16.64 mW | 16.03 mW | 11.54 mW | 11.15 mW |
+| Clock trees and gates | 7.70 mW | 7.16 mW | 7.75 mW (ahead of the gates 2.13, behind 5.26, gates 0.35) | 7.21 mW (2.25, 4.62, 0.34) |
+| Logic | 8.88 mW | 8.91 mW | 8.88 mW | 8.96 mW |
+| Total | 46.39 mW | 34.79 mW | 41.44 mW | 30.11 mW |
+| Standard cells at 35% duty, idle | | | 12.16, 2.81 mW | 11.92, 2.93 mW |
+
+Each saving of the plan (specification, Power plan) against what it gave:
+
+| Saving | Estimate, sign-off | Measured, sign-off | Taken |
+|---|---|---|---|
+| Read reuse: macros | -10.7 mW | -10.47 mW | yes (RTL) |
+| Read reuse: capture flops | -0.7 mW | -0.61 mW (all flops) | yes |
+| Read reuse: their clock leaves | -0.1 mW | -0.54 mW (all trees and gates) | yes |
+| Address compares | cost, not estimated | +0.03 mW (logic) | yes |
+| Total | -11.5 mW, to about 34.9 mW | -11.60 mW, to 34.79 mW | |
+| Select stage held, writer enables, smaller tree leaves, downsizing | -0.6, -0.2, -0.8, -0.4 mW | not built | no: the goal was met with margin, and each adds timing or review risk |
+
+The trees behind the gates fell more than planned, because the capture
+registers now load at about a quarter of the cycles. The flow keeps the
+compact derivative's settings but two, both for timing (flow guide,
+Low-power revision): the clock skew is bounded at 0.10 ns, which took the
+worst register path from +0.094 to +0.207 ns with the fill, and the repair
+on the routed layout aims hold 0.02 ns above its margin for what the fill
+costs. Naming inverters for the clock trees cost power on all three loads
+and was dropped (run 41).
+
+The sign-off's mutant draw comes from each file's text, and this
+configuration reads its own SRAM wrapper, so its draw differs from the
+mainline's. It caught 29 of 30 and 18 of 20. The survivors are 98 and 105,
+as in every release, and 29, the macro enable of u_sram_0 set at every
+edge, which only adds macro reads and changes no output; in the mainline the
+same mutant moves only the macro's pins and was set aside. The macro
+activity check, which now judges the reuse rule, catches it in all 13 of
+its runs (`make GRADE=lowpower activity-sim-fault`). The configuration
+plants seven faults, all caught in run 42:
+
+| Fault (`tests/faults`) | Caught by |
+|---|---|
+| `mbist_en_stuck`, `error_count_wraps`, `index_valid_no_reset` | the mbist, framing and core_reset runs, as in the mainline |
+| `reuse_address_after_access` (address register loads after an access) | the workload run |
+| `reuse_held_after_write` (a write keeps the mark) | the edges run |
+| `reuse_held_in_scan` (an access in scan mode sets the mark) | `make reuse-lockstep-sim`, scenario j |
+| `reuse_address_range_bit` (compare without a range bit) | `make reuse-lockstep-sim`, scenario b |
+
+`make reuse-lockstep-sim` drives the revision and the mainline with the
+same inputs in ten scenarios of held data (buffer swaps, a tile's first
+pixel, the writer filling the other buffer, test accesses, core resets,
+resets and captures in scan mode, pixels outside the patch, random streams)
+and compares every output at every edge; `make read-reuse-probe` counts the
+repeats behind the plan. The review of the plan and of the first wrapper
+is in the design review (rows 108 to 116).
+
+- Run 42, the whole sign-off with `--record`: SIGNOFF PASS, 30 checks, in
+  33 minutes; the own checks, `make density`, `make fill-timing`, `make
+  spare-reach`, `make sram-paths`, `make check-ready-paths` and its fault,
+  `make gate-bench`, `make view-accuracy`, `make view-load` and `make
+  lef-pins` passing on the same layout (`runs/42_lowpower_signoff.rst`).
+- Run 43, `signoff run --release` on that layout: SIGNOFF PASS as a
+  release, 31 checks, its record check comparing every figure with run
+  42's, all seven faults caught, nothing pending (`runs/43_release.rst`).
+- Run 44, `make signoff` in a clean clone beside the locked limits, the
+  layouts built from an empty `build`: SIGNOFF PASS for release 1.3's ECO
+  layout (32 checks), the 150 MHz grade (31), the compact derivative (31)
+  and the low-power revision (31, its record compared with run 42's), the
+  own checks and `make density` on each, and `make tile-count-sim` (511
+  s) and `make mutant7-proof` passing, in 175 minutes; "6 passed, 0
+  failed". Every final
+  DEF came out byte for byte that of runs 19, 20, 25 and 35 and the
+  low-power one that of run 42, and every GDS equal on every layer
+  (`runs/43_release.rst`).
+- CI (`.ci/run`, empty `HOME`, fresh clone): 23 passed, 0 failed, in 11.3
+  minutes on commit 1d6a385, with run 43 on the machine beside it.
+
+Open in release 1.8:
+
+- The general mutant draw of the revision catches 29 of 30 where the
+  mainline's caught 30 of 30 in release 1.7. The survivor, mutant 29, is a
+  power-only change that no port can show; the macro activity check
+  catches it.
+- The reuse rule is proved by runs, not by a formal proof: the lockstep run
+  and the bench compare the revision with the mainline on the stimulus they
+  have.
+- The tree builder chooses buffers or inverters by itself, and at 4
+  threads it built the revision's tree behind the gates of inverters, for
+  about 1.5 mW less at full load and higher ratios. The release builds at 8
+  threads, where it chose buffers.
+- The macro power is an estimate from the typical-corner model with
+  independent enable duties; by access count it would be about 11.4 mW.
+- The trial patch on a gated spare flop (`make trial TRIAL_BASE=lowpower`)
+  took the flop of `spare_c12`, 111.8 um from the old flop, with four more
+  spares, and routed its 12 nets with no violation; equivalence, the scan
+  shift and the twelve gate-level runs passed. Its sign-off against the
+  base (`make trial-signoff`) was not run, since that configuration reads
+  the mainline's sources.
+- The low-power SRAM wrapper repeats most of the mainline's, since the
+  released layouts are built from an unchanged `rtl/`.
+- Everything listed open for release 1.7 below stays open.
 
 ## Release 1.7
 
@@ -123,8 +265,10 @@ Open in release 1.7:
   access near a change of scan_mode, a test read in scan mode, and
   req_ready at the first edge after mbist_en falls stay unrun, each with the
   reason in `tb/README.rst`.
-- The register map constants stand in both benches and the reset check
-  (`duplicates` lists them).
+- The register map constants stood in the locked bench, the TILE_COUNT
+  bench and the reset check, as a scan of the tree for repeated lines
+  showed. Since release 1.8 the project's own benches take them from one
+  shared file, `tb/csc_bench.svh`; the locked bench keeps its own copy.
 - Everything listed open for release 1.6 below stays open, but the
   mbist_dout compare, the saturation logic without a fault, TILE_COUNT's
   wrap and mutant 7, which this release closes.
@@ -428,8 +572,9 @@ rebuilds all three byte for byte.
 
 `make GRADE=compact gds views` builds the compact derivative with its
 hand-off views in `build/compact/flow/views` and its GDS in
-`build/compact/flow/final`, `make GRADE=f150 gds views` the 150 MHz grade
-into `build/f150/flow`, and `make eco` release 1.3, the base and then the
+`build/compact/flow/final`, `make GRADE=lowpower gds views` its low-power
+revision into `build/lowpower/flow`, `make GRADE=f150 gds views` the 150 MHz
+grade into `build/f150/flow`, and `make eco` release 1.3, the base and then the
 ECO layout, into `build/eco/flow`. Each set holds the
 filled GDS, the abstract LEF, the routed netlist, the SPEF at the slow
 corner's maximum RC and the fast corner's minimum RC, each with the fill as
@@ -459,10 +604,13 @@ placement, spares and scan stitching with its floorplan, spare, scan and
 constraint checks, proves the stitched netlist equal to the mainline RTL,
 and holds the placed design's constraints to their limits
 (`signoff run --early`), and then does the same three steps for the
-compact derivative. Each step names the netlist and the RTL it reads. It
-ends with a line `N passed, N failed`.
+compact derivative and for its low-power revision. For the revision it
+also runs the macro activity check with its reuse rule and mutants, and
+the lockstep run against the mainline with its faults (`make
+reuse-lockstep-sim-fault`). Each step names the netlist and the RTL it
+reads. It ends with a line `N passed, N failed`.
 
-`make signoff` builds and signs off all three released layouts from a clean
+`make signoff` builds and signs off all four released layouts from a clean
 checkout, each with the project's own checks (scan shift through every
 chain, a four-state reset run, power ratios, clock latency and skew,
 TopMetal2, utilization), `make density`, the check that the readies do
@@ -485,6 +633,11 @@ faults of `signoff/sterna_csc_faults.toml` in copies of the project:
   `make power-groups` and `make sram-paths`.
 - `make signoff-compact` does the same for the compact derivative
   (`signoff/sterna_csc_compact.toml`).
+- `make signoff-lowpower` does the same for the low-power revision
+  (`signoff/sterna_csc_lowpower.toml`, which plants four faults of its
+  own), and adds `make gate-bench`, `make read-reuse-probe`, `make
+  mouth-nets` and `make lef-pins`, which holds its abstract's outline and
+  pins to the compact derivative's.
 
 `make mutant7-proof` (Yosys and SBY) proves that mutant 7 changes nothing
 at the ports in functional use, and runs its witness and its cuts.
