@@ -327,3 +327,93 @@ the next read, so the controller samples it at edge n + 5 (a read latency of
 five cycles: the port register, the wrapper's input register, the macro,
 the capture register and the selected word's output register). Bit masks
 are always all ones.
+
+Error correction
+----------------
+
+The SECDED derivative has the ports, registers and behaviour above, and
+adds the group below. Every other offset that the mainline leaves unmapped
+stays unmapped. The code, the decoding and the test planes are given in
+the specification (SECDED derivative).
+
+=======  ===============  =======  =============================================
+Offset   Name             Access   Fields
+=======  ===============  =======  =============================================
+0x080    ECC_CTRL         RW       bit 0 PLANE: SRAM test plane (0: bits 47:0,
+                                   1: bits 63:16)
+0x084    ECC_STATUS       R, W1C   bit 0 CORRECTED, bit 1 UNCORRECTABLE
+0x088    ECC_CORRECTED    R        15:0 corrected pixels, saturating
+0x08C    ECC_UNCORRECTED  R        15:0 uncorrectable pixels, saturating
+0x090    ECC_FIRST        R        6:0 SYNDROME, 15:8 ADDRESS, 18:16 MACRO,
+                                   bit 31 VALID
+0x094    ECC_INJECT       RW       5:0 POS0, 13:8 POS1, bit 31 ARM
+=======  ===============  =======  =============================================
+
+Unused bits read 0. Every field resets to 0 with ``presetn``, and none is a
+shadow register: a write takes effect at once. A write to ECC_CORRECTED,
+ECC_UNCORRECTED or ECC_FIRST completes with apb_slverr high and changes
+nothing. A write to ECC_STATUS clears each bit whose bit is 1 in the
+written word.
+
+ECC_CORRECTED counts the pixels with a corrected neighbour and no
+uncorrectable one, and ECC_UNCORRECTED those with an uncorrectable
+neighbour. They follow the rules of the event counts (Event counts): 8-bit
+Gray counters in the core, which ``rst_n`` clears, 16-bit totals on the APB
+side, which ``presetn`` clears, and the same loss of events counted in the
+last 80 ns before ``rst_n``. Both saturate at 0xFFFF like ERROR_COUNT.
+ECC_STATUS.CORRECTED and UNCORRECTABLE are set when the APB side adds at
+least one to the total of their kind, even at 0xFFFF, and stay set until
+software writes 1 to them or ``presetn``.
+
+ECC_FIRST holds the first uncorrectable neighbour that the core found since
+UNCORRECTABLE was last cleared: its macro (m = 4 * buffer + 2 * beam parity
++ range parity), its address in the macro and its syndrome. If several
+neighbours of that pixel are uncorrectable, it holds the one in the lowest
+macro. The core captures it and raises a full flag, and the APB side copies
+it and sets VALID when it sees the synchronized flag while VALID is 0.
+ECC_FIRST shows it no later than 8 ``pclk`` periods after the pixel's result
+has left the block. Writing 1 to UNCORRECTABLE clears VALID and the fields,
+and raises a release request, which the core answers by clearing its flag.
+The core captures nothing while it sees the request, and the APB side drops
+it once it sees the flag low. ``presetn`` clears ECC_FIRST and raises the
+same request. An uncorrectable pixel whose select stage comes 8 ``pclk``
+periods or more after the write (or after the release of ``presetn``) is
+captured if it is the first; one that comes earlier is counted and may not
+be captured.
+
+ECC_INJECT.ARM arms the patch writer (specification, Error injection).
+While ARM is 1, a write that would change POS0 or POS1 completes with
+apb_slverr high and changes nothing. A write with both positions equal to
+those held may set or clear ARM. To inject one error, write the same
+position into both fields.
+
+ECC_CTRL.PLANE selects the SRAM test plane while mbist_en is high. Change
+it only while mbist_en is low.
+
+============================  ==================================  ==================================
+State                         ``rst_n`` alone                     ``presetn`` alone
+============================  ==================================  ==================================
+ECC_CTRL, ECC_INJECT          unchanged                           cleared (ARM 0, PLANE 0)
+writer's copy of ARM and      cleared; the next descriptor takes  unchanged for the patch in
+positions                     ECC_INJECT again                    progress
+ECC totals, ECC_STATUS        unchanged                           cleared
+core's first-error capture    cleared                             cleared through the handshake
+ECC_FIRST                     unchanged                           cleared
+============================  ==================================  ==================================
+
+==============================================  ===============================================
+Case                                            Outcome
+==============================================  ===============================================
+write to ECC_INJECT that changes a position     apb_slverr, nothing changes
+while ARM is 1
+ARM written within three ``clk`` edges of a     the patch takes the old or the new ARM, and
+descriptor                                      is written wholly one way
+uncorrectable pixel during the release          counted; captured only if it comes 8 ``pclk``
+handshake                                       periods or more after the write
+ECC total read while the core counts            old or new total, order free
+==============================================  ===============================================
+
+In an SRAM test access, plane 0 writes mbist_din into bits 47:0 with its
+check bits and zeros above, and reads bits 47:0. Plane 1 writes mbist_din
+into bits 63:16 with bits 15:0 kept, and reads bits 63:16. No test read is
+corrected. The read latency is five cycles in both planes.

@@ -484,6 +484,166 @@ leaves the partial ratio the closest target. A saving that takes power out
 of the tree ahead of the gates lowers both ratios, and one that takes it
 out of the gated trees raises them.
 
+SECDED derivative
+-----------------
+
+The SECDED derivative (``make GRADE=ecc``) is the 133 MHz grade with a line
+store that corrects a single-bit error and detects a double-bit error in
+every cell that a pixel reads. A bit-cell fault that appears in the field,
+after manufacturing test, is then corrected or reported, and never reaches
+the display unseen. Its function, ports, clocks, modes, constraints and
+latency (28 cycles at 13 iterations) are the 133 MHz grade's. It holds the
+line store in eight RM_IHPSG13_1P_256x64_c2_bm_bist macros in the same
+banking, adds the registers at 0x080 to 0x094 (STERNA-CSC interface, Error
+correction), and gives the SRAM test port two planes. Its outline follows
+the rule of Floorplan on its own netlist.
+
+Word and code
+~~~~~~~~~~~~~
+
+=======  ===========================================================
+Bits     Content
+=======  ===========================================================
+47:0     the cell (real, imaginary, power), as in the mainline
+54:48    check bits c0 to c6 of the (55,48) code over bits 47:0
+63:55    0 on every functional write, never read in function
+=======  ===========================================================
+
+The code is an odd-weight-column (Hsiao) code. Check bit ck, word bit
+48 + k, is the exclusive OR of the data bits in row k below. The columns of
+the data bits are the 35 columns of weight 3 and 13 of weight 5, and the
+column of check bit ck has weight 1, so every column is odd and no two are
+equal.
+
+=====  ==============================================================
+Row    Data bits
+=====  ==============================================================
+0      0-14, 36-40, 43-47
+1      0-4, 15-24, 37-42, 44-46
+2      0, 5-8, 15-18, 25-30, 35, 38-41, 43, 45-47
+3      1, 5, 9-11, 15, 19-21, 25-27, 31-33, 35, 36, 39-42, 44, 46, 47
+4      2, 6, 9, 12, 13, 16, 19, 22, 23, 25, 28, 29, 31, 32, 34-37, 40-43,
+       45, 47
+5      3, 7, 10, 12, 14, 17, 20, 22, 24, 26, 28, 30, 31, 33-38, 41-44, 46,
+       47
+6      4, 8, 11, 13, 14, 18, 21, 23, 24, 27, 29, 30, 32-39, 42-45
+=====  ==============================================================
+
+The syndrome S of a word read is 7 bits, with Sk the exclusive OR of ck and
+the data bits of row k, so S is 0 for a word as written. The column of word
+bit i is the 7-bit value whose bit k is 1 where bit i takes part in Sk.
+
+Decoding
+~~~~~~~~
+
+The select stage decodes each bank's word after the buffer select, in the
+same cycle as the parity rotation, so no register is added and the latency
+does not change.
+
+==============================================  ==================  ==============
+Syndrome                                        Data used           Outcome
+==============================================  ==================  ==============
+0                                               bits 47:0 as read   clean
+equal to the column of bit i (odd weight)       bits 47:0 with bit  corrected
+                                                i inverted (none
+                                                for i of 48 to 54)
+nonzero and even, or odd and equal to no        none                uncorrectable
+column
+==============================================  ==================  ==============
+
+Nine odd syndromes are no column: the eight unused columns of weight 5 and
+the one of weight 7. A word with three or more bits in error may be
+decoded as corrected with a wrong bit inverted, as with every SECDED code.
+
+Only the neighbours that the pixel weighs are checked: those of an inside
+pixel that lie inside its patch. A neighbour one past the patch is forced to
+zero as in the mainline, whatever its word holds, and its word may never
+have been written. A pixel outside the patch reads nothing and is not
+checked. The pixel's outcome is:
+
+- uncorrectable, when any checked neighbour is uncorrectable. The pixel
+  returns the zeros of a pixel outside the patch (velocity, variance and
+  power 0), with the same latency;
+- corrected, when no checked neighbour is uncorrectable and at least one is
+  corrected. The result is that of the words as written;
+- clean otherwise.
+
+Each pixel adds at most one to ECC_CORRECTED or to ECC_UNCORRECTED, so
+each total rises by at most one per ``clk`` cycle. SRAM test reads are
+never decoded or counted.
+
+Error injection
+~~~~~~~~~~~~~~~
+
+ECC_INJECT holds two bit positions, POS0 and POS1, and ARM. The patch
+writer takes ARM and the positions when it takes a descriptor, and keeps
+them for that patch, so a patch is written wholly armed or wholly unarmed.
+In an armed patch every word written (both cells of each data beat) has the
+bits at POS0 and POS1 inverted after encoding. Equal positions invert one
+bit, and a position of 55 to 63 inverts none. So a patch armed with one
+position reads back as corrected in every inside pixel, and one armed with
+two different positions below 55 as uncorrectable in every inside pixel.
+
+ARM crosses to ``clk`` through a two-flop synchronizer without reset. The
+positions are quasi-static: they can change only while ARM is 0 (a write
+that would change them while ARM is 1 gets apb_slverr), and any change
+comes at least 60 ns after the write that clears ARM, which is longer than
+the synchronizer takes. The writer uses them only with the synchronized
+ARM at 1. A descriptor taken at the fourth ``clk`` edge or later after the
+``pclk`` edge at which the write's apb_ready rises takes the written ARM,
+and one taken earlier may take either value.
+
+Test planes
+~~~~~~~~~~~
+
+ECC_CTRL.PLANE selects which 48 of the 64 bits the SRAM test port reaches.
+It crosses to ``clk`` through a two-flop synchronizer and is used only
+while mbist_en is high, so software writes it while mbist_en is low.
+
+=====  ============================================  ===============================
+Plane  Test write                                    Test read (mbist_dout)
+=====  ============================================  ===============================
+0      bits 47:0 from mbist_din, 54:48 its check     bits 47:0 as read
+       bits, 63:55 zero, every bit mask set
+1      bits 63:16 from mbist_din, no check bits;     bits 63:16 as read
+       bits 15:0 kept by their bit masks
+=====  ============================================  ===============================
+
+A third encoder serves the test port, after its port register, so a plane 0
+write stores check bits of mbist_din. The test read latency stays five
+cycles in both planes. A memory test that writes a 48-bit background and
+compares all 48 bits passes a good part in both planes, and the two planes
+reach every bit cell.
+
+Capture and totals
+~~~~~~~~~~~~~~~~~~
+
+The capture registers at the macro pins take all 64 bits. Bits 63:55 load
+only on test reads. The core counts corrected and uncorrectable pixels in
+8-bit Gray counters, which cross to ``pclk`` with the event counts of the
+mainline and under the same rules, and the APB side keeps 16-bit totals
+that saturate at 0xFFFF. The core also captures the macro, address and
+syndrome of the first uncorrectable neighbour, and passes it to ECC_FIRST
+through a four-phase handshake with the APB side (interface, Error
+correction). The encoders stand in the patch writer after its beat
+register and in the SRAM test access after its port register, ahead of the
+shared write bus. The decoders stand in the select stage, behind its clock
+gate.
+
+Resets of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` clears the core's Gray counters, its first-error capture and the
+writer's copy of ARM and the positions. It does not touch ECC_CTRL or
+ECC_INJECT, which are APB registers, nor the synchronizers of ARM and
+PLANE, which have no reset. The first patch after ``rst_n`` alone is
+therefore written armed when ARM is set, as every later one.
+
+``presetn`` clears ECC_CTRL, ECC_INJECT, the totals, ECC_STATUS and
+ECC_FIRST, and restarts the first-error handshake. A patch that the writer
+is writing keeps the ARM that it took at its descriptor. The minimum
+length of each reset stays 80 ns.
+
 Floorplan
 ---------
 
