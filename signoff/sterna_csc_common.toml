@@ -1,10 +1,7 @@
-# STERNA-CSC sign-off settings shared by both speed grades, the base layout and its ECOs
+# STERNA-CSC sign-off settings shared by every layout
 
 # The shift mode drives both clock ports from the one tester clock
 related_clocks = [["clk", "pclk"]]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 # Modes and the longest bound stand in each speed grade's settings.
 
@@ -132,12 +129,6 @@ reason = "scan flops are swapped in and the eight chains stitched by placement a
 [[timing.macro_pin]]
 name = ["u_sram_*.u_macro/A_DOUT*"]
 reason = "the kit's own macro Liberty gives A_DOUT a max_capacitance of 0.064 pF, the limit that the constraints set; the copy in OpenROAD-flow-scripts' IHP platform, which the flow and sign-off read, gives 6.4e-14 pF"
-
-# Inputs that the function does not read
-[[allow]]
-what = "unread_input"
-names = ["apb_addr[0]", "apb_addr[1]", "apb_wdata[16]", "apb_wdata[17]", "apb_wdata[18]", "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
-reason = "APB addresses are word aligned, so the two low address bits are ignored, and no register is wider than 16 bits"
 
 # Activity for power: the sustained window of the full-load run
 [power]

@@ -3,7 +3,7 @@
 # APB startup count moved onto a gated spare flop and spare gates in metal
 # (make trial-layout, eco/spare_flop_trial.tcl). Its function is the
 # mainline's, so the derivative's synthesized netlist is the reference.
-include = ["signoff/sterna_csc_compact.limits.toml", "signoff/sterna_csc_common.toml", "signoff/sterna_csc_133.toml"]
+include = ["signoff/sterna_csc_compact.limits.toml", "signoff/sterna_csc_common.toml", "signoff/sterna_csc_sram48.toml", "signoff/sterna_csc_133.toml"]
 design = "design_compact.json"
 patience = 3
 

@@ -1,7 +1,7 @@
 # STERNA-CSC sign-off configuration of the metal-only ECO
 # The ECO's function is the mainline's (rtl/, tb/, model/); its netlist, of the
 # mainline RTL at 7.5 ns, comes from make eco, which builds the base first.
-include = ["signoff/sterna_csc.limits.toml", "signoff/sterna_csc_common.toml", "signoff/sterna_csc_133.toml", "signoff/sterna_csc_faults.toml"]
+include = ["signoff/sterna_csc.limits.toml", "signoff/sterna_csc_common.toml", "signoff/sterna_csc_sram48.toml", "signoff/sterna_csc_133.toml", "signoff/sterna_csc_faults.toml"]
 design = "design.json"
 patience = 3
 

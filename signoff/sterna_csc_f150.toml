@@ -1,6 +1,6 @@
 # STERNA-CSC sign-off configuration of the 150 MHz grade
 # Built from the mainline RTL in its own folder, build/f150 (make GRADE=f150).
-include = ["signoff/sterna_csc_f150.limits.toml", "signoff/sterna_csc_common.toml", "signoff/sterna_csc_faults.toml"]
+include = ["signoff/sterna_csc_f150.limits.toml", "signoff/sterna_csc_common.toml", "signoff/sterna_csc_sram48.toml", "signoff/sterna_csc_faults.toml"]
 design = "design_f150.json"
 patience = 3
 

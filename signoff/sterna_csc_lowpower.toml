@@ -2,7 +2,7 @@
 # The compact derivative's outline, pins and constraints, built from the
 # mainline RTL with the low-power SRAM wrapper in its own folder,
 # build/lowpower (make GRADE=lowpower).
-include = ["signoff/sterna_csc_lowpower.limits.toml", "signoff/sterna_csc_common.toml", "signoff/sterna_csc_133.toml", "signoff/sterna_csc_faults.toml"]
+include = ["signoff/sterna_csc_lowpower.limits.toml", "signoff/sterna_csc_common.toml", "signoff/sterna_csc_sram48.toml", "signoff/sterna_csc_133.toml", "signoff/sterna_csc_faults.toml"]
 design = "design_lowpower.json"
 patience = 3
 
