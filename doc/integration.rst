@@ -570,6 +570,66 @@ view-accuracy`` and ``make view-load``. The reset after scan test (Scan)
 also clears each wrapper's mark of its capture register, which a shift
 loads like every other flop.
 
+The SECDED derivative
+---------------------
+
+The SECDED derivative has the 133 MHz grade's ports, pin edges and order,
+port budgets, function and 28-cycle latency. Its line store holds a (55,48)
+code in 256x64 macros, so a single-bit error in a cell that a pixel reads is
+corrected and a double-bit error returns the pixel as zeros and is counted
+(specification, SECDED derivative). It adds the registers at 0x080 to 0x094
+(interface, Error correction). Build it with ``make GRADE=ecc`` into
+``build/ecc``. Its outline is larger than the 133 MHz grade's and is fixed
+at its RTL freeze.
+
+Memory test in two planes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The test port stays 48 bits wide, and ECC_CTRL.PLANE selects which 48 of
+the 64 bits of each word it reaches. A controller that writes a 48-bit
+background and compares 48 bits runs its test twice:
+
+1. With mbist_en low, write ECC_CTRL = 0 (plane 0, bits 47:0 with their
+   check bits).
+2. Raise mbist_en and run the test on every macro. Check bits follow the
+   data, so every write leaves a word that decodes clean.
+3. Lower mbist_en, write ECC_CTRL = 1 (plane 1, bits 63:16).
+4. Raise mbist_en and run the test again. Bits 15:0 keep what the first
+   pass left, and the check bits and bits 63:55 take the background.
+5. Lower mbist_en and write ECC_CTRL = 0.
+
+The two passes reach every bit cell. Test reads are never corrected, so a
+stuck bit anywhere in the 64 shows as a miscompare. The second pass leaves
+check bits unrelated to the data, which does not matter, because both
+buffers are empty when mbist_en falls and every patch is written again.
+Write ECC_CTRL only while mbist_en is low, since the block reads it through
+a synchronizer.
+
+Field self-test by injection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip can show in the field that both paths of the code work, through
+the ports and registers alone:
+
+1. Write ECC_STATUS = 3 to clear the sticky bits and ECC_FIRST, and read
+   ECC_CORRECTED and ECC_UNCORRECTED.
+2. Write ECC_INJECT with POS0 = POS1 = p (one bit, p below 55) and ARM = 1,
+   then send a patch and request its tile. Every pixel inside the patch
+   returns the result of the clean patch, ECC_CORRECTED rises by their
+   number, and ECC_STATUS.CORRECTED is set.
+3. Write ECC_INJECT with ARM = 0 and the same positions, then with POS0
+   and POS1 two different bits below 55 and ARM = 1, and send the next
+   patch. Every pixel inside it returns zeros, ECC_UNCORRECTED rises by
+   their number, and ECC_FIRST shows the first neighbour with VALID set.
+4. Write ECC_INJECT with ARM = 0 and the same positions, and write
+   ECC_STATUS = 3.
+
+The writer takes ARM at each descriptor, so a patch is armed wholly or
+not at all, and ARM survives ``rst_n``. Give the write of ARM three ``clk``
+cycles or more before the descriptor that must take it. Keep ARM low in
+normal imaging, since every word of an armed patch carries the injected
+error.
+
 Display-pipeline port
 ---------------------
 

@@ -151,9 +151,11 @@ Open in release 1.8:
   mainline's caught 30 of 30 in release 1.7. The survivor, mutant 29, is a
   power-only change that no port can show; the macro activity check
   catches it.
-- The reuse rule is proved by runs, not by a formal proof: the lockstep run
-  and the bench compare the revision with the mainline on the stimulus they
-  have.
+- The reuse rule is shown by runs and no proof of it was run: the lockstep
+  run and the bench compare the revision with the mainline on the stimulus
+  they have. A proof against the mainline wrapper would need a model of the
+  macro's contents, which the project's proof set-up does not have (it cuts
+  the macros out), so it was not attempted.
 - The tree builder chooses buffers or inverters by itself, and at 4
   threads it built the revision's tree behind the gates of inverters, for
   about 1.5 mW less at full load and higher ratios. The release builds at 8
