@@ -1,5 +1,5 @@
 Run 40: where the compact derivative's power goes
-================================================
+=================================================
 
 Inputs: the compact derivative of release 1.6 as signed off in runs 35 and
 39 (final DEF ``a077ef55...``), at commit 18ca557. The sign-off figure and
