@@ -538,3 +538,40 @@ gate-bench:
 
 eco-gate-bench:
 	@$(MAKE) --no-print-directory gate-bench $(ECO_CHECK_SETTINGS)
+
+# Crossing rules of the SECDED derivative's registers
+# The injection positions change only two pclk periods or more after the arm
+# fell, and the first-error capture holds while its full flag is high. Each
+# fault removes the rule from a copy of the RTL and must make its proof fail.
+ECC_PROOF_DIR := build/proof_ecc
+ECC_PROOF_RTL := rtl/ecc/csc_apb_regs.sv rtl/ecc/csc_core_regs.sv
+ECC_PROOF_FAULTS := inject:csc_apb_regs.sv first:csc_core_regs.sv
+
+# Run one task on the RTL copied into a folder and print its status
+define ecc_proof_task
+timeout 900 $(SBY) -f -d $(1)/$(2) tests/proof/ecc_crossings.sby $(2) > $(1)/$(2).log 2>&1; \
+  cat $(1)/$(2)/status 2>/dev/null || echo "ERROR none"
+endef
+
+.PHONY: ecc-crossing-proof ecc-crossing-proof-fault
+ecc-crossing-proof:
+	@rm -rf $(ECC_PROOF_DIR) && mkdir -p $(ECC_PROOF_DIR)/rtl && cp $(ECC_PROOF_RTL) $(ECC_PROOF_DIR)/rtl/
+	@for task in inject first; do \
+	  result=$$($(call ecc_proof_task,$(ECC_PROOF_DIR),$$task)); set -- $$result; \
+	  if [ "$$1" != PASS ] || ! grep -q "successful proof by k-induction" $(ECC_PROOF_DIR)/$$task.log; then \
+	    echo "ecc crossing proof: FAIL, $$task $$1 after $${3:-?} s, see $(ECC_PROOF_DIR)/$$task.log"; exit 1; fi; \
+	  echo "ecc crossing proof: $$task proved by induction in $$3 s"; \
+	done
+
+ecc-crossing-proof-fault:
+	@for fault in $(ECC_PROOF_FAULTS); do \
+	  task=$${fault%%:*}; file=$${fault#*:}; \
+	  rm -rf $(ECC_PROOF_DIR) && mkdir -p $(ECC_PROOF_DIR)/rtl && cp $(ECC_PROOF_RTL) $(ECC_PROOF_DIR)/rtl/; \
+	  sed -i -f tests/proof/ecc_$${task}_fault.sed $(ECC_PROOF_DIR)/rtl/$$file; \
+	  if cmp -s rtl/ecc/$$file $(ECC_PROOF_DIR)/rtl/$$file; then \
+	    echo "ecc crossing proof fault: the $$task fault no longer applies to $$file"; exit 1; fi; \
+	  result=$$($(call ecc_proof_task,$(ECC_PROOF_DIR),$$task)); set -- $$result; \
+	  if [ "$$1" != FAIL ]; then \
+	    echo "ecc crossing proof fault: FAIL, the $$task proof gave $$1 without its rule"; exit 1; fi; \
+	  echo "ecc crossing proof fault: the $$task proof fails without its rule, as it must"; \
+	done

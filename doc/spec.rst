@@ -585,11 +585,16 @@ position reads back as corrected in every inside pixel, and one armed with
 two different positions below 55 as uncorrectable in every inside pixel.
 
 ARM crosses to ``clk`` through a two-flop synchronizer without reset. The
-positions are quasi-static: they can change only while ARM is 0 (a write
-that would change them while ARM is 1 gets apb_slverr), and any change
-comes at least 60 ns after the write that clears ARM, which is longer than
-the synchronizer takes. The writer uses them only with the synchronized
-ARM at 1. A descriptor taken at the fourth ``clk`` edge or later after the
+positions are quasi-static. They can change only while ARM is 0 (a write
+that would change them while ARM is 1 gets apb_slverr), and a change comes
+two ``pclk`` periods (40 ns) or more after ARM fell, whatever the APB
+master does (``make ecc-crossing-proof``). The synchronized ARM falls
+within three ``clk`` periods plus the 7.5 ns bound on the crossing, so the
+writer, which uses the positions only with the synchronized ARM at 1,
+never takes them while they change. The one exception is ``presetn``,
+which clears ARM and the positions at once: a descriptor taken within three
+``clk`` cycles after it is asserted may take the old ARM with positions
+partly cleared. A descriptor taken at the fourth ``clk`` edge or later after the
 ``pclk`` edge at which the write's apb_ready rises takes the written ARM,
 and one taken earlier may take either value.
 

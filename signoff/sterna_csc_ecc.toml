@@ -38,7 +38,7 @@ reason = "injection arm, a level that the patch writer takes at a descriptor"
 modes = ["func"]
 scheme = "qualified"
 from = ["u_apb_regs.inject_position_*"]
-reason = "injection positions, which change only while the arm is low and at least 60 ns after it falls, and which the writer takes only with the synchronized arm high"
+reason = "injection positions, which change only two pclk periods or more after the arm fell (make ecc-crossing-proof), and which the writer takes only with the synchronized arm high"
 
 [[crossing]]
 modes = ["func"]
@@ -56,7 +56,7 @@ reason = "full flag of the first-error capture, a four-phase handshake"
 modes = ["func"]
 scheme = "qualified"
 from = ["u_core_regs.first_macro*", "u_core_regs.first_address*", "u_core_regs.first_syndrome*"]
-reason = "first-error capture, static while its full flag is high, and copied by the register side only after the synchronized flag rises"
+reason = "first-error capture, static while its full flag is high (make ecc-crossing-proof), and copied by the register side only after the synchronized flag rises"
 
 # Mainline faults, planted where this configuration reads the mainline's files
 # index_valid without its reset (mutant 7), shown by a core reset in scan mode
