@@ -375,7 +375,8 @@ ECC_FIRST shows it no later than 8 ``pclk`` periods after the pixel's result
 has left the block. Writing 1 to UNCORRECTABLE clears VALID and the fields,
 and raises a release request, which the core answers by clearing its flag.
 The core captures nothing while it sees the request, and the APB side drops
-it once it sees the flag low. ``presetn`` clears ECC_FIRST and raises the
+it once it has held it for four ``pclk`` periods and sees the flag low, so
+that a flag still crossing from before the request cannot end it. ``presetn`` clears ECC_FIRST and raises the
 same request. An uncorrectable pixel whose select stage comes 8 ``pclk``
 periods or more after the write (or after the release of ``presetn``) is
 captured if it is the first; one that comes earlier is counted and may not
@@ -411,6 +412,10 @@ descriptor                                      is written wholly one way
 uncorrectable pixel during the release          counted; captured only if it comes 8 ``pclk``
 handshake                                       periods or more after the write
 ECC total read while the core counts            old or new total, order free
+W1C of a sticky bit in the cycle in which its   the bit stays set
+total takes an addition
+W1C of UNCORRECTABLE in the cycle in which      ECC_FIRST is cleared and that capture is
+ECC_FIRST would take a capture                  dropped
 ==============================================  ===============================================
 
 In an SRAM test access, plane 0 writes mbist_din into bits 47:0 with its
