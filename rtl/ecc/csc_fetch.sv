@@ -19,6 +19,9 @@ module csc_fetch (
   // verilator lint_off UNUSEDSIGNAL
   input  logic [7:0][63:0]        read_data,
   // verilator lint_on UNUSEDSIGNAL
+  input  logic                    test_pick,
+  input  logic                    test_buffer,
+  output logic [3:0][63:0]        bank_read,
   output logic                    select_valid,
   output logic                    select_inside,
   output logic [1:0][1:0][47:0]   select_cell,
@@ -230,10 +233,11 @@ module csc_fetch (
     capture_range_pair <= access_range_pair;
   end
 
-  // Select the pixel's buffer in each bank
+  // Select the pixel's buffer in each bank, or the test read's
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_word[b] = capture_tag ? read_data[4 + b][54:0] : read_data[b][54:0];
+      bank_read[b] = (test_pick ? test_buffer : capture_tag) ? read_data[4 + b] : read_data[b];
+      bank_word[b] = bank_read[b][54:0];
     end
   end
 

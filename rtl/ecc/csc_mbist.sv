@@ -27,7 +27,9 @@ module csc_mbist (
   output logic [7:0]      bus_address,
   output logic [1:0][63:0] bus_data,
   output logic            bus_plane,
-  input  logic [7:0][63:0] read_data
+  output logic            test_pick,
+  output logic            test_buffer,
+  input  logic [3:0][63:0] bank_read
 );
 
   logic       port_clk;
@@ -199,8 +201,11 @@ module csc_mbist (
     .gated_clk   (dout_clk)
   );
 
+  assign test_pick = read_q[2];
+  assign test_buffer = select_2_q[2];
+
   always_ff @(posedge dout_clk) begin
-    mbist_dout <= plane_2_q ? read_data[select_2_q][63:16] : read_data[select_2_q][47:0];
+    mbist_dout <= plane_2_q ? bank_read[select_2_q[1:0]][63:16] : bank_read[select_2_q[1:0]][47:0];
   end
 
 endmodule

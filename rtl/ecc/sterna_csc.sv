@@ -119,6 +119,9 @@ module sterna_csc (
   logic [7:0]            read_enable;
   logic [3:0][7:0]       read_address;
   logic [7:0][63:0]      read_data;
+  logic                  test_pick;
+  logic                  test_buffer;
+  logic [3:0][63:0]      bank_read;
   logic                  sram_test_mode;
   logic                  functional_off;
   logic                  sram_hold;
@@ -370,6 +373,9 @@ module sterna_csc (
     .read_enable       (read_enable),
     .read_address      (read_address),
     .read_data         (read_data),
+    .test_pick         (test_pick),
+    .test_buffer       (test_buffer),
+    .bank_read         (bank_read),
     .select_valid      (select_valid),
     .select_inside     (select_inside),
     .select_cell       (select_cell),
@@ -559,7 +565,9 @@ module sterna_csc (
     .bus_address   (bus_address),
     .bus_data      (bus_data),
     .bus_plane     (bus_plane),
-    .read_data     (read_data)
+    .test_pick     (test_pick),
+    .test_buffer   (test_buffer),
+    .bank_read     (bank_read)
   );
 
   // Stages 16 to 19
