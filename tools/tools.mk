@@ -33,7 +33,7 @@ RUN_TIMING = $(OPENROAD) -no_splash -threads 4 -exit
 EQUIVALENCE_DIR = $(realpath $(FLOW_DIR))/equivalence
 EQUIVALENCE_NETLIST ?= $(FLOW_DIR)/5_scan_stitch.odb
 EQUIVALENCE_CELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-EQUIVALENCE_MACRO_LIB = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+EQUIVALENCE_MACRO_LIB = $(PLATFORM_DIR)/lib/$(GRADE_MACRO)_slow_1p08V_125C.lib
 
 define equivalence_inputs
 	@rm -rf $(EQUIVALENCE_DIR)
