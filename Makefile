@@ -17,9 +17,13 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 # lowpower, the low-power revision of the compact derivative, is built on the
 # same outline from the mainline sources with its own SRAM wrapper, in
 # build/lowpower.
+# ecc, the SECDED derivative, is built from the sources that design_ecc.json
+# names, with 256x64 macros and the 133 MHz grade's constraints, in build/ecc.
 GRADE ?= f150
 MAINLINE_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 LOWPOWER_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design_lowpower.json"))["files"]))')
+# Macro of the line store, which a grade may change
+GRADE_MACRO := RM_IHPSG13_1P_256x48_c2_bm_bist
 ifeq ($(GRADE),f150)
 GRADE_DIR := build/f150
 GRADE_SDC_FILES := func flow/constraints/func_f150.sdc shift flow/constraints/shift_f150.sdc
@@ -56,8 +60,19 @@ SIGNOFF_CONFIG := signoff/sterna_csc_lowpower.toml
 GRADE_PERIOD_NS := 7.5
 GRADE_UTILIZATION := 0.65
 CHECK_UTILIZATION_OPTIONS := --planned-pct 65 --at-least
+else ifeq ($(GRADE),ecc)
+ifeq ($(wildcard design_ecc.json),)
+$(error GRADE=ecc needs design_ecc.json, which names the derivative's sources)
+endif
+GRADE_DIR := build/ecc
+GRADE_SDC_FILES := func flow/constraints/func.sdc shift flow/constraints/shift.sdc
+GRADE_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design_ecc.json"))["files"]))')
+GRADE_FLOW_FILES := flow/config_spares.tcl flow/config_ecc.tcl
+SIGNOFF_CONFIG := signoff/sterna_csc_ecc.toml
+GRADE_PERIOD_NS := 7.5
+GRADE_MACRO := RM_IHPSG13_1P_256x64_c2_bm_bist
 else
-$(error GRADE is f150, 133, compact or lowpower, not $(GRADE))
+$(error GRADE is f150, 133, compact, lowpower or ecc, not $(GRADE))
 endif
 GRADE_UTILIZATION ?= 0.53
 FLOW_GRADE := $(GRADE)
@@ -185,8 +200,8 @@ $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.inputs
 
 # Stream a DEF with the kit's cell and macro layouts: DEF, GDS, further options
 stream_layout = $(PYTHON) flow/stream_gds.py --def $(1) --map $(PLATFORM_DIR)/sg13g2.map --top $(DESIGN) \
-  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
-  --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds \
+  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(GRADE_MACRO).lef \
+  --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(GRADE_MACRO).gds \
   --out $(2) $(3)
 
 # Fill the routed layout
@@ -306,7 +321,7 @@ $(VIEW_DIR)/$(DESIGN)_shift_%_nofill.lib: $(VIEW_DIR)/views.inputs
 	  || { rm -f $@; exit 1; }
 
 # Check a placed stage against the floorplan and scan targets
-CHECK_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
+CHECK_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(GRADE_MACRO).lef
 $(FLOW_DIR)/%.checked: $(FLOW_DIR)/%.odb $(FLOW_DIR)/2_scan_swap.odb flow/check_flow.tcl flow/checks/floorplan_check.py \
   flow/checks/spare_check.py
 	@CHECK_STAGE=$* $(RUN_PNR) flow/check_flow.tcl > $(FLOW_DIR)/$*.check.log 2>&1; \
@@ -362,7 +377,7 @@ picture: $(FLOW_DIR)/12_finish.png
 $(FLOW_DIR)/12_finish.png: PICTURE_RESOLUTION = 3
 PICTURE_RESOLUTION ?= 1.5
 PICTURE_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-  $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
+  $(PLATFORM_DIR)/lef/$(GRADE_MACRO).lef
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.py
 	@$(KLAYOUT_PYTHON) flow/picture.py --def $(FLOW_DIR)/$*.def --lef $(PICTURE_LEFS) \
 	  --resolution $(PICTURE_RESOLUTION) --out $@ > $(FLOW_DIR)/picture.log 2>&1 \

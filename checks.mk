@@ -66,7 +66,7 @@ power-groups:
 # The kit's Liberty is traced, and the flow's copy must give the same pins and arcs.
 CHECK_NETLIST ?= $(FLOW_DIR)/views/$(DESIGN).v
 CHECK_TIMING_MODELS ?= $(foreach model,$(VIEW_MODELS),$(FLOW_DIR)/views/$(model).lib $(FLOW_DIR)/views/$(model)_nofill.lib)
-READY_LIBRARIES := sg13g2_stdcell/lib/sg13g2_stdcell sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist
+READY_LIBRARIES := sg13g2_stdcell/lib/sg13g2_stdcell sg13g2_sram/lib/$(GRADE_MACRO)
 READY_KIT_LIBERTY := $(foreach library,$(READY_LIBRARIES),--liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/$(library)_slow_1p08V_125C.lib)
 READY_FLOW_LIBERTY := $(foreach library,$(READY_LIBRARIES),--flow-liberty $(PLATFORM_DIR)/lib/$(notdir $(library))_slow_1p08V_125C.lib)
 READY_FAULT_DIR = $(CHECK_DIR)/ready_paths_fault

@@ -97,7 +97,8 @@ ci:
 	@scripts/ci_steps.sh model-accuracy cases-check function eco-function skew-sim skew-sim-fault activity-sim activity-sim-fault \
 	  mbist-idle-sim mbist-idle-sim-fault mbist-read-fault \
 	  ci-flow equivalence early ci-compact-flow ci-compact-equivalence ci-compact-early \
-	  ci-lowpower-activity reuse-lockstep-sim reuse-lockstep-sim-fault ci-lowpower-flow ci-lowpower-equivalence ci-lowpower-early
+	  ci-lowpower-activity reuse-lockstep-sim reuse-lockstep-sim-fault ci-lowpower-flow ci-lowpower-equivalence ci-lowpower-early \
+	  ci-ecc-flow ci-ecc-equivalence ci-ecc-early
 
 # The compact derivative through placement, with its checks, equivalence and early sign-off
 .PHONY: ci-compact-flow ci-compact-equivalence ci-compact-early
@@ -119,6 +120,15 @@ ci-lowpower-equivalence:
 ci-lowpower-early:
 	@$(MAKE) --no-print-directory GRADE=lowpower early
 
+# The SECDED derivative through placement, with its checks, equivalence and early sign-off
+.PHONY: ci-ecc-flow ci-ecc-equivalence ci-ecc-early
+ci-ecc-flow:
+	@$(MAKE) --no-print-directory GRADE=ecc ci-flow
+ci-ecc-equivalence:
+	@$(MAKE) --no-print-directory GRADE=ecc equivalence
+ci-ecc-early:
+	@$(MAKE) --no-print-directory GRADE=ecc early
+
 # TILE_COUNT past its wrap at 65,536 tiles
 # The bench runs 65,537 tiles, about 67 million clk cycles, so it runs in the
 # simulator's compiled mode and in make signoff, not in CI.
@@ -132,7 +142,7 @@ tile-count-sim:
 	@rm -rf $(TILE_COUNT_DIR)
 	@mkdir -p $(TILE_COUNT_DIR)
 	@echo "tile count: building the bench on the RTL in $(sort $(dir $(TILE_COUNT_RTL)))"
-	@if ! $(call build_compiled_bench,$(TILE_COUNT_DIR)/obj,tile_count_tb,$(SIM_KIT_MODELS) $(TILE_COUNT_RTL) tests/tile_count/tile_count_tb.sv) \
+	@if ! $(call build_compiled_bench,$(TILE_COUNT_DIR)/obj,tile_count_tb,$(MAINLINE_SIM_MODELS) $(TILE_COUNT_RTL) tests/tile_count/tile_count_tb.sv) \
 	  > $(TILE_COUNT_DIR)/build.log 2>&1; then echo "tile count: FAIL, the bench did not build, see $(TILE_COUNT_DIR)/build.log"; exit 1; fi
 	@start=$$(date +%s); \
 	  { $(TILE_COUNT_DIR)/obj/sim; echo $$? > $(TILE_COUNT_DIR)/status; } 2>&1 | tee $(TILE_COUNT_DIR)/run.log | grep --line-buffered "^\[\|^BENCH"; \
@@ -159,13 +169,17 @@ tile-count-sim-fault:
 	    echo "tile count fault: FAIL, the run failed for another reason: $${first:-no BENCH FAIL line}, see $(TILE_COUNT_FAULT_DIR)/sim.log"; exit 1; fi; \
 	  echo "tile count fault: PASS in $$seconds s, caught at the wrap read: $${first#BENCH FAIL }"
 
+# Kit models of the cells and of a macro
+# Runs on the mainline sources take the mainline's macro whatever the grade.
+KIT_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+kit_models = $(KIT_MODEL_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_MODEL_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT_MODEL_DIR)/sg13g2_sram/verilog/$(1).v $(KIT_MODEL_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SIM_KIT_MODELS := $(call kit_models,$(GRADE_MACRO))
+MAINLINE_SIM_MODELS := $(call kit_models,RM_IHPSG13_1P_256x48_c2_bm_bist)
+
 # Reset runs with synchronizers that settle a cycle late at random
 # The model of tests/skew stands in for the synchronizer, so separately
 # synchronized signals skew against each other as metastable stages would.
-SIM_KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
-  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
-  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 SKEW_RUNS := both_resets+seed=11 both_resets+seed=3 core_reset+seed=5 core_reset+seed=9 apb_reset+seed=7
 SKEW_SEEDS := 1 2 3
 SKEW_DIR := build/skew
@@ -360,7 +374,7 @@ mbist-idle-sim:
 	@failed=0; rises=0; for run in $(MBIST_IDLE_RUNS); do \
 	  plusargs="+test=$$(echo $$run | sed 's/+/ +/')"; \
 	  log=$(MBIST_IDLE_DIR)/$$run.log; \
-	  timeout $(MBIST_IDLE_TIMEOUT) $(call run_bench,$(SIM_KIT_MODELS) $(MAINLINE_RTL_FILES) tb/sterna_csc_tb.sv tb/mbist_idle.sv,1,$$plusargs +period_ns=$(MBIST_IDLE_PERIOD_NS)) > $$log 2>&1; \
+	  timeout $(MBIST_IDLE_TIMEOUT) $(call run_bench,$(MAINLINE_SIM_MODELS) $(MAINLINE_RTL_FILES) tb/sterna_csc_tb.sv tb/mbist_idle.sv,1,$$plusargs +period_ns=$(MBIST_IDLE_PERIOD_NS)) > $$log 2>&1; \
 	  status=$$?; \
 	  summary=$$(grep "^mbist idle: \(PASS\|FAIL\)" $$log); \
 	  if [ -z "$$summary" ]; then \
@@ -390,7 +404,7 @@ mbist-idle-sim-fault:
 	    echo "mbist idle fault: $$changed lines changed, $$expected expected, the script no longer applies"; exit 1; fi; \
 	  echo "mbist idle fault: bench copied with patch 2 offered at the rise, $$changed lines changed"
 	@log=$(MBIST_IDLE_DIR)/fault/mbist.log; \
-	  timeout $(MBIST_IDLE_TIMEOUT) $(call run_bench,$(SIM_KIT_MODELS) $(MAINLINE_RTL_FILES) $(MBIST_IDLE_DIR)/fault/sterna_csc_tb.sv tb/mbist_idle.sv,1,+test=mbist +period_ns=$(MBIST_IDLE_PERIOD_NS)) > $$log 2>&1; \
+	  timeout $(MBIST_IDLE_TIMEOUT) $(call run_bench,$(MAINLINE_SIM_MODELS) $(MAINLINE_RTL_FILES) $(MBIST_IDLE_DIR)/fault/sterna_csc_tb.sv tb/mbist_idle.sv,1,+test=mbist +period_ns=$(MBIST_IDLE_PERIOD_NS)) > $$log 2>&1; \
 	  status=$$?; \
 	  summary=$$(grep "^mbist idle: \(PASS\|FAIL\)" $$log); \
 	  first=$$(grep -m 1 "BENCH FAIL" $$log); \
@@ -422,7 +436,7 @@ mbist-read-fault:
 	  || { echo "mbist read fault: FAIL, $(MBIST_READ_PATCH) does not apply"; exit 1; }
 	@echo "mbist read fault: RTL copied to $(MBIST_READ_DIR) with $(MBIST_READ_PATCH) applied"
 	@log=$(MBIST_READ_DIR)/mbist.log; \
-	  timeout $(MBIST_READ_TIMEOUT) $(call run_bench,$(SIM_KIT_MODELS) $(patsubst rtl/%,$(MBIST_READ_DIR)/rtl/%,$(MAINLINE_RTL_FILES)) tb/sterna_csc_tb.sv,1,+test=mbist +period_ns=$(GRADE_PERIOD_NS)) > $$log 2>&1; \
+	  timeout $(MBIST_READ_TIMEOUT) $(call run_bench,$(MAINLINE_SIM_MODELS) $(patsubst rtl/%,$(MBIST_READ_DIR)/rtl/%,$(MAINLINE_RTL_FILES)) tb/sterna_csc_tb.sv,1,+test=mbist +period_ns=$(GRADE_PERIOD_NS)) > $$log 2>&1; \
 	  status=$$?; \
 	  first=$$(grep -m 1 "^BENCH FAIL" $$log); \
 	  if [ $$status -eq 124 ]; then \
@@ -473,7 +487,7 @@ reuse-lockstep-sim:
 	@echo "reuse lockstep: mainline copied to $(REUSE_MAINLINE_DIR), $$(sed -n 's/^rename: \([0-9]* modules and packages renamed\).*/\1/p' $(REUSE_DIR)/rename.log)"
 	@echo "reuse lockstep: low-power revision with $(filter %/csc_sram.sv,$(REUSE_RTL))"
 	@start=$$(date +%s); log=$(REUSE_DIR)/run.log; \
-	  { timeout $(REUSE_TIMEOUT) $(call run_bench,$(SIM_KIT_MODELS) $(REUSE_RTL) \
+	  { timeout $(REUSE_TIMEOUT) $(call run_bench,$(MAINLINE_SIM_MODELS) $(REUSE_RTL) \
 	      $(addprefix $(REUSE_MAINLINE_DIR)/,$(notdir $(MAINLINE_RTL_FILES))) tests/reuse/reuse_tb.sv,1,,reuse_tb); \
 	    echo $$? > $(REUSE_DIR)/status; } 2>&1 | tee $$log | grep --line-buffered "^\[\|^reuse:\|^BENCH"; \
 	  status=$$(cat $(REUSE_DIR)/status 2>/dev/null || echo 1); seconds=$$(($$(date +%s) - start)); \

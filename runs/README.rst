@@ -117,6 +117,9 @@ Run  Inputs                     Stage       WNS slow  TNS    Hold      Overflow 
      release run
 44   commit 07134bc, clean      sign-off    +0.089    0      +0.090    33        0    584,090
      clone, four layouts
+45   SECDED derivative's first  global      +0.037    0      +0.098    337       n/a  668,652
+     RTL, floorplan and RTL     route
+     trials
 ===  =========================  ==========  ========  =====  ========  ========  ===  ========
 
 =====  ==============================
@@ -166,6 +169,7 @@ Run    Record
 42     ``42_lowpower_signoff.rst``
 43     ``43_release.rst``
 44     ``43_release.rst``
+45     ``45_ecc_floorplan.rst``
 =====  ==============================
 
 Slacks up to run 06 come from the flow's own extraction at nominal RC.
@@ -211,4 +215,6 @@ the compact derivative of release 1.6, built with both, in
 37 rebuilt all three released layouts from a clean clone beside the locked
 limits. Run 38 rebuilt them again from a clean clone and signed each off
 with the bench of release 1.7, and run 39 released each with it; neither
-changed a layout or a figure of ``signoff.csv``.
+changed a layout or a figure of ``signoff.csv``. Run 45 laid out the SECDED
+derivative to global route on its first RTL in ``build/ecc``, and tried a
+change of its RTL in a scratch folder.

@@ -21,7 +21,7 @@ def sort_net(pins):
         return GROUPS[3]
     if tie or (kinds <= {"SCE", "A", "GATE"} and "SCE" in kinds) or (kinds <= {"RESET_B", "A"} and "RESET_B" in kinds):
         return GROUPS[2]
-    if ".u_macro" in driver or re.match(r"u_sram_\d\.read_data", driver):
+    if ".u_macro" in driver or re.match(r"u_sram_\d\.(read_data|word_q|upper_q)", driver):
         return GROUPS[0]
     if any(pin["pin"].startswith("A_") for pin in loads) or re.match(r"u_sram_\d\.", driver):
         return GROUPS[1]

@@ -33,8 +33,9 @@ set_load 0.010 [all_outputs]
 # The kit's own macro Liberty gives A_DOUT a max_capacitance of 0.064 pF. The
 # copy in OpenROAD-flow-scripts' IHP platform, which the flow and sign-off
 # read, gives 6.4e-14 pF, which no wire meets. The kit's 0.064 pF is held
-# here, and the capture registers sit at the pins.
-set macro_cells [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x48_c2_bm_bist"]
+# here, and the capture registers sit at the pins. The 256x64 macro of the
+# SECDED derivative has the same limits, so both masters are matched.
+set macro_cells [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_256x*_c2_bm_bist"]
 set_max_capacitance 0.064 [get_pins -of_objects $macro_cells -filter "direction == output"]
 
 # Count port delays from the clocks' mean arrival

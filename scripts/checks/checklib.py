@@ -68,12 +68,19 @@ def template(name):
 
 
 def flow_setting(name):
-    """A plain value set in the flow's settings."""
-    text = (ROOT / "flow" / "config.tcl").read_text()
-    found = re.search(rf"^set {name} (\S+)\s*$", text, re.M)
-    if not found:
-        raise CheckError(f"flow/config.tcl sets no {name}")
-    return found.group(1)
+    """A plain value set in the flow's settings, the grade's own file over config.tcl."""
+    paths = [ROOT / "flow" / "config.tcl"]
+    grade = os.environ.get("FLOW_GRADE", "133")
+    if grade != "133":
+        paths.append(ROOT / "flow" / f"config_{grade}.tcl")
+    found = None
+    for path in paths:
+        values = re.findall(rf"^set {name} (\S+)\s*$", path.read_text(), re.M)
+        if values:
+            found = values[-1]
+    if found is None:
+        raise CheckError(f"the flow's settings set no {name}")
+    return found
 
 
 def kit_models():
