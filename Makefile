@@ -416,5 +416,8 @@ include trial.mk
 
 # Verification, sign-off and the project's own checks
 include verify.mk
+
+# The SECDED derivative's code model, cases and own testbench
+include ecc.mk
 -include checks.mk
 include views.mk
