@@ -63,7 +63,7 @@ eco-ready-paths:
 # Every released layout: release 1.3 (the ECO on its base), the 150 MHz grade,
 # the compact derivative and its low-power revision, each with its own
 # checks, even after one fails
-.PHONY: signoff-133 signoff-f150 signoff-compact signoff-lowpower
+.PHONY: signoff-133 signoff-f150 signoff-compact signoff-lowpower signoff-ecc
 signoff-133: eco
 	@GRADE=133 scripts/ci_steps.sh eco-signoff-full eco-own-checks eco-density eco-ready-paths eco-gate-bench
 
@@ -81,6 +81,11 @@ signoff-lowpower:
 	@$(MAKE) --no-print-directory GRADE=lowpower gds views
 	@GRADE=lowpower scripts/ci_steps.sh signoff-full own-checks density spare-reach power-groups sram-paths \
 	  check-ready-paths check-ready-paths-fault gate-bench read-reuse-probe mouth-nets lef-pins
+
+signoff-ecc:
+	@$(MAKE) --no-print-directory GRADE=ecc gds views
+	@GRADE=ecc scripts/ci_steps.sh signoff-full own-checks density spare-reach power-groups sram-paths \
+	  check-ready-paths check-ready-paths-fault gate-bench mouth-nets ecc-crossing-proof ecc-crossing-proof-fault
 
 # Hold the low-power revision's outline and pins to the compact derivative's
 # Both abstracts must be built; make signoff builds the compact one first.

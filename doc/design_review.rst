@@ -1321,3 +1321,82 @@ rows below are the findings.
      - note
      - The rule was written again for it.
      - specification, Read reuse
+
+SECDED derivative plan review
+-----------------------------
+
+The plan of the SECDED derivative was read against the requirements, the
+mainline plan, the specification, the interface description and the
+release bench, across normal operation, limits with errors, mode changes
+and budgets. The read-stage slack, the select stage with syndrome and
+correction (about 5.2 ns of 7.5 ns), the floorplan arithmetic and the
+latency of 28 were recomputed and hold. The runs named below are those of
+the derivative's own bench (``tb/ecc/sterna_csc_ecc_tb.sv``) unless the
+release bench is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - ECC_CTRL and ECC_INJECT as shadow registers without reset: the
+       release bench never writes them, its first apply copies unknown
+       bits into the arm, positions and plane, the writer stores flipped
+       bits, and the SRAM test and every traffic run fail. A ``presetn``
+       reset of a shadow would instead change it under the core's copy.
+     - serious
+     - Both reset to zero with ``presetn`` and are not shadows. The plane
+       crosses through a two-flop synchronizer and is used only in test
+       mode, the positions are qualified by the synchronized arm, a write
+       that changes them while armed gets apb_slverr, and the writer takes
+       arm and positions at each descriptor.
+     - release bench on the derivative's RTL and netlists (sign-off
+       ``bench`` and ``gatesim``, from unknown and random starts);
+       ``arming``, ``core_reset``, ``apb_reset``; ``make
+       ecc-crossing-proof``
+   * - E2
+     - Only bits 54:0 were captured, so bits 63:55 could not reach
+       mbist_dout in plane 1, and wiring them past the capture register
+       leaves about 1.2 ns for 1.4 ns of wire and an eight-way select. A
+       controller that writes a 48-bit background and compares 48 bits
+       fails a good part against bits 63:48 with zeros above.
+     - serious
+     - All 64 bits are captured at the pins, bits 63:55 only on test
+       reads. Plane 1 is a raw 48-bit window over bits 63:16, with bits
+       15:0 held by the bit masks and no encoding.
+     - ``test_planes`` (48-bit march in both planes on every macro);
+       ``make ecc-stuck-bit-sim`` (a bit of 63:55 stuck in the macro model
+       is seen)
+   * - E3
+     - ``rst_n`` alone cleared the core's copy of the arm, so the first
+       patch after it was written unarmed and later ones armed.
+     - minor
+     - The arm lives on the APB side, and its synchronizer has no reset, so
+       it survives ``rst_n``.
+     - ``core_reset``
+   * - E4
+     - Test data join the shared write bus after the writer's encoders, so
+       a plane-0 test write would store check bits unrelated to mbist_din.
+     - minor
+     - A third encoder serves the test port after its port register.
+     - ``test_planes`` (plane-1 read-back of the check bits after plane-0
+       writes)
+   * - E5
+     - "Every unmapped offset stays unmapped" contradicted the new group
+       at 0x080 to 0x094.
+     - minor
+     - The group takes 0x080 to 0x094, and every other unmapped offset
+       stays unmapped.
+     - release bench ``registers`` (its unmapped phase); ``registers``
+   * - E6
+     - The plan misquoted the 256x64's slow clock to output (5.04 to
+       5.46 ns) and the mainline's mouth counts (210 to 273). Scaled by
+       64/48, the worst mouth carries about 364 nets on 388 tracks.
+     - minor
+     - Figures corrected, and each channel's height set from its count.
+     - ``make GRADE=ecc mouth-nets`` at global route

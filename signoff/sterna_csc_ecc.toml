@@ -63,3 +63,80 @@ reason = "first-error capture, static while its full flag is high (make ecc-cros
 [[fault]]
 patch = "tests/faults/index_valid_no_reset.patch"
 fails = "bench:run/test=core_reset,seed=5"
+
+# Mainline faults, planted in the derivative's own copies of the files
+# A test read whose data never arrive
+[[fault]]
+patch = "tests/faults/mbist_en_stuck_ecc.patch"
+fails = "bench:run/test=mbist"
+
+# An ERROR_COUNT that wraps past 0xFFFF, read past it by the framing run
+[[fault]]
+patch = "tests/faults/error_count_wraps_ecc.patch"
+fails = "bench:run/test=framing"
+
+# The derivative's own bench
+# Its runs count for coverage and mutants, but not at a release, where the
+# release bench alone is judged.
+[[extra_bench]]
+top = "sterna_csc_ecc_tb"
+files = ["tb/ecc/sterna_csc_ecc_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=single_bits", "+test=double_bits", "+test=past_patch", "+test=arming", "+test=test_planes", "+test=saturation", "+test=core_reset", "+test=apb_reset", "+test=registers"]
+
+# Faults of the code, one for each run of the own bench
+# Sign-off's bench check runs the release bench alone, so each is run
+# through make.
+# A check-bit column match that stops at bit 5
+[[fault]]
+patch = "tests/faults/ecc_check_bit_6_missed.patch"
+command = "make ecc-bench ECC_BENCH_RUN_LIST=single_bits"
+says = "BENCH FAIL single_bits tile 108, request 264, pixel 415,191: result 000000000"
+
+# An ECC_FIRST range row taken with the bank's beam parity
+[[fault]]
+patch = "tests/faults/ecc_first_row_bit.patch"
+command = "make ecc-bench ECC_BENCH_RUN_LIST=double_bits"
+says = "BENCH FAIL double_bits tile 0, probe 2 (buffer 0): 0x090 reads 8001b41d, 8001b31d expected"
+
+# A past-the-last-cell test on the beam parity
+[[fault]]
+patch = "tests/faults/ecc_past_range_parity.patch"
+command = "make ecc-bench ECC_BENCH_RUN_LIST=past_patch"
+says = "BENCH FAIL past_patch tile 3, request 2, pixel 186,1438: result 000000000"
+
+# Arm and positions taken at every beat instead of at the descriptor
+[[fault]]
+patch = "tests/faults/ecc_arm_per_beat.patch"
+command = "make ecc-bench ECC_BENCH_RUN_LIST=arming"
+says = "BENCH FAIL arming tile 0 (buffer 0, ECC_INJECT 00000000): 0x088 reads 000000e3, 00000000 expected"
+
+# A test encoder fed with mbist_din a cycle early
+[[fault]]
+patch = "tests/faults/ecc_test_check_early.patch"
+command = "make ecc-bench ECC_BENCH_RUN_LIST=test_planes"
+says = "plane 1 read of check bits and zeros above them, macro 0, address 0"
+
+# Sticky bits set only below saturation
+[[fault]]
+patch = "tests/faults/ecc_sticky_below_saturation.patch"
+command = "make ecc-bench ECC_BENCH_RUN_LIST=saturation"
+says = "BENCH FAIL saturation tile 64 (buffer 0, ECC_INJECT 80002107): 0x084 reads 00000000, 00000002 expected"
+
+# An arm synchronizer that rst_n clears
+[[fault]]
+patch = "tests/faults/ecc_arm_sync_reset.patch"
+command = "make ecc-bench ECC_BENCH_RUN_LIST=core_reset"
+says = "BENCH FAIL core_reset tile 3, request 264, pixel 415,191: result 033eb64af"
+
+# A release request that presetn leaves low
+[[fault]]
+patch = "tests/faults/ecc_release_no_restart.patch"
+command = "make ecc-bench ECC_BENCH_RUN_LIST=apb_reset"
+says = "BENCH FAIL after presetn: 0x090 reads 80000077, 00000000 expected"
+
+# The group decoded over 0x080 to 0x09C
+[[fault]]
+patch = "tests/faults/ecc_group_block_decode.patch"
+command = "make ecc-bench ECC_BENCH_RUN_LIST=registers"
+says = "BENCH FAIL unmapped offset: read of 0x098 ends with apb_slverr 0, apb_rdata 00000000, refused expected"

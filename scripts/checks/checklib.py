@@ -99,8 +99,11 @@ def kit_models():
 
 
 def rtl_files():
-    design = json.loads((ROOT / "design.json").read_text())
-    return [ROOT / name for name in design["files"]]
+    """The grade's sources as make passes them, else the mainline's."""
+    listed = os.environ.get("RTL_FILES", "").split()
+    if not listed:
+        listed = json.loads((ROOT / "design.json").read_text())["files"]
+    return [ROOT / name for name in listed]
 
 
 def design_name():
