@@ -103,7 +103,8 @@ ci:
 	  mbist-idle-sim mbist-idle-sim-fault mbist-read-fault \
 	  ci-flow equivalence early ci-compact-flow ci-compact-equivalence ci-compact-early \
 	  ci-lowpower-activity reuse-lockstep-sim reuse-lockstep-sim-fault ci-lowpower-flow ci-lowpower-equivalence ci-lowpower-early \
-	  ci-ecc-flow ci-ecc-equivalence ci-ecc-early
+	  ci-ecc-function ecc-model-check ecc-model-check-fault ecc-code-check ecc-code-check-fault ecc-cases-check \
+	  ecc-stuck-bit-sim ecc-bench-fault ecc-crossing-proof ecc-crossing-proof-fault ci-ecc-flow ci-ecc-equivalence ci-ecc-early
 
 # The compact derivative through placement, with its checks, equivalence and early sign-off
 .PHONY: ci-compact-flow ci-compact-equivalence ci-compact-early
@@ -125,8 +126,11 @@ ci-lowpower-equivalence:
 ci-lowpower-early:
 	@$(MAKE) --no-print-directory GRADE=lowpower early
 
-# The SECDED derivative through placement, with its checks, equivalence and early sign-off
-.PHONY: ci-ecc-flow ci-ecc-equivalence ci-ecc-early
+# The SECDED derivative's bench with its own, coverage and mutants, and its
+# flow through placement, with its checks, equivalence and early sign-off
+.PHONY: ci-ecc-function ci-ecc-flow ci-ecc-equivalence ci-ecc-early
+ci-ecc-function:
+	@$(MAKE) --no-print-directory GRADE=ecc function
 ci-ecc-flow:
 	@$(MAKE) --no-print-directory GRADE=ecc ci-flow
 ci-ecc-equivalence:
