@@ -17,13 +17,13 @@ ECC_BENCH_TIMEOUT := 300
 
 # Check the code and its block model
 ecc-model-check:
-	$(PYTHON) model/csc_model.py --ecc-check
+	$(PYTHON) model/csc_ecc_model.py
 
 # Show that the check fails on a matrix with one entry inverted
 # Bit 20 then leaves row 3, so its column has an even weight.
 ECC_MODEL_FAULT_LINE := ecc model checks FAILED: columns of even weight at bits [20]
 ecc-model-check-fault:
-	@$(PYTHON) model/csc_model.py --ecc-check --flip-entry 3,20 > build/ecc_model_fault.log 2>&1; status=$$?; \
+	@$(PYTHON) model/csc_ecc_model.py --flip-entry 3,20 > build/ecc_model_fault.log 2>&1; status=$$?; \
 	  cat build/ecc_model_fault.log; \
 	  if [ $$status -eq 0 ]; then echo "ecc model fault: FAIL, the inverted entry was NOT caught"; exit 1; fi; \
 	  if ! grep -qxF "$(ECC_MODEL_FAULT_LINE)" build/ecc_model_fault.log; then \

@@ -9,7 +9,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
-import csc_model  # noqa: E402
+import csc_ecc_model  # noqa: E402
 
 
 def parse_bits(text):
@@ -65,7 +65,7 @@ def main():
         sources = {
             "specification": spec_rows(pathlib.Path(args.spec)),
             "package": package_rows(pathlib.Path(args.package)),
-            "model": [set(row) for row in csc_model.CODE.rows],
+            "model": [set(row) for row in csc_ecc_model.CODE.rows],
         }
     except (OSError, ValueError) as error:
         print(f"ecc code: FAIL, {error}")
