@@ -79,7 +79,7 @@ SIM_TOOL ?= poppy
 run_bench = $(SIM_TOOL) sim -DFUNCTIONAL --timescale 1ns/1ps $(1) --top $(or $(4),sterna_csc_tb) --seed $(2) $(3)
 # The same on a routed netlist, whose cells switch without delay
 run_gate_bench = $(SIM_TOOL) sim -nospecify --threads 4 --build-threads 4 -DFUNCTIONAL --timescale 1ns/1ps $(1) \
-  --top sterna_csc_tb --seed $(2) $(3)
+  --top $(or $(4),sterna_csc_tb) --seed $(2) $(3)
 
 # Build a bench in the simulator's compiled, two-state mode: build folder, top, sources
 # The executable is sim in the build folder. The TILE_COUNT wrap bench, about
