@@ -403,6 +403,11 @@ doc/layout_lowpower.png: FORCE
 	@$(MAKE) --no-print-directory GRADE=lowpower picture
 	$(CONVERT) build/lowpower/flow/12_finish.png -resize 540x -colors 64 -define png:exclude-chunks=date,time $@
 
+# The same of the SECDED derivative, at the same scale
+doc/layout_ecc.png: FORCE
+	@$(MAKE) --no-print-directory GRADE=ecc picture
+	$(CONVERT) build/ecc/flow/12_finish.png -resize 666x -colors 64 -define png:exclude-chunks=date,time $@
+
 # The compact derivative's density map of each metal layer, from its fill stage
 doc/density_compact.png: FORCE
 	@$(MAKE) --no-print-directory GRADE=compact fill

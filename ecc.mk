@@ -128,3 +128,23 @@ ecc-code-check-fault:
 	  if ! grep -q "row 4 of the package differs: extra \[0\]" $(ECC_CODE_FAULT_DIR)/check.log; then \
 	    cat $(ECC_CODE_FAULT_DIR)/check.log; echo "ecc code fault: FAIL, the check failed for another reason"; exit 1; fi; \
 	  echo "ecc code fault: PASS, $$(grep -m 1 'row 4' $(ECC_CODE_FAULT_DIR)/check.log | sed 's/^ecc code: FAIL, //')"
+
+# Run the own testbench on the final netlist, four-state from X
+ECC_GATE_NETLIST ?= build/ecc/flow/views/$(DESIGN).v
+ECC_GATE_DIR := build/ecc/checks/ecc_gate_bench
+ECC_GATE_TIMEOUT := 900
+
+.PHONY: ecc-gate-bench
+ecc-gate-bench:
+	@test -f $(ECC_GATE_NETLIST) || { echo "ecc gate bench: FAIL, no netlist $(ECC_GATE_NETLIST)"; exit 1; }
+	@mkdir -p $(ECC_GATE_DIR)
+	@echo "ecc gate bench: $(ECC_GATE_NETLIST) at 7.5 ns, four-state from X"
+	@failed=0; for run in $(ECC_BENCH_RUNS); do \
+	  log=$(ECC_GATE_DIR)/$$run.log; \
+	  if timeout $(ECC_GATE_TIMEOUT) $(call run_gate_bench,$(ECC_KIT_MODELS) $(ECC_GATE_NETLIST) $(ECC_BENCH),1,+test=$$run +period_ns=7.5,$(ECC_BENCH_TOP)) \
+	    > $$log 2>&1 && tail -1 $$log | grep -qx "BENCH PASS" && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "ecc gate bench: $$run passed"; \
+	  else echo "ecc gate bench: $$run FAILED, $$(grep -m 1 "BENCH FAIL" $$log || echo "no BENCH line"), see $$log"; failed=$$((failed + 1)); fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "ecc gate bench: FAIL, $$failed runs failed"; exit 1; fi; \
+	echo "ecc gate bench: PASS, $(words $(ECC_BENCH_RUNS)) runs"

@@ -85,7 +85,7 @@ signoff-lowpower:
 signoff-ecc:
 	@$(MAKE) --no-print-directory GRADE=ecc gds views
 	@GRADE=ecc scripts/ci_steps.sh signoff-full own-checks density spare-reach power-groups sram-paths \
-	  check-ready-paths check-ready-paths-fault gate-bench mouth-nets ecc-crossing-proof ecc-crossing-proof-fault
+	  check-ready-paths check-ready-paths-fault gate-bench ecc-gate-bench mouth-nets ecc-crossing-proof ecc-crossing-proof-fault
 
 # Hold the low-power revision's outline and pins to the compact derivative's
 # Both abstracts must be built; make signoff builds the compact one first.
