@@ -93,9 +93,9 @@ signoff-ecc:
 lef-pins:
 	@$(PYTHON) scripts/lef_pins.py --reference build/compact/flow/views/$(DESIGN).lef --lef $(VIEW_DIR)/$(DESIGN).lef
 
-# Sign off every released layout, then run the TILE_COUNT wrap bench and the mutant 7 proof
+# Sign off every released layout and the SECDED derivative, then run the TILE_COUNT wrap bench and the mutant 7 proof
 signoff:
-	@scripts/ci_steps.sh signoff-133 signoff-f150 signoff-compact signoff-lowpower tile-count-sim mutant7-proof
+	@scripts/ci_steps.sh signoff-133 signoff-f150 signoff-compact signoff-lowpower signoff-ecc tile-count-sim mutant7-proof
 
 # Continuous integration
 ci:

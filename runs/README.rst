@@ -120,6 +120,12 @@ Run  Inputs                     Stage       WNS slow  TNS    Hold      Overflow 
 45   SECDED derivative's first  global      +0.037    0      +0.098    337       n/a  668,652
      RTL, floorplan and RTL     route
      trials
+46   RTL of commit 2093b2b,     sign-off    +0.018    0      +0.068    6         0    669,129
+     SECDED derivative, first
+     full pass
+47   layout of run 46,          sign-off    +0.018    0      +0.068    6         0    669,129
+     SECDED derivative, whole
+     sign-off with --record
 ===  =========================  ==========  ========  =====  ========  ========  ===  ========
 
 =====  ==============================
@@ -170,6 +176,8 @@ Run    Record
 43     ``43_release.rst``
 44     ``43_release.rst``
 45     ``45_ecc_floorplan.rst``
+46     ``46_ecc_first_pass.rst``
+47     ``46_ecc_first_pass.rst``
 =====  ==============================
 
 Slacks up to run 06 come from the flow's own extraction at nominal RC.
@@ -217,4 +225,6 @@ limits. Run 38 rebuilt them again from a clean clone and signed each off
 with the bench of release 1.7, and run 39 released each with it; neither
 changed a layout or a figure of ``signoff.csv``. Run 45 laid out the SECDED
 derivative to global route on its first RTL in ``build/ecc``, and tried a
-change of its RTL in a scratch folder.
+change of its RTL in a scratch folder. Run 46 took the frozen RTL of the
+derivative through the whole flow and sign-off, and run 47 wrote its
+figures to ``signoff.csv`` under ``sterna_csc_ecc``.

@@ -8,7 +8,9 @@ and power, so velocity never smears across the aliasing wrap. It returns one
 pixel per cycle with a constant latency of 28 cycles, at 133 MHz or, in its
 150 MHz grade, at 150 MHz, and at 133 MHz on an outline 17.9% smaller in its
 compact derivative, whose low-power revision draws a quarter less at full
-load. The block is hardened as one flat level, `sterna_csc`,
+load. A SECDED derivative, whose line store corrects single-bit errors and
+detects double-bit errors, has its RTL frozen and has been through its
+first full pass. The block is hardened as one flat level, `sterna_csc`,
 on IHP SG13G2, with eight RM_IHPSG13_1P_256x48_c2_bm_bist macros as a
 double-buffered line store.
 
@@ -31,6 +33,64 @@ spare cells, none of them in the channels. In the compact derivative the
 centre column is 368 um wide instead of 534 um and thinned beside the
 back-to-back macros, where the buses between the upper and lower channels
 pass, and the north band is 379 um high instead of 511 um.
+
+## SECDED derivative (RTL frozen, first pass)
+
+The SECDED derivative (`make GRADE=ecc`, `build/ecc`) is STERNA-CSC with a
+line store that corrects a single-bit error and detects a double-bit error
+in every cell that a pixel reads, so a bit-cell fault that appears in the
+field is corrected or reported instead of reaching the display unseen. It
+has the 133 MHz grade's function, ports, pin edges and order, clocks,
+modes, port budgets, constraints and 28-cycle latency, with eight
+RM_IHPSG13_1P_256x64_c2_bm_bist macros whose words carry a (55,48)
+odd-weight-column code, the registers ECC_CTRL to ECC_INJECT at 0x080 to
+0x094, and an SRAM test port with two planes (specification, SECDED
+derivative; interface, Error correction). It is not released: it has been
+through its first full pass, and its closure and release follow.
+
+![Layout of sterna_csc, SECDED derivative](doc/layout_ecc.png)
+
+The RTL is frozen at commit 2093b2b (`rtl/ecc/` and the shared files of
+`rtl/` that `design_ecc.json` names). By the rule of 53% starting
+utilization at aspect 1.5, its netlist (32,068 cells, 554,203 um2 with
+scan flops, and 745,444 um2 of macros) gives 338 rows of 3,996 sites, a
+core of 1,918.08 by 1,277.64 um and a die of 1,938.24 by 1,300.32 um,
+2,520,332 um2, 23% above the 133 MHz grade's. That outline is not yet in
+the locked limits.
+
+Figures of run 46 (layout of commit 2093b2b's RTL, final DEF `95b5697d`)
+and run 47 (its sign-off with `--record`):
+
+| Target | Required | Measured | Source |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (run 47, with `--record`); run 46, before the record, passed every check but `record` | `signoff run signoff/sterna_csc_ecc.toml` |
+| Setup, slow corner | met | +0.170 ns (sign-off), +0.018 ns in the flow's repair, +0.165 ns with the fill | sign-off `slack`, flow, run 46 |
+| Hold, fast corner | met | +0.077 ns (sign-off), +0.070 ns with the fill | sign-off `slack`, flow, run 46 |
+| Throughput, latency | one pixel a cycle, constant 28 | 1000 pixels per 1000 cycles, 28 cycles in every run | release bench |
+| Release bench on RTL and netlists | pass, no error injected | 12 of 12 on the RTL, on the synthesized and the final netlist from unknown and random starts | sign-off `bench`, `gatesim` |
+| Own bench on RTL and final netlist | pass | 9 of 9, each seen to fail on its fault | `make ecc-bench`, `make ecc-gate-bench`, `make ecc-bench-fault` |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% of lines, 99.6% of branches; 30 of 30, 18 of 20 (release bench alone: 92.6%, 90.2%; 23 of 30, 17 of 20) | sign-off `coverage`, `mutants` |
+| Size | at most 66,000 cells | 32,068 synthesized (31,726 without buffers and ties), 43,780 placed with spares, tie cells and hold buffers | sign-off `size` |
+| Power ratios | idle at most 15%, 35% duty at most 45% of full load | 11.7% and 43.9% of 29.77 mW of cells | `make check-power` |
+| Flops behind clock gates | at least 90% | 94.6% (4,191 of 4,428) | `make check-power` |
+| Full-load power | | 52.30 mW (133 MHz grade 45.95 mW), of it about 17.3 mW in the macros (an estimate from the typical-corner macro model) | sign-off `power` |
+| IR drop, DRC, LVS, density | 3%; clean; the kit's density | 0.08%; 0 markers, LVS clean, no antenna violation; every layer in every window | sign-off, `make density` |
+| Global route, mouths | no overflow at the mouths | 6 tracks over, none at a mouth; 173 to 242 nets a mouth on 568 tracks | flow, `make mouth-nets` |
+
+Open on the derivative:
+
+- The outline above joins the locked limits at the freeze, and the
+  derivative's settings still compute it from the netlist.
+- At a release only the release bench counts, and alone it catches 23 of
+  the 30 mutants of the general draw (bar 26) and none of the nine faults
+  of the code, so the derivative would not pass `--release` with the
+  release bench of release 1.7.
+- The flow's repair stops at +0.018 ns on `mbist_en` to `req_ready`, a
+  port-to-port path across the 1.3 mm die, under its own aim of +0.15 ns.
+- The hand-off views pass `make view-accuracy` and `make view-load`, but
+  the derivative is not released, so they are not handed off.
+- The derivative's copies in `rtl/ecc/` repeat most of the mainline files
+  they replace, since the released layouts build from an unchanged `rtl/`.
 
 ## Release 1.8
 
@@ -606,14 +666,20 @@ placement, spares and scan stitching with its floorplan, spare, scan and
 constraint checks, proves the stitched netlist equal to the mainline RTL,
 and holds the placed design's constraints to their limits
 (`signoff run --early`), and then does the same three steps for the
-compact derivative and for its low-power revision. For the revision it
-also runs the macro activity check with its reuse rule and mutants, and
-the lockstep run against the mainline with its faults (`make
-reuse-lockstep-sim-fault`). Each step names the netlist and the RTL it
-reads. It ends with a line `N passed, N failed`.
+compact derivative, for its low-power revision and for the SECDED
+derivative. For the revision it also runs the macro activity check with
+its reuse rule and mutants, and the lockstep run against the mainline with
+its faults (`make reuse-lockstep-sim-fault`). For the SECDED derivative it
+runs the release bench with the derivative's own bench, coverage and
+mutants, the checks of its code, model and cases, the plane-1 march with a
+stuck bit in the macro model (`make ecc-stuck-bit-sim`), the own bench's
+faults (`make ecc-bench-fault`) and the proofs of its two qualified
+crossings with their faults (`make ecc-crossing-proof`). Each step names
+the netlist and the RTL it reads. It ends with a line `N passed, N
+failed`.
 
-`make signoff` builds and signs off all four released layouts from a clean
-checkout, each with the project's own checks (scan shift through every
+`make signoff` builds and signs off all four released layouts and the
+SECDED derivative from a clean checkout, each with the project's own checks (scan shift through every
 chain, a four-state reset run, power ratios, clock latency and skew,
 TopMetal2, utilization), `make density`, the check that the readies do
 not follow the valids (`make check-ready-paths` and its fault) and the
@@ -640,6 +706,11 @@ faults of `signoff/sterna_csc_faults.toml` in copies of the project:
   own), and adds `make gate-bench`, `make read-reuse-probe`, `make
   mouth-nets` and `make lef-pins`, which holds its abstract's outline and
   pins to the compact derivative's.
+- `make signoff-ecc` does the same for the SECDED derivative
+  (`signoff/sterna_csc_ecc.toml`, with its own bench and nine faults of its
+  own), and adds `make gate-bench`, `make ecc-gate-bench` (the own bench
+  four-state on the final netlist), `make mouth-nets` and the crossing
+  proofs.
 
 `make mutant7-proof` (Yosys and SBY) proves that mutant 7 changes nothing
 at the ports in functional use, and runs its witness and its cuts.
@@ -653,7 +724,7 @@ You need:
 - OpenROAD, KLayout (with its Python module in `$PYTHON_EXE`), Verilator,
   Python 3, ngspice (for `make decap-capacitance` only), ImageMagick
   (for the README picture only), and Yosys with SBY, yices and z3 (for
-  `make mutant7-proof` only),
+  `make mutant7-proof` and `make ecc-crossing-proof`),
 - the IHP SG13G2 kit in `$PDK_ROOT` and OpenROAD-flow-scripts' IHP platform
   in `$FLOW_HOME`.
 
