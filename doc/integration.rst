@@ -579,8 +579,10 @@ code in 256x64 macros, so a single-bit error in a cell that a pixel reads is
 corrected and a double-bit error returns the pixel as zeros and is counted
 (specification, SECDED derivative). It adds the registers at 0x080 to 0x094
 (interface, Error correction). Build it with ``make GRADE=ecc`` into
-``build/ecc``. Its outline is larger than the 133 MHz grade's and is fixed
-at its RTL freeze.
+``build/ecc``. Its die is 1,938.24 by 1,300.32 um (2,520,332 um2), 23 %
+larger than the 133 MHz grade's, by the rule of 53 % starting utilization
+on the netlist of its frozen RTL. It is not released yet, so plan with
+these figures but take the views of its release.
 
 Memory test in two planes
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -635,6 +635,18 @@ register and in the SRAM test access after its port register, ahead of the
 shared write bus. The decoders stand in the select stage, behind its clock
 gate.
 
+Model and margins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``model/csc_ecc_model.py`` extends the reference model with the code, the
+injection, the pixel outcome, the totals and ECC_FIRST, and
+``make ecc-code-check`` holds its matrix, the table above and the RTL
+package equal. The 256x64 macro's clock to output is 5.04 to 5.46 ns over
+its slow-corner tables. On the layout of the frozen RTL (run 46) the read
+paths keep +1.40 to +1.54 ns of setup slack at the slow corner, and the
+select stage with its decoders +0.48 ns at placement, while the worst path
+of the layout is ``mbist_en`` to ``req_ready`` across the die.
+
 Resets of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
