@@ -92,6 +92,12 @@ Open on the derivative:
 - The derivative's copies in `rtl/ecc/` repeat most of the mainline files
   they replace, since the released layouts build from an unchanged `rtl/`.
 
+Found on the way: the four-state reset check (`make check-reset-x`) took
+its RTL from `design.json` at every grade, so in release 1.8 its RTL half
+ran the mainline's SRAM wrapper instead of the low-power revision's. It now
+takes the grade's own sources; run again on the low-power revision and on
+the base of release 1.3 with their own sources, it passes on both.
+
 ## Release 1.8
 
 Release 1.8 is a low-power revision of the compact derivative, as a
