@@ -135,3 +135,24 @@ Every figure equals run 46's: power 52.296 mW, setup +0.170 ns, hold
 +0.077 ns, 32,068 synthesized cells, die 2,520,332 um2, wire 2,064,550 um.
 The derivative's outline is not yet in the locked limits, so ``goals``
 judged throughput and latency alone.
+
+Run 48: rebuilt from a clean clone
+----------------------------------
+
+A clean clone of commit 936e1ba beside the locked limits, with an empty
+build folder, ran ``make signoff-ecc PNR_THREAD_LIMIT=8`` in 74 minutes.
+The flow gave the final DEF ``95b5697d...`` again, byte for byte, and the
+whole sign-off compared its 21 figures with run 47 (``record`` 21 of 21).
+Every check passed but ``faults``, whose twelve copies of the project ran
+out of disk space::
+
+    ERROR faults       0 of 12 items passed, 60 s
+            error ecc_first_row_bit: the project could not be copied: [Errno 28] No space left on device: ...
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF FAIL sterna_csc_ecc (not signed off): 30 passed; failed: faults; not applicable: frozen, rebuilt, levels
+
+Old build folders were removed to free 30 GB, and ``signoff run
+signoff/sterna_csc_ecc.toml --only faults`` on the same clone then passed
+12 of 12. All twelve own checks of the target passed, both benches on the
+final netlist included. The released layouts were not rebuilt in this
+clone.

@@ -126,6 +126,8 @@ Run  Inputs                     Stage       WNS slow  TNS    Hold      Overflow 
 47   layout of run 46,          sign-off    +0.018    0      +0.068    6         0    669,129
      SECDED derivative, whole
      sign-off with --record
+48   commit 936e1ba, clean      sign-off    +0.018    0      +0.068    6         0    669,129
+     clone, SECDED derivative
 ===  =========================  ==========  ========  =====  ========  ========  ===  ========
 
 =====  ==============================
@@ -178,6 +180,7 @@ Run    Record
 45     ``45_ecc_floorplan.rst``
 46     ``46_ecc_first_pass.rst``
 47     ``46_ecc_first_pass.rst``
+48     ``46_ecc_first_pass.rst``
 =====  ==============================
 
 Slacks up to run 06 come from the flow's own extraction at nominal RC.
@@ -226,5 +229,6 @@ with the bench of release 1.7, and run 39 released each with it; neither
 changed a layout or a figure of ``signoff.csv``. Run 45 laid out the SECDED
 derivative to global route on its first RTL in ``build/ecc``, and tried a
 change of its RTL in a scratch folder. Run 46 took the frozen RTL of the
-derivative through the whole flow and sign-off, and run 47 wrote its
-figures to ``signoff.csv`` under ``sterna_csc_ecc``.
+derivative through the whole flow and sign-off, run 47 wrote its figures
+to ``signoff.csv`` under ``sterna_csc_ecc``, and run 48 rebuilt it from a
+clean clone to the same final DEF.

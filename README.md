@@ -59,7 +59,9 @@ core of 1,918.08 by 1,277.64 um and a die of 1,938.24 by 1,300.32 um,
 the locked limits.
 
 Figures of run 46 (layout of commit 2093b2b's RTL, final DEF `95b5697d`)
-and run 47 (its sign-off with `--record`):
+and run 47 (its sign-off with `--record`). Run 48 rebuilt the same DEF
+from a clean clone with `make signoff-ecc`, and its figures matched run
+47's:
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
