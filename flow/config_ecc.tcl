@@ -12,10 +12,13 @@ set macro_lef $platform_dir/lef/$macro_master.lef
 set macro_slow_lib $platform_dir/lib/${macro_master}_slow_1p08V_125C.lib
 set macro_fast_lib $platform_dir/lib/${macro_master}_fast_1p32V_m55C.lib
 
-# Outline
-# The core follows the 53 % rule on this netlist until the derivative's RTL
-# freeze, so the mainline's frozen outline is dropped.
-unset frozen_sites frozen_rows
+# Outline frozen at RTL freeze
+# The frozen RTL's netlist, 554,203 um2 of cells with every flop as its scan
+# twin and 745,444 um2 of macros, gave 3,996 sites by 338 rows under the
+# 53 % rule at aspect 1.5 (53.03 %). The die, 1,938.24 by 1,300.32 um, is
+# the specification's bound on this derivative.
+set frozen_sites 3996
+set frozen_rows 338
 
 # Macro channels
 # A mouth carries both macros' 64-bit read words, the shared write bus, the

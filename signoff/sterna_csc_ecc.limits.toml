@@ -1,9 +1,9 @@
 # STERNA-CSC color-flow scan converter, SECDED derivative: limits from the
 # statement of work at 133 MHz, with eight 256x64 macros whose words carry a
 # single-error-correcting, double-error-detecting code. Same function,
-# latency, pins, pin order and edges as the 133 MHz grade. The outline of
-# 53% starting utilization at aspect 1.5 joins these limits at the
-# derivative's RTL freeze.
+# latency, pins, pin order and edges as the 133 MHz grade. The outline is
+# the one that 53% starting utilization at aspect 1.5 gives for the netlist
+# of the derivative's RTL freeze.
 kind = "block"
 kit = "ihp-sg13g2"
 
@@ -83,3 +83,9 @@ max = 30
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# outline frozen at the derivative's RTL freeze: 338 rows of 3,996 sites,
+# core 1,918.08 x 1,277.64 um, die 1,938.24 x 1,300.32 um (2,520,332.24 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 2520333
