@@ -108,6 +108,8 @@ define stamp
 endef
 
 FLOW_COMMON := flow/config.tcl flow/common.tcl tools/layout_options.tcl $(GRADE_FLOW_FILES)
+SCENES := func_slow func_fast shift_slow shift_fast
+ROUTED_TIMING := $(SCENES:%=$(FLOW_DIR)/9_detail_route_%.timing)
 
 # The kit's fill generator and the rule files that the fill reads
 FILL_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
@@ -155,7 +157,8 @@ $(FLOW_DIR)/8_global_route.inputs: $(FLOW_DIR)/7_cts.odb flow/global_route.tcl $
 	$(call stamp,$(FLOW_SDC_FILES))
 $(FLOW_DIR)/9_detail_route.inputs: $(FLOW_DIR)/8_global_route.odb flow/detail_route.tcl flow/spare_pins.tcl $(SDC_INPUTS) $(FLOW_COMMON) FORCE
 	$(call stamp,$(FLOW_SDC_FILES))
-$(FLOW_DIR)/10_eco.inputs: $(FLOW_DIR)/9_detail_route.odb $(call corner_parasitics,9_detail_route) flow/eco.tcl flow/spare_pins.tcl $(SDC_INPUTS) $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/10_eco.inputs: $(FLOW_DIR)/9_detail_route.odb $(call corner_parasitics,9_detail_route) $(ROUTED_TIMING) flow/eco.tcl \
+  flow/spare_pins.tcl $(SDC_INPUTS) $(FLOW_COMMON) FORCE
 	$(call stamp,$(FLOW_SDC_FILES))
 $(FLOW_DIR)/11_fill.inputs: $(FLOW_DIR)/10_eco.odb $(call corner_parasitics,10_eco) flow/decap.tcl flow/fill_plan.tcl flow/fill_settings.tcl \
   flow/fill.py flow/metal_fill.py flow/fill.tcl flow/stream_gds.py $(FILL_GENERATOR_FILES) $(FILL_RULE_FILES) $(SDC_INPUTS) $(FLOW_COMMON) FORCE
@@ -180,6 +183,13 @@ $(FLOW_DIR)/%_slow_fill.spef $(FLOW_DIR)/%_fast_fill.spef $(FLOW_DIR)/%_typ_fill
 	@EXTRACT_NAME=$(FLOW_DIR)/$* EXTRACT_FILL=grounded $(RUN_EXTRACT) flow/extract.tcl > $(FLOW_DIR)/$*.extract_fill.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/$*.extract_fill.log; exit 1; }
 	@grep -h "^extract:" $(FLOW_DIR)/$*.extract_fill.log
+
+# Time the routed layout in each mode and corner alone, as sign-off does
+$(FLOW_DIR)/9_detail_route_%.timing: $(FLOW_DIR)/9_detail_route.odb $(call corner_parasitics,9_detail_route) \
+  flow/scene_timing.tcl flow/final_session.tcl $(SDC_INPUTS) $(FLOW_COMMON)
+	@SCENE_STAGE=9_detail_route SCENE=$* $(RUN_TIMING) flow/scene_timing.tcl > $(FLOW_DIR)/9_detail_route_$*.timing.log 2>&1 \
+	  || { tail -5 $(FLOW_DIR)/9_detail_route_$*.timing.log; exit 1; }
+	@grep -h "^scene timing:" $(FLOW_DIR)/9_detail_route_$*.timing.log
 
 STAGE_SCRIPT_1_floorplan := floorplan
 STAGE_SCRIPT_2_scan_swap := scan_swap
@@ -244,7 +254,7 @@ $(FLOW_DIR)/11_fill.odb: $(FLOW_DIR)/11_fill.inputs
 # Time the filled layout in each mode and corner
 # Each session reads the parasitics without the fill for early paths and with
 # the fill grounded for late ones, and fails where timing is missed.
-FILL_SCENES := func_slow func_fast shift_slow shift_fast
+FILL_SCENES := $(SCENES)
 FILL_TIMING := $(FILL_SCENES:%=$(FLOW_DIR)/12_finish_fill_%.timing)
 fill-timing: $(FILL_TIMING)
 $(FILL_TIMING): $(FLOW_DIR)/12_finish_fill_%.timing: $(FLOW_DIR)/12_finish.odb $(call corner_parasitics,12_finish) \

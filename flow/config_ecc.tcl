@@ -55,6 +55,13 @@ set neck_max_density 30
 set spare_origin {61.6 17.0}
 set spare_pitch {165.0 250.0}
 
+# Repair on the routed layout
+# The margins are judged on each mode and corner timed alone in OpenROAD's
+# timer, as sign-off times them, because the router's timer reads port to
+# port paths about 0.15 ns worse (run 49). The released layouts keep their
+# judgement, so that they rebuild unchanged.
+set eco_judge_by_scene 1
+
 # Routing
 # As in the compact derivative: the spare pins released before antennas are
 # repaired, and the scan enable leaves into spare clock gates on the layers

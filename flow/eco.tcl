@@ -30,6 +30,25 @@ foreach line [split [read $file] \n] {
   }
 }
 close $file
+puts [format "eco: router's timer, setup slack %.3f ns, hold slack %.3f ns" $worst_setup $worst_hold]
+
+# Judge the margins by OpenROAD's timer, one mode and corner a session
+# The router's timer derates the clock of the register that port budgets
+# count from late at the launch and early at the capture, so port to port
+# paths read about 0.15 ns worse than sign-off finds them. The scene files
+# come from scene_timing.tcl, which times as sign-off does.
+if {[info exists eco_judge_by_scene] && $eco_judge_by_scene} {
+  set worst_setup 1e9
+  set worst_hold 1e9
+  foreach scene [get_scenes] {
+    set file [open $build_dir/9_detail_route_[get_name $scene].timing]
+    lassign [read $file] name setup hold
+    close $file
+    puts [format "eco: %s in OpenROAD's timer, setup slack %.3f ns, hold slack %.3f ns" $name $setup $hold]
+    set worst_setup [expr {min($worst_setup, $setup)}]
+    set worst_hold [expr {min($worst_hold, $hold)}]
+  }
+}
 set setup_target [expr {$eco_setup_margin + $eco_fill_allowance}]
 # A layout whose fill costs hold may aim its hold repair above the margin too
 if {![info exists eco_hold_fill_allowance]} {
