@@ -71,6 +71,7 @@ GRADE_FLOW_FILES := flow/config_spares.tcl flow/config_ecc.tcl
 SIGNOFF_CONFIG := signoff/sterna_csc_ecc.toml
 GRADE_PERIOD_NS := 7.5
 GRADE_MACRO := RM_IHPSG13_1P_256x64_c2_bm_bist
+GRADE_DIE_UM := 1938.24 1300.32
 else
 $(error GRADE is f150, 133, compact, lowpower or ecc, not $(GRADE))
 endif

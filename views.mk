@@ -62,3 +62,29 @@ view-load:
 	    echo "load: $$kind $$mode $$corner leaves drivers without parasitics, see $$log"; exit 1; fi; \
 	  grep "^load:" $$log; \
 	done; done; done
+
+# Hold the abstract to the final layout, the frozen outline, and the pin
+# edges, order and layers of the 133 MHz grade's abstract of release 1.3
+ABSTRACT_REFERENCE ?= build/eco/flow/views/$(DESIGN).lef
+ABSTRACT_FAULT_DIR := $(VIEW_DIR)/abstract_fault
+ABSTRACT_FAULT_LINE := abstract: FAIL pin req_x[0] differs from the layout in direction, use, layer or shape
+
+.PHONY: abstract-check abstract-check-fault
+abstract-check:
+	@test -n "$(GRADE_DIE_UM)" || { echo "abstract: FAIL, no frozen outline for grade $(GRADE)"; exit 1; }
+	@$(PYTHON) scripts/abstract_check.py --lef $(VIEW_DIR)/$(DESIGN).lef --def $(FINAL_DIR)/$(DESIGN).def \
+	  --die $(GRADE_DIE_UM) --reference $(ABSTRACT_REFERENCE)
+
+# Swap two neighbouring pins in a copy of the abstract, which the check must refuse
+abstract-check-fault:
+	@rm -rf $(ABSTRACT_FAULT_DIR)
+	@mkdir -p $(ABSTRACT_FAULT_DIR)
+	@sed -e 's/req_x\[0\]/SWAPPED_PIN/g' -e 's/req_x\[1\]/req_x[0]/g' -e 's/SWAPPED_PIN/req_x[1]/g' \
+	  $(VIEW_DIR)/$(DESIGN).lef > $(ABSTRACT_FAULT_DIR)/$(DESIGN).lef
+	@$(PYTHON) scripts/abstract_check.py --lef $(ABSTRACT_FAULT_DIR)/$(DESIGN).lef --def $(FINAL_DIR)/$(DESIGN).def \
+	  --die $(GRADE_DIE_UM) --reference $(ABSTRACT_REFERENCE) > $(ABSTRACT_FAULT_DIR)/check.log 2>&1; status=$$?; \
+	  cat $(ABSTRACT_FAULT_DIR)/check.log; \
+	  if [ $$status -eq 0 ]; then echo "abstract fault: FAIL, the swapped pins were NOT caught"; exit 1; fi; \
+	  if ! grep -qxF "$(ABSTRACT_FAULT_LINE)" $(ABSTRACT_FAULT_DIR)/check.log; then \
+	    echo "abstract fault: FAIL, the check failed for another reason"; exit 1; fi; \
+	  echo "abstract fault: PASS, the swapped pins were caught"
