@@ -2,6 +2,8 @@
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT := build/signoff
+# SIGNOFF_FLAGS=--release applies the release bars to every whole sign-off
+SIGNOFF_FLAGS ?=
 
 .PHONY: model-accuracy cases-check function early signoff-slack signoff-full signoff-base signoff ci \
   eco-function eco-signoff-full eco-signoff-slack eco-own-checks eco-density eco-ready-paths
@@ -33,7 +35,7 @@ signoff-slack:
 
 # Sign off the final layout, then run the project's own checks
 signoff-full:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(basename $(notdir $(SIGNOFF_CONFIG)))
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(basename $(notdir $(SIGNOFF_CONFIG)))
 
 # The base layout of release 1.3 alone
 signoff-base:
@@ -46,7 +48,7 @@ ECO_CHECK_SETTINGS = GRADE=133 FLOW_DIR=$(ECO_FLOW_DIR) CHECK_DIR=$(ECO_DIR)/che
   RTL_FILES="$(ECO_RTL_FILES)"
 
 eco-signoff-full:
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/sterna_csc_eco
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/sterna_csc_eco
 
 eco-signoff-slack:
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only slack,electrical --out $(SIGNOFF_OUT)/eco_slack
@@ -85,7 +87,8 @@ signoff-lowpower:
 signoff-ecc:
 	@$(MAKE) --no-print-directory GRADE=ecc gds views
 	@GRADE=ecc scripts/ci_steps.sh signoff-full own-checks density spare-reach power-groups sram-paths \
-	  check-ready-paths check-ready-paths-fault gate-bench ecc-gate-bench mouth-nets ecc-crossing-proof ecc-crossing-proof-fault
+	  check-ready-paths check-ready-paths-fault gate-bench ecc-gate-bench mouth-nets ecc-crossing-proof ecc-crossing-proof-fault \
+	  abstract-check abstract-check-fault
 
 # Hold the low-power revision's outline and pins to the compact derivative's
 # Both abstracts must be built; make signoff builds the compact one first.
