@@ -1,4 +1,4 @@
-# SECDED derivative: code model, cases and own testbench
+# SECDED derivative: code model, cases and the code runs of its testbench
 
 ECC_DESIGN := design_ecc.json
 ECC_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECC_DESIGN)"))["files"]))')
@@ -30,7 +30,7 @@ ecc-model-check-fault:
 	    echo "ecc model fault: FAIL, the check failed for another reason"; exit 1; fi; \
 	  echo "ecc model fault: PASS, the inverted entry was caught"
 
-# Write the own testbench's cases, or compare them with a fresh run
+# Write the cases of the code runs, or compare them with a fresh run
 ecc-cases:
 	$(PYTHON) tests/ecc/gen_ecc_cases.py
 
@@ -41,9 +41,11 @@ ecc-cases-check:
 	@if diff -r build/ecc_cases tests/ecc/cases > build/ecc_cases.diff; then echo "ecc cases: PASS, tests/ecc/cases is up to date"; \
 	  else echo "ecc cases: FAIL, tests/ecc/cases differs from a fresh run, see build/ecc_cases.diff"; exit 1; fi
 
-# Run each run of the own testbench on the derivative's RTL
-# ECC_RTL and ECC_MODELS let a target run it on a copy of the RTL or with
-# another macro model; ECC_BENCH_RUN_LIST runs some runs alone.
+# Run each code run alone on the derivative's RTL
+# +ecc names a code run alone, since core_reset, apb_reset and registers
+# name shared runs under +test. ECC_RTL and ECC_MODELS let a target run it
+# on a copy of the RTL or with another macro model, and ECC_BENCH_RUN_LIST
+# runs some runs alone.
 ECC_RTL = $(ECC_RTL_FILES)
 ECC_MODELS = $(ECC_KIT_MODELS)
 ECC_BENCH_RUN_LIST = $(ECC_BENCH_RUNS)
@@ -54,7 +56,7 @@ ecc-bench:
 	@echo "ecc bench: RTL of $(ECC_DESIGN) in $(sort $(dir $(ECC_RTL)))"
 	@failed=0; total=0; for run in $(ECC_BENCH_RUN_LIST); do \
 	  log=$(ECC_BENCH_DIR)/$$run.log; start=$$(date +%s%N); \
-	  timeout $(ECC_BENCH_TIMEOUT) $(call run_bench,$(ECC_MODELS) $(ECC_RTL) $(ECC_BENCH),1,+test=$$run +period_ns=7.5,$(ECC_BENCH_TOP)) \
+	  timeout $(ECC_BENCH_TIMEOUT) $(call run_bench,$(ECC_MODELS) $(ECC_RTL) $(ECC_BENCH),1,+ecc=$$run +period_ns=7.5,$(ECC_BENCH_TOP)) \
 	    > $$log 2>&1; status=$$?; \
 	  ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  if [ $$status -eq 0 ] && tail -1 $$log | grep -qx "BENCH PASS" && ! grep -q "BENCH FAIL" $$log; then \
@@ -129,7 +131,7 @@ ecc-code-check-fault:
 	    cat $(ECC_CODE_FAULT_DIR)/check.log; echo "ecc code fault: FAIL, the check failed for another reason"; exit 1; fi; \
 	  echo "ecc code fault: PASS, $$(grep -m 1 'row 4' $(ECC_CODE_FAULT_DIR)/check.log | sed 's/^ecc code: FAIL, //')"
 
-# Run the own testbench on the final netlist, four-state from X
+# Run each code run alone on the final netlist, four-state from X
 ECC_GATE_NETLIST ?= build/ecc/flow/views/$(DESIGN).v
 ECC_GATE_DIR := build/ecc/checks/ecc_gate_bench
 ECC_GATE_TIMEOUT := 900
@@ -141,7 +143,7 @@ ecc-gate-bench:
 	@echo "ecc gate bench: $(ECC_GATE_NETLIST) at 7.5 ns, four-state from X"
 	@failed=0; for run in $(ECC_BENCH_RUNS); do \
 	  log=$(ECC_GATE_DIR)/$$run.log; \
-	  if timeout $(ECC_GATE_TIMEOUT) $(call run_gate_bench,$(ECC_KIT_MODELS) $(ECC_GATE_NETLIST) $(ECC_BENCH),1,+test=$$run +period_ns=7.5,$(ECC_BENCH_TOP)) \
+	  if timeout $(ECC_GATE_TIMEOUT) $(call run_gate_bench,$(ECC_KIT_MODELS) $(ECC_GATE_NETLIST) $(ECC_BENCH),1,+ecc=$$run +period_ns=7.5,$(ECC_BENCH_TOP)) \
 	    > $$log 2>&1 && tail -1 $$log | grep -qx "BENCH PASS" && ! grep -q "BENCH FAIL" $$log; then \
 	    echo "ecc gate bench: $$run passed"; \
 	  else echo "ecc gate bench: $$run FAILED, $$(grep -m 1 "BENCH FAIL" $$log || echo "no BENCH line"), see $$log"; failed=$$((failed + 1)); fi; \

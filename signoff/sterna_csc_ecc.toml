@@ -62,81 +62,71 @@ reason = "first-error capture, static while its full flag is high (make ecc-cros
 # index_valid without its reset (mutant 7), shown by a core reset in scan mode
 [[fault]]
 patch = "tests/faults/index_valid_no_reset.patch"
-fails = "bench:run/test=core_reset,seed=5"
+fails = "bench:run/test=core_reset,seed=5,ecc=core_reset"
 
 # Mainline faults, planted in the derivative's own copies of the files
 # A test read whose data never arrive
 [[fault]]
 patch = "tests/faults/mbist_en_stuck_ecc.patch"
-fails = "bench:run/test=mbist"
+fails = "bench:run/test=mbist,ecc=test_planes"
 
 # An ERROR_COUNT that wraps past 0xFFFF, read past it by the framing run
 [[fault]]
 patch = "tests/faults/error_count_wraps_ecc.patch"
-fails = "bench:run/test=framing"
+fails = "bench:run/test=framing,ecc=past_patch"
 
-# The derivative's own bench
-# Its runs count for coverage and mutants, but not at a release, where the
-# release bench alone is judged.
+# The release bench of the mainline
+# It keeps passing on the derivative's RTL and netlist. Its runs count for
+# coverage and mutants, but not at a release, where the derivative's bench
+# alone is judged.
 [[extra_bench]]
-top = "sterna_csc_ecc_tb"
-files = ["tb/ecc/sterna_csc_ecc_tb.sv"]
+top = "sterna_csc_tb"
+files = ["tb/sterna_csc_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=single_bits", "+test=double_bits", "+test=past_patch", "+test=arming", "+test=test_planes", "+test=saturation", "+test=core_reset", "+test=apb_reset", "+test=registers"]
+plusargs = ["+test=workload", "+test=partial", "+test=idle", "+test=edges", "+test=velocity +seed=3", "+test=framing", "+test=framing_beats", "+test=core_reset +seed=5", "+test=apb_reset +seed=7", "+test=both_resets +seed=11", "+test=mbist", "+test=registers"]
 
-# Faults of the code, one for each run of the own bench
-# Sign-off's bench check runs the release bench alone, so each is run
-# through make.
+# Faults of the code, each caught by the code run of the named bench run
 # A check-bit column match that stops at bit 5
 [[fault]]
 patch = "tests/faults/ecc_check_bit_6_missed.patch"
-command = "make ecc-bench ECC_BENCH_RUN_LIST=single_bits"
-says = "BENCH FAIL single_bits tile 108, request 264, pixel 415,191: result 000000000"
+fails = "bench:run/test=edges,ecc=single_bits"
 
 # An ECC_FIRST range row taken with the bank's beam parity
 [[fault]]
 patch = "tests/faults/ecc_first_row_bit.patch"
-command = "make ecc-bench ECC_BENCH_RUN_LIST=double_bits"
-says = "BENCH FAIL double_bits tile 0, probe 2 (buffer 0): 0x090 reads 8001b41d, 8001b31d expected"
+fails = "bench:run/test=velocity,seed=3,ecc=double_bits"
 
 # A past-the-last-cell test on the beam parity
 [[fault]]
 patch = "tests/faults/ecc_past_range_parity.patch"
-command = "make ecc-bench ECC_BENCH_RUN_LIST=past_patch"
-says = "BENCH FAIL past_patch tile 3, request 2, pixel 186,1438: result 000000000"
+fails = "bench:run/test=framing,ecc=past_patch"
 
 # Arm and positions taken at every beat instead of at the descriptor
 [[fault]]
 patch = "tests/faults/ecc_arm_per_beat.patch"
-command = "make ecc-bench ECC_BENCH_RUN_LIST=arming"
-says = "BENCH FAIL arming tile 0 (buffer 0, ECC_INJECT 00000000): 0x088 reads 000000e3, 00000000 expected"
+fails = "bench:run/test=framing_beats,ecc=arming"
 
 # A test encoder fed with mbist_din a cycle early
 [[fault]]
 patch = "tests/faults/ecc_test_check_early.patch"
-command = "make ecc-bench ECC_BENCH_RUN_LIST=test_planes"
-says = "plane 1 read of check bits and zeros above them, macro 0, address 0"
+fails = "bench:run/test=mbist,ecc=test_planes"
 
 # Sticky bits set only below saturation
 [[fault]]
 patch = "tests/faults/ecc_sticky_below_saturation.patch"
-command = "make ecc-bench ECC_BENCH_RUN_LIST=saturation"
-says = "BENCH FAIL saturation tile 64 (buffer 0, ECC_INJECT 80002107): 0x084 reads 00000000, 00000002 expected"
+fails = "bench:run/test=both_resets,seed=11,ecc=saturation"
 
 # An arm synchronizer that rst_n clears
 [[fault]]
 patch = "tests/faults/ecc_arm_sync_reset.patch"
-command = "make ecc-bench ECC_BENCH_RUN_LIST=core_reset"
-says = "BENCH FAIL core_reset tile 3, request 264, pixel 415,191: result 033eb64af"
+fails = "bench:run/test=core_reset,seed=5,ecc=core_reset"
 
 # A release request that presetn leaves low
 [[fault]]
 patch = "tests/faults/ecc_release_no_restart.patch"
-command = "make ecc-bench ECC_BENCH_RUN_LIST=apb_reset"
-says = "BENCH FAIL after presetn: 0x090 reads 80000077, 00000000 expected"
+fails = "bench:run/test=apb_reset,seed=7,ecc=apb_reset"
 
 # The group decoded over 0x080 to 0x09C
 [[fault]]
 patch = "tests/faults/ecc_group_block_decode.patch"
-command = "make ecc-bench ECC_BENCH_RUN_LIST=registers"
-says = "BENCH FAIL unmapped offset: read of 0x098 ends with apb_slverr 0, apb_rdata 00000000, refused expected"
+fails = "bench:run/test=registers,ecc=registers"
