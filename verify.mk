@@ -88,7 +88,7 @@ signoff-ecc:
 	@$(MAKE) --no-print-directory GRADE=ecc gds views
 	@GRADE=ecc scripts/ci_steps.sh signoff-full own-checks density spare-reach power-groups sram-paths \
 	  check-ready-paths check-ready-paths-fault gate-bench ecc-gate-bench mouth-nets ecc-crossing-proof ecc-crossing-proof-fault \
-	  abstract-check abstract-check-fault
+	  abstract-check abstract-check-fault view-accuracy view-load
 
 # Hold the low-power revision's outline and pins to the compact derivative's
 # Both abstracts must be built; make signoff builds the compact one first.
@@ -106,7 +106,7 @@ ci:
 	  mbist-idle-sim mbist-idle-sim-fault mbist-read-fault \
 	  ci-flow equivalence early ci-compact-flow ci-compact-equivalence ci-compact-early \
 	  ci-lowpower-activity reuse-lockstep-sim reuse-lockstep-sim-fault ci-lowpower-flow ci-lowpower-equivalence ci-lowpower-early \
-	  ci-ecc-function ecc-model-check ecc-model-check-fault ecc-code-check ecc-code-check-fault ecc-cases-check \
+	  ci-ecc-function ci-ecc-activity ecc-model-check ecc-model-check-fault ecc-code-check ecc-code-check-fault ecc-cases-check \
 	  ecc-stuck-bit-sim ecc-bench-fault ecc-crossing-proof ecc-crossing-proof-fault ci-ecc-flow ci-ecc-equivalence ci-ecc-early
 
 # The compact derivative through placement, with its checks, equivalence and early sign-off
@@ -129,11 +129,14 @@ ci-lowpower-equivalence:
 ci-lowpower-early:
 	@$(MAKE) --no-print-directory GRADE=lowpower early
 
-# The SECDED derivative's bench with its own, coverage and mutants, and its
-# flow through placement, with its checks, equivalence and early sign-off
-.PHONY: ci-ecc-function ci-ecc-flow ci-ecc-equivalence ci-ecc-early
+# The SECDED derivative's bench, coverage and mutants, the macro activity
+# check that catches its two power-only survivors, and its flow through
+# placement, with its checks, equivalence and early sign-off
+.PHONY: ci-ecc-function ci-ecc-activity ci-ecc-flow ci-ecc-equivalence ci-ecc-early
 ci-ecc-function:
 	@$(MAKE) --no-print-directory GRADE=ecc function
+ci-ecc-activity:
+	@$(MAKE) --no-print-directory GRADE=ecc activity-sim activity-sim-fault
 ci-ecc-flow:
 	@$(MAKE) --no-print-directory GRADE=ecc ci-flow
 ci-ecc-equivalence:
@@ -319,6 +322,9 @@ ifeq ($(GRADE),lowpower)
 ACTIVITY_PLUSARGS := +read_reuse
 ACTIVITY_OWN_RUNS := read_reuse
 ACTIVITY_MUTANTS += reuse_never_taken held_kept_by_write address_on_control_gate enable_without_access
+ACTIVITY_DIR := $(GRADE_DIR)/activity
+endif
+ifeq ($(GRADE),ecc)
 ACTIVITY_DIR := $(GRADE_DIR)/activity
 endif
 ACTIVITY_RUN_COUNT := $(words $(ACTIVITY_RUNS) $(ACTIVITY_OWN_RUNS))
