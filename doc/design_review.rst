@@ -1400,3 +1400,64 @@ release bench is named.
      - minor
      - Figures corrected, and each channel's height set from its count.
      - ``make GRADE=ecc mouth-nets`` at global route
+
+SECDED derivative first-pass review
+-----------------------------------
+
+The first pass of the SECDED derivative was read with its run records,
+its sign-off configuration, its design file, the README and the layout
+picture, without a flow run. The findings were answered in release 1.9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 117
+     - The derivative's function was not judged at a release. Its design
+       file named the release bench of release 1.7 alone, the only bench
+       that a release counts, and that bench caught 23 of the 30 mutants
+       of the general draw (bar 26) and none of the nine faults of the
+       code, so a decoder that never corrects could have been released.
+     - serious
+     - The design file now names the derivative's own bench, which holds
+       the release bench's twelve runs unchanged and runs a part of the
+       code after each of nine of them, in twelve runs. It meets the
+       coverage and mutant bars alone and catches every fault of the
+       configuration by its run. The release bench stays an extra bench
+       and passes on the RTL and the final netlist.
+     - sign-off ``bench``, ``coverage``, ``mutants``, ``gatesim`` and
+       ``faults`` (runs 51 and 52); ``make gate-bench``
+   * - 118
+     - The README said that run 48 rebuilt the same DEF from a clean clone
+       with figures equal to run 47's, and not that its ``faults`` check
+       failed when the disk filled, so no clean-clone run had given
+       SIGNOFF PASS.
+     - minor
+     - Said plainly until the clean-clone run of the release replaced it.
+     - README; run 52
+   * - 119
+     - On ``mbist_en`` to ``req_ready`` the routed repair read +0.018 ns
+       and stopped under its aim of +0.15 ns, where the filled layout read
+       +0.165 ns and sign-off +0.170 ns.
+     - question
+     - The parasitics are the same. The router's timer derates the clock
+       of the register that port budgets count from, late at the launch
+       and early at the capture (1.599 and 1.447 ns), and OpenROAD's
+       timer, which sign-off and the fill timing use, takes 1.619 ns at
+       both ends. The derivative's repair now decides on OpenROAD's
+       figures of each scene and finds nothing to repair. The released
+       layouts keep their decisions, which are the same under either
+       timer.
+     - flow guide, Repair on the routed layout; run 49
+   * - 120
+     - ``req_ready`` depends combinationally on ``mbist_en``, from the
+       south edge to the north edge, in every grade.
+     - note
+     - No RTL change. The integration notes state the budget that the
+       path assumes on ``mbist_en`` at the chip.
+     - integration notes, The SECDED derivative

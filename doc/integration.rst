@@ -573,16 +573,136 @@ loads like every other flop.
 The SECDED derivative
 ---------------------
 
-The SECDED derivative has the 133 MHz grade's ports, pin edges and order,
-port budgets, function and 28-cycle latency. Its line store holds a (55,48)
-code in 256x64 macros, so a single-bit error in a cell that a pixel reads is
-corrected and a double-bit error returns the pixel as zeros and is counted
-(specification, SECDED derivative). It adds the registers at 0x080 to 0x094
-(interface, Error correction). Build it with ``make GRADE=ecc`` into
-``build/ecc``. Its die is 1,938.24 by 1,300.32 um (2,520,332 um2), 23 %
-larger than the 133 MHz grade's, by the rule of 53 % starting utilization
-on the netlist of its frozen RTL. It is not released yet, so plan with
-these figures but take the views of its release.
+The SECDED derivative of release 1.9 has the 133 MHz grade's ports, pin
+edges and order, port budgets, function and 28-cycle latency. Its line
+store holds a (55,48) code in 256x64 macros, so a single-bit error in a
+cell that a pixel reads is corrected and a double-bit error returns the
+pixel as zeros and is counted (specification, SECDED derivative). It adds
+the registers at 0x080 to 0x094 (interface, Error correction). Build it
+with ``make GRADE=ecc gds views`` into ``build/ecc``. The view files have
+the names of the table in Views and lie in ``build/ecc/flow/views`` and
+``build/ecc/flow/final``. Its figures are from run 50, the sign-off of its layout, and the own
+checks run on the same layout.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The derivative takes a slot of its own on the chip. Its pins keep the 133
+MHz grade's names, layers, shapes, edges and order, at other places along
+the longer edges. ``make GRADE=ecc abstract-check`` holds the abstract to
+the final layout, to the outline of the settings and to the edges, order
+and layers of release 1.3's abstract.
+
+=====================================  ========================  ========================
+                                       133 MHz (release 1.3)     SECDED (release 1.9)
+=====================================  ========================  ========================
+die                                    1,746.72 x 1,171.80 um    1,938.24 x 1,300.32 um
+core                                   1,726.56 x 1,149.12 um    1,918.08 x 1,277.64 um
+macros                                 eight 256x48              eight 256x64
+north edge, 162 pins                   x = 30.1 to 1,716.6 um    x = 30.1 to 1,908.2 um
+south edge, 129 pins                   x = 626.6 to 1,120.2 um   x = 814.6 to 1,123.7 um
+west edge, 83 pins                     y = 669.6 to 1,140.5 um   y = 745.2 to 1,269.0 um
+TopMetal1 supply straps, VSS and VDD   23 and 23                 26 and 25
+views                                  ``build/eco/flow``        ``build/ecc/flow``
+=====================================  ========================  ========================
+
+The supply straps are 2.2 um wide, every 75.6 um for each net, the first
+VSS strap centred at x = 23.68 um and the first VDD strap at 61.48 um, from
+y = 11.12 um to 1,289.2 um. Join them from TopMetal2 as in Supplies.
+
+Timing and power
+~~~~~~~~~~~~~~~~
+
+=====================================  ========================  ========================
+                                       133 MHz (release 1.3)     SECDED (release 1.9)
+=====================================  ========================  ========================
+worst setup, slow corner               +0.147 ns                 +0.170 ns (port to port),
+                                                                 +0.296 ns (registers)
+worst hold, fast corner                +0.083 ns                 +0.077 ns
+with the fill at its worst             +0.101, +0.081 ns         +0.165, +0.070 ns
+``clk`` insertion delay, slow corner   1.47 to 1.65 ns           1.52 to 1.73 ns
+``clk`` skew, all sinks / port         0.181 / 0.108 ns          0.206 / 0.127 ns
+registers, slow corner
+``pclk`` insertion delay, slow         0.86 to 0.91 ns           0.92 to 0.97 ns
+read path slack, slow, with the fill   +1.35 to +1.45 ns         +1.40 to +1.54 ns
+hold into the macros, fast, with fill  at least +0.082 ns        at least +0.073 ns
+full-load power, sign-off              45.95 mW                  52.30 mW
+full load, power check, cells          27.64 mW                  29.77 mW
+35 % request duty, idle                44.0 %, 11.5 %            43.9 %, 11.7 %
+flops behind clock gates               95.3 %                    94.6 % (4,191 of 4,428)
+static IR drop, VDD                    0.087 %                   0.082 %
+=====================================  ========================  ========================
+
+The macros draw about 17.3 mW of the full load at the typical corner
+(``make GRADE=ecc power-groups``), an estimate from the kit's typical-corner
+macro model with the duties of its enables taken as independent, against
+13.16 mW for the 256x48 macros. Budget the chip's supply and heat with
+that margin. The standard cells draw 2.13 mW more than in the 133 MHz
+grade at full load (power check). The timing models pass ``make view-accuracy`` (no port optimistic by more than
+0.020 ns, ``presetn`` 12.5 ns pessimistic) and ``make view-load``.
+
+Registers
+~~~~~~~~~
+
+The group sits on the APB port beside the mainline's registers, and every
+field resets to 0 with ``presetn``. Fields are given in the interface
+description (Error correction).
+
+=======  ===============  =======  ==============================================
+Offset   Register         Access   Use at the chip
+=======  ===============  =======  ==============================================
+0x080    ECC_CTRL         RW       SRAM test plane, written while mbist_en is low
+0x084    ECC_STATUS       R, W1C   sticky CORRECTED and UNCORRECTABLE, for an
+                                   interrupt or a poll
+0x088    ECC_CORRECTED    R        pixels corrected, saturating at 0xFFFF
+0x08C    ECC_UNCORRECTED  R        pixels returned as zeros, saturating
+0x090    ECC_FIRST        R        macro, address and syndrome of the first
+                                   uncorrectable word, with VALID
+0x094    ECC_INJECT       RW       error injection for the field self-test
+=======  ===============  =======  ==============================================
+
+A word that reads uncorrectable again at the same macro and address after
+a new patch was written there points at a bit cell, not at a passing upset.
+Software can log ECC_FIRST, clear UNCORRECTABLE and watch for it again.
+
+Resets and scan
+~~~~~~~~~~~~~~~
+
+===============================  ===================================  ===================================
+State                            ``rst_n`` alone                      ``presetn`` alone
+===============================  ===================================  ===================================
+ECC_CTRL, ECC_INJECT             kept                                 cleared (PLANE 0, ARM 0)
+writer's copy of ARM and         cleared, and the next descriptor     kept for the patch in progress
+positions                        takes ECC_INJECT again
+ECC totals, ECC_STATUS           kept                                 cleared
+ECC_FIRST                        kept                                 cleared
+core's first-error capture       cleared                              cleared through its handshake
+===============================  ===================================  ===================================
+
+Everything else follows the mainline (Clocks, resets and modes). Scan test
+leaves ECC_INJECT with whatever the chains shifted in, and ``rst_n`` does
+not clear it, so after scan test give ``presetn`` as well as ``rst_n``,
+both with scan_mode low, before functional use. Otherwise ARM may stay set
+and every patch would be written with injected errors.
+
+Path from mbist_en to req_ready
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block refuses requests while ``mbist_en`` is high, and ``req_ready``
+follows ``mbist_en`` through logic alone, from the south edge to the north
+edge, as in every grade. The path is timed in one ``clk`` cycle between
+the port budgets: ``mbist_en`` may arrive up to 3.0 ns after the mean
+clock arrival at the block's registers, and the compositor takes 3.4 ns of
+the next cycle for ``req_ready``. Of the 7.5 ns, 0.225 ns of clock
+uncertainty and the two budgets leave 0.875 ns inside the block, where the
+path takes 0.705 ns at the slow corner. So at the chip:
+
+- Let ``mbist_en`` settle no later than 3.0 ns after the block's mean
+  ``clk`` arrival, counting the chip's clock arrival at the test
+  controller's register and the wire to the south edge. A controller far
+  from the block needs a register on ``clk`` near that edge.
+- Raise and lower ``mbist_en`` only while the DMA offers no beat and the
+  compositor no request (SRAM test port).
 
 Memory test in two planes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
