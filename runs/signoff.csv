@@ -61,16 +61,16 @@ sterna_csc_ecc,bench_pixels_per_kcycle,1000
 sterna_csc_ecc,bench_request_duty_permille,349
 sterna_csc_ecc,bench_window_from_ns,5741.1
 sterna_csc_ecc,bench_window_to_ns,67173.6
-sterna_csc_ecc,cell_area_um2,669129
+sterna_csc_ecc,cell_area_um2,669127
 sterna_csc_ecc,core_area_um2,2.45062e+06
 sterna_csc_ecc,die_area_um2,2.52033e+06
 sterna_csc_ecc,excepted_endpoints,1716
 sterna_csc_ecc,exceptions,9
-sterna_csc_ecc,hold_slack_ns,0.076515
+sterna_csc_ecc,hold_slack_ns,0.076501
 sterna_csc_ecc,latency_spread_cycles,0
 sterna_csc_ecc,max_delays_ns,7.5
 sterna_csc_ecc,period_ns,7.5
-sterna_csc_ecc,power_mw,52.296
+sterna_csc_ecc,power_mw,52.2959
 sterna_csc_ecc,setup_slack_ns,0.170018
 sterna_csc_ecc,synth_cells,32068
 sterna_csc_ecc,timed_endpoints,24849
