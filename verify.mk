@@ -101,13 +101,27 @@ signoff:
 	@scripts/ci_steps.sh signoff-133 signoff-f150 signoff-compact signoff-lowpower signoff-ecc tile-count-sim mutant7-proof
 
 # Continuous integration
+# Two lanes run side by side, each step after step, since neither reads what
+# the other builds: the derivative's function check, whose bench takes
+# minutes to compile on one core, with the flows, and the other simulations.
+CI_FLOW_LANE := ci-ecc-function ci-flow equivalence early ci-compact-flow ci-compact-equivalence ci-compact-early \
+  ci-lowpower-flow ci-lowpower-equivalence ci-lowpower-early ci-ecc-flow ci-ecc-equivalence ci-ecc-early
+CI_SIM_LANE := model-accuracy cases-check function eco-function skew-sim skew-sim-fault activity-sim activity-sim-fault \
+  mbist-idle-sim mbist-idle-sim-fault mbist-read-fault ci-lowpower-activity reuse-lockstep-sim reuse-lockstep-sim-fault \
+  ci-ecc-activity ecc-model-check ecc-model-check-fault ecc-code-check ecc-code-check-fault ecc-cases-check \
+  ecc-stuck-bit-sim ecc-bench-fault ecc-crossing-proof ecc-crossing-proof-fault
+CI_LOG_DIR := build/ci
+
 ci:
-	@scripts/ci_steps.sh model-accuracy cases-check function eco-function skew-sim skew-sim-fault activity-sim activity-sim-fault \
-	  mbist-idle-sim mbist-idle-sim-fault mbist-read-fault \
-	  ci-flow equivalence early ci-compact-flow ci-compact-equivalence ci-compact-early \
-	  ci-lowpower-activity reuse-lockstep-sim reuse-lockstep-sim-fault ci-lowpower-flow ci-lowpower-equivalence ci-lowpower-early \
-	  ci-ecc-function ci-ecc-activity ecc-model-check ecc-model-check-fault ecc-code-check ecc-code-check-fault ecc-cases-check \
-	  ecc-stuck-bit-sim ecc-bench-fault ecc-crossing-proof ecc-crossing-proof-fault ci-ecc-flow ci-ecc-equivalence ci-ecc-early
+	@mkdir -p $(CI_LOG_DIR)
+	@{ scripts/ci_steps.sh $(CI_FLOW_LANE) 2>&1 | tee $(CI_LOG_DIR)/flow_lane.log | sed -u 's/^/flow lane: /'; } & lane=$$!; \
+	  scripts/ci_steps.sh $(CI_SIM_LANE) 2>&1 | tee $(CI_LOG_DIR)/sim_lane.log; \
+	  wait $$lane; \
+	  passed=$$(cat $(CI_LOG_DIR)/*_lane.log | grep -c "^ci: step .* passed$$"); \
+	  failed=$$(cat $(CI_LOG_DIR)/*_lane.log | grep -c "^ci: step .* FAILED$$"); \
+	  steps=$$(echo $(CI_FLOW_LANE) $(CI_SIM_LANE) | wc -w); \
+	  echo "$$passed passed, $$failed failed"; \
+	  [ $$failed -eq 0 ] && [ $$passed -eq $$steps ]
 
 # The compact derivative through placement, with its checks, equivalence and early sign-off
 .PHONY: ci-compact-flow ci-compact-equivalence ci-compact-early
