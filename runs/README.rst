@@ -128,6 +128,16 @@ Run  Inputs                     Stage       WNS slow  TNS    Hold      Overflow 
      sign-off with --record
 48   commit 936e1ba, clean      sign-off    +0.018    0      +0.068    6         0    669,129
      clone, SECDED derivative
+49   commit 8c112c7, outline    GDS, views  +0.170    0      +0.077    6         0    669,127
+     frozen, routed repair
+     judged by OpenROAD
+50   layout of run 49, whole    sign-off    +0.170    0      +0.077    6         0    669,127
+     sign-off with --record
+51   commit 5fa1e0a, the        bench,      n/a       n/a    n/a       n/a       n/a  n/a
+     derivative's level bench   faults
+52   commit 48e8eb5, clean      sign-off,   +0.170    0      +0.077    6         0    669,127
+     clone, all six layouts at  release
+     the release bars
 ===  =========================  ==========  ========  =====  ========  ========  ===  ========
 
 =====  ==============================
@@ -181,6 +191,10 @@ Run    Record
 46     ``46_ecc_first_pass.rst``
 47     ``46_ecc_first_pass.rst``
 48     ``46_ecc_first_pass.rst``
+49     ``49_ecc_release.rst``
+50     ``49_ecc_release.rst``
+51     ``49_ecc_release.rst``
+52     ``49_ecc_release.rst``
 =====  ==============================
 
 Slacks up to run 06 come from the flow's own extraction at nominal RC.
@@ -231,4 +245,10 @@ derivative to global route on its first RTL in ``build/ecc``, and tried a
 change of its RTL in a scratch folder. Run 46 took the frozen RTL of the
 derivative through the whole flow and sign-off, run 47 wrote its figures
 to ``signoff.csv`` under ``sterna_csc_ecc``, and run 48 rebuilt it from a
-clean clone to the same final DEF.
+clean clone to the same final DEF. Run 49 froze the derivative's outline and
+judged its routed repair in OpenROAD's timer, which moved its final DEF,
+run 50 signed that layout off with ``--record``, run 51 judged the
+derivative's own bench as the level's bench, and run 52 signed off all six
+layouts from a clean clone at the release bars. From run 49 on, the slow
+setup slack of the derivative is OpenROAD's, which sign-off also gives; the
+router's timer reads +0.018 ns on the same layout.

@@ -8,11 +8,11 @@ and power, so velocity never smears across the aliasing wrap. It returns one
 pixel per cycle with a constant latency of 28 cycles, at 133 MHz or, in its
 150 MHz grade, at 150 MHz, and at 133 MHz on an outline 17.9% smaller in its
 compact derivative, whose low-power revision draws a quarter less at full
-load. A SECDED derivative, whose line store corrects single-bit errors and
-detects double-bit errors, has its RTL frozen and has been through its
-first full pass. The block is hardened as one flat level, `sterna_csc`,
-on IHP SG13G2, with eight RM_IHPSG13_1P_256x48_c2_bm_bist macros as a
-double-buffered line store.
+load. Its SECDED derivative of release 1.9, whose line store corrects
+single-bit errors and detects double-bit errors, runs at 133 MHz on an
+outline 23% larger. The block is hardened as one flat level, `sterna_csc`,
+on IHP SG13G2, with eight RM_IHPSG13_1P_256x48_c2_bm_bist macros (256x64 in
+the SECDED derivative) as a double-buffered line store.
 
 ![Layout of sterna_csc, 150 MHz grade](doc/layout.png)
 
@@ -34,71 +34,159 @@ centre column is 368 um wide instead of 534 um and thinned beside the
 back-to-back macros, where the buses between the upper and lower channels
 pass, and the north band is 379 um high instead of 511 um.
 
-## SECDED derivative (RTL frozen, first pass)
+## Release 1.9
 
-The SECDED derivative (`make GRADE=ecc`, `build/ecc`) is STERNA-CSC with a
-line store that corrects a single-bit error and detects a double-bit error
-in every cell that a pixel reads, so a bit-cell fault that appears in the
-field is corrected or reported instead of reaching the display unseen. It
-has the 133 MHz grade's function, ports, pin edges and order, clocks,
-modes, port budgets, constraints and 28-cycle latency, with eight
-RM_IHPSG13_1P_256x64_c2_bm_bist macros whose words carry a (55,48)
-odd-weight-column code, the registers ECC_CTRL to ECC_INJECT at 0x080 to
-0x094, and an SRAM test port with two planes (specification, SECDED
-derivative; interface, Error correction). It is not released: it has been
-through its first full pass, and its closure and release follow.
+Release 1.9 is the SECDED derivative (`make GRADE=ecc gds views`,
+`build/ecc`): STERNA-CSC with a line store that corrects a single-bit error
+and detects a double-bit error in every cell that a pixel reads, so a
+bit-cell fault that appears in the field is corrected or reported instead
+of reaching the display unseen. It has the 133 MHz grade's function, ports,
+pin edges and order, clocks, modes, port budgets, constraints and 28-cycle
+latency, with eight RM_IHPSG13_1P_256x64_c2_bm_bist macros whose words
+carry a (55,48) odd-weight-column code, the registers ECC_CTRL to
+ECC_INJECT at 0x080 to 0x094, and an SRAM test port with two planes
+(specification, SECDED derivative; interface, Error correction). It takes a
+slot of its own on the chip (integration notes, The SECDED derivative).
+Releases 1.3, 1.4, 1.6 and 1.8 keep their sources, settings and layouts,
+and rebuild byte for byte; the one flow change of this release, the routed
+repair's decision in OpenROAD's timer, is set for the derivative alone.
 
 ![Layout of sterna_csc, SECDED derivative](doc/layout_ecc.png)
 
-The RTL is frozen at commit 2093b2b (`rtl/ecc/` and the shared files of
-`rtl/` that `design_ecc.json` names). By the rule of 53% starting
-utilization at aspect 1.5, its netlist (32,068 cells, 554,203 um2 with
-scan flops, and 745,444 um2 of macros) gives 338 rows of 3,996 sites, a
-core of 1,918.08 by 1,277.64 um and a die of 1,938.24 by 1,300.32 um,
-2,520,332 um2, 23% above the 133 MHz grade's. That outline is not yet in
-the locked limits.
+| Layout | Release | Commit | Runs | Build |
+|---|---|---|---|---|
+| SECDED, 133 MHz | 1.9 | the commit of this README; RTL of 2093b2b, layout of 8c112c7, bench of 5fa1e0a, the clean clone at 48e8eb5 | 45 to 48 (first pass), 49 (outline and repair), 50 (sign-off), 51 (bench), 52 (release and clean clone) | `make GRADE=ecc gds views`, `build/ecc` |
 
-Figures of run 46 (layout of commit 2093b2b's RTL, final DEF `95b5697d`)
-and run 47 (its sign-off with `--record`). Run 48 rebuilt the same DEF
-from a clean clone with `make signoff-ecc`, and its figures matched run
-47's:
+The RTL has been frozen since commit 2093b2b. The outline is the one that
+the rule of 53% starting utilization at aspect 1.5 gave on the frozen
+netlist (32,068 cells, 554,203 um2 with scan flops, and 745,444 um2 of
+macros), now frozen in the settings at 338 rows of 3,996 sites and bounded
+by the specification. The final DEF is `7cbe550a` (run 49); it moved from
+the first pass's `95b5697d` because the routed repair no longer changes one cell
+for a path that the router's timer misreads (row 119 below).
+
+Targets of the derivative, on the layout of run 49:
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (run 47, with `--record`); run 46, before the record, passed every check but `record` | `signoff run signoff/sterna_csc_ecc.toml` |
-| Setup, slow corner | met | +0.170 ns (sign-off), +0.018 ns in the flow's repair, +0.165 ns with the fill | sign-off `slack`, flow, run 46 |
-| Hold, fast corner | met | +0.077 ns (sign-off), +0.070 ns with the fill | sign-off `slack`, flow, run 46 |
-| Throughput, latency | one pixel a cycle, constant 28 | 1000 pixels per 1000 cycles, 28 cycles in every run | release bench |
-| Release bench on RTL and netlists | pass, no error injected | 12 of 12 on the RTL, on the synthesized and the final netlist from unknown and random starts | sign-off `bench`, `gatesim` |
-| Own bench on RTL and final netlist | pass | 9 of 9, each seen to fail on its fault | `make ecc-bench`, `make ecc-gate-bench`, `make ecc-bench-fault` |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% of lines, 99.6% of branches; 30 of 30, 18 of 20 (release bench alone: 92.6%, 90.2%; 23 of 30, 17 of 20) | sign-off `coverage`, `mutants` |
-| Size | at most 66,000 cells | 32,068 synthesized (31,726 without buffers and ties), 43,780 placed with spares, tie cells and hold buffers | sign-off `size` |
-| Power ratios | idle at most 15%, 35% duty at most 45% of full load | 11.7% and 43.9% of 29.77 mW of cells | `make check-power` |
-| Flops behind clock gates | at least 90% | 94.6% (4,191 of 4,428) | `make check-power` |
-| Full-load power | | 52.30 mW (133 MHz grade 45.95 mW), of it about 17.3 mW in the macros (an estimate from the typical-corner macro model) | sign-off `power` |
-| IR drop, DRC, LVS, density | 3%; clean; the kit's density | 0.08%; 0 markers, LVS clean, no antenna violation; every layer in every window | sign-off, `make density` |
-| Global route, mouths | no overflow at the mouths | 6 tracks over, none at a mouth; 173 to 242 nets a mouth on 568 tracks | flow, `make mouth-nets` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, with `--record` (run 50) | `signoff run signoff/sterna_csc_ecc.toml` |
+| Release | SIGNOFF PASS with `--release`, nothing open | SIGNOFF PASS as a release, 31 checks, nothing open, its record compared with run 50's (21 of 21), from a clean clone (run 52) | `make signoff SIGNOFF_FLAGS=--release`, run 52 |
+| Outline | die at most 2,520,333 um2 | 1,938.24 x 1,300.32 um = 2,520,332 um2, core 1,918.08 x 1,277.64 um | sign-off `goals`, run 50 |
+| Setup, slow corner | at least +0.10 ns, with the fill too | +0.170 ns at sign-off (`mbist_en` to `req_ready`, registers +0.296 ns); +0.165 ns with the fill at its worst | sign-off `slack`, `make fill-timing`, runs 49 and 50 |
+| Hold, fast corner | at least +0.05 ns, with the fill too | +0.077 ns at sign-off; +0.070 ns with the fill at its worst | sign-off `slack`, `make fill-timing`, runs 49 and 50 |
+| Throughput, latency | one pixel a cycle, constant 28 | 1000 pixels per 1000 cycles, 28 cycles in every run | sign-off `bench`, `goals`, run 50 |
+| Idle, 35% duty | at most 15% and 45% of full load | 11.7% and 43.9% of 29.77 mW of standard cells | `make check-power`, run 50 |
+| Flops behind clock gates | at least 90% | 94.6% (4,191 of 4,428), 43 of 43 spare flops gated | `make check-power`, run 50 |
+| Full-load power | | 52.30 mW (133 MHz grade 45.95 mW), of it about 17.3 mW in the macros, an estimate from the typical-corner macro model | sign-off `power`, `make power-groups`, run 50 |
+| Size | at most 66,000 cells | 32,068 synthesized (31,726 without buffers and ties), 43,780 placed | sign-off `size`, `placement`, run 50 |
+| Density, IR drop, DRC, LVS, antennas | the kit's density; at most 3%; clean | every layer in every window (Metal2 at least 27.2%); 0.082% on VDD, 0.065% on VSS; 0 markers; LVS clean; no antenna violation | `make density`, sign-off `ir`, `drc`, `lvs`, `antenna`, run 50 |
+| Bench of the level | its own, under the bench's rules | twelve runs in 11.5 s, each with a watchdog | sign-off `bench`, run 51 |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20, by the level's bench alone | 100% of lines, 99.6% of branches; 30 of 30 and 18 of 20 | sign-off `coverage`, `mutants`, runs 51 and 52 |
+| Faults | each caught | 12 of 12, each by a named run of the level's bench | sign-off `faults`, runs 51 and 52 |
+| Release bench of 1.7 | passes on the RTL and the final netlist | 12 of 12 on the RTL, 12 of 12 four-state on the final netlist | sign-off `bench` in run 50, where it was still the level's bench; `make gate-bench`, runs 50 and 52 |
+| Hand-off views | abstract, models at both corners, netlist, GDS, constraints per mode, checked | no port optimistic by more than 0.020 ns, all eight sets load, abstract equal to the layout and the frozen outline, pins in release 1.3's edges and order | `make view-accuracy`, `view-load`, `abstract-check`, run 50 |
+| Spare reach, ready and SRAM paths, scan, reset, mouths | as the other layouts | 2,967 of 2,967 spare pins and 43 of 43 gates reachable; no path from a valid to a ready; read paths +1.40 to +1.54 ns; chains shift clean; four-state reset passes; 191 to 242 nets a mouth on 568 tracks | own checks, run 50 |
 
-Open on the derivative:
+What each bench catches, by itself:
 
-- The outline above joins the locked limits at the freeze, and the
-  derivative's settings still compute it from the netlist.
-- At a release only the release bench counts, and alone it catches 23 of
-  the 30 mutants of the general draw (bar 26) and none of the nine faults
-  of the code, so the derivative would not pass `--release` with the
-  release bench of release 1.7.
-- The flow's repair stops at +0.018 ns on `mbist_en` to `req_ready`, a
-  port-to-port path across the 1.3 mm die, under its own aim of +0.15 ns.
-- The hand-off views pass `make view-accuracy` and `make view-load`, but
-  the derivative is not released, so they are not handed off.
+| Bench | Lines, branches | Mutants, all and control | Faults of the configuration |
+|---|---|---|---|
+| the derivative's (`tb/ecc/sterna_csc_ecc_tb.sv`), the level's bench | 100%, 99.6% | 30 of 30, 18 of 20 (survivors 99 and 105) | all 12: the three of the mainline and the nine of the code |
+| the release bench of release 1.7 (`tb/sterna_csc_tb.sv`), an extra bench | 92.6%, 90.2% | 23 of 30, 17 of 20 | the three of the mainline, none of the code |
+
+The derivative's bench holds the release bench's twelve runs with the same
+stimulus, checks and `FIGURE` lines, and follows nine of them with a run of
+the code in the same simulation, after both resets: single-bit errors at
+every position in every macro, double errors with ECC_FIRST and the sticky
+bits, a neighbour past the patch, arming across descriptors, both test
+planes, saturation, each reset alone while armed, and the register group
+(`tb/ecc/README.rst`). The workload, partial and idle runs carry no code
+run, so the power windows and the figures that the goals read are those of
+the release bench. Mutants 99 and 105 show at no port, since they change
+only when a macro or its capture register is clocked, and the macro
+activity check catches both on the derivative (`make GRADE=ecc
+activity-sim-fault`, CI), as it does 98 and 105 in the mainline.
+
+Answers to the review of the first pass (design review, rows 117 to 120):
+
+- Row 117: the level's bench is now the derivative's own, as above, and the
+  release bench stays an extra bench, which `make signoff-ecc` also runs
+  on the final netlist.
+- Row 118: run 48 rebuilt the same DEF from a clean clone, but its `faults`
+  check failed when the disk filled, so until run 52 no clean-clone run of
+  the derivative had given SIGNOFF PASS. Run 52 is the first that has,
+  with every check of every layout passing, `faults` included, and 68 GB
+  of the disk still free at its end.
+- Row 119: both stages time the same extraction of their own database. The
+  router's timer derates the clock of the register that the port budgets
+  count from, late at the launch and early at the capture (1.599 and 1.447
+  ns), while OpenROAD's timer, which sign-off and the fill timing use,
+  takes 1.619 ns at both ends: +0.018 ns against +0.170 ns on the same
+  routed database. The derivative's routed repair now decides on
+  OpenROAD's figures of each mode and corner alone and finds nothing to
+  repair; every released layout's decision is the same under either timer
+  (flow guide, Repair on the routed layout; run 49).
+- Row 120: the path from `mbist_en` to `req_ready` keeps its logic, and the
+  integration notes give the 3.0 ns budget that it assumes on `mbist_en`
+  at the chip.
+
+- Run 49, the derivative rebuilt with its outline frozen and its routed
+  repair judged in OpenROAD's timer: the same figures as run 46 to detailed
+  route, no repair, final DEF `7cbe550a`, +0.165 ns and +0.070 ns with the
+  fill (`runs/49_ecc_release.rst`).
+- Run 50, the whole sign-off with `--record`: SIGNOFF PASS, 30 checks, in
+  42 minutes, three figures moved by less than 0.01%, and the 16 own
+  checks of `make signoff-ecc` passing on the same layout.
+- Run 51, the derivative's bench as the level's bench (`--only
+  design,bench,coverage,mutants,gatesim,faults`): every check passed,
+  twelve runs in 11.5 s, 24 of 24 gate-level runs, 12 of 12 faults, the
+  bench figures equal to run 50's.
+- Run 52, `make signoff SIGNOFF_FLAGS=--release PNR_THREAD_LIMIT=8` once
+  in a clean clone beside the locked limits at commit 48e8eb5, from an
+  empty `build` with 81 GB free: SIGNOFF PASS as a release for release
+  1.3's ECO (32 checks), the 150 MHz grade, the compact derivative, the
+  low-power revision and the SECDED derivative (31 each), every own check,
+  `make tile-count-sim` and `make mutant7-proof` passing, "7 passed, 0
+  failed" in 143 minutes. The final DEFs came out byte for byte those of
+  their releases (`08563fda`, `2a6bd001`, `89719a72`, `a077ef55`,
+  `58395b0f`) and the derivative's `7cbe550a`, and every GDS equal on all
+  21 layers to the working build's.
+- CI (`.ci/run`, empty `HOME`, fresh clone): 37 passed, 0 failed, in
+  10.2 minutes on commit ef6ba08 with its steps in two lanes, beside run
+  52; in one lane on commit ba891ef it had taken 19.4 minutes, the
+  derivative's function check 6.3 of them.
+
+Open in release 1.9:
+
 - The derivative's copies in `rtl/ecc/` repeat most of the mainline files
-  they replace, since the released layouts build from an unchanged `rtl/`.
+  they replace, and its bench repeats about 2,300 lines of the release
+  bench, which is locked and cannot be split into shared files, and some
+  declarations of the two benches that it joins; the released layouts are
+  built from an unchanged `rtl/` and `tb/`.
+- The macro power of 17.3 mW is an estimate from the typical-corner macro
+  model with independent enable duties.
+- Only the derivative's routed repair decides on OpenROAD's figures. The
+  released layouts keep the router's, which give them the same decisions
+  (run 49); a new layout should set `eco_judge_by_scene`. The repair
+  itself still works in the router's timer, which reads port paths 0.15 ns
+  worse.
+- The derivative's bench takes about 4.5 minutes to compile in Verilator
+  on one core, since its main sequence becomes one coroutine of about
+  95,000 lines of C++; CI runs the derivative's function check in a lane
+  of its own for that reason.
+- The release bench's figures alone (92.6%, 90.2%, 23 of 30, 17 of 20)
+  are those of run 46 on the same RTL and were not measured again.
+- Everything listed open for release 1.8 below stays open.
 
-Found on the way: the four-state reset check (`make check-reset-x`) took
-its RTL from `design.json` at every grade, so in release 1.8 its RTL half
-ran the mainline's SRAM wrapper instead of the low-power revision's. It now
-takes the grade's own sources; run again on the low-power revision and on
-the base of release 1.3 with their own sources, it passes on both.
+Release note, 1.9: the SECDED derivative of STERNA-CSC, a 133 MHz block of
+1,938.24 by 1,300.32 um with the 133 MHz grade's ports, pin order and
+edges, function and latency. Its 256x64 line store corrects any single-bit
+error and detects any double-bit error in the words that a pixel reads; an
+uncorrectable pixel returns zeros, and both kinds are counted, flagged and
+located in the registers at 0x080 to 0x094. Error injection lets the chip
+test both paths in the field, and the SRAM test port reaches all 64 bits
+of each word in two passes. After scan test give `presetn` as well as
+`rst_n`. Views: `build/ecc/flow/views` and `build/ecc/flow/final`.
 
 ## Release 1.8
 
@@ -644,8 +732,9 @@ rebuilds all three byte for byte.
 hand-off views in `build/compact/flow/views` and its GDS in
 `build/compact/flow/final`, `make GRADE=lowpower gds views` its low-power
 revision into `build/lowpower/flow`, `make GRADE=f150 gds views` the 150 MHz
-grade into `build/f150/flow`, and `make eco` release 1.3, the base and then the
-ECO layout, into `build/eco/flow`. Each set holds the
+grade into `build/f150/flow`, `make GRADE=ecc gds views` the SECDED
+derivative into `build/ecc/flow`, and `make eco` release 1.3, the base and
+then the ECO layout, into `build/eco/flow`. Each set holds the
 filled GDS, the abstract LEF, the routed netlist, the SPEF at the slow
 corner's maximum RC and the fast corner's minimum RC, each with the fill as
 grounded metal and without it, a late and an early timing model of each mode
@@ -653,7 +742,10 @@ at each of those corners (both written from the two SPEF files, so they are
 equal), and the constraints of each mode. `make view-load` loads every set
 as the chip would, and `make view-accuracy` compares each model pair with
 the flat layout and fails where a model is optimistic (add
-`GRADE=133 FLOW_DIR=build/eco/flow` for release 1.3). The integration notes
+`GRADE=133 FLOW_DIR=build/eco/flow` for release 1.3). `make GRADE=ecc
+abstract-check` holds the SECDED derivative's abstract to its final
+layout, its frozen outline and release 1.3's pin edges and order. The
+integration notes
 (`doc/integration.rst`) tell you how to place, supply, clock, time, fill and
 test the block in each layout, and how to make the next metal-only ECO on
 its spares.
@@ -678,16 +770,20 @@ compact derivative, for its low-power revision and for the SECDED
 derivative. For the revision it also runs the macro activity check with
 its reuse rule and mutants, and the lockstep run against the mainline with
 its faults (`make reuse-lockstep-sim-fault`). For the SECDED derivative it
-runs the release bench with the derivative's own bench, coverage and
+runs the derivative's bench with the release bench as an extra bench,
+coverage and mutants, the macro activity check with the two power-only
 mutants, the checks of its code, model and cases, the plane-1 march with a
-stuck bit in the macro model (`make ecc-stuck-bit-sim`), the own bench's
-faults (`make ecc-bench-fault`) and the proofs of its two qualified
-crossings with their faults (`make ecc-crossing-proof`). Each step names
-the netlist and the RTL it reads. It ends with a line `N passed, N
-failed`.
+stuck bit in the macro model (`make ecc-stuck-bit-sim`), each code run
+alone with its fault (`make ecc-bench-fault`) and the proofs of its two
+qualified crossings with their faults (`make ecc-crossing-proof`). Each step names
+the netlist and the RTL it reads. The derivative's function check and the
+flows run in one lane, whose lines begin with `flow lane:`, and the other
+simulations beside it in another. It ends with a line `N passed, N
+failed` over both lanes.
 
-`make signoff` builds and signs off all four released layouts and the
-SECDED derivative from a clean checkout, each with the project's own checks (scan shift through every
+`make signoff` builds and signs off all five released layouts from a
+clean checkout, and `make signoff SIGNOFF_FLAGS=--release` applies the
+release bars to each, each with the project's own checks (scan shift through every
 chain, a four-state reset run, power ratios, clock latency and skew,
 TopMetal2, utilization), `make density`, the check that the readies do
 not follow the valids (`make check-ready-paths` and its fault) and the
@@ -715,10 +811,12 @@ faults of `signoff/sterna_csc_faults.toml` in copies of the project:
   mouth-nets` and `make lef-pins`, which holds its abstract's outline and
   pins to the compact derivative's.
 - `make signoff-ecc` does the same for the SECDED derivative
-  (`signoff/sterna_csc_ecc.toml`, with its own bench and nine faults of its
-  own), and adds `make gate-bench`, `make ecc-gate-bench` (the own bench
-  four-state on the final netlist), `make mouth-nets` and the crossing
-  proofs.
+  (`signoff/sterna_csc_ecc.toml`, with its own bench, the release bench as
+  an extra bench and nine faults of its own), and adds `make gate-bench`
+  (the release bench on the final netlist), `make ecc-gate-bench` (the code
+  runs alone on it), `make mouth-nets`, the crossing proofs, `make
+  abstract-check` with its fault, `make view-accuracy` and `make
+  view-load`.
 
 `make mutant7-proof` (Yosys and SBY) proves that mutant 7 changes nothing
 at the ports in functional use, and runs its witness and its cuts.
