@@ -844,11 +844,11 @@ its inputs change by content.
 |---|---|
 | `doc/spec.rst` | the specification: function bit by bit, pipeline, clocks, resets, floorplan |
 | `doc/interface.rst` | ports, port timing, registers, handshakes, resets, requests that meet, SRAM test access |
-| `doc/integration.rst` | views and how to load them, the two grades and the compact derivative, pin order, supplies, power, clocks, scan, SRAM test, fill and density, spare cells and metal-only ECOs |
-| `doc/design_review.rst` | review findings of the plan, the implementation, the fill, the spare and ECO plan, releases 1.3 and 1.4, the 150 MHz grade and the compact derivative, their fixes and the tests that cover them |
+| `doc/integration.rst` | views and how to load them, the two grades, the compact derivative, its low-power revision and the SECDED derivative, pin order, supplies, power, clocks, scan, SRAM test, fill and density, spare cells and metal-only ECOs |
+| `doc/design_review.rst` | review findings of the plan, the implementation, the fill, the spare and ECO plan, releases 1.3 to 1.8, the 150 MHz grade, the compact derivative, the low-power revision and the SECDED derivative, their fixes and the tests that cover them |
 | `flow/README.rst` | the layout flow, its stages, outline, macro columns, grid, spare cells, scan, fill, the metal-only ECO, the 150 MHz grade's timing plan and the compact derivative's floorplan, mouth and density plans |
 | `flow/constraints/README.rst` | derivation of the constraints by mode |
-| `tb/README.rst` | testbench runs, the compare audit, the macro activity and `mbist_en` idle checks, the TILE_COUNT wrap bench, the mutant 7 proof and what each covers |
+| `tb/README.rst` | testbench runs, the compare audit, the macro activity and `mbist_en` idle checks, the TILE_COUNT wrap bench, the mutant 7 proof and what each covers; `tb/ecc/README.rst` the SECDED derivative's bench |
 | `scripts/checks/README.rst` | the project's own checks |
 | `runs/README.rst` | every layout run that decided something, with its record |
 | `tools/README.rst` | the tools, their versions and what each one runs |
