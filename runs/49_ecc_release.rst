@@ -212,4 +212,5 @@ CI
 one lane beside run 52: 37 passed, 0 failed, in 1,165 s. The derivative's
 function check took 379 s of that, because its bench's C++ takes about 4.5
 minutes to compile on one core. With the steps in two lanes (commit
-ef6ba08), in a fresh clone beside run 52: 37 passed, 0 failed, in 610 s.
+ef6ba08), in a fresh clone beside run 52: 37 passed, 0 failed, in 610 s,
+and on commit 5bdccca alone on the machine in 495 s.

@@ -151,9 +151,10 @@ Answers to the review of the first pass (design review, rows 117 to 120):
   their releases (`08563fda`, `2a6bd001`, `89719a72`, `a077ef55`,
   `58395b0f`) and the derivative's `7cbe550a`, and every GDS equal on all
   21 layers to the working build's.
-- CI (`.ci/run`, empty `HOME`, fresh clone): 37 passed, 0 failed, in
-  10.2 minutes on commit ef6ba08 with its steps in two lanes, beside run
-  52; in one lane on commit ba891ef it had taken 19.4 minutes, the
+- CI (`.ci/run`, empty `HOME`, fresh clone): 37 passed, 0 failed, in 8.3
+  minutes on commit 5bdccca with its steps in two lanes, alone on the
+  machine, and in 10.2 minutes on commit ef6ba08 beside run 52; in one lane
+  on commit ba891ef, beside run 52, it had taken 19.4 minutes, the
   derivative's function check 6.3 of them.
 
 Open in release 1.9:
