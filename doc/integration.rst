@@ -904,7 +904,7 @@ access). In short:
 
 - Raise mbist_en only while the block is idle, with no beat or request
   offered at the first edge that samples it high. Patches and requests are
-  refused while it is high and at the first edge after it falls. In the
+  refused while it is high and at the first two edges after it falls. In the
   150 MHz grade see Two paths of mbist_en.
 - An access is sampled at a rising edge n: a write with mbist_men and
   mbist_wen high, a read with mbist_men and mbist_ren high, on the macro

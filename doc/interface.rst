@@ -114,9 +114,9 @@ the specification.
 
 patch_ready is low while the writer waits for its next buffer to be
 released, while ``rst_n`` is low or its synchronizer has not released the
-core, and while mbist_en is high. It is high for every data beat of a patch
-once the descriptor is taken, so a patch of 512 data beats takes 513 cycles
-when the DMA never pauses.
+core, and while mbist_en is high and for two edges after it falls. It is
+high for every data beat of a patch once the descriptor is taken, so a patch
+of 512 data beats takes 513 cycles when the DMA never pauses.
 
 Pixel requests and results
 --------------------------
@@ -279,6 +279,7 @@ pending
 apply while tiles run                           copy at the next tile boundary with an empty
                                                 pipeline, req_ready low until then
 patch beat or request while mbist_en is high    not taken (ready low)
+or at the two edges after it falls
 patch beat or request during ``rst_n`` or       not taken (ready low)
 before its synchronizer releases
 APB transfer during ``presetn`` or before its   held until the release, then completed
@@ -307,18 +308,18 @@ mbist_en only one edge later, so a transfer offered at that edge could be
 seen as taken by the neighbour and refused by the block. The test port is
 registered at the south edge, so each test access takes effect one cycle
 after it is sampled. The block refuses patches and requests while mbist_en
-is high and at the first edge that sees it low again; the test port drives
-the macro that mbist_sel selects (macro m = 4 * buffer + 2 * beam parity +
-range parity). In the cycle in which the registered copy of mbist_en
-changes, every macro is disabled, so that no access is half functional and
-half test. A test access sampled at the first edge that sees mbist_en high
-is therefore dropped, and every other access sampled while it is high is
-performed, the one at the last edge included. No macro is accessed by the
-core at the second edge after mbist_en falls. While mbist_en is high, both
-buffers are emptied, the writer waits for a descriptor and the tile count
-starts again at the first request. The first patch after the test fills
-buffer 0. The geometry, the configured bit and the event counts are kept.
-mbist_dout is unknown until the first test read.
+is high and at the first two edges that see it low again; the test port
+drives the macro that mbist_sel selects (macro m = 4 * buffer + 2 * beam
+parity + range parity). In the cycle in which the registered copy of
+mbist_en changes, every macro is disabled, so that no access is half
+functional and half test. A test access sampled at the first edge that sees
+mbist_en high is therefore dropped, and every other access sampled while it
+is high is performed, the one at the last edge included. No macro is
+accessed by the core at the second edge after mbist_en falls. While mbist_en
+is high, both buffers are emptied, the writer waits for a descriptor and the
+tile count starts again at the first request. The first patch after the test
+fills buffer 0. The geometry, the configured bit and the event counts are
+kept. mbist_dout is unknown until the first test read.
 
 A test access is sampled at a rising edge n: a write when mbist_men and
 mbist_wen are high, a read when mbist_men and mbist_ren are high. The macro
