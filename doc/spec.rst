@@ -67,6 +67,9 @@ holds the cells whose beam parity is p and whose range parity is q, at
 address {b[3:1], r[5:1]}. The four neighbours (b, r), (b, r+1), (b+1, r)
 and (b+1, r+1) of any pixel therefore lie in four different banks of one
 buffer. Macro m = 4 * buffer + 2 * p + q holds bank (p, q) of its buffer.
+Each word holds one cell in the stream's layout (real part in bits 15:0,
+imaginary part in 31:16, power in 47:32), which the SRAM test port writes
+and reads.
 
 Data beat k writes cell 2j to bank (b[0], 0) and cell 2j + 1 to bank
 (b[0], 1) of the buffer being filled, both at address {b[3:1], j[4:0]}.
@@ -178,9 +181,10 @@ The velocity CORDIC takes the interpolated lag-one term::
 
     velocity = ((Z_N + 32) mod 65536) >> 6     10 bits, read as signed
 
-Velocity is the angle of the lag-one term rounded to 1/1024 turn, so it
-wraps from +511 to -512 at the aliasing limit. The zero vector (WR = WI =
-0) has velocity 0.
+Velocity is the angle of the lag-one term in 1/1024 turn, to the accuracy
+given under Reciprocal and variance, so it wraps from +511 to -512 at the
+aliasing limit. The zero vector (WR = WI = 0) is forced to velocity 0,
+where the iteration would give the sum of the table.
 
 Reciprocal and variance
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -214,6 +218,12 @@ Then, with X_N of the velocity CORDIC::
 
 Variance saturates at 255 for a magnitude of zero and at 0 where the
 magnitude reaches the power.
+
+Against the exact angle and ``256 * (1 - |R1| / P)``, the accuracy check
+(``make model-accuracy``, 60,000 random cases) measures velocity within 0.57
+step for ``|R1|`` of 2,048 or more and variance within 1.04 for P of 1,024
+or more. Smaller terms are coarser: its worst cases are 13 steps of
+velocity and 42 of variance, as at R1 = (-1, 0) and at R1 = (1, 1), P = 2.
 
 Result
 ~~~~~~
@@ -278,8 +288,7 @@ its fields are zero whenever res_valid is low. The result stage forces the
 zeros of the result table from the ungated flags.
 
 The reciprocal is exact to its S bits, and the clipping of RHO is the only
-saturation in the datapath. The accuracy of the model against floating
-point is measured by ``model/accuracy.py`` (make model-accuracy).
+saturation in the datapath.
 
 Tiles and buffers
 -----------------
