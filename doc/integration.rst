@@ -701,8 +701,8 @@ path takes 0.705 ns at the slow corner. So at the chip:
   ``clk`` arrival, counting the chip's clock arrival at the test
   controller's register and the wire to the south edge. A controller far
   from the block needs a register on ``clk`` near that edge.
-- Raise and lower ``mbist_en`` only while the DMA offers no beat and the
-  compositor no request (SRAM test port).
+- Raise and lower ``mbist_en`` only while the block is idle (SRAM test
+  port).
 
 Memory test in two planes
 ~~~~~~~~~~~~~~~~~~~~~~~~~

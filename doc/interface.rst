@@ -114,9 +114,11 @@ the specification.
 
 patch_ready is low while the writer waits for its next buffer to be
 released, while ``rst_n`` is low or its synchronizer has not released the
-core, and while mbist_en is high and for two edges after it falls. It is
-high for every data beat of a patch once the descriptor is taken, so a patch
-of 512 data beats takes 513 cycles when the DMA never pauses.
+core, and while mbist_en is high and for two edges after it falls. After
+``rst_n`` rises, the first beat can be taken at the fourth ``clk`` edge, or
+at the fifth where the rise falls close to an edge. patch_ready is high for
+every data beat of a patch once the descriptor is taken, so a patch of 512
+data beats takes 513 cycles when the DMA never pauses.
 
 Pixel requests and results
 --------------------------
@@ -184,7 +186,9 @@ apply loads.
 
 STATUS.CONFIGURED is the core's configured bit, synchronized to ``pclk``.
 STATUS.CORE_RESET is set while the APB side sees the core in reset, and
-stays set until software writes 1 to it after the core has left reset.
+stays set until software writes 1 to it after the core has left reset. A
+write of 1 clears it when taken five ``pclk`` periods or more after
+``rst_n`` rises; an earlier one may leave it set.
 
 Apply
 ~~~~~
@@ -195,12 +199,19 @@ its active registers at the first tile boundary at which its pipeline is
 empty and the synchronized request is still high, sets its configured bit
 and acknowledges. From the next tile boundary until the copy, the core holds
 req_ready low, so no tile mixes two geometries. If the request falls before
-the copy, the core goes back to work with its old geometry. The APB side
-drops the request when it sees the acknowledge, and clears APPLY_PENDING
-when it sees the acknowledge low again.
+the copy, the core goes back to work with its old geometry. After
+``presetn`` falls, the core stops holding req_ready within four ``clk``
+edges. The APB side drops the request when it sees the acknowledge, and
+clears APPLY_PENDING when it sees the acknowledge low again.
 
-While APPLY_PENDING is set, a write to a shadow register or to CTRL.APPLY
-completes with apb_slverr high and changes nothing.
+At a busy boundary the core copies at edge n + 29, where edge n took the
+tile's last request, and takes requests again from edge n + 30. An apply
+that reaches an idle boundary is copied within five ``clk`` edges of the
+``pclk`` edge that takes the write. APPLY_PENDING reads 0 from ten ``pclk``
+periods after the copy.
+
+While APPLY_PENDING is set, a write to a shadow register, or a write of CTRL
+with APPLY = 1, completes with apb_slverr high and changes nothing.
 
 Automatic resend
 ~~~~~~~~~~~~~~~~
@@ -217,22 +228,26 @@ Event counts
 ~~~~~~~~~~~~
 
 The core counts ended patches, ended tiles and framing errors in 8-bit Gray
-counters, which ``rst_n`` clears. A patch, and its framing error, is
-counted when its patch_last beat is taken (also on a descriptor beat), and
-a tile when its 1,024th request is taken. Each count reaches ``pclk`` through a
+counters, which ``rst_n`` clears. A patch, and its framing error, is counted
+when its patch_last beat is taken (also on a descriptor beat), and a tile
+when its 1,024th request is taken. Each count reaches ``pclk`` through a
 two-flop synchronizer and two more register stages, so that it always
 arrives two cycles after the synchronized indication that the core is in
-reset. The APB side adds the difference between each new count and its
-reference to the 16-bit total, modulo 256, and takes the new count as the
-reference. While the core is in reset, and for four cycles after its own
-reset ends, it loads the reference without counting. ``rst_n`` alone
-therefore never adds an event, and ``presetn`` clears the totals. An event
-counted in the last four ``pclk`` periods (80 ns) before ``rst_n`` is asserted can
-be lost, because the reset clears the count before the APB side has taken
-it. PATCH_COUNT and TILE_COUNT wrap at 65,536, so software can take the
-difference of two reads. ERROR_COUNT saturates: an addition that would pass
-0xFFFF leaves it at 0xFFFF, where it stays until ``presetn``. A link with
-many framing errors therefore never reads as a small count.
+reset. A read whose value is taken seven ``pclk`` periods or more after the
+event includes it, unless a reset lost it as below. The APB side adds the
+difference between each new count and its reference to the 16-bit total,
+modulo 256, and takes the new count as the reference. While the core is in
+reset, and for four cycles after its own reset ends, it loads the reference
+without counting. ``rst_n`` alone therefore never adds an event, and
+``presetn`` clears the totals. An event taken while ``presetn`` is low, or
+in the four ``pclk`` periods after it rises, may go uncounted; ``presetn``
+loses no later event. An event counted in the last four ``pclk`` periods
+(80 ns) before ``rst_n`` is asserted can be lost, because the reset clears
+the count before the APB side has taken it. PATCH_COUNT and TILE_COUNT wrap
+at 65,536, so software can take the difference of two reads. ERROR_COUNT
+saturates: an addition that would pass 0xFFFF leaves it at 0xFFFF, where it
+stays until ``presetn``. A link with many framing errors therefore never
+reads as a small count.
 
 Each reset alone
 ----------------
@@ -250,10 +265,13 @@ event totals            unchanged                           cleared
 STATUS.CORE_RESET       set                                 cleared
 ======================  ==================================  ==================================
 
-After ``rst_n`` alone, the APB side resends the shadow registers if software
-has applied them since the last ``presetn`` and has not written a shadow
-register since. After both resets, the core waits for software's first
-apply.
+A beat taken at either of the last two ``clk`` edges before ``rst_n`` falls
+may not reach its macro. After ``rst_n`` alone, the APB side resends the
+shadow registers if software has applied them since the last ``presetn`` and
+has not written a shadow register since. After both resets, the core waits
+for software's first apply, and CORE_RESET reads 1 if ``rst_n`` rose three
+``pclk`` periods or more after ``presetn``, 0 if it rose three or more
+before, and either value between.
 
 In scan mode both reset synchronizers are bypassed (see the specification,
 Resets), and the tester changes the resets only while the clocks are
@@ -274,7 +292,7 @@ Requests that meet
 ==============================================  ===============================================
 Case                                            Outcome
 ==============================================  ===============================================
-shadow write or APPLY while an apply is         apb_slverr, nothing changes
+shadow write or APPLY = 1 while an apply is     apb_slverr, nothing changes
 pending
 apply while tiles run                           copy at the next tile boundary with an empty
                                                 pipeline, req_ready low until then
@@ -303,14 +321,17 @@ SRAM test access
 The chip's memory test controller reaches each macro through the SRAM test
 ports. mbist_en may change only while the block is idle, and at the first
 edge that samples it high no beat or request may be offered (patch_valid and
-req_valid low). In the 150 MHz grade the ready outputs may show a rise of
-mbist_en only one edge later, so a transfer offered at that edge could be
-seen as taken by the neighbour and refused by the block. The test port is
-registered at the south edge, so each test access takes effect one cycle
-after it is sampled. The block refuses patches and requests while mbist_en
-is high and at the first two edges that see it low again; the test port
-drives the macro that mbist_sel selects (macro m = 4 * buffer + 2 * beam
-parity + range parity). In the cycle in which the registered copy of
+req_valid low). Idle means that no beat or request is offered and every
+accepted request has its result (28 cycles after the last one taken). A
+patch or tile in progress is abandoned, and the DMA and the compositor start
+it again after the test. In the 150 MHz grade the ready outputs may show a
+rise of mbist_en only one edge later, so a transfer offered at that edge
+could be seen as taken by the neighbour and refused by the block. The test
+port is registered at the south edge, so each test access takes effect one
+cycle after it is sampled. The block refuses patches and requests while
+mbist_en is high and at the first two edges that see it low again; the test
+port drives the macro that mbist_sel selects (macro m = 4 * buffer + 2 *
+beam parity + range parity). In the cycle in which the registered copy of
 mbist_en changes, every macro is disabled, so that no access is half
 functional and half test. A test access sampled at the first edge that sees
 mbist_en high is therefore dropped, and every other access sampled while it
@@ -319,10 +340,18 @@ accessed by the core at the second edge after mbist_en falls. While mbist_en
 is high, both buffers are emptied, the writer waits for a descriptor and the
 tile count starts again at the first request. The first patch after the test
 fills buffer 0. The geometry, the configured bit and the event counts are
-kept. mbist_dout is unknown until the first test read.
+kept. mbist_dout is unknown until the first test read. While mbist_en is
+low, the other test inputs are ignored.
+
+Either reset may come while mbist_en is high. ``rst_n`` cuts a test access
+in flight, whose word is then unknown, and the port starts again as at a
+rise of mbist_en. The other words are kept, and mbist_dout is unknown until
+the next read. ``presetn`` leaves the port alone, except that in the SECDED
+derivative it returns the plane to 0.
 
 A test access is sampled at a rising edge n: a write when mbist_men and
-mbist_wen are high, a read when mbist_men and mbist_ren are high. The macro
+mbist_wen are high, a read when mbist_men and mbist_ren are high.
+mbist_wen and mbist_ren must not both be high in one access. The macro
 takes it at edge n + 2. The word read is on mbist_dout from edge n + 4 until
 the next read, so the controller samples it at edge n + 5 (a read latency of
 five cycles: the port register, the wrapper's input register, the macro,
