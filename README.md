@@ -177,6 +177,11 @@ Open in release 1.9:
   of its own for that reason.
 - The release bench's figures alone (92.6%, 90.2%, 23 of 30, 17 of 20)
   are those of run 46 on the same RTL and were not measured again.
+- The interface's figures in edges and `pclk` periods around the resets,
+  the apply, the event counts and the SRAM test port were worked out from
+  the RTL of every grade and derivative, not measured in a run. The
+  monitors assert the refusal at the first edge after mbist_en falls, not
+  at the second.
 - Everything listed open for release 1.8 below stays open.
 
 Release note, 1.9: the SECDED derivative of STERNA-CSC, a 133 MHz block of
