@@ -201,8 +201,9 @@ and acknowledges. From the next tile boundary until the copy, the core holds
 req_ready low, so no tile mixes two geometries. If the request falls before
 the copy, the core goes back to work with its old geometry. After
 ``presetn`` falls, the core stops holding req_ready within four ``clk``
-edges. The APB side drops the request when it sees the acknowledge, and
-clears APPLY_PENDING when it sees the acknowledge low again.
+edges, or five where the fall comes close to an edge. The APB side drops
+the request when it sees the acknowledge, and clears APPLY_PENDING when it
+sees the acknowledge low again.
 
 At a busy boundary the core copies at edge n + 29, where edge n took the
 tile's last request, and takes requests again from edge n + 30. An apply
