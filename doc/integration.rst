@@ -32,27 +32,36 @@ All files lie in ``build/eco/flow/views`` but the GDS, which is
 ``build/eco/flow/final/sterna_csc.gds``. The base's own views, in
 ``build/flow``, are those of the function of release 1.2.
 
-==================================  ============================================
-File                                Content
-==================================  ============================================
-``sterna_csc.gds``                  layout with the cells, macros and fill
-``sterna_csc.lef``                  abstract with pins, obstructions and the
-                                    TopMetal1 supply pins
-``sterna_csc.v``                    routed netlist, without filler cells
-``sterna_csc_slow.spef``            parasitics at maximum RC (slow corner),
-                                    with the fill as grounded metal
-``sterna_csc_fast.spef``            parasitics at minimum RC (fast corner),
-                                    with the fill as grounded metal
-``sterna_csc_slow_nofill.spef``,    the same without the fill
-``sterna_csc_fast_nofill.spef``
-``sterna_csc_slow.lib``,            late timing models of ``func``, slow and
-``sterna_csc_fast.lib``             fast corner, with the fill as grounded metal
-``sterna_csc_slow_nofill.lib``,     early timing models of ``func``, without
-``sterna_csc_fast_nofill.lib``      the fill
-``sterna_csc_shift_*.lib``          the same four models of ``shift``
-``func.sdc``, ``shift.sdc``         the block's constraints of each mode, as
-                                    timed, without port drivers
-==================================  ============================================
++----------------------------------+----------------------------------------------+
+| File                             | Content                                      |
++==================================+==============================================+
+| ``sterna_csc.gds``               | layout with the cells, macros and fill       |
++----------------------------------+----------------------------------------------+
+| ``sterna_csc.lef``               | abstract with pins, obstructions and the     |
+|                                  | TopMetal1 supply pins                        |
++----------------------------------+----------------------------------------------+
+| ``sterna_csc.v``                 | routed netlist, without filler cells         |
++----------------------------------+----------------------------------------------+
+| ``sterna_csc_slow.spef``         | parasitics at maximum RC (slow corner),      |
+|                                  | with the fill as grounded metal              |
++----------------------------------+----------------------------------------------+
+| ``sterna_csc_fast.spef``         | parasitics at minimum RC (fast corner),      |
+|                                  | with the fill as grounded metal              |
++----------------------------------+----------------------------------------------+
+| ``sterna_csc_slow_nofill.spef``, | the same without the fill                    |
+| ``sterna_csc_fast_nofill.spef``  |                                              |
++----------------------------------+----------------------------------------------+
+| ``sterna_csc_slow.lib``,         | late timing models of ``func``, slow and     |
+| ``sterna_csc_fast.lib``          | fast corner, with the fill as grounded metal |
++----------------------------------+----------------------------------------------+
+| ``sterna_csc_slow_nofill.lib``,  | early timing models of ``func``, without     |
+| ``sterna_csc_fast_nofill.lib``   | the fill                                     |
++----------------------------------+----------------------------------------------+
+| ``sterna_csc_shift_*.lib``       | the same four models of ``shift``            |
++----------------------------------+----------------------------------------------+
+| ``func.sdc``, ``shift.sdc``      | the block's constraints of each mode, as     |
+|                                  | timed, without port drivers                  |
++----------------------------------+----------------------------------------------+
 
 The slow corner is 1.08 V and 125 C with the kit's nominal extraction rules
 and 1.12 times their capacitance. The fast corner is 1.32 V and -40 C (the
@@ -183,23 +192,21 @@ the function of release 1.3, and its layout keeps the outline, pins, pin
 order, macro columns and power grid of the 133 MHz grade. Everything else
 in these notes holds for both grades unless a figure names one of them.
 
-=====================================  ======================  ======================
-                                       133 MHz (release 1.3)   150 MHz (release 1.4)
-=====================================  ======================  ======================
-``clk`` in function                    7.5 ns                  6.666 ns
-views                                  ``build/eco/flow``      ``build/f150/flow``
-result latency                         28 cycles               28 cycles
-``clk`` insertion delay, slow corner   1.47 to 1.65 ns         1.38 to 1.66 ns
-``clk`` skew, all sinks / port         0.181 / 0.108 ns        0.278 / 0.203 ns
-registers, slow corner
-macro ``A_CLK`` arrival, slow corner   1.46 to 1.54 ns         1.38 to 1.40 ns
-capture register after its macro       +0.07 to +0.14 ns       +0.09 to +0.21 ns
-read path slack, slow, with the fill   +1.35 to +1.45 ns       +0.55 to +0.64 ns
-hold into the macros, fast, with fill  at least +0.082 ns      at least +0.071 ns
-paths from ``mbist_en`` to the ready   one cycle               two cycles
-outputs
-reset and crossing bound               7.5 ns                  6.666 ns
-=====================================  ======================  ======================
+=====================================================  ======================  ======================
+                                                       133 MHz (release 1.3)   150 MHz (release 1.4)
+=====================================================  ======================  ======================
+``clk`` in function                                    7.5 ns                  6.666 ns
+views                                                  ``build/eco/flow``      ``build/f150/flow``
+result latency                                         28 cycles               28 cycles
+``clk`` insertion delay, slow corner                   1.47 to 1.65 ns         1.38 to 1.66 ns
+``clk`` skew, all sinks / port registers, slow corner  0.181 / 0.108 ns        0.278 / 0.203 ns
+macro ``A_CLK`` arrival, slow corner                   1.46 to 1.54 ns         1.38 to 1.40 ns
+capture register after its macro                       +0.07 to +0.14 ns       +0.09 to +0.21 ns
+read path slack, slow, with the fill                   +1.35 to +1.45 ns       +0.55 to +0.64 ns
+hold into the macros, fast, with fill                  at least +0.082 ns      at least +0.071 ns
+paths from ``mbist_en`` to the ready outputs           one cycle               two cycles
+reset and crossing bound                               7.5 ns                  6.666 ns
+=====================================================  ======================  ======================
 
 The clock figures are from ``make check-clocks`` and the macro figures from
 ``make sram-paths``, both with the fill as grounded metal, on each grade's
@@ -378,22 +385,21 @@ pins change with the routing inside, so run the chip's antenna check again.
 The timing and power figures below change a little, and the block now
 meets the kit's global density by itself.
 
-=====================================  ======================  ======================
-                                       133 MHz (release 1.3)   compact (release 1.6)
-=====================================  ======================  ======================
-die                                    1,746.72 x 1,171.80 um  1,581.60 x 1,062.18 um
-``clk`` in function                    7.5 ns                  7.5 ns
-views                                  ``build/eco/flow``      ``build/compact/flow``
-result latency                         28 cycles               28 cycles
-``clk`` insertion delay, slow corner   1.47 to 1.65 ns         1.32 to 1.60 ns
-``clk`` skew, all sinks / port         0.181 / 0.108 ns        0.279 / 0.122 ns
-registers, slow corner
-macro ``A_CLK`` arrival, slow corner   1.46 to 1.54 ns         1.32 to 1.53 ns
-capture register after its macro       +0.07 to +0.14 ns       +0.00 to +0.18 ns
-read path slack, slow, with the fill   +1.35 to +1.45 ns       +1.32 to +1.47 ns
-hold into the macros, fast, with fill  at least +0.082 ns      at least +0.068 ns
-reset and crossing bound               7.5 ns                  7.5 ns
-=====================================  ======================  ======================
+=====================================================  ======================  ======================
+                                                       133 MHz (release 1.3)   compact (release 1.6)
+=====================================================  ======================  ======================
+die                                                    1,746.72 x 1,171.80 um  1,581.60 x 1,062.18 um
+``clk`` in function                                    7.5 ns                  7.5 ns
+views                                                  ``build/eco/flow``      ``build/compact/flow``
+result latency                                         28 cycles               28 cycles
+``clk`` insertion delay, slow corner                   1.47 to 1.65 ns         1.32 to 1.60 ns
+``clk`` skew, all sinks / port registers, slow corner  0.181 / 0.108 ns        0.279 / 0.122 ns
+macro ``A_CLK`` arrival, slow corner                   1.46 to 1.54 ns         1.32 to 1.53 ns
+capture register after its macro                       +0.07 to +0.14 ns       +0.00 to +0.18 ns
+read path slack, slow, with the fill                   +1.35 to +1.45 ns       +1.32 to +1.47 ns
+hold into the macros, fast, with fill                  at least +0.082 ns      at least +0.068 ns
+reset and crossing bound                               7.5 ns                  7.5 ns
+=====================================================  ======================  ======================
 
 Pins keep their edges and order. The die's corners are the origin and
 (1,581.60, 1,062.18) um. The north edge carries 162 pins from x = 30.1 to
@@ -613,25 +619,24 @@ y = 11.12 um to 1,289.2 um. Join them from TopMetal2 as in Supplies.
 Timing and power
 ~~~~~~~~~~~~~~~~
 
-=====================================  ========================  ========================
-                                       133 MHz (release 1.3)     SECDED (release 1.9)
-=====================================  ========================  ========================
-worst setup, slow corner               +0.147 ns                 +0.170 ns (port to port),
-                                                                 +0.296 ns (registers)
-worst hold, fast corner                +0.083 ns                 +0.077 ns
-with the fill at its worst             +0.101, +0.081 ns         +0.165, +0.070 ns
-``clk`` insertion delay, slow corner   1.47 to 1.65 ns           1.52 to 1.73 ns
-``clk`` skew, all sinks / port         0.181 / 0.108 ns          0.206 / 0.127 ns
-registers, slow corner
-``pclk`` insertion delay, slow         0.86 to 0.91 ns           0.92 to 0.97 ns
-read path slack, slow, with the fill   +1.35 to +1.45 ns         +1.40 to +1.54 ns
-hold into the macros, fast, with fill  at least +0.082 ns        at least +0.073 ns
-full-load power, sign-off              45.95 mW                  52.30 mW
-full load, power check, cells          27.64 mW                  29.77 mW
-35 % request duty, idle                44.0 %, 11.5 %            43.9 %, 11.7 %
-flops behind clock gates               95.3 %                    94.6 % (4,191 of 4,428)
-static IR drop, VDD                    0.087 %                   0.082 %
-=====================================  ========================  ========================
+=====================================================  ========================  =========================
+                                                       133 MHz (release 1.3)     SECDED (release 1.9)
+=====================================================  ========================  =========================
+worst setup, slow corner                               +0.147 ns                 +0.170 ns (port to port),
+                                                                                 +0.296 ns (registers)
+worst hold, fast corner                                +0.083 ns                 +0.077 ns
+with the fill at its worst                             +0.101, +0.081 ns         +0.165, +0.070 ns
+``clk`` insertion delay, slow corner                   1.47 to 1.65 ns           1.52 to 1.73 ns
+``clk`` skew, all sinks / port registers, slow corner  0.181 / 0.108 ns          0.206 / 0.127 ns
+``pclk`` insertion delay, slow                         0.86 to 0.91 ns           0.92 to 0.97 ns
+read path slack, slow, with the fill                   +1.35 to +1.45 ns         +1.40 to +1.54 ns
+hold into the macros, fast, with fill                  at least +0.082 ns        at least +0.073 ns
+full-load power, sign-off                              45.95 mW                  52.30 mW
+full load, power check, cells                          27.64 mW                  29.77 mW
+35 % request duty, idle                                44.0 %, 11.5 %            43.9 %, 11.7 %
+flops behind clock gates                               95.3 %                    94.6 % (4,191 of 4,428)
+static IR drop, VDD                                    0.087 %                   0.082 %
+=====================================================  ========================  =========================
 
 The macros draw about 17.3 mW of the full load at the typical corner
 (``make GRADE=ecc power-groups``), an estimate from the kit's typical-corner
@@ -668,16 +673,16 @@ Software can log ECC_FIRST, clear UNCORRECTABLE and watch for it again.
 Resets and scan
 ~~~~~~~~~~~~~~~
 
-===============================  ===================================  ===================================
-State                            ``rst_n`` alone                      ``presetn`` alone
-===============================  ===================================  ===================================
-ECC_CTRL, ECC_INJECT             kept                                 cleared (PLANE 0, ARM 0)
-writer's copy of ARM and         cleared, and the next descriptor     kept for the patch in progress
-positions                        takes ECC_INJECT again
-ECC totals, ECC_STATUS           kept                                 cleared
-ECC_FIRST                        kept                                 cleared
-core's first-error capture       cleared                              cleared through its handshake
-===============================  ===================================  ===================================
+==================================  ===================================  ===================================
+State                               ``rst_n`` alone                      ``presetn`` alone
+==================================  ===================================  ===================================
+ECC_CTRL, ECC_INJECT                kept                                 cleared (PLANE 0, ARM 0)
+writer's copy of ARM and positions  cleared, and the next descriptor     kept for the patch in progress
+                                    takes ECC_INJECT again
+ECC totals, ECC_STATUS              kept                                 cleared
+ECC_FIRST                           kept                                 cleared
+core's first-error capture          cleared                              cleared through its handshake
+==================================  ===================================  ===================================
 
 Everything else follows the mainline (Clocks, resets and modes). Scan test
 leaves ECC_INJECT with whatever the chains shifted in, and ``rst_n`` does
@@ -931,19 +936,23 @@ TopMetal2, which belongs to the chip. All fill lies in the GDS's top cell.
 The fill keeps the kit's fill spacing to every shape of its layer, and more
 in these places:
 
-====================================  =========================================
-Where                                 Kept free of fill
-====================================  =========================================
-along the outline                     0.42 um on Metal1 to Metal5, 3.0 um on
-                                      TopMetal1, 1.5 um on Activ, 1.1 um on
-                                      GatPoly
-each signal pin                       1 um beyond the pin, on its layer and the
-                                      layers above and below
-each macro                            Metal1 to Metal4, 1 um beyond it
-rows and macros                       Activ and GatPoly, 2 um beyond them
-clock nets, and nets on paths with    2 um beside their wires, on the wire's
-less than 0.30 ns of setup slack      layer and the layers above and below
-====================================  =========================================
++------------------------------------+-------------------------------------------+
+| Where                              | Kept free of fill                         |
++====================================+===========================================+
+| along the outline                  | 0.42 um on Metal1 to Metal5, 3.0 um on    |
+|                                    | TopMetal1, 1.5 um on Activ, 1.1 um on     |
+|                                    | GatPoly                                   |
++------------------------------------+-------------------------------------------+
+| each signal pin                    | 1 um beyond the pin, on its layer and the |
+|                                    | layers above and below                    |
++------------------------------------+-------------------------------------------+
+| each macro                         | Metal1 to Metal4, 1 um beyond it          |
++------------------------------------+-------------------------------------------+
+| rows and macros                    | Activ and GatPoly, 2 um beyond them       |
++------------------------------------+-------------------------------------------+
+| clock nets, and nets on paths with | 2 um beside their wires, on the wire's    |
+| less than 0.30 ns of setup slack   | layer and the layers above and below      |
++------------------------------------+-------------------------------------------+
 
 ``make density`` measures every layer of the final GDS over the outline
 and over every 800 um window wholly inside it, on a 10 um grid from either

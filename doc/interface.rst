@@ -290,31 +290,41 @@ SRAM wrapper's capture register (see the specification, Read reuse).
 Requests that meet
 ------------------
 
-==============================================  ===============================================
-Case                                            Outcome
-==============================================  ===============================================
-shadow write or APPLY = 1 while an apply is     apb_slverr, nothing changes
-pending
-apply while tiles run                           copy at the next tile boundary with an empty
-                                                pipeline, req_ready low until then
-patch beat or request while mbist_en is high    not taken (ready low)
-or at the two edges after it falls
-patch beat or request during ``rst_n`` or       not taken (ready low)
-before its synchronizer releases
-APB transfer during ``presetn`` or before its   held until the release, then completed
-synchronizer releases
-release of a buffer and a new descriptor        the descriptor is taken no earlier than the
-                                                cycle after the release
-last data beat and the first request of that    the request is taken no earlier than the
-tile                                            cycle after the last beat
-both resets released                            either order; each side waits for its own
-                                                release, and the core for an apply
-``rst_n`` during an apply                       the core copies after its release, if the
-                                                request is still high
-``presetn`` during an apply                     the core may or may not have copied; software
-                                                must apply again
-counter read while the core counts              old or new total, order free
-==============================================  ===============================================
++-----------------------------------------------+-----------------------------------------------+
+| Case                                          | Outcome                                       |
++===============================================+===============================================+
+| shadow write or APPLY = 1 while an apply is   | apb_slverr, nothing changes                   |
+| pending                                       |                                               |
++-----------------------------------------------+-----------------------------------------------+
+| apply while tiles run                         | copy at the next tile boundary with an empty  |
+|                                               | pipeline, req_ready low until then            |
++-----------------------------------------------+-----------------------------------------------+
+| patch beat or request while mbist_en is high  | not taken (ready low)                         |
+| or at the two edges after it falls            |                                               |
++-----------------------------------------------+-----------------------------------------------+
+| patch beat or request during ``rst_n`` or     | not taken (ready low)                         |
+| before its synchronizer releases              |                                               |
++-----------------------------------------------+-----------------------------------------------+
+| APB transfer during ``presetn`` or before its | held until the release, then completed        |
+| synchronizer releases                         |                                               |
++-----------------------------------------------+-----------------------------------------------+
+| release of a buffer and a new descriptor      | the descriptor is taken no earlier than the   |
+|                                               | cycle after the release                       |
++-----------------------------------------------+-----------------------------------------------+
+| last data beat and the first request of that  | the request is taken no earlier than the      |
+| tile                                          | cycle after the last beat                     |
++-----------------------------------------------+-----------------------------------------------+
+| both resets released                          | either order; each side waits for its own     |
+|                                               | release, and the core for an apply            |
++-----------------------------------------------+-----------------------------------------------+
+| ``rst_n`` during an apply                     | the core copies after its release, if the     |
+|                                               | request is still high                         |
++-----------------------------------------------+-----------------------------------------------+
+| ``presetn`` during an apply                   | the core may or may not have copied; software |
+|                                               | must apply again                              |
++-----------------------------------------------+-----------------------------------------------+
+| counter read while the core counts            | old or new total, order free                  |
++-----------------------------------------------+-----------------------------------------------+
 
 SRAM test access
 ----------------
@@ -422,32 +432,37 @@ position into both fields.
 ECC_CTRL.PLANE selects the SRAM test plane while mbist_en is high. Change
 it only while mbist_en is low.
 
-============================  ==================================  ==================================
-State                         ``rst_n`` alone                     ``presetn`` alone
-============================  ==================================  ==================================
-ECC_CTRL, ECC_INJECT          unchanged                           cleared (ARM 0, PLANE 0)
-writer's copy of ARM and      cleared; the next descriptor takes  unchanged for the patch in
-positions                     ECC_INJECT again                    progress
-ECC totals, ECC_STATUS        unchanged                           cleared
-core's first-error capture    cleared                             cleared through the handshake
-ECC_FIRST                     unchanged                           cleared
-============================  ==================================  ==================================
+==================================  ==================================  ==================================
+State                               ``rst_n`` alone                     ``presetn`` alone
+==================================  ==================================  ==================================
+ECC_CTRL, ECC_INJECT                unchanged                           cleared (ARM 0, PLANE 0)
+writer's copy of ARM and positions  cleared; the next descriptor takes  unchanged for the patch in
+                                    ECC_INJECT again                    progress
+ECC totals, ECC_STATUS              unchanged                           cleared
+core's first-error capture          cleared                             cleared through the handshake
+ECC_FIRST                           unchanged                           cleared
+==================================  ==================================  ==================================
 
-==============================================  ===============================================
-Case                                            Outcome
-==============================================  ===============================================
-write to ECC_INJECT that changes a position     apb_slverr, nothing changes
-while ARM is 1
-ARM written within three ``clk`` edges of a     the patch takes the old or the new ARM, and
-descriptor                                      is written wholly one way
-uncorrectable pixel during the release          counted; captured only if it comes 8 ``pclk``
-handshake                                       periods or more after the write
-ECC total read while the core counts            old or new total, order free
-W1C of a sticky bit in the cycle in which its   the bit stays set
-total takes an addition
-W1C of UNCORRECTABLE in the cycle in which      ECC_FIRST is cleared and that capture is
-ECC_FIRST would take a capture                  dropped
-==============================================  ===============================================
++-----------------------------------------------+-----------------------------------------------+
+| Case                                          | Outcome                                       |
++===============================================+===============================================+
+| write to ECC_INJECT that changes a position   | apb_slverr, nothing changes                   |
+| while ARM is 1                                |                                               |
++-----------------------------------------------+-----------------------------------------------+
+| ARM written within three ``clk`` edges of a   | the patch takes the old or the new ARM, and   |
+| descriptor                                    | is written wholly one way                     |
++-----------------------------------------------+-----------------------------------------------+
+| uncorrectable pixel during the release        | counted; captured only if it comes 8 ``pclk`` |
+| handshake                                     | periods or more after the write               |
++-----------------------------------------------+-----------------------------------------------+
+| ECC total read while the core counts          | old or new total, order free                  |
++-----------------------------------------------+-----------------------------------------------+
+| W1C of a sticky bit in the cycle in which its | the bit stays set                             |
+| total takes an addition                       |                                               |
++-----------------------------------------------+-----------------------------------------------+
+| W1C of UNCORRECTABLE in the cycle in which    | ECC_FIRST is cleared and that capture is      |
+| ECC_FIRST would take a capture                | dropped                                       |
++-----------------------------------------------+-----------------------------------------------+
 
 In an SRAM test access, plane 0 writes mbist_din into bits 47:0 with its
 check bits and zeros above, and reads bits 47:0. Plane 1 writes mbist_din

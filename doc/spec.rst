@@ -457,26 +457,31 @@ independent, which gives 9.41 mW of reads. Counted access by access at the
 model's energies, the macros would draw about 24.9 mW, and read reuse
 would save about 13.5 mW of it rather than the 10.7 mW below.
 
-============================  =========  ===========  =======================  ==========
-Saving                        Sign-off   Standard     Cost                     In this
-                              estimate   cells (own                            revision
-                                         check)
-============================  =========  ===========  =======================  ==========
-Read reuse in the SRAM        -11.5 mW   -0.8 mW      8 comparators and 8      yes (RTL)
-wrapper (macros -10.7,                                flops; about 0.85 ns
-capture flops -0.7, their                             on the macro enable
-clock leaves -0.1)                                    path, which has 2.2 ns
-Select stage held where its   -0.6 mW    -0.4 mW      a flag through stages    no
-four cells repeat                                     13 and 14, RTL
-Finer clock enables in the    -0.2 mW    -0.1 mW      RTL                      no
-patch writer
-Smaller buffers at the        -0.8 mW    -0.8 mW      clock skew and slew,     no
-clock tree's leaves                                   hold repair
-Glitch power behind the       0          0            neither power figure     no
-operand isolation                                     counts glitches
-Downsizing on paths with      -0.4 mW    -0.4 mW      setup slack toward       no
-slack                                                 the ECO margins
-============================  =========  ===========  =======================  ==========
++-----------------------------+----------+------------+------------------------+-----------+
+| Saving                      | Sign-off | Standard   | Cost                   | In this   |
+|                             | estimate | cells (own |                        | revision  |
+|                             |          | check)     |                        |           |
++=============================+==========+============+========================+===========+
+| Read reuse in the SRAM      | -11.5 mW | -0.8 mW    | 8 comparators and 8    | yes (RTL) |
+| wrapper (macros -10.7,      |          |            | flops; about 0.85 ns   |           |
+| capture flops -0.7, their   |          |            | on the macro enable    |           |
+| clock leaves -0.1)          |          |            | path, which has 2.2 ns |           |
++-----------------------------+----------+------------+------------------------+-----------+
+| Select stage held where its | -0.6 mW  | -0.4 mW    | a flag through stages  | no        |
+| four cells repeat           |          |            | 13 and 14, RTL         |           |
++-----------------------------+----------+------------+------------------------+-----------+
+| Finer clock enables in the  | -0.2 mW  | -0.1 mW    | RTL                    | no        |
+| patch writer                |          |            |                        |           |
++-----------------------------+----------+------------+------------------------+-----------+
+| Smaller buffers at the      | -0.8 mW  | -0.8 mW    | clock skew and slew,   | no        |
+| clock tree's leaves         |          |            | hold repair            |           |
++-----------------------------+----------+------------+------------------------+-----------+
+| Glitch power behind the     | 0        | 0          | neither power figure   | no        |
+| operand isolation           |          |            | counts glitches        |           |
++-----------------------------+----------+------------+------------------------+-----------+
+| Downsizing on paths with    | -0.4 mW  | -0.4 mW    | setup slack toward     | no        |
+| slack                       |          |            | the ECO margins        |           |
++-----------------------------+----------+------------+------------------------+-----------+
 
 The figures for the savings not taken are rough, from the group split
 alone. Read reuse alone brings the estimate to about 34.9 mW, 6.8 mW under
@@ -549,16 +554,15 @@ The select stage decodes each bank's word after the buffer select, in the
 same cycle as the parity rotation, so no register is added and the latency
 does not change.
 
-==============================================  ==================  ==============
-Syndrome                                        Data used           Outcome
-==============================================  ==================  ==============
-0                                               bits 47:0 as read   clean
-equal to the column of bit i (odd weight)       bits 47:0 with bit  corrected
-                                                i inverted (none
-                                                for i of 48 to 54)
-nonzero and even, or odd and equal to no        none                uncorrectable
-column
-==============================================  ==================  ==============
+===============================================  ==================  ==============
+Syndrome                                         Data used           Outcome
+===============================================  ==================  ==============
+0                                                bits 47:0 as read   clean
+equal to the column of bit i (odd weight)        bits 47:0 with bit  corrected
+                                                 i inverted (none
+                                                 for i of 48 to 54)
+nonzero and even, or odd and equal to no column  none                uncorrectable
+===============================================  ==================  ==============
 
 Nine odd syndromes are no column: the eight unused columns of weight 5 and
 the one of weight 7. A word with three or more bits in error may be
