@@ -14,15 +14,14 @@ global route of run 01 overflowed its kept-back capacity at the upper west
 mouth, where Metal3 carried 113 nets against 97 tracks. The count by kind
 showed why:
 
-=======================================  ==========
-Nets through the upper west mouth        Run 01
-=======================================  ==========
-A_DOUT to capture registers outside      80
-read data to the buffer select outside   17
-write data, addresses, controls, scan,   134
-reset and their buffers
-all                                      231
-=======================================  ==========
+==============================================================  ==========
+Nets through the upper west mouth                               Run 01
+==============================================================  ==========
+A_DOUT to capture registers outside                             80
+read data to the buffer select outside                          17
+write data, addresses, controls, scan, reset and their buffers  134
+all                                                             231
+==============================================================  ==========
 
 Synthesis merged the buffer select into the parity rotation, so each read
 bit drives two AND-OR gates, one for each neighbour position that it can

@@ -50,15 +50,18 @@ Metal1. The layout without fill reads +0.136 ns setup (func slow) and
 +0.055 ns hold (func fast). The flow's run with 2 um gave the same figures
 as the trial of that row.
 
-==========================  ==========  ==========  ================  ================
-Keep-out, nets / clock      Setup       Hold        Metal2            Metal3
-(own layer, other layers)   func slow   func fast
-==========================  ==========  ==========  ================  ================
-1.0, 1.0 / 2.0, 2.0         +0.104      +0.052      36.7% (28.3%)     37.1% (28.5%)
-1.5, 1.0 / 1.5, 1.5         +0.103      +0.051      37.2% (29.0%)     37.7% (29.4%)
-2.0, 2.0 / 2.0, 2.0         +0.114      +0.052      36.6% (28.2%)     37.0% (28.3%)
-3.0, 2.0 / 2.0, 2.0         +0.115      +0.052      36.5% (28.1%)     36.9% (28.3%)
-==========================  ==========  ==========  ================  ================
++---------------------------+-----------+-----------+---------------+---------------+
+| Keep-out, nets / clock    | Setup     | Hold      | Metal2        | Metal3        |
+| (own layer, other layers) | func slow | func fast |               |               |
++===========================+===========+===========+===============+===============+
+| 1.0, 1.0 / 2.0, 2.0       | +0.104    | +0.052    | 36.7% (28.3%) | 37.1% (28.5%) |
++---------------------------+-----------+-----------+---------------+---------------+
+| 1.5, 1.0 / 1.5, 1.5       | +0.103    | +0.051    | 37.2% (29.0%) | 37.7% (29.4%) |
++---------------------------+-----------+-----------+---------------+---------------+
+| 2.0, 2.0 / 2.0, 2.0       | +0.114    | +0.052    | 36.6% (28.2%) | 37.0% (28.3%) |
++---------------------------+-----------+-----------+---------------+---------------+
+| 3.0, 2.0 / 2.0, 2.0       | +0.115    | +0.052    | 36.5% (28.1%) | 36.9% (28.3%) |
++---------------------------+-----------+-----------+---------------+---------------+
 
 With the first, sparser fill, keep-outs of 0.42 um (the rule's spacing) cost
 the worst path 78 ps (+0.058 ns) and hold 11 ps (+0.044 ns), and 1 um

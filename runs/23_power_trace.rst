@@ -15,16 +15,16 @@ typical SPEF with fill and the activity of its own power check.
 Inputs
 ------
 
-==============  =========================================  ===============================================
-Layout          Layout and parasitics                      Activity
-==============  =========================================  ===============================================
-Release 1.2     final DEF and ``12_finish_typ_fill.spef``  window VCDs of its power check
-                of the release 1.2 build
-Release 1.3     ``build/flow/final/sterna_csc.def`` and    window VCDs simulated again on the base netlist
-base            ``build/flow/12_finish_typ_fill.spef``     with the power check of commit f45c787
-Release 1.3     ``build/eco/flow/final/sterna_csc.def``    window VCDs in ``build/checks/power``
-ECO             and its ``12_finish_typ_fill.spef``
-==============  =========================================  ===============================================
+================  =========================================  ===============================================
+Layout            Layout and parasitics                      Activity
+================  =========================================  ===============================================
+Release 1.2       final DEF and ``12_finish_typ_fill.spef``  window VCDs of its power check
+                  of the release 1.2 build
+Release 1.3 base  ``build/flow/final/sterna_csc.def`` and    window VCDs simulated again on the base netlist
+                  ``build/flow/12_finish_typ_fill.spef``     with the power check of commit f45c787
+Release 1.3 ECO   ``build/eco/flow/final/sterna_csc.def``    window VCDs in ``build/checks/power``
+                  and its ``12_finish_typ_fill.spef``
+================  =========================================  ===============================================
 
 Note that the window VCDs in ``build/checks/power`` are those of the
 project's checks on the ECO layout (run 20), which replaced the base's of

@@ -35,17 +35,16 @@ against the goal of 41.75 mW, setup +0.224 ns at the slow corner, hold
 kit's whole deck 0 markers, LVS clean. Coverage 100 % of lines and
 branches.
 
-================  ==========================  ==========================
-Sign-off power    Compact, release 1.6        Low-power revision
-                  (run 35)                    (run 42)
-================  ==========================  ==========================
-Macros            13.16 mW                    2.69 mW
-Flops             16.64 mW                    16.03 mW
-Clock trees,      7.70 mW                     7.16 mW
-gates
-Logic             8.88 mW                     8.91 mW
-Total             46.39 mW                    34.79 mW (-25.0 %)
-================  ==========================  ==========================
+==================  ==========================  ==========================
+Sign-off power      Compact, release 1.6        Low-power revision
+                    (run 35)                    (run 42)
+==================  ==========================  ==========================
+Macros              13.16 mW                    2.69 mW
+Flops               16.64 mW                    16.03 mW
+Clock trees, gates  7.70 mW                     7.16 mW
+Logic               8.88 mW                     8.91 mW
+Total               46.39 mW                    34.79 mW (-25.0 %)
+==================  ==========================  ==========================
 
 The macro figures rest on the kit's typical-corner model and the sign-off's
 independent duties of the enables, and are estimates.
@@ -96,17 +95,16 @@ mouth-nets``, ``make view-accuracy``, ``make view-load`` and ``make
 lef-pins`` passed. Power by load, standard cells at the typical corner
 with the fill grounded, against the compact derivative of release 1.6:
 
-===========  ===========  ===========
-Load         Compact      Low-power
-===========  ===========  ===========
-Full         28.28 mW     27.42 mW
-35 % duty    12.16 mW     11.92 mW
-             (43.0 %)     (43.5 %)
-Idle         2.81 mW      2.93 mW
-             (9.9 %)      (10.7 %)
-Macros,      13.16 mW     2.69 mW
-full load
-===========  ===========  ===========
+=================  ===========  ===========
+Load               Compact      Low-power
+=================  ===========  ===========
+Full               28.28 mW     27.42 mW
+35 % duty          12.16 mW     11.92 mW
+                   (43.0 %)     (43.5 %)
+Idle               2.81 mW      2.93 mW
+                   (9.9 %)      (10.7 %)
+Macros, full load  13.16 mW     2.69 mW
+=================  ===========  ===========
 
 Not checked
 -----------
