@@ -193,7 +193,7 @@ order, macro columns and power grid of the 133 MHz grade. Everything else
 in these notes holds for both grades unless a figure names one of them.
 
 =====================================================  ======================  ======================
-                                                       133 MHz (release 1.3)   150 MHz (release 1.4)
+Figure                                                 133 MHz (release 1.3)   150 MHz (release 1.4)
 =====================================================  ======================  ======================
 ``clk`` in function                                    7.5 ns                  6.666 ns
 views                                                  ``build/eco/flow``      ``build/f150/flow``
@@ -386,7 +386,7 @@ The timing and power figures below change a little, and the block now
 meets the kit's global density by itself.
 
 =====================================================  ======================  ======================
-                                                       133 MHz (release 1.3)   compact (release 1.6)
+Figure                                                 133 MHz (release 1.3)   compact (release 1.6)
 =====================================================  ======================  ======================
 die                                                    1,746.72 x 1,171.80 um  1,581.60 x 1,062.18 um
 ``clk`` in function                                    7.5 ns                  7.5 ns
@@ -552,7 +552,7 @@ often. Build it with ``make GRADE=lowpower gds views`` into
 Its figures are from run 42.
 
 ===================================  ======================  ======================
-                                     compact (release 1.6)   low-power (release 1.8)
+Figure                               compact (release 1.6)   low-power (release 1.8)
 ===================================  ======================  ======================
 views                                ``build/compact/flow``  ``build/lowpower/flow``
 ``clk`` mean arrival, skew, slow     1.37 ns, 0.203 ns         1.55 ns, 0.170 ns
@@ -600,7 +600,7 @@ the final layout, to the outline of the settings and to the edges, order
 and layers of release 1.3's abstract.
 
 =====================================  ========================  ========================
-                                       133 MHz (release 1.3)     SECDED (release 1.9)
+Figure                                 133 MHz (release 1.3)     SECDED (release 1.9)
 =====================================  ========================  ========================
 die                                    1,746.72 x 1,171.80 um    1,938.24 x 1,300.32 um
 core                                   1,726.56 x 1,149.12 um    1,918.08 x 1,277.64 um
@@ -620,7 +620,7 @@ Timing and power
 ~~~~~~~~~~~~~~~~
 
 =====================================================  ========================  =========================
-                                                       133 MHz (release 1.3)     SECDED (release 1.9)
+Figure                                                 133 MHz (release 1.3)     SECDED (release 1.9)
 =====================================================  ========================  =========================
 worst setup, slow corner                               +0.147 ns                 +0.170 ns (port to port),
                                                                                  +0.296 ns (registers)
